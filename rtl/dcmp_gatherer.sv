@@ -79,27 +79,31 @@ module dcmp_gatherer
     assign stored = (write_index != read_index) | (write_wrap != read_wrap);
 
     // HEAD
-    // pix_ready arrives late in the cycle, so it only selects between values prepared from flops.
+    // pix_ready arrives late in the cycle, so it enables no clock gate and reaches only the last
+    // select ahead of plain flops. The head's gate opens whenever a pixel is available, and a hold
+    // mux on take keeps the head while the port stalls.
     logic   head_valid;
     pixel_t head_pixel;
     pixel_t next_pixel;
     logic   available;
+    logic   take;
     logic   load;
     logic   head_clk;
 
     assign available = stored | spine_valid;
-    assign load = available & (pix_ready | ~head_valid);
+    assign take = pix_ready | ~head_valid;
+    assign load = available & take;
     assign next_pixel = stored ? entry[read_index] : spine_pixel;
 
     dcmp_clock_gate u_gate_head (
       .clk         (clk),
-      .enable      (load),
+      .enable      (available),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
 
     always_ff @(posedge head_clk) begin
-      head_pixel <= next_pixel;
+      head_pixel <= take ? next_pixel : head_pixel;
     end
 
     // POINTERS AND CREDITS
@@ -111,8 +115,20 @@ module dcmp_gatherer
     logic [INDEX_BITS-1:0] write_step;
     logic [INDEX_BITS-1:0] read_step;
 
+    logic [INDEX_BITS-1:0] read_if_ready;
+    logic [INDEX_BITS-1:0] read_if_stalled;
+    logic                  wrap_if_ready;
+    logic                  wrap_if_stalled;
+
     assign write_step = (write_index == INDEX_BITS'(NORTH_DEPTH - 1)) ? '0 : write_index + 1'b1;
     assign read_step = (read_index == INDEX_BITS'(NORTH_DEPTH - 1)) ? '0 : read_index + 1'b1;
+
+    // The read pointer's next value is formed from flops for both values of pix_ready, which then
+    // chooses between them.
+    assign read_if_ready = available ? read_step : read_index;
+    assign read_if_stalled = (available & ~head_valid) ? read_step : read_index;
+    assign wrap_if_ready = read_wrap ^ (available & (read_step == '0));
+    assign wrap_if_stalled = read_wrap ^ (available & ~head_valid & (read_step == '0));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -130,10 +146,8 @@ module dcmp_gatherer
           write_index <= write_step;
           write_wrap <= write_wrap ^ (write_step == '0);
         end
-        if (load) begin
-          read_index <= read_step;
-          read_wrap <= read_wrap ^ (read_step == '0);
-        end
+        read_index <= pix_ready ? read_if_ready : read_if_stalled;
+        read_wrap <= pix_ready ? wrap_if_ready : wrap_if_stalled;
         head_valid <= available | (head_valid & ~pix_ready);
         head_credit <= load;
         out_credit[i] <= head_credit;

@@ -46,6 +46,15 @@ module dcmp_link_in
   assign load_skid = accept & main_valid & ~beat_take;
   assign skid_next = load_skid | (skid_valid & ~beat_take);
 
+  // strm_valid arrives late in the cycle, so it enables no clock gate. Each register's gate opens
+  // whenever a beat could be accepted into it, and strm_valid selects the beat or the old value
+  // last. A beat taken while rst_n is low is never marked valid.
+  logic open_main;
+  logic open_skid;
+
+  assign open_main = skid_valid ? beat_take : (ready & (~main_valid | beat_take));
+  assign open_skid = ready & main_valid & ~beat_take;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       main_valid <= 1'b0;
@@ -70,26 +79,31 @@ module dcmp_link_in
 
   dcmp_clock_gate u_gate_main (
     .clk         (clk),
-    .enable      (load_main),
+    .enable      (open_main),
     .test_enable (scan_en),
     .gated_clk   (main_clk)
   );
 
   dcmp_clock_gate u_gate_skid (
     .clk         (clk),
-    .enable      (load_skid),
+    .enable      (open_skid),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge main_clk) begin
-    beat_data <= skid_valid ? skid_data : strm_data;
-    beat_first <= skid_valid ? skid_first : strm_first;
+    if (skid_valid) begin
+      beat_data <= skid_data;
+      beat_first <= skid_first;
+    end else begin
+      beat_data <= strm_valid ? strm_data : beat_data;
+      beat_first <= strm_valid ? strm_first : beat_first;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= strm_data;
-    skid_first <= strm_first;
+    skid_data <= strm_valid ? strm_data : skid_data;
+    skid_first <= strm_valid ? strm_first : skid_first;
   end
 
 endmodule
