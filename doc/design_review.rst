@@ -97,4 +97,8 @@ A second reading of the plan and the requirements, in which nothing was run, gav
      - Medium
      - Already handled. The list ends at the first entry equal to ``6'h3f`` (slice 7, lane 7, which no lane uses) or after 42 entries, so a short group needs no count.
      - ``+test=padding`` sends empty headers, and the bench counts full, short and empty headers in the workload, frames and padding vectors and fails a run whose case has lost one
-
+   * - R15. The plan put the slice's pins on M6
+     - The slice's pins all lie on its spine edge, which runs east to west. M6 runs east to west in this kit, so a signal pin on M6 would be entered along the edge, and pins 2 tracks apart would block each other's access from the top's spine.
+     - Low, found when the slice's pins were placed
+     - Signal and clock pins go on M5, which runs across the edge; M6 keeps the supply pins. The top reaches the pins from M5 and M7 over the spine.
+     - ``flow/floorplan_slice.tcl`` places them; ``scripts/check_floorplan.tcl`` holds them to the spine edge and below the slice's top layer in CI, and the top's detailed route connects them

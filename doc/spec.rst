@@ -232,6 +232,7 @@ Floorplan
 - The top is about 2:1, with the slices in two rows of four around the spine. The channels between slices are plain and at most 12 um wide.
 - Pin edges: the stream on the south edge, the pixel port on the north edge, and AHB-Lite, clocks, resets, ``frame_sync`` and the test pins on the west edge. The west region holds the hclk logic.
 - Every slice pin lies on the slice's spine edge, with the clock pin at its centre. The north row is placed R0 and the south row MX, so both face the spine.
+- The slice's signal and clock pins are on M5. The spine edge runs east to west, and in this kit M5 is the vertical layer below the slice's top routing layer, so a pin on it is entered across the edge from the top's spine. M6 runs parallel to the edge and carries the slice's supply pins.
 - The stream crosses the south row and the pixel port the north row on M7, over the slices.
 - Inside a slice the six lane SRAMs sit on the outer edge in lane order. Each lane's SRAM pair turns its pin edge to one logic channel, and the channels are wide enough for taps within 30 um and about five hold buffers on each SRAM input. The register file sits near the centre of the spine edge, where the beats arrive.
 - Layers: the slices route M1 to M6, the top M1 to M7, and M8 and M9 carry power only.
