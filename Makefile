@@ -109,19 +109,25 @@ $(foreach level,slice top,$(eval $(call physical,$(level),global_place,pdn.odb))
 $(foreach level,slice top,$(eval $(call physical,$(level),place,global_place.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),cts,place.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),route,cts.odb)))
-$(eval $(call physical,top,final,route.odb,build/slice/final.gds))
+# The top takes a slew and hold ECO on its routed database, and its final stage merges the slice GDS.
+$(eval $(call physical,top,eco,route.odb))
+$(eval $(call physical,top,final,eco.odb,build/slice/final.gds))
 
 # The slice takes a hold ECO on its routed database ahead of the final stage.
 $(eval $(call physical,slice,eco,route.odb))
 $(eval $(call physical,slice,final,eco.odb))
 
-.PHONY: place-slice place-top cts-slice route-slice eco-slice final-slice
+.PHONY: place-slice place-top cts-slice cts-top route-slice route-top eco-slice eco-top final-slice final-top
 place-slice: build/slice/place.odb
 place-top: build/top/place.odb
 cts-slice: build/slice/cts.odb
+cts-top: build/top/cts.odb
 route-slice: build/slice/route.odb
+route-top: build/top/route.odb
 eco-slice: build/slice/eco.odb
+eco-top: build/top/eco.odb
 final-slice: build/slice/final.odb
+final-top: build/top/final.odb
 
 # SLICE GDS
 # The final stage writes the DEF beside its database, and the GDS is streamed from it with the kit's cell
@@ -168,6 +174,30 @@ $(SLICE_VIEWS) $(SLICE_HANDOFF) &: build/slice/abstract.sha256
 abstract-slice: $(SLICE_VIEWS)
 views-slice: $(SLICE_VIEWS) $(SLICE_HANDOFF) build/slice/final.gds
 
+# TOP VIEWS
+# The top's hand-off views come from its final database in the same way: LEF, Liberty a corner, netlist, SPEF a
+# corner and SDC a mode. Its GDS is written by the final stage.
+TOP_VIEWS := build/top/dcmp.lef $(foreach corner,SS TT FF,build/top/dcmp_$(corner).lib build/top/dcmp_$(corner).spef) \
+  build/top/dcmp.v $(foreach mode,func shift,build/top/dcmp_$(mode).sdc)
+
+build/top/abstract.sha256: build/top/final.odb FORCE
+	$(call stamp,flow/abstract_top.tcl $(call named_by,flow/abstract_top.tcl) build/top/final.odb build/top/final.spef \
+	  $(SLICE_VIEWS),threads $(THREADS))
+
+$(TOP_VIEWS) &: build/top/abstract.sha256
+	LEVEL=top BUILD_DIR=build/top openroad -exit -no_init -threads $(THREADS) flow/abstract_top.tcl \
+	  > build/top/reports/abstract.log 2>&1 || { tail -n 40 build/top/reports/abstract.log; exit 1; }
+
+.PHONY: views-top views picture-top
+views-top: $(TOP_VIEWS) build/top/final.odb
+views: views-slice views-top
+
+# The picture in the README is drawn from the top's GDS, with M2 to M7 only.
+picture-top: build/top/final.odb
+	$(PYTHON_EXE) flow/layout_picture.py --gds build/top/final.gds --lyp $(ASAP7)/KLayout/asap7.lyp \
+	  --layers '20/0:#4a78d0' '30/0:#d04a4a' '40/0:#3aa05a' '50/0:#e0a020' '60/0:#8a4ac0' '70/0:#30a0a0' \
+	  --width 800 --out runs/top_layout.png
+
 # SIGN-OFF
 # CI holds each level's constraints to its limits before routing: the slice on its placed database, and the top,
 # which CI does not place, on its netlist.
@@ -183,7 +213,7 @@ SIGNOFF_JOBS := 6
 
 .PHONY: function
 function:
-	signoff run signoff/dcmp.toml -j $(SIGNOFF_JOBS) --out build/ci/function --only lock,design,bench,mutants
+	signoff run signoff/dcmp.toml -j $(SIGNOFF_JOBS) --out build/ci/function --only lock,design,bench,coverage,mutants
 
 # MODEL
 # The committed cases must be what the model writes, and the model must decode them back to their images.
@@ -198,10 +228,9 @@ check-floorplan: build/slice/place.odb
 
 # The whole sign-off builds both levels to GDS and takes hours, so it stays out of CI.
 .PHONY: signoff
-signoff: views-slice
-	signoff run signoff/dcmp_slice.toml -j $(THREADS)
-	$(MAKE) abstract-slice build/top/final.odb
-	signoff run signoff/dcmp.toml -j $(THREADS)
+signoff: views
+	signoff run signoff/dcmp_slice.toml -j $(THREADS) --record
+	signoff run signoff/dcmp.toml -j $(THREADS) --record
 	$(MAKE) -k checks
 
 # OWN CHECKS

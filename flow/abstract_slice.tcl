@@ -28,6 +28,8 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
     write_verilog $build_dir/dcmp_slice.v
     foreach corner {SS TT FF} {
       file copy -force $build_dir/final.spef $build_dir/dcmp_slice_$corner.spef
+    # The copy keeps the source's date, which make would take for an output older than its inputs.
+    file mtime $build_dir/dcmp_slice_$corner.spef [clock seconds]
     }
   }
 

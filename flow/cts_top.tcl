@@ -65,6 +65,38 @@ foreach iterm [$clock_net getITerms] {
 $root_buffer setLocation [expr {$port_x + [ord::microns_to_dbu 2.0]}] $port_y
 $root_buffer setPlacementStatus PLACED
 
+# CLOCK GATES
+# The placer puts a clock gate near the logic of its enable, which can be far from the registers that it clocks: the
+# stream port's gates stood in the spine, 115 um from their 257 registers along the south edge, and their registers
+# were then clocked 140 ps late. Each gate goes to the centre of its registers before the tree is built, and
+# legalization then finds it a free site there.
+set gate_moves 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} continue
+  set x [expr {$sum_x / $count - [[$gate getMaster] getWidth] / 2}]
+  set y [expr {$sum_y / $count}]
+  lassign [$gate getLocation] gate_x gate_y
+  if {abs($x - $gate_x) + abs($y - $gate_y) > [ord::microns_to_dbu 10.0]} {
+    $gate setLocation $x $y
+    incr gate_moves
+  }
+}
+detailed_placement
+utl::info FLW 39 "$gate_moves clock gates moved to their registers"
+
 # REGISTER TREE
 # The tree is built from the root buffer's net. Nets behind clock gates get a tree only when they are named, and
 # the gates, which the tree builder clusters as macros, are grouped within 40 um as the registers are.

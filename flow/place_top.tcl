@@ -59,6 +59,127 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
+# PIX_READY DISTRIBUTION
+# pix_ready enters at the centre of the north edge and selects the head, pointer and valid flops of all 24 pixel
+# FIFOs along the north strip, about 700 loads over 480 um. Left to the resizer, its tree became a chain of long
+# resistive wires that took 550 ps from the pin to the far lanes. It is built here instead, as a clock tree would be:
+# a root buffer at the pin, a trunk of strong buffers along the strip east and west of it at most trunk_step apart,
+# and one leaf buffer for each leaf_width of the strip, which drives the loads there.
+set trunk_step 40.0
+set leaf_width 16.0
+
+proc is_plain_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# The loads that the port's buffers reach, and those buffers.
+proc buffered_loads {net} {
+  set loads {}
+  set buffers {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set current [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_plain_buffer $inst]} {
+        lappend buffers $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return [list $loads $buffers]
+}
+
+proc placed_buffer {block master name x y} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  [$inst findITerm Y] connect $net
+  set site [[$inst getMaster] getWidth]
+  $inst setLocation [expr {int($x) - $site / 2}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return [list $inst $net]
+}
+
+set ready_net [[$block findBTerm pix_ready] getNet]
+lassign [buffered_loads $ready_net] ready_loads ready_buffers
+foreach iterm $ready_loads {
+  $iterm disconnect
+}
+foreach inst $ready_buffers {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL" && $output ne $ready_net} {
+    odb::dbNet_destroy $output
+  }
+}
+
+# Loads by leaf, in strip order.
+set xs {}
+set ys {}
+foreach iterm $ready_loads {
+  lassign [$iterm getAvgXY] found x y
+  lappend xs $x
+  lappend ys $y
+}
+set left [tcl::mathfunc::min {*}$xs]
+set right [tcl::mathfunc::max {*}$xs]
+set strip_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+set width [ord::microns_to_dbu $leaf_width]
+set leaves {}
+foreach iterm $ready_loads x $xs y $ys {
+  dict lappend leaves [expr {($x - $left) / $width}] [list $iterm $x $y]
+}
+
+# Root at the pin, then trunk buffers east and west of it.
+lassign [[$block findBTerm pix_ready] getFirstPinLocation] found pin_x pin_y
+lassign [placed_buffer $block BUFx16f_ASAP7_75t_SL pix_ready_root $pin_x $strip_y] root root_net
+[$root findITerm A] connect $ready_net
+set step [ord::microns_to_dbu $trunk_step]
+set trunk [list [list $pin_x $root_net]]
+foreach {side limit} [list -1 $left 1 $right] {
+  set driver $root_net
+  set x $pin_x
+  set index 0
+  while {($side < 0 && $x - $step / 2 > $limit) || ($side > 0 && $x + $step / 2 < $limit)} {
+    set x [expr {$x + $side * $step}]
+    lassign [placed_buffer $block BUFx12f_ASAP7_75t_SL pix_ready_trunk_[expr {$side < 0 ? "w" : "e"}]$index \
+      $x $strip_y] buffer net
+    [$buffer findITerm A] connect $driver
+    lappend trunk [list $x $net]
+    set driver $net
+    incr index
+  }
+}
+
+# Each leaf buffer stands at its loads' centre and hangs on the nearest trunk buffer.
+dict for {leaf members} $leaves {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set nearest [lindex [lsort -integer -index 0 [lmap node $trunk {list [expr {abs([lindex $node 0] - $x)}] \
+    [lindex $node 1]}]] 0 1]
+  lassign [placed_buffer $block BUFx6f_ASAP7_75t_SL pix_ready_leaf_$leaf $x $y] buffer net
+  [$buffer findITerm A] connect $nearest
+  foreach member $members {
+    [lindex $member 0] connect $net
+  }
+}
+utl::info FLW 31 "pix_ready: [llength $ready_loads] loads, [llength $ready_buffers] buffers replaced by a root,\
+ [expr {[llength $trunk] - 1}] trunk and [dict size $leaves] leaf buffers"
+
 # REPAIR
 # repair_design leaves constant nets alone, and the func SDC holds the test inputs (scan_en, test_mode) at a
 # constant, so their trees would stay unbuffered for shift. Their case analysis is lifted for this repair and

@@ -116,7 +116,10 @@ proc nets_off {kind layers} {
   return [lmap net [clock_nets $kind] {expr {[off_layers $net $layers] ? $net : [continue]}}]
 }
 
+# The port budgets count from the register nearest the mean clock arrival, and the global route's estimates move
+# the arrivals, so the constraints are read again.
 estimate_parasitics -global_routing
+read_sdc constraints/dcmp_func.sdc
 report_corners $report "global route"
 
 # REPAIR AT GLOBAL ROUTE
@@ -196,6 +199,7 @@ write_spef $build_dir/route.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/route.spef
 }
+read_sdc constraints/dcmp_func.sdc
 report_corners $report "detailed route"
 tee -file $report -append {report_design_area}
 tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1}

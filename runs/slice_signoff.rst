@@ -1,22 +1,30 @@
 Slice sign-off run
 ==================
 
-We ran the whole sign-off, every check in both modes, on the routed slice that ``runs/slice_layout.rst`` describes:
+We ran the whole sign-off, every check in both modes, on the routed slice that ``runs/slice_layout.rst`` describes, rebuilt by ``make views-slice`` from an empty build folder with the RTL and scripts of commit 922085e:
 
 ::
 
-    signoff run signoff/dcmp_slice.toml -j 8 --out /var/cache/dcmp-build/slice_signoff
+    signoff run signoff/dcmp_slice.toml -j 4 --record
 
-``signoff/dcmp_slice.toml`` names ``build/slice/synth.v``, ``build/slice/final.odb`` and ``build/slice/final.gds`` under ``[files]``, and the tool writes the final netlist and extracts the parasitics itself. The design description ran all 12 bench runs (commit cb93dca), and the pending list was that of commit 98612e5, with ``record`` as the only slice row. The run took 18 minutes and was made without ``--record``.
+``signoff/dcmp_slice.toml`` names ``build/slice/synth.v``, ``build/slice/final.odb`` and ``build/slice/final.gds`` under ``[files]``, and the tool writes the final netlist and extracts the parasitics itself. The design description runs all 12 bench runs. The run took 22 minutes at 4 cores and wrote the slice's 17 figures to ``runs/signoff.csv``.
 
 Verdict
 -------
 
 ::
 
-    SIGNOFF OPEN dcmp_slice (not signed off): 27 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS dcmp_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Every check that judges the slice passed. ``record`` stays open because ``runs/signoff.csv`` has no row for ``dcmp_slice`` yet, and the run did not write one. Nothing else failed, so ``signoff/pending`` keeps only that row.
+The run before it, on the same database, ended ``SIGNOFF FAIL`` on ``record`` alone: it wrote the figures, and the tool then asked for the pending row ``dcmp_slice:record`` to be removed, since nothing failed under it. The row was removed and the run repeated. An earlier whole run of the previous build (commit 98612e5 scripts, without ``--record``) gave the same figures and ended ``SIGNOFF OPEN`` on ``record``.
+
+Per check, in the order the run finished them (seconds from its start)::
+
+    PASS  lock 0, placement 24, grid 30, size 38, structure 40, design 50, lvs 115, equiv 200, routing 248,
+          crossings 374, electrical 412, parasitics 416, corners 417, slack 417, power 532, ir 732, coverage 763,
+          exceptions 771, constrained 771, clocks 771, sdc 771, bench 784, macros 893, rtl 1074, drc 1116,
+          gatesim 1139, mutants 1341
+    N/A   rebuilt, frozen, antenna (the kit has no antenna rules), levels, goals, faults, record
 
 Figures
 -------

@@ -1,0 +1,72 @@
+Top level: closing setup after the clock tree
+=============================================
+
+The trial route (``runs/top_route.rst``) missed setup by 185 ps after the clock tree, on paths from ``pix_ready`` into the clock gates of the pixel FIFO heads. This record follows the changes that closed it, one cause at a time. The scratch runs used the slice views of the slice's clock-tree database and 6 threads, in a build folder of their own; the last row is ``make route-top`` at 8 threads on the views of the routed slice. Slack is setup at SS in ``func``.
+
+Gatherer and link input RTL
+---------------------------
+
+Commit ae0212f made ``pix_ready`` and ``strm_valid`` the last select ahead of plain flops: the head's clock gate opens on ``available``, a hold mux on ``pix_ready | ~head_valid`` keeps the head, the read pointer is formed for both values of ``pix_ready``, and the stream registers' gates open whenever a beat could be taken, with ``strm_valid`` selecting the beat or the old value. All 12 bench runs pass on it.
+
+After the clock tree the worst path still started at ``pix_ready``, now ending at ``head_valid``, -73.7 ps. At global route, before repair::
+
+    Startpoint: pix_ready (input port clocked by clk_core)
+    Endpoint: u_gatherer.gen_lane[9].head_valid_reg
+         625.0 1344.6 v input external delay       (reference register at 719.6 ps, late)
+    ...  175.5 slew  58.4 wire  _36084_/A  (BUFx12f)
+    ...  149.2 slew  49.1 wire  wire4160/A (BUFx16f)
+    ...  296.0 slew  98.2 wire  wire1320/A (BUFx16f)
+                            1907.3   data arrival time
+                            -172.9   slack (VIOLATED)
+
+Two causes show in it:
+
+- The resizer had built the net as a chain of long resistive wires: 552 ps from the pin to lane 9, 245 ps of it wire delay alone.
+- The port budgets count from the register nearest the mean clock arrival when the constraints are read (``at_mean_arrival``). The route stage read them on the clock-tree database, and the global route's estimates then moved that register to 719.6 ps (late), while the mean stayed near 634 ps. Sign-off reads the constraints on the final parasitics, so the stage saw about 85 ps that sign-off would not.
+
+Fixes
+-----
+
+- ``flow/place_top.tcl`` builds the ``pix_ready`` distribution itself, as a clock tree is built: a root buffer at the pin, a trunk of BUFx12f at most 40 um apart east and west along the north strip, and a BUFx6f for each 16 um of the strip driving its loads. The port's 48 loads (two a lane) are reached through a root, 9 trunk and 11 leaf buffers, and the pin-to-leaf delay at placement is 173 ps. Placement WNS went from -0.1 ps to +33.9 ps.
+- ``flow/route_top.tcl`` reads the constraints again after the global route's estimates and after the SPEF, so the reference register follows the mean.
+
+The next clock tree missed by -79.7 ps on ``strm_data`` into the stream registers, through hold buffers that the tree stage's hold repair had put there. The registers behind the two stream gates were clocked at up to 755 ps (``cts_clock.rpt``: registers 554.5 to 755.1 ps, window 545 to 645 ps). With ``strm_valid`` off their enables, the placer had put both gates beside their enable logic in the spine, at (268.7, 122.3) um, 115 um from their 257 registers along the south edge, and the delay buffers added to reach the target overshot once the gated nets were legalized and repaired.
+
+- ``flow/cts_top.tcl`` moves each clock gate to the centre of its registers before the tree is built (171 of 261 gates moved more than 10 um) and legalizes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Clock tree WNS / TNS (ps)
+     - Registers at SS (ps)
+     - Global route, repaired
+   * - Trial route (``runs/top_route.rst``)
+     - before the RTL change
+     - -160.4 / -2,792
+     - 561 to 617
+     - -184.9
+   * - Scratch
+     - RTL change (ae0212f)
+     - -73.7 / -1,202
+     -
+     - -172.9 before repair; repair stalled on ``pix_ready`` and was stopped
+   * - Scratch
+     - with the ``pix_ready`` tree
+     - -79.7 / -874 (``strm_data``)
+     - 554.5 to 755.1
+     - -86.0 before repair (constraints read again)
+   * - Scratch
+     - with the gates at their registers
+     - +5.3 / 0
+     - 560.9 to 630.9
+     - not run
+   * - ``make route-top``
+     - all three, slice views of the routed slice
+     - +7.6 / 0
+     - 559.4 to 656.7
+     - -2.9 / -8.1 (SS), hold -7.0 (FF)
