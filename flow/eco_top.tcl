@@ -12,11 +12,25 @@ foreach corner {SS FF} {
 read_db $build_dir/route.odb
 set block [ord::get_db_block]
 
+# NET NAMES
+# A SPEF reader takes NAME:N for pin N of instance NAME when such an instance exists, so a net that shares its name
+# with an instance loses its parasitics (the pix_ready buffers of the place stage and their nets). Such nets get a
+# suffix before the database is extracted again.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+
 # PARASITICS AND CONSTRAINTS
 # Read in the order that sign-off reads them, so that the port budgets count from the same registers. Nets that
 # the ECO adds or changes are estimated until the next extraction, clock nets on M6 as in the tree stage.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_input.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $build_dir/eco_input.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/dcmp_func.sdc
@@ -40,6 +54,9 @@ proc report_corners {report stage} {
 
 set report $build_dir/reports/eco.rpt
 file delete $report
+set channel [open $report a]
+puts $channel "nets renamed apart from instances: $renamed"
+close $channel
 report_corners $report "routed"
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -violators}
 
@@ -50,6 +67,123 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# CLOCK BALANCE
+# The tree stage balances the clock on placement estimates with M6's wire, and the leaf nets are then routed on
+# M2 to M4. Branches with long leaves come out late: on the first routed run the stream port's 513 registers
+# behind two clock gates arrived 70 to 113 ps after the mean at SS, which breaks the port-register skew of 5% of
+# the period and the 645 ps end of the insertion window. Every clock gate whose registers arrive more than
+# late_ps after the mean gets a stronger gate (ICGx3), a BUFx16f driving it, and stronger buffers below it. A leaf
+# net whose registers arrive below early_ps gets one delay buffer in front of them.
+set late_ps 30.0
+set early_ps 550.0
+
+proc ss_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk_core SS]} {
+    return ""
+  }
+  return [expr {1e12 * [dict get $times clk_core SS]}]
+}
+
+proc mean_ss_arrival {} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  return [expr {1e12 * [dict get $means SS]}]
+}
+
+proc clock_buffers_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach pin [get_pins -quiet -of_objects $current -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        lappend found $cell
+        lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      }
+    }
+  }
+  return $found
+}
+
+proc gate_registers {gate} {
+  set pins {}
+  set queue [list [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $pin is_register_clock]} {
+        lappend pins $pin
+      } elseif {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc stronger {cell} {
+  set name [get_property $cell ref_name]
+  foreach {pattern master} {^ICGx[12]_ ICGx3_ASAP7_75t_R ^BUFx[2-8]_ BUFx12f_ASAP7_75t_L ^BUFx12_ BUFx16f_ASAP7_75t_L
+    ^BUFx12f_ BUFx16f_ASAP7_75t_L} {
+    if {[regexp $pattern $name]} {
+      replace_cell $cell $master
+      return 1
+    }
+  }
+  return 0
+}
+
+# The platform bars clock gates from the resizer, so ICGx3 is let in for this step alone.
+unset_dont_use [get_lib_cells */ICGx3_ASAP7_75t_R]
+sta::worst_slack_cmd max
+set mean [mean_ss_arrival]
+set channel [open $report a]
+puts $channel [format "clock balance: mean register arrival %.1f ps at SS" $mean]
+set strengthened 0
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set pins [gate_registers $gate]
+  if {![llength $pins]} continue
+  set arrivals [lsearch -all -inline -not -exact [lmap pin $pins {ss_arrival $pin}] ""]
+  if {![llength $arrivals]} continue
+  set group [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  if {$group - $mean <= $late_ps} continue
+  set clock_net [get_nets -of_objects [get_pins -of_objects $gate -filter "name==CLK"]]
+  set driver [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction==output"]]
+  set cells [concat [list $gate $driver] [clock_buffers_below [get_nets -of_objects [get_pins -of_objects $gate \
+    -filter "direction==output"]]]]
+  foreach cell $cells {
+    incr strengthened [stronger $cell]
+  }
+  sta::worst_slack_cmd max
+  set after [lsearch -all -inline -not -exact [lmap pin $pins {ss_arrival $pin}] ""]
+  puts $channel [format "  %-48s %4d registers, mean %.1f -> %.1f ps" [get_full_name $gate] [llength $pins] $group \
+    [expr {[tcl::mathop::+ {*}$after] / [llength $after]}]]
+}
+set early_nets {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+  set arrival [ss_arrival $pin]
+  if {$arrival ne "" && $arrival < $early_ps} {
+    dict lappend early_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set_dont_use [get_lib_cells */ICGx3_ASAP7_75t_R]
+set delayed 0
+dict for {net pins} $early_nets {
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+    -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed]]
+  [[$buffer findITerm A] getNet] setSigType CLOCK
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  incr delayed
+}
+sta::worst_slack_cmd max
+puts $channel [format "clock balance: %d cells strengthened, %d early leaf nets delayed, mean now %.1f ps" \
+  $strengthened $delayed [mean_ss_arrival]]
+close $channel
 
 # SLEW AND LOAD
 # The routed parasitics show slews that the global route's estimates did not, on long nets along the strips. They
@@ -84,22 +218,31 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_pa
 }
 set left {}
 set index 0
+# An endpoint that needs more than the longest cell gets a chain of up to three, the last one chosen for the rest.
 foreach endpoint $endpoints {
   lassign $endpoint pin slack
   set needed [expr {$margin - $slack}]
-  set chosen ""
-  foreach {cell fast slow} $delay_cells {
-    if {$fast >= $needed} {
-      set chosen $cell
-      break
+  set chain {}
+  set slow_total 0.0
+  while {$needed > 0 && [llength $chain] < 3} {
+    set chosen ""
+    foreach {cell fast slow} $delay_cells {
+      set chosen [list $cell $fast $slow]
+      if {$fast >= $needed} break
     }
+    lassign $chosen cell fast slow
+    lappend chain $cell
+    set slow_total [expr {$slow_total + $slow}]
+    set needed [expr {$needed - $fast}]
   }
-  if {$chosen eq "" || [$pin is_top_level_port] || [get_property $pin slack_max] < $slow + 20.0} {
+  if {$needed > 0 || [$pin is_top_level_port] || [get_property $pin slack_max] < $slow_total + 20.0} {
     lappend left [format "%s %.1f ps" [get_full_name $pin] $slack]
     continue
   }
-  insert_buffer -buffer_cell $chosen -load_pins [list $pin] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  incr index
+  foreach cell $chain {
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+  }
 }
 set channel [open $report a]
 puts $channel "hold endpoints below $margin ps: [llength $endpoints], delay cells added: $index"
