@@ -71,11 +71,12 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n frame_sync}]
 set_false_path -hold -from [get_ports {rst_core_n frame_sync}]
 
-# rst_core_n also drops strm_ready through one gate, so that no beat is taken while the core is held in reset. That
-# path ends at a port whose 2,000 ps shift budget lies outside the block, and the timer subtracts the output delay
-# from a max delay, so this path gets the 1,250 ps inside the block plus the port's 2,000 ps outside. In functional
-# mode the port's 560 ps leave it 690 ps inside, which the bound above already gives.
-set_max_delay 3250 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports strm_ready]
+# rst_core_n also drops strm_ready through one gate, so that no beat is taken while the core is held in reset. During
+# shift the tester holds rst_core_n released, since test_mode passes it around its synchronizers and a reset would
+# clear the shifted state, so that gate cannot change strm_ready in this mode. The path ends at a port whose 2,000
+# ps shift budget exceeds the 1,250 ps bound above, which no layout can meet, so it alone is false here. In
+# functional mode the bound above times it (690 ps inside the block).
+set_false_path -from [get_ports rst_core_n] -to [get_ports strm_ready]
 
 # CLOCK DOMAIN CROSSINGS
 # hclk and clk_core stay asynchronous during shift. Every path between them is bounded to one clk_core period and
