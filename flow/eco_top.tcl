@@ -60,10 +60,22 @@ close $channel
 report_corners $report "routed"
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -violators}
 
-# Every instance's master before the ECO, so that new and resized cells are known afterwards.
+# Every instance's master and every net's pins before the ECO, so that new and resized cells, and nets whose pins
+# changed, are known afterwards. The resizer also removes buffers, which joins their nets into one.
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 remove_fillers
 global_route -start_incremental
@@ -290,16 +302,25 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The nets of new and resized cells lose their old wires, and the router connects them again.
+# The nets of new and resized cells, and every net whose pins changed, lose their old wires, and the router
+# connects them again.
 set rewired {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rewired [$net getName]]} continue
-    dict set rewired [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set rewired [$net getName] $net
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rewired [$net getName]]} continue
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    dict set rewired [$net getName] $net
+  }
+}
+dict for {name net} $rewired {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
