@@ -2,6 +2,31 @@ source flow/platform.tcl
 set build_dir $::env(BUILD_DIR)
 set slice_dir [file join [file dirname $build_dir] slice]
 
+# NET NAMES AND PARASITICS
+# A SPEF reader takes NAME:N for pin N of instance NAME when such an instance exists, so a net that shares its name
+# with an instance loses its parasitics (the pix_ready buffers of the place stage and their nets). A session of its
+# own gives such nets a suffix, writes the database, and only then extracts it, since extraction drops the router's
+# patches from the database in memory and the ECO's router would then see every net without them.
+if {[info exists ::env(ECO_PREPARE)]} {
+  read_db $build_dir/route.odb
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  write_db $build_dir/eco_input.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_input.spef
+  set channel [open $build_dir/reports/eco.rpt w]
+  puts $channel "nets renamed apart from instances: $renamed"
+  close $channel
+  exit
+}
+exec env ECO_PREPARE=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+
 # DESIGN
 define_corners SS FF
 foreach corner {SS FF} {
@@ -9,26 +34,12 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/route.odb
+read_db $build_dir/eco_input.odb
 set block [ord::get_db_block]
-
-# NET NAMES
-# A SPEF reader takes NAME:N for pin N of instance NAME when such an instance exists, so a net that shares its name
-# with an instance loses its parasitics (the pix_ready buffers of the place stage and their nets). Such nets get a
-# suffix before the database is extracted again.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
 
 # PARASITICS AND CONSTRAINTS
 # Read in the order that sign-off reads them, so that the port budgets count from the same registers. Nets that
 # the ECO adds or changes are estimated until the next extraction, clock nets on M6 as in the tree stage.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_input.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/eco_input.spef
 }
@@ -53,10 +64,6 @@ proc report_corners {report stage} {
 }
 
 set report $build_dir/reports/eco.rpt
-file delete $report
-set channel [open $report a]
-puts $channel "nets renamed apart from instances: $renamed"
-close $channel
 report_corners $report "routed"
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -violators}
 
@@ -328,8 +335,9 @@ set channel [open $report a]
 puts $channel "new or resized cells: [llength $changed], nets routed again: [dict size $rewired]"
 close $channel
 
-# FILL AND DETAILED ROUTE
-filler_placement $fill_cells
+# DETAILED ROUTE
+# The top is filled in the final stage, after routing, as in the route stage: fill cells put in here, under the
+# routed wires, left the router a million violations in its first pass.
 global_connect
 check_placement -verbose -report_file_name $build_dir/reports/eco_check_placement.rpt
 
