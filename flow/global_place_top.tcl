@@ -43,38 +43,6 @@ check_constraints $build_dir/reports/check_setup.rpt ""
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-# STREAM REGISTER FENCE
-# The stream registers belong at the south pins (the beat register and its skid entry, named u_link_in.* and, for
-# the beat that leaves the unit, beat_data* and beat_first*). Left free, the placer pulled part of them into the
-# spine beside the distributor that reads them, 120 um from the pins and from the rest of their clock gate's
-# registers, so that the gate's tree spanned the slice row and its registers were clocked up to 100 ps late. A fence
-# over the south strip, between the core's lower edge and the south slice row, holds them there.
-set core [$block getCoreArea]
-set strip_top [$core yMax]
-set strip_left [$core xMax]
-set strip_right [$core xMin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
-    set strip_left [expr {min($strip_left, [[$inst getBBox] xMin])}]
-    set strip_right [expr {max($strip_right, [[$inst getBBox] xMax])}]
-  }
-}
-set stream_region [odb::dbRegion_create $block stream_registers]
-$stream_region setRegionType INCLUSIVE
-odb::dbBox_create $stream_region $strip_left [$core yMin] $strip_right $strip_top
-set stream_group [odb::dbGroup_create $stream_region stream_registers]
-set fenced 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_link_in.* $name] || [string match beat_data* $name] || [string match beat_first* $name]} {
-    $stream_group addInst $inst
-    incr fenced
-  }
-}
-utl::info FLW 41 [format "%d stream cells fenced to the south strip, %.2f um high" $fenced \
-  [ord::dbu_to_microns [expr {$strip_top - [$core yMin]}]]]
-
 # GLOBAL PLACEMENT
 # The global placer takes padding only for all cells alike, so every cell gets one site on each side here.
 # Legalization pads just the masters with five or more signal pins.
