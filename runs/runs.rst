@@ -62,6 +62,46 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - -
      - -
      - scratch run, ``runs/top_route.rst``
+   * - Slice, whole flow from an empty build folder (sign-off, ``--record``)
+     - +70.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 7,435, 57.2%
+     - ``make views-slice``, commit 922085e; ``SIGNOFF PASS``, ``runs/slice_signoff.rst``
+   * - Top, clock tree (make, 8 threads)
+     - +7.6
+     - 0
+     - -2.0 (SS)
+     - -
+     - -
+     - 5,020 of its own
+     - ``make views-top``, scripts of commit 6759a9b, ``runs/top_closure.rst``
+   * - Top, global route after repair
+     - -2.9
+     - -8.1
+     - -7.0
+     - 0
+     - -
+     - -
+     - same run
+   * - Top, detailed route, extracted
+     - +46.2
+     - 0
+     - -58.5
+     - 0
+     - 0
+     - 5,066 of its own, 83% of the rows
+     - same run, ``runs/top_signoff.rst``
+   * - Top, ECO and final, one session a corner
+     - -38.8
+     - -97.9
+     - -34.9
+     - -
+     - 177 (router); 800 V8 markers (sign-off DRC)
+     - 5,222 of its own
+     - same run; ``SIGNOFF FAIL``, ``runs/top_signoff.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 
