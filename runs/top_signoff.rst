@@ -89,7 +89,10 @@ Own checks on the same databases (``make -k checks``)
 - Rules: the top's padding (10,661 padded cells) and reserved M7 tracks (2,556 tracks, none used) pass; the clock layers fail, 3,404 trunk shapes off M6 and M7 and 103 leaf shapes off M2 to M4 (``runs/clock_layers.rst`` for the slice's cause).
 - Outline: top 23.5% utilization of its own cells outside the slices, aspect 1.78, channels 4.32 um; slice 57.2%.
 - Vt mix: SLVT 0.3% over all levels (slice 0.3%, top 0.5%), against 32%.
-- Scan shift: the slice's 4 chains pass; the top's 40 chains (41,423 scan flops, 117 to 1,065 a chain) and flat timing: see the README for the run's result.
+- Scan shift: every chain of the routed netlists, the slice's 4 and the block's 40 (41,423 scan flops, 117 to 1,065 a chain, 21 of them inverting), flushed with zeros and ones and shifted 256 pattern bits: pass.
+- Four-state simulation: no unknown control output after 3 resets: pass.
+- Flat timing (both levels' final netlists and SPEF, one session a mode and corner): func SS setup -30.3 ps (TNS -64.9 ps) and hold -2.9 ps; func FF hold -32.6 ps (TNS -536.2 ps); shift SS setup +559.3 ps, hold -2.9 ps; shift FF hold -32.6 ps. The worst paths are the top's, into the stream registers (``half_data[66]`` to ``beat_data[10]`` at FF).
+- Clock insertion, flat at SS: 535.0 to 681.3 ps, 1,333 of 41,380 pins outside 545 to 645 ps. 635 pins of slice 4 and 629 of slice 0 lie at 535.0 to 571.4 ps (the other slices 548.5 to 610.7 ps): the west column's trunk came out faster once routed than the tree stage estimated, and the ECO delays only the top's own early leaves. The rest are the late stream registers.
 
 What follows
 ------------

@@ -40,8 +40,10 @@ The RTL is frozen at commit ae0212f ([runs/rtl_freeze.rst](runs/rtl_freeze.rst))
 | Padding of cells with 5 or more signal pins | none closer | 0 at both levels (10,661 padded cells at the top) | `make checks`, `signoff` placement |
 | Reserved M7 tracks at the top | no wire, landing or power shape on them | 0 of 2,556 tracks used | `make checks` |
 | SLVT share | at most 32% | slice 0.3%, top 0.5%, all levels 0.3% | `make checks` (`check-vt`) |
-| Scan | at most 2,000 flops a chain, shift through every chain | 40 chains of 117 to 1,065 flops (41,423 scan flops); slice chains shift clean | `make checks` (`scan-shift`) |
-| Clock insertion, flat, SS | 545 to 645 ps | registers 559 to 657 ps after the tree; after the ECO the stream registers reach 680 ps | `make views-top` (`cts_clock.rpt`, ECO report) |
+| Scan | at most 2,000 flops a chain, shift through every chain | 40 chains of 117 to 1,065 flops (41,423 scan flops), every chain flushed with zeros and ones and shifted 256 pattern bits in the routed netlists of both levels | `make checks` (`scan-shift`) |
+| Four-state simulation after reset | no unknown control output | none (3 resets, 1,875 clk_core samples) | `make checks` (`sim-four-state`), also in CI |
+| Flat timing across the levels, final netlists and SPEF | slack at least 0 | func: setup -30.3 ps (TNS -64.9 ps) at SS, hold -32.6 ps (TNS -536 ps) at FF; shift: setup +559.3 ps, hold -32.6 ps at FF; the worst paths are the top's stream registers | `make checks` (`flat-timing`) |
+| Clock insertion, flat, SS | 545 to 645 ps at every register and SRAM clock pin | 535.0 to 681.3 ps; 1,333 of 41,380 pins outside: 1,264 in slices 0 and 4 (535.0 to 571.4 ps, the west column's trunk), the rest the stream registers. After the tree alone the top's registers were 559 to 657 ps | `make checks` (`flat-timing`), `cts_clock.rpt` |
 
 
 Closed and open
@@ -61,7 +63,7 @@ Open:
 - The top is not signed off. Its whole run failed on slack (setup -38.3 ps, hold -32.6 ps), clock port skew (106 ps against 62.5), slew (143 pins), IR drop (2.80% against 2%) and DRC (800 markers in the M8 to M9 via arrays). The cause of the first three is one: part of the stream registers is placed in the spine, away from the south pins, so their clock arrives late and their hold repair costs setup. A fence over the south strip failed placement and was taken out; the loop through the distributor that pulls them north needs a placement region that admits other cells or an RTL pipeline stage. Every failure is in `signoff/pending` with its figure.
 - The top's ECO leaves 177 router violations and worsened setup by adding hold cells; it needs a second round on the single-corner timing that sign-off uses.
 - Clock trunks leave their layers at both levels (slice 244 shapes, top 3,404). The cause in the slice is the detailed router's short cuts, and routing the trunks in a pass of their own needs a session of its own ([runs/clock_layers.rst](runs/clock_layers.rst)).
-- The flat clock-insertion window of 545 to 645 ps holds after the tree (559 to 657 ps, the 12 ps over being the stream registers) but not after the ECO, where those registers reach 680 ps.
+- The flat clock-insertion window of 545 to 645 ps is missed on 1,333 of 41,380 pins (535.0 to 681.3 ps): part of slices 0 and 4, whose trunk from the west comes out faster once routed than the tree stage estimated, and the stream registers. Flat timing misses where the top does (setup -30.3 ps, hold -32.6 ps), on the top's stream registers.
 - Mutant survivors that no test can see at the ports under the specification: slice 0, 16, 22, 29 and 94; top 4, 13 and 31. Survivor 31 is new with this RTL: with both input entries of a slice full no credit is out, so no beat arrives to be captured. Each was traced, none proved equivalent.
 - The slice's worst slew is 318.7 ps at FF against 320 ps, a margin of 1.3 ps.
 - The placed cell count (254,442 without taps and fill) is above the requirements' estimate of about 215,000. Synthesis already gives 230,268 cells (8 x 25,785 + 23,988); the tree, repair and hold cells add the rest, 2,303 of them the top ECO's hold cells.
