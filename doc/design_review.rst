@@ -51,12 +51,12 @@ The plan had one review round before design work. It read only the requirements 
      - A slice's eight lane SRAMs draw 10 mW in about 100 by 42 um. With one-point feeds on a 50 um bump grid this scaled to about 2.9% at the top alone. M7 cannot take a wide strap, because its next width after 0.032 um is 0.16 um, which covers a reserved track.
      - Medium
      - Bumps on a grid of 40 um or less over the SRAM rows, each fed over its pad footprint, and only minimum-width landings on M7. The top's drop is checked with a placed slice's power.
-     - ``signoff run --only ir`` at both levels in the first full pass, with the feed points stated in the configuration
+     - The whole sign-off runs of both levels (``runs/slice_signoff.rst``, ``runs/top_signoff.rst``), with the feed points stated in the configuration: the slice reads 0.39% against its 1%, the top 2.21% (VDD) and 2.80% (VSS) against its 2%, so the finding still stands at the top and is open in the pending list
    * - R9. The cell ceilings allow far more than the plan
      - The size check allows 1.5 times the locked cell count, which is already twice each estimate, so a slice of 75,000 cells would pass.
      - Medium
      - No change. The ceilings stay at twice the estimate because synthesis settings alone move the count by half. Area is held by the slice outline, fixed at RTL freeze from 52% utilization, and the README reports the placed cells of every level against the planned size (about 280,000 since the trial synthesis).
-     - The outline goal on ``die_area_um2`` from RTL freeze, and the README's cell table
+     - The outline goal on ``die_area_um2`` from RTL freeze (``runs/rtl_freeze.rst``: slice die 115.344 x 115.560 um), and the README's cell table (254,442 placed cells without taps and fill)
 
 Second reading
 --------------
