@@ -332,8 +332,9 @@ proc find_branches {root} {
 }
 
 # A group's first delay buffers are counted at 30 ps each, which is more than any of them adds, and later ones
-# from the delay that a buffer added in the same place in the pass before. Every group so ends within half a buffer
-# of its target.
+# from the delay that a buffer added in the same place in the pass before, but never below 15 ps, the least that a
+# BUFx4 adds at SS. With a floor of 5 ps, a group whose first buffers had not yet moved its estimate took eight more
+# in one pass and ended 150 ps past its target.
 proc pad_to_targets {groups passes} {
   global step
   set last {}
@@ -347,7 +348,7 @@ proc pad_to_targets {groups passes} {
       set now [uplevel #0 $measure]
       if {[dict exists $last $name]} {
         lassign [dict get $last $name] before count
-        dict set units $name [expr {max(5.0, ($now - $before) / $count)}]
+        dict set units $name [expr {max(15.0, ($now - $before) / $count)}]
         dict unset last $name
       }
       if {[dict exists $units $name]} {

@@ -70,3 +70,26 @@ Results
      - +7.6 / 0
      - 559.4 to 656.7
      - -2.9 / -8.1 (SS), hold -7.0 (FF)
+
+After the first whole sign-off run
+----------------------------------
+
+The sign-off run of ``runs/top_signoff.rst`` failed on the stream registers' late clock, and the flat check found the registers of other gates late in other runs (the stream gates' 755 ps in the second scratch tree above, gatherer registers at 760 ps in a later one). Two causes were found and each fix judged at the clock tree, in scratch runs from the make build's power-grid database at 6 and 8 threads:
+
+- Part of the stream registers is placed in the spine beside the distributor, away from the pins and from the rest of their gate's registers. ``flow/global_place_top.tcl`` now moves every stream register that lies above the south strip straight down into it after global placement (56 cells in the scratch run); legalization finds them sites. A fence over the strip was tried first and failed legalization on 1,504 repair buffers (DPL-0036).
+- The delay padding of ``flow/cts_top.tcl`` counted a later delay buffer at the delay that the buffers of the pass before had added, with a floor of 5 ps. A group whose first buffers had not yet moved its estimate then took up to eight more in one pass and ended about 150 ps past its target. The floor is now 15 ps, the least that a BUFx4 adds at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch run
+     - Clock tree WNS / TNS (ps)
+     - Registers at SS (ps)
+   * - Stream registers moved into the strip, floor 5 ps
+     - +10.8 / 0
+     - 560.6 to 754.8 (gatherer lanes 21 to 23 late)
+   * - Both fixes
+     - +10.8 / 0
+     - 560.6 to 631.9, mean 589.6; slice pins 328.3 to 330.0 (576 to 578 flat)
+
+With both, every register lies inside 545 to 645 ps after the tree. The make build whose figures the README gives predates them; the layout with them has not been routed yet.
