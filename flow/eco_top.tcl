@@ -199,9 +199,33 @@ dict for {net pins} $early_nets {
   [[$buffer findITerm Y] getNet] setSigType CLOCK
   incr delayed
 }
+# A slice's registers lie slice_insertion behind its clock pin (the routed slice's mean at SS). A slice pin whose
+# registers would arrive below early_ps + 10 ps gets BUFx4 delay buffers in front of it, one for each 20 ps short
+# and three at most. In the first routed build the west column's trunk came out faster than the tree stage had
+# estimated, and slices 0 and 4 reached 535 ps.
+set slice_insertion 247.8 ;# as in flow/cts_top.tcl
+set slice_delays 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [sta::find_pin "[$inst getName]/clk_core"]
+  if {$pin eq "NULL"} continue
+  set arrival [ss_arrival $pin]
+  if {$arrival eq ""} continue
+  set short [expr {$early_ps + 10.0 - ($arrival + $slice_insertion)}]
+  set count [expr {$short > 0 ? min(3, int(ceil($short / 20.0))) : 0}]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] \
+      -buffer_name eco_slice_delay_$slice_delays -net_name eco_slice_delay_net_$slice_delays]]
+    [[$buffer findITerm A] getNet] setSigType CLOCK
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    incr slice_delays
+  }
+  puts $channel [format "  %-28s flat mean %.1f ps, %d delay buffers" [$inst getName] \
+    [expr {$arrival + $slice_insertion}] $count]
+}
 sta::worst_slack_cmd max
-puts $channel [format "clock balance: %d cells strengthened, %d early leaf nets delayed, mean now %.1f ps" \
-  $strengthened $delayed [mean_ss_arrival]]
+puts $channel [format "clock balance: %d cells strengthened, %d early leaf nets delayed, %d slice delay buffers, mean now %.1f ps" \
+  $strengthened $delayed $slice_delays [mean_ss_arrival]]
 close $channel
 
 # SLEW AND LOAD
