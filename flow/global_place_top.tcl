@@ -70,33 +70,6 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
 
-# STREAM REGISTERS AT THE SOUTH PINS
-# The stream registers belong at the south pins: the beat register and its skid entry, named u_link_in.* and, for
-# the beat that leaves the unit, beat_data* and beat_first*. The placer pulls some of them into the spine beside the
-# distributor that reads them, 120 um from the pins and from the rest of their clock gate's registers, and the gate's
-# tree then spans the slice row (about 100 ps late at SS once routed). Those that lie above the south strip are moved
-# straight down into it here, and legalization finds them sites. A fence over the strip does not serve: it keeps
-# every other cell out, and legalization then failed on 1,504 repair buffers (DPL-0036).
-set core [$block getCoreArea]
-set strip_top [$core yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
-  }
-}
-set pulled 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_link_in.* $name] || [string match beat_data* $name] || [string match beat_first* $name]} {
-    lassign [$inst getLocation] x y
-    if {$y + [[$inst getMaster] getHeight] > $strip_top} {
-      $inst setLocation $x [expr {$strip_top - [[$inst getMaster] getHeight]}]
-      incr pulled
-    }
-  }
-}
-utl::info FLW 42 "$pulled stream cells moved into the south strip"
-
 # SCAN CHAINS
 if {[file exists flow/scan_stitch.tcl]} {
   source flow/scan_stitch.tcl

@@ -10,7 +10,7 @@ The design is described in [doc/spec.rst](doc/spec.rst), its ports and registers
 Status
 ------
 
-The RTL is frozen at commit ae0212f ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The figures below come from one build of both levels from an empty build folder with the scripts of commit 6759a9b (top) and 922085e (slice), at 8 threads, unless a row names another run. Three later changes to the top's scripts (stream registers moved to the south pins, a floor on the tree's delay padding, delay at early slice clock pins) were judged at the clock tree in scratch runs ([runs/top_closure.rst](runs/top_closure.rst)) and are not yet in a routed build. `make ci` passed on a clean clone of commit 7de1120 in 9 minutes 24 seconds, with an empty HOME and no other variables than PATH.
+The RTL is frozen at commit ae0212f ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The figures below come from one build of both levels from an empty build folder with the scripts of commit 6759a9b (top) and 922085e (slice), at 8 threads, unless a row names another run. Two later changes to the top's scripts (a floor on the tree's delay padding, delay at early slice clock pins) are not yet in a routed build; a third, the stream registers moved to the south pins, gave a clean clock tree in a scratch run but a global route that did not converge, and was taken out again ([runs/top_closure.rst](runs/top_closure.rst)). `make ci` passed on a clean clone of commit 7de1120 in 9 minutes 24 seconds, with an empty HOME and no other variables than PATH.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
