@@ -92,4 +92,4 @@ The sign-off run of ``runs/top_signoff.rst`` failed on the stream registers' lat
      - +10.8 / 0
      - 560.6 to 631.9, mean 589.6; slice pins 328.3 to 330.0 (576 to 578 flat)
 
-With both, every register lies inside 545 to 645 ps after the tree. A make build with both (and the ECO's delay at early slice clock pins) reached the same tree figures (WNS +10.8 ps, registers 560.6 to 631.9 ps), but its global route did not converge: the router was still ripping up after 21 extra rounds and 27 minutes, where the build before needed 4 rounds, so the run was stopped. The stream registers moved into the 4.32 um strip crowd it, and their 256 beat outputs all leave it for the spine. The move was therefore taken out of ``flow/global_place_top.tcl`` again; the padding floor and the slice-pin delay stay. With the floor alone, ``make route-top`` on the scripts of commit 446fa7b reached a tree of WNS +7.6 ps, TNS 0, registers 559.4 to 633.7 ps at SS (656.7 ps with the 5 ps floor), and slice pins 339.6 to 341.3 ps. Holding the stream registers at the pins needs a taller south strip, room for their outputs in the channels, or a register stage on the ``beat_take`` loop between them and the distributor.
+With both, every register lies inside 545 to 645 ps after the tree. A make build with both (and the ECO's delay at early slice clock pins) reached the same tree figures (WNS +10.8 ps, registers 560.6 to 631.9 ps), but its global route did not converge: the router was still ripping up after 21 extra rounds and 27 minutes, where the build before needed 4 rounds, so the run was stopped. The stream registers moved into the 4.32 um strip crowd it, and their 256 beat outputs all leave it for the spine. The move was therefore taken out of ``flow/global_place_top.tcl`` again; the padding floor and the slice-pin delay stay. With the floor alone, ``make route-top`` on the scripts of commit 446fa7b reached a tree of WNS +7.6 ps, TNS 0, registers 559.4 to 633.7 ps at SS (656.7 ps with the 5 ps floor), and slice pins 339.6 to 341.3 ps. Its route stage: global route repaired to setup +1.1 ps and hold 0.0 ps at both corners, detailed routing with 0 violations after 5 rounds, and after extraction setup +59.0 ps at SS and hold -17.2 ps (SS) and -45.2 ps (FF, TNS -11,672 ps), against +46.2, -14.1 and -58.5 ps in the recorded build. The ECO, final stage and sign-off of this database were still to run when this was written. Holding the stream registers at the pins needs a taller south strip, room for their outputs in the channels, or a register stage on the ``beat_take`` loop between them and the distributor.
