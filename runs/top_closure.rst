@@ -92,4 +92,12 @@ The sign-off run of ``runs/top_signoff.rst`` failed on the stream registers' lat
      - +10.8 / 0
      - 560.6 to 631.9, mean 589.6; slice pins 328.3 to 330.0 (576 to 578 flat)
 
-With both, every register lies inside 545 to 645 ps after the tree. A make build with both (and the ECO's delay at early slice clock pins) reached the same tree figures (WNS +10.8 ps, registers 560.6 to 631.9 ps), but its global route did not converge: the router was still ripping up after 21 extra rounds and 27 minutes, where the build before needed 4 rounds, so the run was stopped. The stream registers moved into the 4.32 um strip crowd it, and their 256 beat outputs all leave it for the spine. The move was therefore taken out of ``flow/global_place_top.tcl`` again; the padding floor and the slice-pin delay stay. With the floor alone, ``make route-top`` on the scripts of commit 446fa7b reached a tree of WNS +7.6 ps, TNS 0, registers 559.4 to 633.7 ps at SS (656.7 ps with the 5 ps floor), and slice pins 339.6 to 341.3 ps. Its route stage: global route repaired to setup +1.1 ps and hold 0.0 ps at both corners, detailed routing with 0 violations after 5 rounds, and after extraction setup +59.0 ps at SS and hold -17.2 ps (SS) and -45.2 ps (FF, TNS -11,672 ps), against +46.2, -14.1 and -58.5 ps in the recorded build. The ECO, final stage and sign-off of this database were still to run when this was written. Holding the stream registers at the pins needs a taller south strip, room for their outputs in the channels, or a register stage on the ``beat_take`` loop between them and the distributor.
+With both, every register lies inside 545 to 645 ps after the tree. A make build with both (and the ECO's delay at early slice clock pins) reached the same tree figures (WNS +10.8 ps, registers 560.6 to 631.9 ps), but its global route did not converge: the router was still ripping up after 21 extra rounds and 27 minutes, where the build before needed 4 rounds, so the run was stopped. The stream registers moved into the 4.32 um strip crowd it, and their 256 beat outputs all leave it for the spine. The move was therefore taken out of ``flow/global_place_top.tcl`` again; the padding floor and the slice-pin delay stay. With the floor alone, ``make route-top`` on the scripts of commit 446fa7b reached a tree of WNS +7.6 ps, TNS 0, registers 559.4 to 633.7 ps at SS (656.7 ps with the 5 ps floor), and slice pins 339.6 to 341.3 ps. Its route stage: global route repaired to setup +1.1 ps and hold 0.0 ps at both corners, detailed routing with 0 violations after 5 rounds, and after extraction setup +59.0 ps at SS and hold -17.2 ps (SS) and -45.2 ps (FF, TNS -11,672 ps), against +46.2, -14.1 and -58.5 ps in the recorded build. Its ECO strengthened 95 clock cells (the stream gates' registers from 634.3 to 584.0 ps at SS against a mean of 570.8 ps), delayed 61 early leaf nets and put one delay buffer ahead of each of slices 0, 2, 4 and 6 (flat means 553.5 to 555.9 ps), and put 2,906 delay cells ahead of 2,905 hold endpoints. Its router stopped once on a scan pin without an access point (DRT-1231) and, after routing that net again, stayed at 2,265 violations through 64 rounds. The final stage, one session a mode and corner::
+
+    func  SS  setup WNS    52.3 TNS       0.0  hold WNS    -8.1 TNS     -78.3 ps
+    func  TT  setup WNS   182.7 TNS       0.0  hold WNS   -28.7 TNS   -2209.1 ps
+    func  FF  setup WNS   242.8 TNS       0.0  hold WNS   -59.9 TNS  -13500.4 ps
+    shift SS  setup WNS   751.9 TNS       0.0  hold WNS    16.5 TNS       0.0 ps
+    shift FF  setup WNS   981.3 TNS       0.0  hold WNS     0.0 TNS       0.0 ps
+
+Setup now holds at every corner, but hold at FF is worse than in the recorded build (-59.9 against -34.9 ps), again from ``strm_data`` into the stream registers. The clock balance works at SS, where it measures, while the stream gates' branches are long wires along the 480 um south strip, whose delay does not shrink at FF as the cells' does; at FF those registers stay late against the mean. The ECO's hold cells were chosen in a session with both corners loaded, which read FF hold at -8.5 ps before routing, against the -59.9 ps that a session of FF alone reads. The next ECO should judge hold one corner at a time, as sign-off does, and the stream branches want a tree that is not wire-dominated (shorter leaves, or the registers of each gate split by strip segment). Holding the stream registers at the pins needs a taller south strip, room for their outputs in the channels, or a register stage on the ``beat_take`` loop between them and the distributor.
