@@ -10,7 +10,7 @@ The design is described in [doc/spec.rst](doc/spec.rst), its ports and registers
 Status
 ------
 
-The RTL is frozen at commit ae0212f ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The figures below come from one build of both levels from an empty build folder with the scripts of commit 6759a9b (top) and 922085e (slice), at 8 threads, unless a row names another run. Two later changes to the top's scripts (a floor on the tree's delay padding, delay at early slice clock pins) are not yet in a routed build; a third, the stream registers moved to the south pins, gave a clean clock tree in a scratch run but a global route that did not converge, and was taken out again ([runs/top_closure.rst](runs/top_closure.rst)). `make ci` passed on a clean clone of commit 7de1120 in 9 minutes 24 seconds, with an empty HOME and no other variables than PATH.
+The RTL is frozen at commit ae0212f ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The figures below come from one build of both levels from an empty build folder with the scripts of commit 6759a9b (top) and 922085e (slice), at 8 threads, unless a row names another run. Two later changes to the top's scripts (a floor on the tree's delay padding, delay at early slice clock pins) went into a second build of the top to its final stage (commit 446fa7b scripts): setup +52.3 ps at SS, but hold -59.9 ps at FF and 2,265 router violations after the ECO, so the recorded sign-off stays that of the first build; a third change, the stream registers moved to the south pins, gave a clean clock tree in a scratch run but a global route that did not converge, and was taken out again ([runs/top_closure.rst](runs/top_closure.rst)). `make ci` passed on a clean clone of commit 7de1120 in 9 minutes 24 seconds, with an empty HOME and no other variables than PATH.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,7 +61,7 @@ Closed:
 Open:
 
 - The top is not signed off. Its whole run failed on slack (setup -38.3 ps, hold -32.6 ps), clock port skew (106 ps against 62.5), slew (143 pins), IR drop (2.80% against 2%) and DRC (800 markers in the M8 to M9 via arrays). The cause of the first three is one: part of the stream registers is placed in the spine, away from the south pins, so their clock arrives late and their hold repair costs setup. A fence over the south strip failed placement and was taken out; the loop through the distributor that pulls them north needs a placement region that admits other cells or an RTL pipeline stage. Every failure is in `signoff/pending` with its figure.
-- The top's ECO leaves 177 router violations and worsened setup by adding hold cells; it needs a second round on the single-corner timing that sign-off uses.
+- The top's ECO leaves router violations (177 in the first build, 2,265 in the second, each after a DRT-1231 stop on a scan pin) and chooses hold cells with both corners in one session, which reads FF hold tens of ps better than sign-off's one-corner sessions. The stream registers' clock branches are long wires along the south strip, so they stay late at FF even when balanced at SS.
 - Clock trunks leave their layers at both levels (slice 244 shapes, top 3,404). The cause in the slice is the detailed router's short cuts, and routing the trunks in a pass of their own needs a session of its own ([runs/clock_layers.rst](runs/clock_layers.rst)).
 - The flat clock-insertion window of 545 to 645 ps is missed on 1,333 of 41,380 pins (535.0 to 681.3 ps): part of slices 0 and 4, whose trunk from the west comes out faster once routed than the tree stage estimated, and the stream registers. Flat timing misses where the top does (setup -30.3 ps, hold -32.6 ps), on the top's stream registers.
 - Mutant survivors that no test can see at the ports under the specification: slice 0, 16, 22, 29 and 94; top 4, 13 and 31. Survivor 31 is new with this RTL: with both input entries of a slice full no credit is out, so no beat arrives to be captured. Each was traced, none proved equivalent.
