@@ -101,3 +101,5 @@ With both, every register lies inside 545 to 645 ps after the tree. A make build
     shift FF  setup WNS   981.3 TNS       0.0  hold WNS     0.0 TNS       0.0 ps
 
 Setup now holds at every corner, but hold at FF is worse than in the recorded build (-59.9 against -34.9 ps), again from ``strm_data`` into the stream registers. The clock balance works at SS, where it measures, while the stream gates' branches are long wires along the 480 um south strip, whose delay does not shrink at FF as the cells' does; at FF those registers stay late against the mean. The ECO's hold cells were chosen in a session with both corners loaded, which read FF hold at -8.5 ps before routing, against the -59.9 ps that a session of FF alone reads. The next ECO should judge hold one corner at a time, as sign-off does, and the stream branches want a tree that is not wire-dominated (shorter leaves, or the registers of each gate split by strip segment). Holding the stream registers at the pins needs a taller south strip, room for their outputs in the channels, or a register stage on the ``beat_take`` loop between them and the distributor.
+
+``signoff run signoff/dcmp.toml --only slack,clocks,electrical,corners`` on this second build (its own out folder; no whole run, so nothing recorded): setup passes in every mode and corner, corners pass; hold misses at SS (-8.1 ps, 21 endpoints), TT (-20.1 ps, 127) and FF (-48.3 ps, 442, ``strm_data[247]`` to ``u_link_in.skid_data[247]``); port-register skew 76.6 ps at SS (106.2 ps in the first build), 85.7 ps at TT and 90.0 ps at FF, all on the skid registers; clock slew 97.1 ps at TT on 26 pins; 140 pins over the slew limit at SS and the same 31 ports without a buffer.
