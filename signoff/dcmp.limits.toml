@@ -76,3 +76,7 @@ min = 1000                         # one pixel per lane per cycle in the workloa
 figure = "bench_stream_bits_per_kpixel"
 min = 7500                         # the workload stresses the code supply
 max = 8000                         # 8 bits per pixel or less, headers included
+
+[[goal]]
+figure = "die_area_um2"
+max = 135200                       # outline at RTL freeze: 490.752 x 275.400 um, 135,153 um2

@@ -29,3 +29,8 @@ ir_drop_pct = 1.0                  # slice's share of the 3% budget; the top hol
 fakeram_256x64 = 1.5               # prior-row FIFO
 fakeram7_256x32 = 1.0              # symbol table
 fakeregfile_128x64 = 0.9           # compressed word buffer
+
+[[goal]]
+figure = "die_area_um2"
+min = 13300                        # outline fixed at RTL freeze from 52% utilization:
+max = 13340                        # 115.344 x 115.560 um, 13,329.2 um2
