@@ -55,11 +55,35 @@ add_pdn_connect -grid rows_grid -layers {M2 M5}
 add_pdn_connect -grid rows_grid -layers {M5 M6}
 
 # MESH
-# VDD and VSS on M8 and M9 every 20 um over the whole block, pins on M9 for the bumps. The cut pitch keeps
-# the V8 arrays legal in the GDS.
+# VDD and VSS on M8 and M9 about every 20 um over the whole block, pins on M9 for the bumps. A slice's current
+# is drawn at its centre in the top's analysis, on the supply pin nearest it, and the M6 pins carry it sideways
+# at 1.3 ohm/um. So the M9 pitch is a sixth of the slice columns' pitch, and a VSS and a VDD strap straddle
+# every column's centre line, where their via stacks land next to that point. The cut pitch keeps the V8
+# arrays legal in the GDS.
+set column_centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dcmp_slice"} continue
+  set box [$inst getBBox]
+  lappend column_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set column_centres [lsort -integer -unique $column_centres]
+if {[llength $column_centres] != 4} {
+  utl::error FLW 23 "expected four slice columns, found [llength $column_centres]"
+}
+set column_pitch [expr {[lindex $column_centres 1] - [lindex $column_centres 0]}]
+set mesh_pitch [ord::dbu_to_microns [expr {$column_pitch / 6}]]
+if {$column_pitch % (6 * [$tech getManufacturingGrid])} {
+  utl::error FLW 24 "the slice column pitch [ord::dbu_to_microns $column_pitch] um does not divide into six"
+}
+set strap_width 2.0
+set strap_spacing 1.2
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set first_centre [expr {[ord::dbu_to_microns [lindex $column_centres 0]] - ($strap_width + $strap_spacing) / 2}]
+set mesh_offset [expr {fmod($first_centre - $core_left, $mesh_pitch)}]
 define_pdn_grid -name mesh_grid -voltage_domains CORE -pins M9
-add_pdn_stripe -grid mesh_grid -layer M8 -width 1.6 -spacing 1.2 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid mesh_grid -layer M9 -width 1.6 -spacing 1.2 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid mesh_grid -layer M8 -width $strap_width -spacing $strap_spacing -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid mesh_grid -layer M9 -width $strap_width -spacing $strap_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset
 add_pdn_connect -grid mesh_grid -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
@@ -147,10 +171,14 @@ foreach net_name {VDD VSS} {
       set bar_right [expr {max($last + 27, $middle + $least_bar / 2)}]
 
       set blocked 0
+      set on_strap 0
       foreach strap $m8_straps {
         lassign $strap same strap_left strap_bottom strap_right strap_top
-        set inside [expr {$same && $strap_bottom <= $y - 20 && $strap_top >= $y + 20}]
-        if {!$inside && $strap_bottom < $y + 20 + $clearance && $strap_top > $y - 20 - $clearance
+        set inside [expr {$same && $strap_bottom <= $y - 20 && $strap_top >= $y + 20
+                          && $strap_left <= $bar_left && $strap_right >= $bar_right}]
+        if {$inside} {
+          set on_strap 1
+        } elseif {$strap_bottom < $y + 20 + $clearance && $strap_top > $y - 20 - $clearance
             && $strap_left < $bar_right + $clearance && $strap_right > $bar_left - $clearance} {
           set blocked 1
         }
@@ -160,15 +188,21 @@ foreach net_name {VDD VSS} {
         continue
       }
 
+      # Inside an M8 strap of the same net, pdngen's V8 array already joins M8 to M9 there, and a cut of our own
+      # would overlap it, so the stack ends on the strap.
       for {set track $first} {$track <= $last} {incr track $stack_pitch} {
         odb::dbSBox_create $swire $via67 $track $y STRIPE
         odb::dbSBox_create $swire $m7 [expr {$track - 16}] [expr {$y - 36}] [expr {$track + 16}] [expr {$y + 36}] \
           STRIPE
         odb::dbSBox_create $swire $via78 $track $y STRIPE
-        odb::dbSBox_create $swire $via89 $track $y STRIPE
+        if {!$on_strap} {
+          odb::dbSBox_create $swire $via89 $track $y STRIPE
+        }
         incr stacks
       }
-      odb::dbSBox_create $swire $m8 $bar_left [expr {$y - 20}] $bar_right [expr {$y + 20}] STRIPE
+      if {!$on_strap} {
+        odb::dbSBox_create $swire $m8 $bar_left [expr {$y - 20}] $bar_right [expr {$y + 20}] STRIPE
+      }
     }
   }
 }
