@@ -21,6 +21,7 @@
     "rtl/dcmp_slice.sv",
     "rtl/dcmp_sync.sv",
     "rtl/dcmp_link_in.sv",
+    "rtl/dcmp_beat_buffer.sv",
     "rtl/dcmp_distributor.sv",
     "rtl/dcmp_gatherer.sv",
     "rtl/dcmp_ahb_slave.sv",

@@ -116,6 +116,13 @@ Stream port
 
 A beat moves in a cycle where ``strm_valid`` and ``strm_ready`` are both high. ``strm_ready`` may fall at any time, and the source holds its beat until it moves.
 
+``strm_ready`` comes from a register, gated only by the core reset. It never depends on ``strm_valid``, ``strm_data`` or ``strm_first`` in the same cycle. The port holds four credits (``LINK_DEPTH`` in ``dcmp_pkg``) for the beats between it and the decoder:
+
+- A beat that moves takes a credit. The decoder takes it two cycles later at the earliest, and a payload beat is at its slice's ``in_*`` ports one cycle after that.
+- The credit is counted again in the cycle after the decoder takes the beat, and ``strm_ready`` can be high from it in the cycle after that.
+- ``strm_ready`` is high in a cycle only if a credit was left at the end of the cycle before and every slice is out of reset. With ``strm_valid`` held high and the decoder taking a beat every cycle, one beat moves every cycle.
+- While the decoder takes nothing, at most four more beats move before ``strm_ready`` falls. No beat is lost or repeated.
+
 The stream is a sequence of groups. Each group is one header beat followed by the payload beats that the header names. A frame's stream starts with a new group, and the source sets ``strm_first`` on that group's header and on no other beat. A beat with ``strm_first`` set is always taken as a header.
 
 After the core reset, beats are taken and dropped until one with ``strm_first`` set, which is the first header. The source therefore need not restart with the reset: a link that was cut in the middle of a group resumes at the next frame's stream. Beats dropped in this way set no error.
@@ -297,7 +304,7 @@ Resets
 
 Each domain can be reset alone. ``rst_core_n`` is asserted asynchronously and released inside after two edges of ``clk_core``. ``hresetn`` is released by the system on an edge of ``hclk``, as is usual for AHB, and is used directly as a synchronous reset, so the slave is out of reset in the first cycle after it rises.
 
-- ``rst_core_n`` clears the decoder, the slices, the registers and every buffered beat and pixel. While it is low and for a few cycles after, ``strm_ready`` and every ``pix_valid`` are low. ``strm_ready`` rises within 16 ``clk_core`` cycles after the reset ends, once every slice has left reset. An AHB access that is in flight when ``rst_core_n`` falls ends with ERROR, unless the core had already done it (then OKAY), and it is never done after the reset. Accesses end with ERROR until the end of the reset has reached ``hclk``, at most 8 ``hclk`` cycles after ``rst_core_n`` rises, and are then served normally.
+- ``rst_core_n`` clears the decoder, the slices, the registers and every buffered beat and pixel, and gives the stream port its four credits back. ``strm_ready`` falls as soon as ``rst_core_n`` is asserted, without waiting for a clock edge. The handshake in the cycle in which the reset is asserted is therefore undefined for the source, and a beat offered then counts as not taken. The source resumes with a beat that has ``strm_first`` set. While it is low and for a few cycles after, ``strm_ready`` and every ``pix_valid`` are low. ``strm_ready`` rises within 16 ``clk_core`` cycles after the reset ends, once every slice has left reset. An AHB access that is in flight when ``rst_core_n`` falls ends with ERROR, unless the core had already done it (then OKAY), and it is never done after the reset. Accesses end with ERROR until the end of the reset has reached ``hclk``, at most 8 ``hclk`` cycles after ``rst_core_n`` rises, and are then served normally.
 - ``hresetn`` clears the AHB slave and its side of the bridge. ``hreadyout`` is high during the reset. A write in flight when it falls is done once or not at all, and a read in flight is dropped. Decoding goes on. The first access after the reset is served normally.
 
 Requests that meet
@@ -319,7 +326,7 @@ Requests that meet
    * - ``frame_sync`` while a slice is busy
      - The start waits in that slice (``STATUS.PENDING``) and begins when the stripe ends. A third start while one waits is dropped and sets ``STATUS.OVERRUN``
    * - Beat for a lane whose queue is full
-     - The beat waits in the slice's input buffer, and the link stalls once the slice has no credit
+     - The beat waits in the slice's input buffer. Once the slice has no credit, the decoder stops at the next beat for it, and ``strm_ready`` falls when the port's four credits are used
    * - Access in the first cycle after ``hresetn`` ends
      - Served normally
    * - Access in the first cycle after ``rst_core_n`` ends

@@ -39,7 +39,7 @@ The plan estimated 25,000 cells a slice and 15,000 for the top. The planned size
 Units and data flow
 -------------------
 
-A beat is registered at the south pins, its header is decoded, and each payload beat is sent along the spine to one lane of one slice. Inside the slice the beat is written into that lane's queue in the word buffer. Each lane pulls 64-bit words from its queue, decodes one code word a cycle, expands runs, predicts and reconstructs the dose, and passes its row to the next lane's row FIFO. Pixels leave each slice on its spine edge, cross the north row to the pixel FIFOs at the north pins and leave on the pixel port.
+A beat is registered at the south pins and crosses the slice row to the beat buffer in the spine. There its header is decoded, and each payload beat is sent along the spine to one lane of one slice. Inside the slice the beat is written into that lane's queue in the word buffer. Each lane pulls 64-bit words from its queue, decodes one code word a cycle, expands runs, predicts and reconstructs the dose, and passes its row to the next lane's row FIFO. Pixels leave each slice on its spine edge, cross the north row to the pixel FIFOs at the north pins and leave on the pixel port.
 
 Top units:
 
@@ -51,7 +51,10 @@ Top units:
      - Function
    * - ``dcmp_link_in``
      - clk_core
-     - Stream register at the south pins, with a skid buffer so that ``strm_ready`` comes from a flop
+     - Stream port registers at the south pins, ``strm_ready`` from a flop, and the credit counter of the beat buffer
+   * - ``dcmp_beat_buffer``
+     - clk_core
+     - Beat FIFO of ``LINK_DEPTH`` entries in the spine, read by the distributor, with a registered credit return to the south edge
    * - ``dcmp_distributor``
      - clk_core
      - Header decode, one credit counter per slice, 256-bit spine bus with one register per half of the spine
@@ -130,7 +133,7 @@ Each lane has its own code stream for a frame: the code words of its rows in row
 
 The link carries header beats and payload beats. A header names the slice and lane of each of up to 42 following payload beats, 6 bits an entry. The producer orders payload beats by the cycle in which their first bit will be needed, and names a slice at most once in any four consecutive payload beats. A beat that breaks this rule stalls the link until its slice has a credit, and nothing is lost.
 
-Each frame's stream starts with a new group, and the source sets ``strm_first`` on that group's header. The flag is registered with the beat at the south pins, and the distributor always takes a beat that carries it as a header. The distributor therefore finds its place in the stream again at every frame. A beat with ``strm_first`` that arrives while the header still names payload beats ends that group, and ``ERROR.GROUP`` is set.
+Each frame's stream starts with a new group, and the source sets ``strm_first`` on that group's header. The flag is registered with the beat at the south pins and kept with it in the beat buffer, and the distributor always takes a beat that carries it as a header. The distributor therefore finds its place in the stream again at every frame. A beat with ``strm_first`` that arrives while the header still names payload beats ends that group, and ``ERROR.GROUP`` is set.
 
 Code words are canonical Huffman codes of 1 to 16 bits, decoded with a limit table and a first-index table as in "Layout Decompression Chip for Maskless Lithography", Section 2.2. The symbol table holds frequent residuals, zero runs, the all-zero row and the raw escape. The 10-bit dose and the zero-run coding follow "Parallel compression/decompression-based datapath architecture for multibeam mask writers", Section 4. The bits of the header, payload, code and symbols are given in the interface note (Stream port, Code).
 
@@ -179,7 +182,7 @@ The lane that decodes a stripe's last row does not write it to the next FIFO. Wi
 Resets
 ------
 
-Each clock domain can be reset alone. ``rst_core_n`` is asserted asynchronously and released synchronously through ``dcmp_reset_sync``. ``hresetn`` is released by the system on an hclk edge, which is the AHB convention, so the AHB slave and the hclk side of the bridge use it directly as their synchronous reset and serve an access in the first cycle after it rises. Every register has a synchronous reset because no ASAP7 scan flop has an asynchronous one. Each slice has its own reset synchronizer on the raw ``rst_core_n``, so the slices leave reset in different cycles. The top holds ``strm_ready`` low until every slice reports ``cfg_ready``. After the core reset the distributor takes and drops every beat until one with ``strm_first`` set, so the source need not restart its stream with the reset and decoding resumes at the next frame. Dropped beats set no error.
+Each clock domain can be reset alone. ``rst_core_n`` is asserted asynchronously and released synchronously through ``dcmp_reset_sync``. ``hresetn`` is released by the system on an hclk edge, which is the AHB convention, so the AHB slave and the hclk side of the bridge use it directly as their synchronous reset and serve an access in the first cycle after it rises. Every register has a synchronous reset because no ASAP7 scan flop has an asynchronous one. Each slice has its own reset synchronizer on the raw ``rst_core_n``, so the slices leave reset in different cycles. The top holds ``strm_ready`` low until every slice reports ``cfg_ready``. The core reset empties the port registers, the beat buffer and its credit return, and sets the stream port's credit count back to ``LINK_DEPTH``. After the core reset the distributor takes and drops every beat until one with ``strm_first`` set, so the source need not restart its stream with the reset and decoding resumes at the next frame. Dropped beats set no error.
 
 A port whose logic is in reset takes nothing. The clk_core reset state reaches hclk through a synchronizer and is stretched to at least three hclk periods. While it is set, the bridge ends a pending access and every new clk_core access with ERROR and drops the request. After its own reset, the clk_core side of the bridge acts on a request only after it has seen the request low, so that an access is never done twice. An hclk reset alone clears the slave and its side of the bridge while decoding goes on. The behaviour at the ports is in the interface note (Resets).
 
@@ -300,6 +303,21 @@ Input buffer and credit loop
 A slice has two credits. With a credit loop of ``L`` cycles from the distributor sending a beat to the credit being counted again, the slice can take 2 / ``L`` beats a cycle, which feeds 2 x 256 / (``L`` x ``LANES``) = 512 / (3 ``L``) bits a pixel on every lane.
 
 A beat sent in cycle ``t`` is in the slice's input buffer at ``t + 2`` and written into the word buffer by ``t + 5``, and its credit is back at the counter at ``t + 8``. A loop of 8 cycles feeds 21.3 bits a pixel, well above the average of 8, and two credits in 8 cycles hold the spacing rule's peak of one beat in four cycles. Every register added to the spine or the credit return lengthens the loop, and at 10 cycles two credits would no longer cover that peak, so each keeps exactly one. A slice whose stripe needs more than the loop feeds stalls the link for a few cycles and loses nothing.
+
+Stream port and beat buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream port registers stand at the south pins and the distributor in the spine, a slice row away. Every signal between the two starts and ends at a flop, so that the distributor's ``beat_take`` does not reach the south edge and the placer has no reason to pull the port registers north. The port registers send each beat to a FIFO of ``LINK_DEPTH`` entries in the spine, which the distributor reads as its head. The south edge accepts a beat only against a credit of that FIFO, and each pop returns the credit through a register in the spine.
+
+A beat accepted in cycle ``t`` is in the port registers in ``t + 1`` and written into the FIFO at the end of that cycle. It is the head in ``t + 2`` at the earliest, and the distributor can take it in that cycle. The credit return register is then high in ``t + 3``, the counter takes the credit back at the end of ``t + 3``, and the ready register is high from that credit in ``t + 4``. The loop is therefore
+
+    ``LINK_LOOP`` = 4 cycles (port register, FIFO entry, credit return, ready register)
+
+and the port moves one beat a cycle only with at least ``LINK_LOOP`` credits. The RTL counts the loop in ``dcmp_pkg`` and sets ``LINK_DEPTH`` = ``LINK_LOOP`` = 4. With three entries the port would take three beats in every four cycles. The credits also bound the FIFO, because no more than ``LINK_DEPTH`` beats can be between the port and the distributor, so it never overflows. The path from the port to the distributor is two cycles, one more than with the old skid registers at the pins.
+
+Each entry's clock gate is enabled by its bit of the one-hot write pointer, a spine flop, and ``port_valid`` selects the new beat or the old value last, as ``strm_valid`` does at the port registers. No clock-gate enable therefore depends on a wire across the slice row. The port registers' gate is enabled by the ready register.
+
+The link costs 264 flops at the south edge (257 port registers, the valid and ready registers, a 3-bit credit count, ``slices_ready`` and the local reset) and 1,042 in the spine (``LINK_DEPTH`` x 257 = 1,028 in the FIFO, the pointers, the held flags and the credit return). The old main and skid registers with their control were 519 flops. The top's own flops in synthesis went from 7,523 to 8,309, which is 787 more less one local reset register that synthesis merges with an identical one. These flops are counted in the top's own cells, the FIFO's in the spine.
 
 Word buffer
 ~~~~~~~~~~~

@@ -79,7 +79,13 @@ module dcmp
   logic [SLICES-1:0]                          cfg_fault;
 
   // STREAM
+  // Every signal between the south pins and the spine starts and ends at a flop, so that no loop
+  // through the distributor pulls the port registers away from the pins.
   logic                 slices_ready;
+  logic                 port_valid;
+  logic [BEAT_BITS-1:0] port_data;
+  logic                 port_first;
+  logic                 credit_return;
   logic                 beat_valid;
   logic [BEAT_BITS-1:0] beat_data;
   logic                 beat_first;
@@ -88,19 +94,33 @@ module dcmp
   logic                 group_error;
 
   dcmp_link_in u_link_in (
-    .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .strm_valid   (strm_valid),
-    .strm_ready   (strm_ready),
-    .strm_data    (strm_data),
-    .strm_first   (strm_first),
-    .slice_ready  (cfg_ready),
-    .slices_ready (slices_ready),
-    .beat_valid   (beat_valid),
-    .beat_data    (beat_data),
-    .beat_first   (beat_first),
-    .beat_take    (beat_take)
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .strm_valid    (strm_valid),
+    .strm_ready    (strm_ready),
+    .strm_data     (strm_data),
+    .strm_first    (strm_first),
+    .slice_ready   (cfg_ready),
+    .slices_ready  (slices_ready),
+    .port_valid    (port_valid),
+    .port_data     (port_data),
+    .port_first    (port_first),
+    .credit_return (credit_return)
+  );
+
+  dcmp_beat_buffer u_beat_buffer (
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .port_valid    (port_valid),
+    .port_data     (port_data),
+    .port_first    (port_first),
+    .credit_return (credit_return),
+    .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
+    .beat_first    (beat_first),
+    .beat_take     (beat_take)
   );
 
   dcmp_distributor u_distributor (

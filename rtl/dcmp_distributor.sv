@@ -6,7 +6,7 @@ module dcmp_distributor
   input  logic                              rst_n,
   input  logic                              scan_en,
 
-  // BEATS FROM THE STREAM PORT
+  // BEATS FROM THE BEAT BUFFER
   input  logic                              beat_valid,
   input  logic [BEAT_BITS-1:0]              beat_data,
   input  logic                              beat_first,
@@ -73,7 +73,7 @@ module dcmp_distributor
   assign advance = take_header | send | drop;
 
   // Until the first beat with strm_first after reset, every beat is taken and skipped. Only a header
-  // sets list_live, so locked need not enter this term, which keeps it short for the port path.
+  // sets list_live, so locked need not enter this term.
   assign beat_take = beat_valid & (~list_live | beat_first | head_drop | head_credit);
 
   assign next_entry = take_header ? beat_data[BEAT_BITS-1 -: ENTRY_BITS] :

@@ -1,4 +1,4 @@
-// Stream port registers with a skid entry behind a registered ready.
+// Stream port registers at the south pins, sent to the spine against credits.
 module dcmp_link_in
   import dcmp_pkg::*;
 (
@@ -16,12 +16,14 @@ module dcmp_link_in
   input  logic [SLICES-1:0]     slice_ready,
   output logic                  slices_ready,
 
-  // BEAT TO THE DISTRIBUTOR
-  output logic                  beat_valid,
-  output logic [BEAT_BITS-1:0]  beat_data,
-  output logic                  beat_first,
-  input  logic                  beat_take
+  // BEAT TO THE SPINE
+  output logic                  port_valid,
+  output logic [BEAT_BITS-1:0]  port_data,
+  output logic                  port_first,
+  input  logic                  credit_return   // registered in the spine
 );
+
+  localparam int CREDIT_BITS = $clog2(LINK_DEPTH + 1);
 
   logic rst;
 
@@ -30,80 +32,56 @@ module dcmp_link_in
   end
 
   // HANDSHAKE
-  logic ready;
-  logic main_valid;
-  logic skid_valid;
+  logic ready_q;
   logic accept;
-  logic load_main;
-  logic load_skid;
-  logic skid_next;
 
   // The reset term stops transfers at once, before the local reset register has caught up.
-  assign strm_ready = ready & rst_n;
+  assign strm_ready = ready_q & rst_n;
   assign accept = strm_valid & strm_ready;
 
-  assign load_main = skid_valid ? beat_take : (accept & (~main_valid | beat_take));
-  assign load_skid = accept & main_valid & ~beat_take;
-  assign skid_next = load_skid | (skid_valid & ~beat_take);
+  // CREDITS
+  // strm_valid arrives late in the cycle, so the count and ready are formed for both outcomes from
+  // registers, and accept picks one of them last.
+  logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_idle;     // no beat accepted
+  logic [CREDIT_BITS-1:0] credits_taken;    // one beat accepted
+  logic                   open_idle;
+  logic                   open_taken;
 
-  // strm_valid arrives late in the cycle, so it enables no clock gate. Each register's gate opens
-  // whenever a beat could be accepted into it, and strm_valid selects the beat or the old value
-  // last. A beat taken while rst_n is low is never marked valid.
-  logic open_main;
-  logic open_skid;
-
-  assign open_main = skid_valid ? beat_take : (ready & (~main_valid | beat_take));
-  assign open_skid = ready & main_valid & ~beat_take;
+  assign credits_idle = credits + CREDIT_BITS'(credit_return);
+  assign credits_taken = credits_idle - CREDIT_BITS'(1);
+  assign open_idle = slices_ready & (credits_idle != '0);
+  assign open_taken = slices_ready & (credits_taken != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      ready <= 1'b0;
+      credits <= CREDIT_BITS'(LINK_DEPTH);
+      ready_q <= 1'b0;
+      port_valid <= 1'b0;
       slices_ready <= 1'b0;
     end else begin
-      main_valid <= load_main | (main_valid & ~beat_take);
-      skid_valid <= skid_next;
-      ready <= slices_ready & ~skid_next;
+      credits <= accept ? credits_taken : credits_idle;
+      ready_q <= accept ? open_taken : open_idle;
+      port_valid <= accept;
       slices_ready <= &slice_ready;
     end
   end
 
-  assign beat_valid = main_valid;
+  // PORT REGISTERS
+  // strm_valid enables no clock gate. The gate opens while a beat can be accepted, and strm_valid
+  // selects the beat or the old value last.
+  logic port_clk;
 
-  // BEAT REGISTERS
-  logic                 main_clk;
-  logic                 skid_clk;
-  logic [BEAT_BITS-1:0] skid_data;
-  logic                 skid_first;
-
-  dcmp_clock_gate u_gate_main (
+  dcmp_clock_gate u_gate_port (
     .clk         (clk),
-    .enable      (open_main),
+    .enable      (ready_q),
     .test_enable (scan_en),
-    .gated_clk   (main_clk)
+    .gated_clk   (port_clk)
   );
 
-  dcmp_clock_gate u_gate_skid (
-    .clk         (clk),
-    .enable      (open_skid),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    if (skid_valid) begin
-      beat_data <= skid_data;
-      beat_first <= skid_first;
-    end else begin
-      beat_data <= strm_valid ? strm_data : beat_data;
-      beat_first <= strm_valid ? strm_first : beat_first;
-    end
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= strm_valid ? strm_data : skid_data;
-    skid_first <= strm_valid ? strm_first : skid_first;
+  always_ff @(posedge port_clk) begin
+    port_data <= strm_valid ? strm_data : port_data;
+    port_first <= strm_valid ? strm_first : port_first;
   end
 
 endmodule

@@ -27,6 +27,8 @@ package dcmp_pkg;
   localparam int ROW_FIFO_WORDS = 256;
   localparam int DOSES_PER_WORD = 6;
   localparam int NORTH_DEPTH = 8;             // pixel FIFO entries a lane: credit loop of 6 cycles plus 2
+  localparam int LINK_LOOP = 4;               // stream credit loop: port, buffer entry, credit return, ready
+  localparam int LINK_DEPTH = LINK_LOOP;      // beat buffer entries, one beat a cycle
 
   // SCAN
   localparam int SLICE_SCAN = 4;              // chains per slice

@@ -49,3 +49,57 @@ The top's floorplan stage places the two rows of four slices around the spine, w
      - 489.888 x 274.320 um
    * - Die
      - 490.752 x 275.400 um, 135,153 um2, aspect 1.78
+
+Change after the freeze: stream port credit loop
+------------------------------------------------
+
+The first whole sign-off run of the top ("Top level: first build by make and whole sign-off run", sections Verdict and What follows) failed on the stream port registers. The 257 beat registers of ``u_link_in`` (main and skid) were enabled through ``beat_take``, which the distributor in the spine forms in the same cycle from its header list and the slice credits. The placer followed that one-cycle loop and pulled part of the registers about 120 um north into the spine, so their clock gate's branch spanned the slice row and they were clocked about 100 ps after the other registers, more at FF, where that branch is wire dominated. The run read a port-register skew of 106 ps against 62.5 ps, hold -32.6 ps at FF and setup -38.3 ps at SS, all on these registers. Holding the registers at the pins by placement failed twice, with a fence over the south strip and with a move into it ("Top level: closing setup after the clock tree", After the first whole sign-off run), so the loop is cut in the RTL instead.
+
+Every signal between the south edge and the spine now starts and ends at a flop:
+
+- ``dcmp_link_in`` (still ``u_link_in``) keeps only the port registers (``port_valid``, ``port_data``, ``port_first``), the ready register behind ``strm_ready`` and a credit counter at the south pins. ``strm_ready`` is still the ready register ANDed with the core reset, and ``strm_valid`` still enables no clock gate.
+- The new ``dcmp_beat_buffer`` (``u_beat_buffer``) is a FIFO of ``LINK_DEPTH`` beats in the spine. The distributor reads its head as it read the old registers, and each pop is registered as ``credit_return``, which drives the counter at the south edge.
+- The credit loop is 4 cycles, so ``LINK_DEPTH`` is 4 for one beat a cycle (derived in the specification, Budgets, Stream port and beat buffer). A beat reaches the distributor one cycle later than before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL
+     - With the beat buffer
+   * - Top's own synthesized cells
+     - 23,988
+     - 26,388
+   * - Cell area
+     - 3,625.1 um2
+     - 4,037.7 um2
+   * - Flops
+     - 7,523
+     - 8,309
+   * - Clock gates
+     - 261
+     - 264
+   * - LVT share
+     - 36.1%
+     - 44.5%
+   * - ``lane_pixels_per_kcycle`` (workload)
+     - 1000
+     - 1000
+   * - ``stream_bits_per_kpixel`` (workload)
+     - 7700
+     - 7700
+
+What was run on the changed RTL:
+
+- ``make lint``: clean.
+- ``make bench``: all 12 runs pass. Every run takes the same number of cycles as before except ``holds`` (22,688 to 22,692), and ``core_reset`` now cuts the stream at beat 409 instead of 407 and resumes with frame 1 at beat 787 as before.
+- ``signoff run signoff/dcmp.toml --only lock,design,bench``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        16 of 16 items passed, 43 s
+    SIGNOFF PARTIAL dcmp (not signed off): 3 passed; not run: coverage, mutants, ...
+
+- ``make sim-four-state``: pass (3 resets, no unknown control output).
+
+Coverage and mutants were not run on the changed RTL, and neither was the layout, so the skew, hold and setup figures above are not yet shown to be fixed. Two scripts still name the old registers. The floorplan's south region pattern (``u_link_in.* beat_data*``) no longer matches the port data registers, which synthesis names ``port_data_reg``, ``port_valid_reg`` and ``port_first_reg`` after the wires they drive. The four-state self-test plants its fault on the reset of ``main_valid``, which no longer exists, so it fails to plant it. With ``ready_q`` in its place the planted fault is caught. The reset of ``port_valid`` cannot serve, because ``strm_ready`` already holds ``port_valid`` low during the reset.

@@ -33,11 +33,11 @@ done
 # simulation then fails.
 if ((self_test)); then
   planted=$work/dcmp_link_in.sv
-  grep -v 'main_valid <= 1.b0;' rtl/dcmp_link_in.sv > "$planted" || true
+  grep -v 'ready_q <= 1.b0;' rtl/dcmp_link_in.sv > "$planted" || true
   if [[ $(( $(wc -l < rtl/dcmp_link_in.sv) - $(wc -l < "$planted") )) -ne 1 ]]; then
-    fail "self-test: cannot plant the fault, no single reset of main_valid in rtl/dcmp_link_in.sv"
+    fail "self-test: cannot plant the fault, no single reset of ready_q in rtl/dcmp_link_in.sv"
   fi
-  echo "self-test: main_valid in $planted has no reset"
+  echo "self-test: ready_q in $planted has no reset"
   sources=("${sources[@]/#rtl\/dcmp_link_in.sv/$planted}")
 fi
 
