@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 28,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=7",

@@ -102,3 +102,18 @@ A second reading of the plan and the requirements, in which nothing was run, gav
      - Low, found when the slice's pins were placed
      - Signal and clock pins go on M5, which runs across the edge; M6 keeps the supply pins. The top reaches the pins from M5 and M7 over the spine.
      - ``flow/floorplan_slice.tcl`` places them; ``scripts/check_floorplan.tcl`` holds them to the spine edge and below the slice's top layer in CI, and the top's detailed route connects them
+   * - R16. A stream port reset term one cycle late loses a group
+     - The change to a credit-based stream port was reviewed alone against the requirements. If ``strm_ready`` were gated by the unit's local reset register, which follows the synchronized reset one cycle later, a ``strm_first`` header offered in the cycle in which ``rst_core_n`` is asserted would be taken, then cleared from the port registers. The rest of its group has no ``strm_first`` and is dropped after the reset, with no error.
+     - High
+     - Already handled in the RTL. ``strm_ready`` is the ready register ANDed with the synchronized core reset itself, which is asserted asynchronously, so it falls at once. The interface note states that the handshake in the cycle of assertion is undefined for the source and that it resumes with ``strm_first``.
+     - Every bench run checks that ``strm_ready`` is low and no beat moves at each clock edge with ``rst_core_n`` low. ``+test=core_reset`` resets the core while a beat is taken, while the link is stalled and with beats buffered, and offers frame 1's header from the first cycle after the reset
+   * - R17. Nothing holds the port registers at the pins
+     - Between a stream pin and the beat buffer in the spine, the wire is equally long wherever the port register stands, and the ``strm_valid`` path has slack, so the placer has no reason to keep the registers at the south edge. They can drift north and their clock gate's branch spans the slice row again.
+     - Medium
+     - The stream pins share one window at the middle of the south edge, and an inclusive region over the window holds the port registers and their gate there during placement.
+     - ``flow/floorplan_top.tcl`` and ``flow/place_top.tcl``; the top's port-register skew in sign-off (``clocks``) and the flat clock check
+   * - R18. Cases worked through the credit-based stream port
+     - Full rate with four and with three credits, stalls of 1, 3 and 10 cycles, the core reset in a cycle with a beat taken, with a beat in the port registers, with a credit on its way back and with the buffer full, ``strm_first`` in mid-group and while stalled, and ``slices_ready`` falling with beats in flight. Each was worked cycle by cycle. The review found no fault in them: four credits give one beat a cycle, the buffer never holds more than four beats, and credits and buffer agree after every reset.
+     - None
+     - The depth is derived in the specification (Stream port and beat buffer), and the beat buffer asserts that no beat is written into a full entry.
+     - ``+test=core_reset`` measures one beat a cycle over 320 cycles after start-up (``FIGURE link_beats_per_kcycle`` 1,000); ``+test=backpressure`` stalls ``pix_ready`` for 600 cycles and requires ``strm_ready`` low for the last 100 with nothing lost

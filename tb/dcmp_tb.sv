@@ -16,7 +16,12 @@ module dcmp_tb;
   localparam int AHB_WAIT_LIMIT = 256;
   localparam int STALL_LIMIT = 10000;
   localparam int TIMEOUT_CYCLES = 2000000;
-  localparam int HOLD_CYCLES = 200;
+  localparam int HOLD_CYCLES = 600;         // pix_ready low in the back-pressure run
+  localparam int QUIET_CYCLES = 100;        // of which the link must be stopped at the end
+  localparam int LINK_LOOP = 4;             // cycles round the stream port's credit loop
+  localparam int LINK_WINDOW = 320;         // cycles of the link-rate measurement
+  localparam int SEARCH_LIMIT = 4000;       // cycles to wait for a reset point
+  localparam int BACKED_CYCLES = 16;        // cycles the link stays back-pressured before that reset
   localparam int LANE_RATE_TARGET = 1000;   // lane pixels per kilocycle in the workload's steady window
   localparam real HCLK_PERIOD_NS = 5.0;
   localparam real HCLK_PHASE_NS = 0.37;
@@ -455,12 +460,18 @@ module dcmp_tb;
       received_total = 0;
       for (int lane = 0; lane < PIX_LANES; lane++)
         received[lane] = 0;
+
+      // The grace covers the power-up reset alone, since the port's state is unknown until it acts.
+      if (core_judged && strm_ready !== 1'b0)
+        fail($sformatf("strm_ready is %b at a clk_core edge with rst_core_n low", strm_ready));
+      if (core_judged && strm_ready === 1'b1 && strm_valid)
+        fail("a beat is taken at a clk_core edge with rst_core_n low");
       if (core_reset_edges < RESET_GRACE) begin
         core_reset_edges = core_reset_edges + 1;
       end else begin
-        core_judged = 1'b1;
-        if (strm_ready !== 1'b0)
+        if (!core_judged && strm_ready !== 1'b0)
           fail("strm_ready is high during the core reset");
+        core_judged = 1'b1;
         if (pix_valid !== '0)
           fail($sformatf("pix_valid is 0x%08h during the core reset", pix_valid));
       end
@@ -492,6 +503,8 @@ module dcmp_tb;
   // STREAM SOURCE
   localparam int ROOM_BEATS = 4 * PIX_LANES;  // beats of a spaced stream that every queue has room for
   bit stream_on = 1'b0;
+  bit source_quiet = 1'b0;                  // offer no new beat
+  int source_limit = MAX_BEATS;             // offer no beat from this index on
   int beat_index = 0;
   int beats_sent = 0;
   int firsts_sent = 0;
@@ -533,7 +546,8 @@ module dcmp_tb;
     end
     if (strm_valid && !(strm_ready && rst_core_n)) begin
       strm_valid <= 1'b1;
-    end else if (stream_on && beat_index < beat_total && !beat_held()) begin
+    end else if (stream_on && !source_quiet && beat_index < beat_total && beat_index < source_limit &&
+                 !beat_held()) begin
       strm_valid <= 1'b1;
       {strm_first, strm_data} <= stream[beat_index];
     end else begin
@@ -870,18 +884,47 @@ module dcmp_tb;
     report_figures();
   endtask
 
+  // The stall starts in a cycle where a beat moves. Once no lane drains its queue, the input buffers and
+  // queues behind the link (about 210 beats) fill within a few hundred cycles, so strm_ready must then stay low.
   task automatic test_backpressure();
+    int waited;
+    int stall_beat;
+    int taken;
+    int quiet;
+
     ready_random = 1'b1;
     start_case();
     pulse_frame_sync();
     wait_received(pixel_total / 2);
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      waited = waited + 1;
+    end while (!(strm_valid && strm_ready) && waited < SEARCH_LIMIT);
+    if (waited >= SEARCH_LIMIT)
+      fail("no beat moved in mid-stream", 1'b1);
+
+    stall_beat = beat_index;
     valid_while_held = 0;
+    taken = 0;
+    quiet = 0;
     ready_hold_low = 1'b1;
-    repeat (HOLD_CYCLES) @(posedge clk_core);
+    repeat (HOLD_CYCLES) begin
+      @(posedge clk_core);
+      if (strm_valid && strm_ready)
+        taken = taken + 1;
+      quiet = strm_valid && !strm_ready ? quiet + 1 : 0;
+    end
     ready_hold_low = 1'b0;
-    $display("pix_ready held low for %0d cycles with %0d lane-cycles of pixels waiting", HOLD_CYCLES, valid_while_held);
+    $display("pix_ready held low for %0d cycles from beat %0d, with %0d lane-cycles of pixels waiting and %0d beats taken",
+             HOLD_CYCLES, stall_beat, valid_while_held, taken);
+    $display("link stopped for the last %0d cycles of the stall", quiet);
     if (valid_while_held == 0)
       fail("no pixel was waiting while pix_ready was held low");
+    if (quiet < QUIET_CYCLES)
+      fail($sformatf("strm_ready was high or no beat was offered in the last %0d cycles of a %0d-cycle pixel stall",
+                     QUIET_CYCLES, HOLD_CYCLES));
     run_frames(1, 1'b0);
     ready_random = 1'b0;
   endtask
@@ -1206,7 +1249,68 @@ module dcmp_tb;
   int reset_beat = 0;                       // next beat of the source when rst_core_n fell
   int release_beat = 0;                     // and when it rose
 
-  task automatic pulse_core_reset(input logic write);
+  function automatic int firsts_before(input int index);
+    int count;
+
+    count = 0;
+    for (int beat = 0; beat < index; beat++)
+      count = count + int'(stream[beat][BEAT_BITS]);
+    return count;
+  endfunction
+
+  // While the core is in reset the source may go on from another beat, as a link that resumes elsewhere
+  // would. A beat that it holds is still offered until it moves, and then counts as beat target - 1.
+  function automatic void jump_source(input int target);
+    if (rst_core_n || hold_total != 0 || (strm_valid && strm_first))
+      fail("the source jumps only during a core reset, in a case without holds and with no strm_first beat waiting", 1'b1);
+    beat_index = strm_valid ? target - 1 : target;
+    firsts_sent = firsts_before(target);
+  endfunction
+
+  // A beat that has payload beats of its own group both before and after it.
+  function automatic bit mid_group(input int index);
+    return index > 0 && index + 1 < beat_total && beat_kind[index - 1] == GROUP_PAYLOAD &&
+           beat_kind[index] == GROUP_PAYLOAD && beat_kind[index + 1] == GROUP_PAYLOAD;
+  endfunction
+
+  // Beats before the next strm_first are taken and dropped, so nothing stalls the link. Once strm_ready has
+  // risen and the credit loop has turned once, it must take one beat every cycle.
+  task automatic measure_link_rate();
+    int waited;
+    int taken;
+    int idle;
+    longint rate;
+
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited = waited + 1;
+    end while (strm_ready !== 1'b1 && waited <= READY_LIMIT);
+    repeat (LINK_LOOP) @(posedge clk_core);
+
+    taken = 0;
+    idle = 0;
+    repeat (LINK_WINDOW) begin
+      @(posedge clk_core);
+      if (!strm_valid || !rst_core_n)
+        idle = idle + 1;
+      else if (strm_ready === 1'b1)
+        taken = taken + 1;
+    end
+    #(DRIVE_NS);
+    rate = longint'(taken) * 1000 / longint'(LINK_WINDOW);
+    $display("link: %0d beats taken in %0d cycles from %0d cycles after strm_ready rose, up to beat %0d",
+             taken, LINK_WINDOW, LINK_LOOP, beat_index);
+    $display("FIGURE link_beats_per_kcycle %0d", rate);
+    if (idle > 0 || next_first(release_beat) < beat_index)
+      fail($sformatf("the link-rate window had %0d cycles without a beat offered or reached beat %0d past strm_first",
+                     idle, beat_index));
+    else if (taken < LINK_WINDOW)
+      fail($sformatf("the link took %0d beats in %0d cycles with strm_valid held high and nothing stalling it",
+                     taken, LINK_WINDOW));
+  endtask
+
+  task automatic pulse_core_reset(input logic write, input int target = -1, input bit measure = 1'b0);
     fork
       ahb(EXPECT_ERROR, write, write ? REG_CTRL : REG_ID, 32'h1);
       begin
@@ -1214,14 +1318,40 @@ module dcmp_tb;
         #(1.3);
         rst_core_n = 1'b0;
         reset_beat = beat_index;
+        if (target >= 0)
+          jump_source(target);
       end
     join
     ahb_refused(1'b0, REG_ID);
     repeat (8) @(posedge clk_core);
     #(0.4);
     rst_core_n = 1'b1;
-    release_beat = beat_index;
-    probe_after_core_reset();
+    release_beat = target >= 0 ? target : beat_index;
+    fork
+      probe_after_core_reset();
+      if (measure)
+        measure_link_rate();
+    join
+  endtask
+
+  // Core reset alone, asserted now, with no AHB access in flight.
+  task automatic core_reset_now(input int target);
+    rst_core_n = 1'b0;
+    reset_beat = beat_index;
+    jump_source(target);
+    frame_base = beat_frame[next_first(target)];
+    repeat (8) @(posedge clk_core);
+    #(0.4);
+    rst_core_n = 1'b1;
+    source_quiet = 1'b0;
+    release_beat = target;
+  endtask
+
+  task automatic resume_decoding();
+    repeat (SERVE_EDGE) @(posedge hclk);
+    load_tables();
+    ahb_write(REG_CTRL, 32'h1);
+    pulse_frame_sync();
   endtask
 
   function automatic int payload_run(input int index);
@@ -1242,12 +1372,20 @@ module dcmp_tb;
   // The source is not restarted. The first reset falls inside a group of frame 0 that has more groups
   // behind it, so the rest of frame 0, its later headers included, must be dropped, and decoding must
   // resume at the next beat with strm_first. The write goes in during pixel traffic, and the read while
-  // the rest of frame 0 is being dropped.
+  // the rest of frame 0 is being dropped. The later resets come in mid-group of frames 1 and 2 and send
+  // the source back into the end of frame 0 or to frame 1's header, so frame 1 is decoded after each.
   task automatic test_core_reset();
     int tail;
+    int frame_one;
+    int frame_two;
+    int waited;
+    int backed;
+    int first_ready;
 
-    if (frame_total < 2)
-      fail("the case needs at least two frames", 1'b1);
+    if (frame_total != 3 || hold_total != 0)
+      fail("the case needs three frames and no held beats", 1'b1);
+    frame_one = next_first(1);
+    frame_two = next_first(frame_one + 1);
     start_case();
     pulse_frame_sync();
     wait_received(pixel_total / (4 * frame_total));
@@ -1261,16 +1399,83 @@ module dcmp_tb;
     if (tail == 0 || reset_beat + tail >= beat_total || beat_frame[reset_beat] != 0 || beat_frame[reset_beat + tail] != 0)
       fail($sformatf("rst_core_n fell at beat %0d, not inside a group of frame 0 followed by another", reset_beat));
     ahb_check(REG_CTRL, 32'h0);
-    pulse_core_reset(1'b0);
+
+    // read in flight, then a long run of frame 0's beats to drop
+    pulse_core_reset(1'b0, frame_one - LINK_WINDOW - LINK_LOOP - 24, 1'b1);
     ahb_check(REG_CTRL, 32'h0);
     ahb_check(REG_FRAMES, 32'h0);
     ahb_check(REG_STATUS, 32'h0);
-
-    if (next_first(release_beat) >= beat_total)
-      fail("no beat with strm_first follows the core reset", 1'b1);
     frame_base = beat_frame[next_first(release_beat)];
-    $display("rst_core_n rose at beat %0d, so decoding resumes with frame %0d at beat %0d",
+    $display("rst_core_n rose with the source at beat %0d, so decoding resumes with frame %0d at beat %0d",
              release_beat, frame_base, next_first(release_beat));
+    load_tables();
+    ahb_write(REG_CTRL, 32'h1);
+    pulse_frame_sync();
+
+    // reset in a cycle where a payload beat is being taken
+    wait_received(pixel_total / (2 * frame_total));
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      waited = waited + 1;
+    end while (!(strm_valid && strm_ready && mid_group(beat_index)) && waited < SEARCH_LIMIT);
+    if (waited >= SEARCH_LIMIT)
+      fail("no payload beat inside a group was taken while frame 1 decoded", 1'b1);
+    $display("rst_core_n fell while beat %0d of frame %0d was being taken", beat_index, beat_frame[beat_index]);
+    core_reset_now(frame_one - 40);
+    resume_decoding();
+
+    // reset while slices stalled by pix_ready hold the link back
+    wait_received(pixel_total / (4 * frame_total));
+    valid_while_held = 0;
+    ready_hold_low = 1'b1;
+    waited = 0;
+    backed = 0;
+    do begin
+      @(posedge clk_core);
+      #(DRIVE_NS);
+      waited = waited + 1;
+      backed = strm_valid && !strm_ready ? backed + 1 : 0;
+
+      // A header or a group's edge held back is let on by a one-cycle release of pix_ready.
+      ready_hold_low = !(backed >= BACKED_CYCLES && !mid_group(beat_index) && waited % 8 == 0);
+    end while (!(backed >= BACKED_CYCLES && mid_group(beat_index)) && waited < SEARCH_LIMIT);
+    if (waited >= SEARCH_LIMIT || valid_while_held == 0)
+      fail("the link was not held back inside a group while pix_ready was low", 1'b1);
+    $display("rst_core_n fell with beat %0d of frame %0d held back for %0d cycles", beat_index, beat_frame[beat_index],
+             backed);
+    core_reset_now(frame_one - 40);
+    ready_hold_low = 1'b0;
+    resume_decoding();
+
+    // Reset the cycle after frame 2's header and two payload beats were taken, so that they are still in
+    // the port's buffers. Frame 1's header is then offered from the first cycle after the reset ends.
+    source_limit = frame_two;
+    wait_received(pixel_total / frame_total);
+    wait (beat_index == frame_two);
+    source_limit = frame_two + 3;
+    wait (beat_index == frame_two + 3);
+    #(DRIVE_NS);
+    source_quiet = 1'b1;
+    source_limit = MAX_BEATS;
+    $display("rst_core_n fell the cycle after beats %0d to %0d, frame 2's header and two payload beats, were taken",
+             frame_two, beat_index - 1);
+    core_reset_now(frame_one);
+    @(posedge clk_core);
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited = waited + 1;
+      if (!strm_valid || !strm_first)
+        fail("frame 1's header is not on the link in the first cycle after the core reset");
+    end while (strm_ready !== 1'b1 && waited <= READY_LIMIT);
+    first_ready = waited;
+    #(DRIVE_NS);
+    if (beat_index != frame_one + 1)
+      fail($sformatf("the first beat taken after the core reset is not frame 1's header (source at beat %0d)", beat_index));
+    $display("frame 1's header taken in cycle %0d after the core reset ended", first_ready + 1);
+    repeat (SERVE_EDGE) @(posedge hclk);
     load_tables();
     ahb_write(REG_CTRL, 32'h1);
     run_frames(frame_base, 1'b0);
