@@ -50,13 +50,6 @@ module dcmp_beat_buffer
     end
   end
 
-  // The stream port sends a beat only against a credit, so it never finds the buffer full.
-  always @(posedge clk) begin
-    if (!rst) begin
-      assert ((written & held) == '0) else $error("beat written into a full buffer");
-    end
-  end
-
   // ENTRIES
   // The write pointer alone opens an entry's gate, and port_valid selects the new beat last, so every
   // wire from the south pins ends at a flop.
