@@ -25,14 +25,43 @@ if {[info exists ::env(ECO_PREPARE)]} {
   close $channel
   exit
 }
-exec env ECO_PREPARE=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+if {![info exists ::env(ECO_HOLD)]} {
+  exec env ECO_PREPARE=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+}
+
+# HOLD AT FF
+# Hold is judged with the fast corner alone loaded, as sign-off judges it: with both corners in one session, FF hold
+# read tens of ps better than sign-off's. This session reads the database that the main session wrote after its
+# clock and slew repair, estimates every net and then takes the routed parasitics for the nets that have them, and
+# lists each endpoint below the margin with its slack.
+if {[info exists ::env(ECO_HOLD)]} {
+  define_corners FF
+  foreach lib [concat $libs(FF) [list $slice_dir/dcmp_slice_FF.lib]] {
+    read_liberty -corner FF $lib
+  }
+  read_db $build_dir/eco_balanced.odb
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M6
+  estimate_parasitics -placement
+  read_spef -corner FF $build_dir/eco_input.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/dcmp_func.sdc
+  set channel [open $build_dir/reports/eco_hold_endpoints.txt w]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD) -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    puts $channel [list [get_full_name [[$path_end vertex] pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  puts $channel [list hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]] hold_tns \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $channel
+  exit
+}
 
 # DESIGN
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [concat $libs($corner) [list $slice_dir/dcmp_slice_$corner.lib]] {
-    read_liberty -corner $corner $lib
-  }
+# The main session holds the slow corner alone, for the clock, slew and setup work.
+define_corners SS
+foreach lib [concat $libs(SS) [list $slice_dir/dcmp_slice_SS.lib]] {
+  read_liberty -corner SS $lib
 }
 read_db $build_dir/eco_input.odb
 set block [ord::get_db_block]
@@ -40,9 +69,7 @@ set block [ord::get_db_block]
 # PARASITICS AND CONSTRAINTS
 # Read in the order that sign-off reads them, so that the port budgets count from the same registers. Nets that
 # the ECO adds or changes are estimated until the next extraction, clock nets on M6 as in the tree stage.
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco_input.spef
-}
+read_spef -corner SS $build_dir/eco_input.spef
 set ::clock_tree_built 1
 read_sdc constraints/dcmp_func.sdc
 source $platform_dir/setRC.tcl
@@ -52,7 +79,7 @@ set_dont_use $dont_use
 # TIMING BY CORNER
 proc report_corners {report stage} {
   set channel [open $report a]
-  foreach corner {SS FF} {
+  foreach corner {SS} {
     set scene [sta::find_scene $corner]
     puts $channel [format "%-14s %s  setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" $stage $corner \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
@@ -249,17 +276,49 @@ dict for {name value} $held_inputs {
 report_corners $report "slew repaired"
 
 # HOLD BUFFERS
-# Every endpoint below the margin at either corner gets a delay cell of its own in front of it, chosen from the
+# Every endpoint below the margin at SS or at FF gets a delay cell of its own in front of it, chosen from the
 # cell's delay at FF with a short wire, where the endpoint has the cell's SS delay and 20 ps more of setup slack.
 # The margin of 5 ps covers the ECO's own routing. Ports are left to the budgets outside.
 set margin 5.0
 set delay_cells {HB1xp67_ASAP7_75t_R 11.0 25.0 HB2xp67_ASAP7_75t_R 18.0 40.0 HB3xp67_ASAP7_75t_R 25.0 55.0
   HB4xp67_ASAP7_75t_R 33.0 70.0}
-set endpoints {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-  lappend endpoints [list [[$path_end vertex] pin] [sta::time_sta_ui [$path_end slack]]]
+write_db $build_dir/eco_balanced.odb
+exec env ECO_HOLD=$margin openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+set fast_slack {}
+set channel [open $build_dir/reports/eco_hold_endpoints.txt]
+foreach line [split [read $channel] \n] {
+  if {[llength $line] == 2} {
+    dict set fast_slack [lindex $line 0] [lindex $line 1]
+  } elseif {[lindex $line 0] eq "hold_wns"} {
+    set fast_summary $line
+  }
 }
-set left {}
+close $channel
+if {![info exists fast_summary]} {
+  utl::error FLW 50 "the FF hold session left no summary in reports/eco_hold_endpoints.txt"
+}
+foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+  set name [get_full_name [[$path_end vertex] pin]]
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {![dict exists $fast_slack $name] || $slack < [dict get $fast_slack $name]} {
+    dict set fast_slack $name $slack
+  }
+}
+set endpoints {}
+set unplaced {}
+dict for {name slack} $fast_slack {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    lappend unplaced [format "%s %.1f ps" $name $slack]
+  } else {
+    lappend endpoints [list $pin $slack]
+  }
+}
+set channel [open $report a]
+puts $channel [format "FF alone before the delay cells: hold WNS %.1f TNS %.1f ps" [lindex $fast_summary 1] \
+  [lindex $fast_summary 3]]
+close $channel
+set left $unplaced
 set index 0
 # An endpoint that needs more than the longest cell gets a chain of up to three, the last one chosen for the rest.
 foreach endpoint $endpoints {
@@ -365,25 +424,28 @@ close $channel
 global_connect
 check_placement -verbose -report_file_name $build_dir/reports/eco_check_placement.rpt
 
-# An ECO's router can stop on a pin of an untouched net that has no access point left (DRT-1231). That net loses its
-# wire too and the router runs again, up to three times.
+# An ECO's router computes access points only for the pins of nets that it must route. When it then rips up an
+# untouched neighbour whose pin has none, it stops (DRT-1231, on a scan enable pin of the spine in the second
+# build), and destroying that one net's wire and running again left 9,466 violations. So on that stop every signal
+# net loses its wire, keeps its guides, and the router routes the whole block again.
 set_routing_layers -signal M2-M7 -clock M6-M7
 if {[dict size $rewired]} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable route_messages "detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1"} \
-          message]} break
-    if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin_name]} {
+  if {[catch {tee -variable route_messages "detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1"} \
+        message]} {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin_name]} {
       error $message
     }
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
     }
     set channel [open $report a]
-    puts $channel "detailed route stopped on $pin_name, [$net getName] routed again"
+    puts $channel "detailed route stopped on $pin_name, so all $unrouted routed nets are routed again"
     close $channel
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
   }
   set channel [open $report a]
   puts $channel "detailed route: [detailed_route_num_drvs] violations"

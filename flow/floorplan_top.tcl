@@ -61,12 +61,12 @@ set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 # AREA BY REGION
 # Flops are sorted into regions by name, the first pattern that matches wins, and the region's logic is taken
 # in proportion to its flops. Unknown names go to the spine.
-set region_patterns {
-  spine {*spine_*}
-  north {u_gatherer.* pix_*}
-  south {u_link_in.* beat_data*}
-  west {u_ahb_slave.* u_cfg_bridge.* u_frame_sync.* u_hclk_reset_sync.* access_* ahb_*}
-}
+set stream_patterns {u_link_in.* port_data* port_valid* port_first*}
+set region_patterns [list \
+  spine {*spine_*} \
+  north {u_gatherer.* pix_*} \
+  south $stream_patterns \
+  west {u_ahb_slave.* u_cfg_bridge.* u_frame_sync.* u_hclk_reset_sync.* access_* ahb_*}]
 array set flop_area {spine 0.0 north 0.0 south 0.0 west 0.0}
 set cell_area 0.0
 set all_flop_area 0.0
@@ -119,15 +119,31 @@ set spine_height [strip_height [expr {$flop_area(spine) * $logic_factor}] $rows_
   [expr {$beat_bits / $tracks_per_um}]]
 set core_height [expr {$south_height + 2 * $slice_height + $spine_height + $north_height}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set north_height [expr {$core_height - $south_height - 2 * $slice_height - $spine_height}]
 set west_width [expr {max(10.8, $flop_area(west) * $logic_factor / $core_height / $strip_utilization)}]
 set west_width [expr {ceil($west_width / $x_grid) * $x_grid}]
 set core_width [expr {ceil(($west_width + $channel + $rows_width) / $x_grid) * $x_grid}]
 
+# OUTLINE AT RTL FREEZE
+# The outline was fixed at RTL freeze from the sizes above, at 490.752 x 275.400 um. Later RTL keeps it: the
+# north strip takes the height that the others leave, and the stage stops if the strips need more than the
+# outline gives or the north strip would hold its cells above north_limit. The logic is shared out in
+# proportion to the flops, so a change elsewhere moves the north strip's estimate by a few um2.
+set frozen_die {490.752 275.400}
+set north_limit 0.55
 set margin_x 0.432
 set margin_y 0.54
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [lindex $frozen_die 0]
+set die_height [lindex $frozen_die 1]
+set needed_width $core_width
+set needed_height $core_height
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set north_height [expr {$core_height - $south_height - 2 * $slice_height - $spine_height}]
+set north_use [expr {$flop_area(north) * $logic_factor / $rows_width / $north_height}]
+if {$needed_width > $core_width + 0.001 || $north_use > $north_limit} {
+  utl::error FLW 10 [format "the frozen outline %.3f x %.3f um cannot hold the strips: width %.3f um needed,\
+ north strip at %.0f%%" $die_width $die_height [expr {$needed_width + 2 * $margin_x}] [expr {100 * $north_use}]]
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -140,6 +156,8 @@ append outline_report [format "by region: north %.1f, spine %.1f, south %.1f, we
 append outline_report [format "beat bus %d bits, so the spine needs at least %.1f um\n" $beat_bits [expr {$beat_bits / $tracks_per_um}]]
 append outline_report [format "north %.2f um, spine %.2f um, south %.2f um, west %.2f um\n" \
   $north_height $spine_height $south_height $west_width]
+append outline_report [format "strips need %.3f x %.3f um of core, north strip at %.0f%% in the frozen outline\n" \
+  $needed_width $needed_height [expr {100 * $north_use}]]
 append outline_report [format "core %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f\n" \
   $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 puts $outline_report
@@ -218,9 +236,39 @@ set rows_right [expr {$columns_x + $rows_width}]
 set clock_y [expr {round(($lower_y + $slice_height + $spine_height / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name clk_core -layer M4 -location [list 0 $clock_y] -pin_size {0.192 0.024} -force_to_die_boundary
 set ready_x [expr {round((($rows_left + $rows_right) / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
+
+# STREAM PORT WINDOW
+# The stream pins and their port registers share one window at the middle of the south edge, under the
+# centre channel, so that the registers' clock branch stays short and their 256 outputs rise straight to the
+# beat buffer in the spine. The window holds the registers at the strip's utilization, and it is at least twice
+# as wide as the stream's wires need on M7, where every third track is reserved. A region over the window
+# keeps the registers in it and admits other cells (an inclusive region).
+set stream_bits [llength [get_ports strm_*]]
+set stream_width [expr {max($flop_area(south) * $logic_factor / $south_height / $strip_utilization,
+                            2 * $stream_bits * 1.5 * 0.064)}]
+set stream_width [expr {ceil($stream_width / $x_grid) * $x_grid}]
+set stream_left [expr {round((($rows_left + $rows_right) - $stream_width) / 2 / $x_grid) * $x_grid}]
+set stream_right [expr {$stream_left + $stream_width}]
+set stream_region [odb::dbRegion_create $block stream_port]
+$stream_region setRegionType INCLUSIVE
+odb::dbBox_create $stream_region [ord::microns_to_dbu $stream_left] [ord::microns_to_dbu $margin_y] \
+  [ord::microns_to_dbu $stream_right] [ord::microns_to_dbu $lower_y]
+set stream_group [odb::dbGroup_create $stream_region stream_port]
+set stream_cells 0
+foreach inst [$block getInsts] {
+  if {1 in [lmap pattern $stream_patterns {string match $pattern [$inst getName]}]} {
+    $stream_group addInst $inst
+    incr stream_cells
+  }
+}
+if {$stream_cells == 0} {
+  utl::error FLW 9 "no instance matches $stream_patterns for the stream port window"
+}
+append outline_report [format "stream window %.3f to %.3f um (%.2f um) with %d cells\n" $stream_left \
+  $stream_right $stream_width $stream_cells]
 place_pin -pin_name pix_ready -layer M5 -location [list $ready_x $die_height] -pin_size {0.024 0.192} \
   -force_to_die_boundary
-set_io_pin_constraint -region bottom:$rows_left-$rows_right -pin_names [get_ports strm_*]
+set_io_pin_constraint -region bottom:$stream_left-$stream_right -pin_names [get_ports strm_*]
 set_io_pin_constraint -region top:$rows_left-$rows_right -pin_names [get_ports pix_*]
 set west_ports {}
 foreach port [get_ports *] {

@@ -48,7 +48,8 @@ set_dont_use $dont_use
 # Legalization pads just the masters with five or more signal pins.
 global_placement -skip_io -density 0.65 -pad_left 1 -pad_right 1
 
-# The stream and pixel pins stay within the span of the slice rows, and the rest stays on the west edge.
+# The pixel pins stay within the span of the slice rows, the stream pins within their window, and the rest stays
+# on the west edge.
 set rows_left [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set rows_right 0
 foreach inst [$block getInsts] {
@@ -57,7 +58,13 @@ foreach inst [$block getInsts] {
     set rows_right [expr {max($rows_right, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
   }
 }
-set_io_pin_constraint -region bottom:$rows_left-$rows_right -pin_names [get_ports strm_*]
+set stream_region [$block findRegion stream_port]
+if {$stream_region eq "NULL"} {
+  utl::error FLW 9 "the floorplan has no stream_port region"
+}
+set stream_box [lindex [$stream_region getBoundaries] 0]
+set_io_pin_constraint -region bottom:[ord::dbu_to_microns [$stream_box xMin]]-[ord::dbu_to_microns [$stream_box xMax]] \
+  -pin_names [get_ports strm_*]
 set_io_pin_constraint -region top:$rows_left-$rows_right -pin_names [get_ports pix_*]
 set west_ports {}
 foreach port [get_ports *] {

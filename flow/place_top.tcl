@@ -100,7 +100,7 @@ proc buffered_loads {net} {
 
 proc placed_buffer {block master name x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm Y] connect $net
   set site [[$inst getMaster] getWidth]
   $inst setLocation [expr {int($x) - $site / 2}] [expr {int($y)}]
@@ -181,9 +181,9 @@ utl::info FLW 31 "pix_ready: [llength $ready_loads] loads, [llength $ready_buffe
  [expr {[llength $trunk] - 1}] trunk and [dict size $leaves] leaf buffers"
 
 # REPAIR
-# repair_design leaves constant nets alone, and the func SDC holds the test inputs (scan_en, test_mode) at a
-# constant, so their trees would stay unbuffered for shift. Their case analysis is lifted for this repair and
-# set again after it.
+# repair_design and buffer_ports leave constant nets alone, and the func SDC holds the test inputs (scan_en,
+# test_mode) at a constant, so their trees would stay unbuffered for shift. Their case analysis is lifted for
+# this repair and set again after it.
 estimate_parasitics -placement
 set held_inputs {}
 foreach port [all_inputs] {
@@ -195,6 +195,7 @@ foreach port [all_inputs] {
 dict for {name value} $held_inputs {
   unset_case_analysis [get_ports $name]
 }
+buffer_ports -inputs -outputs
 repair_design
 dict for {name value} $held_inputs {
   set_case_analysis $value [get_ports $name]
@@ -204,9 +205,28 @@ repair_tie_fanout -separation 1.08 [join $tie_low /]
 repair_timing -setup -verbose
 
 # LEGALIZATION
+# The legalizer keeps cells outside a group out of its region. The stream window admits other cells, so every
+# cell that repair left inside it joins its group first.
+set stream_group [$block findGroup stream_port]
+set stream_box [lindex [[$block findRegion stream_port] getBoundaries] 0]
+set joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+  lassign [$inst getLocation] x y
+  if {$x >= [$stream_box xMin] && $x < [$stream_box xMax] && $y >= [$stream_box yMin] && $y < [$stream_box yMax]} {
+    $stream_group addInst $inst
+    incr joined
+  }
+}
+utl::info FLW 32 "$joined cells inside the stream window join its group"
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $build_dir/reports/check_placement.rpt
+
+# Once the registers are legal in the window, the region has served. The later stages move them little, and their
+# tree and repair buffers may then stand in the window too.
+odb::dbGroup_destroy $stream_group
+odb::dbRegion_destroy [$block findRegion stream_port]
 global_connect
 
 # MACRO AND SUPPLY CHECKS
