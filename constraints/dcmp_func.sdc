@@ -21,6 +21,10 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The slices' Liberty views give their inputs no slew limit, so the cells' limit of 320 ps is set on the whole
+# design, which holds the long nets into the slices to it too.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
