@@ -148,13 +148,6 @@ build/slice/final.gds: build/slice/gds.sha256
 .PHONY: gds-slice
 gds-slice: build/slice/final.gds
 
-# The picture in the slice's run record is drawn from the GDS, with M2 to M6 only.
-.PHONY: picture-slice
-picture-slice: build/slice/final.gds
-	$(PYTHON_EXE) flow/layout_picture.py --gds build/slice/final.gds --lyp $(ASAP7)/KLayout/asap7.lyp \
-	  --layers '20/0:#4a78d0' '30/0:#d04a4a' '40/0:#3aa05a' '50/0:#e0a020' '60/0:#8a4ac0' --width 700 \
-	  --out runs/slice_layout.png
-
 # SLICE VIEWS
 # The abstract's LEF and the Liberty of each corner come from one script, which writes them all from the
 # checkpoint named here. From the final database it also writes the hand-off netlist, SPEF and SDC.
@@ -188,15 +181,59 @@ $(TOP_VIEWS) &: build/top/abstract.sha256
 	LEVEL=top BUILD_DIR=build/top openroad -exit -no_init -threads $(THREADS) flow/abstract_top.tcl \
 	  > build/top/reports/abstract.log 2>&1 || { tail -n 40 build/top/reports/abstract.log; exit 1; }
 
-.PHONY: views-top views picture-top
+.PHONY: views-top views
 views-top: $(TOP_VIEWS) build/top/final.odb
 views: views-slice views-top
 
-# The picture in the README is drawn from the top's GDS, with M2 to M7 only.
-picture-top: build/top/final.odb
-	$(PYTHON_EXE) flow/layout_picture.py --gds build/top/final.gds --lyp $(ASAP7)/KLayout/asap7.lyp \
-	  --layers '20/0:#4a78d0' '30/0:#d04a4a' '40/0:#3aa05a' '50/0:#e0a020' '60/0:#8a4ac0' '70/0:#30a0a0' \
+# HAND-OFF
+# Both levels' views are gathered under build/handoff with a plain manifest: the commit they were built from,
+# then each file with its size in bytes and its sha256. The hand-off netlist, SPEF and SDC of the slice exist
+# only when its views come from the final database.
+.PHONY: handoff
+handoff: views
+	@[[ "$(ABSTRACT_FROM)" == final ]] || { echo "the hand-off needs ABSTRACT_FROM=final"; exit 1; }
+	rm -rf build/handoff
+	mkdir -p build/handoff/slice build/handoff/top
+	cp $(SLICE_VIEWS) $(SLICE_HANDOFF) build/handoff/slice/
+	cp build/slice/final.gds build/handoff/slice/dcmp_slice.gds
+	cp $(TOP_VIEWS) build/handoff/top/
+	cp build/top/final.gds build/handoff/top/dcmp.gds
+	{ echo "commit $$(git rev-parse HEAD)"; \
+	  changed=$$(git status --porcelain | wc -l); \
+	  if ((changed)); then echo "note: built from a worktree with $$changed uncommitted changes (git status)"; fi; \
+	  echo; \
+	  cd build/handoff; \
+	  printf '%-32s %11s  %s\n' file bytes sha256; \
+	  for file in $$(find slice top -type f | sort); do \
+	    printf '%-32s %11d  %s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d ' ' -f 1)"; \
+	  done; } > build/handoff/MANIFEST.new
+	mv build/handoff/MANIFEST.new build/handoff/MANIFEST
+	@cat build/handoff/MANIFEST
+
+# PICTURES
+# The pictures in the README and the slice's run record are drawn from the final DEF of each level, placement
+# only: units by their hierarchy prefix, the SRAMs, the pins and the edges. The top's slices show their SRAMs
+# from the slice's own DEF.
+PICTURE_LEFS = $(filter-out %tech_1x_201209.lef,$(KIT_LEFS))
+
+.PHONY: picture-top picture-slice
+
+picture-top: build/top/final.odb build/slice/final.odb build/slice/dcmp_slice.lef
+	$(PYTHON_EXE) flow/layout_picture.py --def build/top/final.def --lef $(PICTURE_LEFS) build/slice/dcmp_slice.lef \
+	  --block-def dcmp_slice=build/slice/final.def --block-label 'slice {index} ({orient})' \
+	  --units u_link_in=u_link_in u_distributor=u_distributor u_gatherer=u_gatherer u_ahb_slave=u_ahb_slave \
+	    u_cfg_bridge=u_cfg_bridge u_cfg_regs=u_cfg_regs u_frame_sync=u_frame_sync \
+	  --edges 'north=north: pixel port (pix_*)' 'south=south: stream port (strm_*)' \
+	    'west=west: AHB-Lite, clocks, resets, scan' \
 	  --width 800 --out runs/top_layout.png
+
+picture-slice: build/slice/final.odb
+	$(PYTHON_EXE) flow/layout_picture.py --def build/slice/final.def --lef $(PICTURE_LEFS) \
+	  --macro-labels 'fakeram_256x64=row FIFO' 'fakeram7_256x32=symbols' 'fakeregfile_128x64=word buffer' \
+	  --units 'gen_lane[0].u_lane=lane 0' 'gen_lane[1].u_lane=lane 1' 'gen_lane[2].u_lane=lane 2' \
+	    u_slice_in=u_slice_in u_word_buffer=u_word_buffer u_refill=u_refill u_code_tables=u_code_tables \
+	    u_slice_ctrl=u_slice_ctrl u_slice_out=u_slice_out \
+	  --edges 'south=spine edge: every signal pin' --width 600 --out runs/slice_layout.png
 
 # SIGN-OFF
 # CI holds each level's constraints to its limits before routing: the slice on its placed database, and the top,
@@ -238,8 +275,8 @@ signoff: views
 # sign-off command does not measure. Each writes only under build/checks and fails when it cannot run.
 FINAL_DATABASES := build/slice/final.odb build/top/final.odb
 
-.PHONY: checks check-rules check-outline check-vt scan-shift sim-four-state flat-timing clock-insertion
-checks: check-rules check-outline check-vt scan-shift sim-four-state flat-timing
+.PHONY: checks check-rules check-outline check-vt scan-shift sim-four-state flat-timing clock-insertion check-liberty
+checks: check-rules check-outline check-vt scan-shift sim-four-state flat-timing check-liberty
 
 check-rules: $(FINAL_DATABASES)
 	LEVEL=slice DATABASE=build/slice/final.odb openroad -exit -no_init scripts/check_rules.tcl
@@ -270,8 +307,13 @@ flat-timing: $(FINAL_DATABASES)
 clock-insertion: $(FINAL_DATABASES)
 	sta -no_init -no_splash -threads 1 -exit scripts/clock_insertion.tcl
 
-# Each check must fail on a planted fault: in memory for the databases, in a copy for the netlists and the RTL,
-# and through wrong limits for flat timing.
+# The slice's Liberty views at SS and FF against flat timing of the same build, two sta sessions a corner of
+# one thread each, two at a time.
+check-liberty: $(FINAL_DATABASES) $(SLICE_VIEWS)
+	$(PYTHON) scripts/check_liberty.py --jobs 2
+
+# Each check must fail on a planted fault: in memory for the databases, in a copy for the netlists, the RTL and
+# the slice's Liberty view, and through wrong limits for flat timing.
 .PHONY: checks-self-test
 checks-self-test: $(FINAL_DATABASES)
 	LEVEL=slice SELF_TEST=1 openroad -exit -no_init scripts/check_rules.tcl
@@ -284,6 +326,7 @@ checks-self-test: $(FINAL_DATABASES)
 	LEVEL=slice THREADS=$(THREADS) bash scripts/scan_shift.sh --self-test
 	bash scripts/sim_four_state.sh --self-test
 	bash scripts/flat_timing.sh --self-test
+	$(PYTHON) scripts/check_liberty.py --self-test
 
 # CI
 # The checks of the sources, the slice flow and the top's synthesis are independent, so they run side by side,
