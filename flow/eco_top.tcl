@@ -33,7 +33,10 @@ if {![info exists ::env(ECO_HOLD)]} {
 # Hold is judged with the fast corner alone loaded, as sign-off judges it: with both corners in one session, FF hold
 # read tens of ps better than sign-off's. This session reads the database that the main session wrote after its
 # clock and slew repair, estimates every net and then takes the routed parasitics for the nets that have them, and
-# lists each endpoint below the margin with its slack.
+# lists each endpoint below the margin with its slack. A path that starts at a slice's output counts slice_early
+# less, since the slice's Liberty view has only the late clock-to-output arc, which read up to 17.8 ps early at FF
+# against flat timing of the first build (scripts/check_liberty.py).
+set slice_early 20.0
 if {[info exists ::env(ECO_HOLD)]} {
   define_corners FF
   foreach lib [concat $libs(FF) [list $slice_dir/dcmp_slice_FF.lib]] {
@@ -47,9 +50,16 @@ if {[info exists ::env(ECO_HOLD)]} {
   set ::clock_tree_built 1
   read_sdc constraints/dcmp_func.sdc
   set channel [open $build_dir/reports/eco_hold_endpoints.txt w]
-  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD) -group_path_count 100000 \
-      -endpoint_path_count 1] {
-    puts $channel [list [get_full_name [[$path_end vertex] pin]] [sta::time_sta_ui [$path_end slack]]]
+  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD) + $slice_early}] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set start [get_property $path_end startpoint]
+    if {![$start is_top_level_port] && [[[$start instance] cell] name] eq "dcmp_slice"} {
+      set slack [expr {$slack - $slice_early}]
+    }
+    if {$slack < $::env(ECO_HOLD)} {
+      puts $channel [list [get_full_name [[$path_end vertex] pin]] $slack]
+    }
   }
   puts $channel [list hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]] hold_tns \
     [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
