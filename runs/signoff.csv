@@ -17,6 +17,7 @@ dcmp,synth_cells,23988
 dcmp,timed_endpoints,36889
 dcmp,wire_length_um,493647
 dcmp_slice,bench_lane_pixels_per_kcycle,1000
+dcmp_slice,bench_link_beats_per_kcycle,1000
 dcmp_slice,bench_steady_end_ns,18313.1
 dcmp_slice,bench_steady_start_ns,13224.4
 dcmp_slice,bench_stream_bits_per_kpixel,7700

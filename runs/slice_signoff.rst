@@ -9,6 +9,16 @@ We ran the whole sign-off, every check in both modes, on the routed slice that `
 
 ``signoff/dcmp_slice.toml`` names ``build/slice/synth.v``, ``build/slice/final.odb`` and ``build/slice/final.gds`` under ``[files]``, and the tool writes the final netlist and extracts the parasitics itself. The design description runs all 12 bench runs. The run took 22 minutes at 4 cores and wrote the slice's 17 figures to ``runs/signoff.csv``.
 
+Run with the die-area goal
+--------------------------
+
+The locked limits later gained a die-area goal for the slice (13,300 to 13,340 um2, from the outline fixed at RTL freeze). The same routed slice was signed off again with the present sources, whose bench has the stream port's new checks and whose top RTL has the credit-based stream port (commit a081ab2 and its parents; the slice's own RTL and scripts are those of 922085e)::
+
+    signoff run signoff/dcmp_slice.toml -j 4 --record
+    SIGNOFF PASS dcmp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``goals`` passed (die 13,329 um2), and every figure equals that of the run below; ``bench_link_beats_per_kcycle`` = 1,000 is new. The run took 23 minutes at 4 cores beside the top's build. The attempt before it failed ``gatesim`` (0 of 24) and passed everything else: an overflow assertion in the top's beat buffer fired at the first clock edge of the gate-level runs, which start from random register values, before any reset. The assertion was taken out of the RTL (commit 56989e4).
+
 Verdict
 -------
 
