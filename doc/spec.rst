@@ -1,12 +1,14 @@
 Shaanxi-DCMP specification
 ==========================
 
-Shaanxi-DCMP decompresses the layout bitmap for one quadrant of the aperture array of the blanker data chip, which carries four of these blocks. A 256-bit compressed stream enters on the south edge, eight hardened slices decode one stripe each, and 24 pixel lanes leave on the north edge with one 10-bit dose per lane per cycle. Code tables and control are loaded over AHB-Lite on the fabric clock. The block is built in ASAP7 for 800 MHz at SS, 0.63 V, 100 C, with our own Yosys and OpenROAD Tcl flow driven by make.
+Shaanxi-DCMP decompresses the layout bitmap for one quadrant of the aperture array of the blanker data chip, which carries four of these blocks. A 256-bit compressed stream enters on the south edge, eight hardened slices decode one stripe each with three lanes apiece, and 24 pixel lanes leave on the north edge with one 10-bit dose per lane per cycle. Code tables and control are loaded over AHB-Lite on the fabric clock. The block is built in ASAP7 for 800 MHz at SS, 0.63 V, 100 C, with our own Yosys and OpenROAD Tcl flow driven by make.
 
-What is seen at the ports and registers is defined in the interface note, and this document does not repeat it. The sizes below are for ``LANES`` = 3. Cell counts are from the first synthesis (``runs/trial_synthesis.rst``), and the other sizes are plan estimates unless a run record says otherwise.
+This note is the plan of the block as the RTL and the flow scripts build it, for ``LANES`` = 3. Ports, registers, the stream format and the behaviour at the ports are defined in the interface note, and what the chip must provide around the block is in the integration notes. A figure taken from a run names its run record. The top's layout records were made before the credit-based stream port, the stream window and the present top mesh went in, and this is said where their figures are used.
 
-Levels
-------
+The SRAM macros ship one typical Liberty view, which every corner uses with 10% derates. Every figure below that rests on it (SRAM timing at SS and FF, SRAM power and the power and IR drop that include it) is marked as an estimate.
+
+Units and pipeline
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -14,67 +16,75 @@ Levels
    * - Level
      - Module
      - Placed
-     - Cells each (first synthesis)
+     - Cells each, synthesized
      - Macros each
    * - Top
      - ``dcmp``
      - once
-     - 22,729 of its own
+     - 26,388 of its own
      - none
    * - Slice (hardened)
      - ``dcmp_slice``
      - 8 times
-     - 32,159
+     - 25,785
      - 7
    * - Block
      -
      -
-     - 8 x 32,159 + 22,729 = 280,001
+     - 8 x 25,785 + 26,388 = 232,668
      - 56
 
-``LANES`` in ``dcmp_pkg`` sets the lanes per slice (3). The slice is never instantiated with a parameter override, so every level reads the size from the package. The lane count sets the macro count, 8 x (1 + 2 x ``LANES``) = 56, and the throughput, 8 x ``LANES`` = 24 pixels a cycle. The rule that limits it and the choice of three are derived under Budgets.
+The counts are from synthesis of the frozen RTL, with the stream port change for the top (run record "RTL freeze"). After the tree, repair and hold cells a slice holds 27,883 placed cells with taps and ties (run record "Slice sign-off run", Figures).
 
-The plan estimated 25,000 cells a slice and 15,000 for the top. The planned size was corrected after the first synthesis, for the reasons given under Lane count.
+``LANES`` in ``dcmp_pkg`` sets the lanes per slice, and every level reads it from the package, since the slice is never instantiated with a parameter override. It sets the macro count, 8 x (1 + 2 x ``LANES``) = 56, and the throughput, 8 x ``LANES`` = 24 pixels a cycle. Three lanes were chosen once, on the trial synthesis (280,001 cells at three lanes and 353,021 at four, against a plan of 215,000), and five are excluded by the link (see Budgets, Link). A later rework of the stage-A shift took the slice from 32,159 to 25,785 cells (run record "Trial synthesis and the lane count").
 
-Units and data flow
--------------------
-
-A beat is registered at the south pins and crosses the slice row to the beat buffer in the spine. There its header is decoded, and each payload beat is sent along the spine to one lane of one slice. Inside the slice the beat is written into that lane's queue in the word buffer. Each lane pulls 64-bit words from its queue, decodes one code word a cycle, expands runs, predicts and reconstructs the dose, and passes its row to the next lane's row FIFO. Pixels leave each slice on its spine edge, cross the north row to the pixel FIFOs at the north pins and leave on the pixel port.
-
-Top units:
+Top units
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Clock
+     - Place
      - Function
    * - ``dcmp_link_in``
      - clk_core
-     - Stream port registers at the south pins, ``strm_ready`` from a flop, and the credit counter of the beat buffer
+     - stream window
+     - Port registers, the ready register behind ``strm_ready`` and the 3-bit credit count of the beat buffer
    * - ``dcmp_beat_buffer``
      - clk_core
-     - Beat FIFO of ``LINK_DEPTH`` entries in the spine, read by the distributor, with a registered credit return to the south edge
+     - spine
+     - FIFO of ``LINK_DEPTH`` beats read by the distributor as its head, with a registered credit return to the south edge
    * - ``dcmp_distributor``
      - clk_core
-     - Header decode, one credit counter per slice, 256-bit spine bus with one register per half of the spine
+     - spine
+     - Header decode, a two-credit counter per slice, and one register of beat and lane for each half of the spine
    * - ``dcmp_gatherer``
      - clk_core
-     - Pixel pipeline across the spine and the north row, a pixel FIFO per lane at the north pins, credits back to the slices
+     - spine and north strip
+     - A spine register per pixel lane, a pixel FIFO of ``NORTH_DEPTH`` entries per lane at the north pins, and credits back to the slices
+   * - ``dcmp_cfg_regs``
+     - clk_core
+     - spine
+     - Global registers, address decode and the registered configuration bus to the eight slices
+   * - ``dcmp_frame_sync``
+     - clk_core
+     - west strip
+     - ``frame_sync`` synchronizer, rising-edge detect and the frame count
    * - ``dcmp_ahb_slave``
      - hclk
+     - west strip
      - AHB-Lite slave
    * - ``dcmp_cfg_bridge``
      - both
+     - west strip
      - Four-phase request and acknowledge between hclk and clk_core, with held data
-   * - ``dcmp_cfg_regs``
-     - clk_core
-     - Global registers, address decode and the pipelined configuration bus to the eight slices
-   * - ``dcmp_frame_sync``
-     - clk_core
-     - ``frame_sync`` synchronizer and rising-edge detect
 
-Slice units:
+The place is the strip that the floorplan sizes for the unit's cells. Only the stream window is a placement region, and the placer puts every other cell by its connections.
+
+Slice units
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -88,57 +98,18 @@ Slice units:
    * - ``dcmp_refill``
      - One word buffer read a cycle, granted to the lane whose aligner holds the fewest bits
    * - ``dcmp_code_tables``
-     - ``LIMIT``, ``BASE`` and escape registers in flops, shared by the lanes
+     - ``LIMIT``, ``BASE``, escape and row count registers in flops, shared by the lanes
    * - ``dcmp_lane`` (x ``LANES``)
      - ``dcmp_bit_aligner``, ``dcmp_huff_decode``, symbol table (``dcmp_sram_256x32``), ``dcmp_symbol_expand``, ``dcmp_med_predict``, ``dcmp_row_fifo`` (``dcmp_sram_256x64``)
    * - ``dcmp_slice_ctrl``
-     - Stripe and row sequencing, the lane rotation, status and the configuration target
+     - Stripe sequencing, status and the configuration target
    * - ``dcmp_slice_out``
      - Pixel output registers at the slice pins, sent against the top's credits
 
 Every macro and special cell sits behind a wrapper: ``dcmp_rf_128x64``, ``dcmp_sram_256x32``, ``dcmp_sram_256x64``, ``dcmp_clock_gate`` (ICG), ``dcmp_sync`` (two-flop synchronizer) and ``dcmp_reset_sync``. The kit has no usable simulation model of the register file, so we keep our own models of all three macros in ``models/``, with the pins of the kit's LEF.
 
-Lane pipeline
--------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Work
-   * - A
-     - The aligner presents 26 bits at the bit pointer (a 16-bit code and 10 raw bits). Sixteen compares against ``LIMIT`` give the code length and the code index, the escape compare runs beside them, and the pointer advances by the length, or by the length plus 10 for an escape
-   * - B
-     - The symbol index is registered as the symbol table address
-   * - C
-     - Symbol table read
-   * - D
-     - Expander: a run becomes one zero residual a cycle, and the decoder is held while it lasts. Stages D and E count pixels to find the row end
-   * - E
-     - Predictor: median edge detector on ``a``, ``b`` and ``c``, then the dose is the prediction plus the residual, modulo 1,024
-   * - F
-     - Output register, and the dose is packed for the next lane's row FIFO
-
-Two loops must close in one cycle for a lane to take one code word and give one pixel every cycle.
-
-- The code-length and bit-pointer loop is stage A alone. The limit table and the escape registers are static flops, so no SRAM read lies in the loop. The escape length is taken from the window and the escape register, never from the symbol, which arrives two stages later. Only the code length feeds back to the pointer, and the symbol index with its ``BASE`` addition goes forward, out of the loop.
-- The reconstruct loop is stage E alone. Only ``a``, the dose just made, is fed back. ``b`` and ``c`` come from the row FIFO and are registered ahead of the stage, as is the residual.
-
-Both loops are placed as tight clusters beside their macros, with LVT or SLVT cells where the paths need them. Every unit boundary is registered, and logic between flops is kept to about 12 to 14 gate levels.
-
-Stream and code
----------------
-
-Each lane has its own code stream for a frame: the code words of its rows in row order, with no padding between rows. Stage A never needs to know where a row ends, because the encoder ends every run at its row's end and stages D and E count pixels. A lane's stream is padded with zeros to a whole beat only at the end of a frame.
-
-The link carries header beats and payload beats. A header names the slice and lane of each of up to 42 following payload beats, 6 bits an entry. The producer orders payload beats by the cycle in which their first bit will be needed, and names a slice at most once in any four consecutive payload beats. A beat that breaks this rule stalls the link until its slice has a credit, and nothing is lost.
-
-Each frame's stream starts with a new group, and the source sets ``strm_first`` on that group's header. The flag is registered with the beat at the south pins and kept with it in the beat buffer, and the distributor always takes a beat that carries it as a header. The distributor therefore finds its place in the stream again at every frame. A beat with ``strm_first`` that arrives while the header still names payload beats ends that group, and ``ERROR.GROUP`` is set.
-
-Code words are canonical Huffman codes of 1 to 16 bits, decoded with a limit table and a first-index table as in "Layout Decompression Chip for Maskless Lithography", Section 2.2. The symbol table holds frequent residuals, zero runs, the all-zero row and the raw escape. The 10-bit dose and the zero-run coding follow "Parallel compression/decompression-based datapath architecture for multibeam mask writers", Section 4. The bits of the header, payload, code and symbols are given in the interface note (Stream port, Code).
-
 Memories
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +131,7 @@ Memories
      - 256 x 32, one port
      - 8.36 x 42.0
      - ``LANES``
-     - Symbol table of one lane. Every lane's copy gets the same writes
+     - Symbol table of one lane. Every lane's copy gets the same writes, and reads are served by lane 0
    * - ``fakeram_256x64``
      - ``dcmp_sram_256x64``
      - 256 x 64, one port
@@ -168,26 +139,124 @@ Memories
      - ``LANES``
      - Row FIFO: the row above, written by the previous lane
 
-The row FIFO packs six 10-bit doses into each 64-bit word. A lane writes and reads one dose a cycle, so its FIFO sees one word write and one word read in every six cycles. The single port is busy two cycles in six, and a write and a read that meet are served one after the other without stalling either lane. Lane ``k`` reads the FIFO written by lane ``k - 1``, and lane 0 reads the one written by the last lane. The FIFO holds 1,536 doses, which is 1.5 rows (see Budgets).
+The row FIFO packs six 10-bit doses into each 64-bit word, and every row starts a new word. A lane writes and reads one dose a cycle, so its FIFO sees one word write and one word read in every six cycles. A waiting write always takes the port and holds a read back by one cycle at most, so neither lane stalls.
 
-The macros ship one typical Liberty view, which is used at every corner, so every SRAM timing figure at SS and FF is an estimate.
+Lane pipeline
+~~~~~~~~~~~~~
 
-Frames and stripes
-------------------
+.. list-table::
+   :header-rows: 1
 
-A frame is one stripe in every slice, started by a rising edge of ``frame_sync`` while ``CTRL.ENABLE`` is set. A stripe has ``ROWS.COUNT + 1`` rows of 1,024 pixels and is coded independently. Lane ``k`` decodes rows ``k``, ``k + 3``, ``k + 6`` and so on, and the lanes start in turn because each row needs the one above it. The first row of a stripe reads zeros above.
+   * - Stage
+     - Work
+   * - A
+     - The aligner presents 26 bits at the bit pointer (a 16-bit code and 10 raw bits) from a 128-bit register. Sixteen 17-bit compares against ``LIMIT`` give the code length, the escape compare runs beside them, and the register shifts by the length, or by the escape length plus 10, in two steps (0 to 3 bits, then a multiple of 4)
+   * - B
+     - The code and its length are registered, and the symbol index with its ``BASE`` addition goes to the symbol table address
+   * - C
+     - Symbol table read
+   * - D
+     - Expander: a run becomes one zero residual a cycle, and the decoder is held while it lasts. Stages D and E count pixels to find the row end
+   * - E
+     - Predictor: median edge detector on ``a``, ``b`` and ``c``, then the dose is the prediction plus the residual, modulo 1,024
+   * - F
+     - Output register, and the dose goes to the next lane's row FIFO
 
-The lane that decodes a stripe's last row does not write it to the next FIFO. Without this rule the next stripe's first row would be predicted from a stale row, and the ring would fill after a few stripes. A start that comes while a slice is busy waits in that slice. The register view of this is in the interface note (Frames and stripes, Requests that meet).
+Code words are canonical Huffman codes of 1 to 16 bits, decoded with a limit table and a first-index table as in "Layout Decompression Chip for Maskless Lithography", Section 2.2. The 10-bit dose and the zero-run coding follow "Parallel compression/decompression-based datapath architecture for multibeam mask writers", Section 4.
 
-Resets
-------
+Two loops must close in one cycle for a lane to take one code word and give one pixel every cycle.
 
-Each clock domain can be reset alone. ``rst_core_n`` is asserted asynchronously and released synchronously through ``dcmp_reset_sync``. ``hresetn`` is released by the system on an hclk edge, which is the AHB convention, so the AHB slave and the hclk side of the bridge use it directly as their synchronous reset and serve an access in the first cycle after it rises. Every register has a synchronous reset because no ASAP7 scan flop has an asynchronous one. Each slice has its own reset synchronizer on the raw ``rst_core_n``, so the slices leave reset in different cycles. The top holds ``strm_ready`` low until every slice reports ``cfg_ready``. The core reset empties the port registers, the beat buffer and its credit return, and sets the stream port's credit count back to ``LINK_DEPTH``. After the core reset the distributor takes and drops every beat until one with ``strm_first`` set, so the source need not restart its stream with the reset and decoding resumes at the next frame. Dropped beats set no error.
+- The code-length and bit-pointer loop is stage A alone. The limit table and the escape registers are static flops, so no SRAM read lies in the loop. The escape length comes from the escape register, never from the symbol, which arrives two stages later. Only the code length feeds back to the pointer.
+- The reconstruct loop is stage E alone. Only ``a``, the dose just made, is fed back. ``b`` and ``c`` come from the row FIFO and are registered ahead of the stage with the residual, so the loop is two adders and two compares on ``a``.
 
-A port whose logic is in reset takes nothing. The clk_core reset state reaches hclk through a synchronizer and is stretched to at least three hclk periods. While it is set, the bridge ends a pending access and every new clk_core access with ERROR and drops the request. After its own reset, the clk_core side of the bridge acts on a request only after it has seen the request low, so that an access is never done twice. An hclk reset alone clears the slave and its side of the bridge while decoding goes on. The behaviour at the ports is in the interface note (Resets).
+No placement constraint is put on either loop. The slice's worst path at placement and at sign-off is the stage-A loop of lane 2 (+112.7 ps placed, run record "Physical runs", Slice placement, and +70.1 ps signed off, run record "Slice sign-off run").
 
-Clocks and modes
-----------------
+Each lane's code stream for a frame holds the code words of its rows in row order with no padding between rows, because the encoder ends every run at its row's end. Stage A therefore never needs the row end, and stages D and E find it by counting pixels. Lane ``k`` decodes rows ``k``, ``k + 3``, ``k + 6`` and so on and writes each row into the row FIFO of lane ``k + 1``, the last lane into that of lane 0. The lane that decodes a stripe's last row does not write it, so that the next stripe's first row is never predicted from a stale row.
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+``rst_core_n`` is asserted asynchronously and released after two clk_core edges by ``dcmp_reset_sync``, whose two flops keep their asynchronous clear and stay out of the scan chains. Every other register that has a reset takes it synchronously, because no ASAP7 scan flop has an asynchronous clear. Each slice synchronizes the raw ``rst_core_n`` itself, so the slices leave reset in different cycles, and the top holds ``strm_ready`` low until every slice reports ``cfg_ready``. ``strm_ready`` is the ready register ANDed with the top's synchronized reset, which is asserted asynchronously, so it falls as soon as the reset is asserted.
+
+``hresetn`` is released on an hclk edge and used directly as the synchronous reset of the AHB slave and the hclk side of the bridge. The clk_core reset state reaches hclk through a synchronizer and is stretched to at least three hclk periods. While it is set, the bridge ends a pending access and every new one with ERROR. After its own reset the clk_core side acts on a request only once it has seen the request low, so an access is never done twice.
+
+Every flop apart from the reset synchronizers' is a scan flop, on chains kept apart by clock domain, with at most 2,000 flops a chain. The top has 8 chains of its own (7 on clk_core and 1 on hclk) and each slice 4, which gives the 40 chains at the block pins. In ``test_mode`` the reset synchronizers are bypassed. Every clock gate is a ``dcmp_clock_gate``, whose test enable is ``scan_en``.
+
+Floorplan and data flow
+-----------------------
+
+::
+
+         north edge: pix_* pins on M5, pix_ready at the centre
+         +----------------------------------------------------------+
+         |  north strip: pixel FIFOs and heads, pix_ready tree      |
+         |    +--------+  +--------+  +--------+  +--------+        |
+    west |    | slice4 |  | slice5 |  | slice6 |  | slice7 |  R0    |
+    edge |    +--------+  +--------+  +--------+  +--------+        |
+     M4  |    spine: beat buffer, distributor, gatherer spine       |
+    clk->|    registers, cfg bus, slice clock trunk                 |
+         |    +--------+  +--------+  +--------+  +--------+        |
+         |    | slice0 |  | slice1 |  | slice2 |  | slice3 |  MX    |
+         |    +--------+  +--------+  +--------+  +--------+        |
+         |  south strip                [window]                     |
+         +----------------------------------------------------------+
+         south edge: strm_* pins on M5, in the window under the centre channel
+
+The die is 490.752 x 275.400 um (aspect 1.78), fixed at RTL freeze (run record "RTL freeze", Top outline). The slices stand in two rows of four with 4.32 um channels between them. The lower row is mirrored (MX) and the upper row is not (R0), so both pin edges face the spine. From the bottom of the core the stack is the south strip (4.32 um), the lower row (115.56 um), the spine (28.62 um), the upper row (115.56 um) and the north strip (10.26 um). The west strip (11.23 um), which holds the AHB slave, the bridge and the ``frame_sync`` synchronizer, and one channel lie west of the first column, and the rows reach the core's east edge. A halo of half a channel on each side of a slice keeps the channels free of rows, so they carry only wires. The sizes are derived under Budgets.
+
+Data flow
+~~~~~~~~~
+
+- Beats. The port registers in the stream window take a beat from the south pins against a credit, and their 258 outputs rise over the middle of the south row to the beat buffer in the spine. The distributor reads the buffer's head, decodes headers, and sends each payload beat into the register of the west half (columns 0 and 1) or the east half (columns 2 and 3) of the spine, which feeds the four slices of that half. A slice captures the beat in its input buffer at its spine edge and writes it into the word buffer.
+- Pixels. Each lane's pixel leaves its slice from an output register at the spine edge, is registered once in the spine and crosses the north row to its FIFO in the north strip. The FIFO's head drives the pixel pins.
+- Credits. Each pop of the beat buffer returns a credit to the south strip through a spine register. Each beat written into a slice's word buffer returns a credit through a register on each side of the slice boundary. Each pixel that enters a FIFO head returns a credit through two registers in the gatherer and one inside the slice.
+
+Every signal between the south strip and the spine starts and ends at a flop, so no loop through the distributor pulls the port registers away from the pins. The clock gates of the beat buffer entries are enabled by the one-hot write pointer, a spine flop, and ``port_valid`` selects the new beat last. The port registers' gate is enabled by the ready register, and ``strm_valid`` only selects the beat or the old value. ``pix_ready`` likewise enables no clock gate and reaches only the last select ahead of the head, pointer and valid flops, through a buffer tree that the placement stage builds along the north strip.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Layer
+     - Pins
+   * - Top
+     - South
+     - M5
+     - ``strm_*`` (259), inside the stream window at the middle of the edge
+   * - Top
+     - North
+     - M5
+     - ``pix_*`` (553), over the span of the slice rows, with ``pix_ready`` at the centre of the strip
+   * - Top
+     - West
+     - M4
+     - Clocks, resets, ``frame_sync``, AHB-Lite and test pins. ``clk_core`` is level with the middle of the spine
+   * - Slice
+     - Spine edge (south in its own frame)
+     - M5
+     - Every signal pin, with ``clk_core`` at the centre of the edge
+   * - Slice
+     - Across the slice
+     - M6
+     - ``VDD`` and ``VSS``, the M6 straps of its grid
+
+The slice's pins are on M5, which in this kit runs across the spine edge, so the top enters them from the spine. M6 runs along the edge and carries only the supply pins. Pins are placed at least two tracks apart.
+
+The slices route signals on M2 to M6 and the top on M2 to M7. M8 and M9 carry power only. M7 is the layer on which the beats cross the south row and the pixels the north row, over the slices. The top's global router keeps M8 in its range with no capacity and leaves M7 without a default via up, because otherwise it would take M7 away over the slices and send every crossing through the channels (run record "Top level from placement to routing", Cause and Fix).
+
+Two more rules hold at both levels, and ``scripts/check_rules.tcl`` checks them on the final databases:
+
+- Every third M7 track over the whole footprint stays free of signal, clock and power shapes for chip-level buses. These are the tracks at x = 0.144 um plus a multiple of 0.192 um, 2,556 across the die, each under a 4 nm obstruction the height of the die. None was used in the first top build (run record "Top level: first build by make and whole sign-off run", Own checks).
+- Every cell with five or more signal pins, every scan flop included, gets one site of padding on each side in every placement and legalization step.
+
+Inside a slice the six lane SRAMs stand along the outer edge in lane order. In each lane the symbol table (MY) and the row FIFO (R0) face their pin edges across the lane's logic channel, and neighbouring lanes abut back to back. The register file is centred along the spine edge, 10.8 um inside the core, above the strip of input registers where the beats arrive.
+
+Clocking
+--------
 
 .. list-table::
    :header-rows: 1
@@ -208,66 +277,76 @@ Clocks and modes
      - 1
      - 1
 
-Setup is timed at SS and hold at SS and FF, with TT as the typical corner. hclk stays in the west region. The only crossings are the configuration bridge, the clk_core reset state into hclk and the ``frame_sync`` synchronizer, each bounded by one clk_core period.
+Setup is timed at SS and hold at SS and FF, with TT as the typical corner. hclk stays in the west strip. The crossings are the configuration bridge, the clk_core reset state into hclk and the ``frame_sync`` synchronizer, each bounded by one clk_core period, and the raw ``rst_core_n`` into each slice's own synchronizer.
 
-Scan and clock gating
----------------------
+Every clk_core register and SRAM clock pin aims at an insertion delay of 595 ps from the block's ``clk_core`` pin at SS, measured flat across the levels, with at most 100 ps of skew, which gives a window of 545 to 645 ps. Insertion is taken as the mean of early and late arrival, as the port budgets count it.
 
-Every flop is a scan flop (SDFH), on chains kept apart by clock domain, with at most 2,000 flops a chain. The top has 8 chains of its own and each slice 4, which gives the 40 chains at the block pins. In ``test_mode`` the reset synchronizers are bypassed from their pins, so that the resets are controllable during shift.
+Slice tree
+~~~~~~~~~~
 
-Every register bank of 16 bits or more that has an enable is clocked through ``dcmp_clock_gate``, whose test enable is ``scan_en``.
+The slice's tree is built from its clock pin for the registers alone, with BUFx4 to BUFx12 buffers and sink clusters of 20 within 40 um. The SRAM clock pins are taken off ``clk_core`` first, and each is hung on the register tree afterwards through a BUFx12 of its own beside the macro, on the net above the nearest leaf buffer, so that it arrives with the leaves. The branches behind clock gates are brought to the mean of the ungated registers with BUFx4 delay buffers.
 
-Floorplan
----------
+The insertion behind the slice's pin at SS is 231.0 to 267.3 ps with a mean of 247.6 ps at the registers, and 246.3 to 253.2 ps at the SRAM clock pins (estimate). At TT the register mean is 180.9 ps and at FF 143.3 ps (run record "Slice layout: placed database to GDS", Clock tree). The top's scripts carry 247.8 ps for this mean.
 
-::
+Top tree
+~~~~~~~~
 
-    north edge: pix_* pins, pixel FIFOs and output register strip
-     +--------+--------+--------+--------+
-     | slice4 | slice5 | slice6 | slice7 |   R0, spine edge at the bottom
-     +--------+--------+--------+--------+
-    W  spine: distributor, gatherer stage, cfg bus, clk_core trunk
-     +--------+--------+--------+--------+
-     | slice0 | slice1 | slice2 | slice3 |   MX, spine edge at the top
-     +--------+--------+--------+--------+
-    south edge: strm_* pins, input register strip
+The top's tree is built in this order by the clock-tree stage:
 
-- The top is about 2:1, with the slices in two rows of four around the spine. The channels between slices are plain and at most 12 um wide.
-- Pin edges: the stream on the south edge, the pixel port on the north edge, and AHB-Lite, clocks, resets, ``frame_sync`` and the test pins on the west edge. The west region holds the hclk logic.
-- Every slice pin lies on the slice's spine edge, with the clock pin at its centre. The north row is placed R0 and the south row MX, so both face the spine.
-- The slice's signal and clock pins are on M5. The spine edge runs east to west, and in this kit M5 is the vertical layer below the slice's top routing layer, so a pin on it is entered across the edge from the top's spine. M6 runs parallel to the edge and carries the slice's supply pins.
-- The stream crosses the south row and the pixel port the north row on M7, over the slices.
-- Inside a slice the six lane SRAMs sit on the outer edge in lane order. Each lane's SRAM pair turns its pin edge to one logic channel, and the channels are wide enough for taps within 30 um and about five hold buffers on each SRAM input. The register file sits near the centre of the spine edge, where the beats arrive.
-- Layers: the slices route M1 to M6, the top M1 to M7, and M8 and M9 carry power only.
+- Root buffer. A BUFx16f stands 2 um inside the ``clk_core`` pin and drives both the register tree and the slice trunk.
+- Clock gates at their registers. Each clock gate moves to the centre of the registers it clocks before the tree is built, when it lies more than 10 um from it. The placer had put gates beside their enable logic, once 115 um from their registers, which were then clocked 140 ps late.
+- Register tree. The tree builder makes the register and hclk trees from the root's net, with the gates clustered like macros within 40 um.
+- Slice trunk. The slice clock pins are taken off ``clk_core`` and get a trunk of BUFx16f buffers along the middle of the spine. One stands halfway between the pin and the middle of the columns and one at that middle, and the buffer of each pair of columns drives the four slice pins of the pair, north and south. The trunk aims at 595 ps less the slice's insertion, 595 - 247.8 = 347.2 ps.
+- Delay padding. Long clock nets get repeaters, and delay buffers then bring every target up in turn: a BUFx12 chain after the root that both sides share, BUFx12 ahead of the register trees, BUFx8 on each branch until its latest unit arrives at 595 ps, and BUFx4 behind each clock gate and ahead of each slice pin. A group's first buffers count at 30 ps, and later ones at what a buffer added there in the pass before, with a floor of 15 ps, the least that a BUFx4 adds at SS. The padding runs again after legalization.
 
-Clocking
---------
+Trunk nets longer than 20 um get double spacing on M6 and M7. After routing, the ECO gives a clock gate whose registers arrive more than 30 ps after the mean a stronger gate and buffers, puts a delay buffer in front of a leaf net that arrives before 550 ps, and puts one BUFx4 for each 20 ps short, three at most, ahead of a slice pin whose registers would arrive before 560 ps flat.
 
-clk_core enters on the west edge and runs along the spine as a trunk on M6 and M7, with one tap to each slice clock pin and branches to the north and south register strips. Inside a slice the trunk runs on M5 and M6. Leaf nets run on M2 to M4 at both levels.
+Clock trunks, meaning every clock net above the last buffer level, nets into clock gates and slice clock pins included, run on M5 and M6 in the slice and on M6 and M7 at the top. Leaf nets run on M2 to M4 at both levels. The rule is still open. The signed-off slice has 244 trunk and 10 leaf shapes off their layers, mostly the detailed router's short cuts (run record "Clock layers in the slice: why trunks leave M5 and M6"), and the first top build 3,404 and 103 (run record "Top level: first build by make and whole sign-off run", Own checks).
 
-Every clk_core register and SRAM clock pin sees an insertion delay of 545 to 645 ps, measured flat across the levels at SS (595 ps with 100 ps of skew). The slice tree is built and measured first, and the top's trunk is then delayed to the remainder, so that the top's own leaves and each slice's leaves arrive together.
+.. list-table::
+   :header-rows: 1
 
-Power
------
+   * - Clock pins at SS
+     - Insertion
+     - Run record
+   * - Top registers after the tree
+     - 559.4 to 633.7 ps
+     - "Top level: closing setup after the clock tree", After the first whole sign-off run (scripts of commit 446fa7b, old stream port)
+   * - Slice clock pins after the tree
+     - 339.6 to 341.3 ps against 347.2 ps
+     - Same run
+   * - Every register and SRAM clock pin, flat, final databases
+     - 535.0 to 681.3 ps, 1,333 of 41,380 pins outside the window (slices 0 and 4 early, the old stream registers late)
+     - "Top level: first build by make and whole sign-off run", Own checks
 
-- Slice grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6. M5 straps cross the SRAMs' M4 supply pins.
-- Top grid: an M8 and M9 mesh fed from the chip's flip-chip bumps, on a grid of 40 um or less over the SRAM rows. Each bump is fed over its pad footprint and not at one point.
-- The mesh reaches the M6 of the top and of each slice through via stacks whose M7 landing lies only on a free track. M7 allows widths of 0.032 um and then 0.16 um, and a 0.16 um wire always covers a neighbouring reserved track, so M7 carries no power straps, only minimum-width landings.
-- Static IR drop is split as 1% in the slice and 2% at the top, because the drops add. For the analysis the SRAMs are taken at 1.5 mW (256x64), 1.0 mW (256x32) and 0.9 mW (128x64). The top's drop is checked with a placed slice's power.
+Power grid
+----------
 
-Manufacturability rules
------------------------
+The block has one supply, ``VDD`` and ``VSS``, with no power gating.
 
-- Clock trunks, meaning every clock net above the last buffer level, run on M5 and M6 in the slice and on M6 and M7 at the top. Leaf nets run on M2 to M4.
-- Every cell with five or more signal pins, every scan flop included, gets one site of padding on each side in every placement and legalization step.
-- Every third M7 track over the whole footprint stays free of signal, clock and power shapes, for chip-level buses.
+Slice grid
+~~~~~~~~~~
 
-A short script of ours checks all three on the final databases of both levels.
+- M1 and M2 rails of 0.018 um on the 0.54 um row pitch.
+- M5 straps of 0.12 um and M6 straps of 0.288 um, a ``VDD`` and ``VSS`` pair every 4.32 um. The M5 straps cross the SRAMs' M4 supply bars and take vias to them.
+- The M6 straps are the slice's supply pins, on which the top's via stacks land.
+
+The slice's static drop is 0.39% on ``VSS`` and 0.30% on ``VDD`` against its 1% share, both at the word buffer, with 31.4 mW of workload power at TT, 26.5 mW of it in the SRAMs (all estimates, run record "Slice sign-off run", Figures).
+
+Top grid
+~~~~~~~~
+
+- Rows grid. The top's own rows get the slice's rails and M5 and M6 straps. The slices' obstructions keep them off the slices.
+- Mesh. ``VDD`` and ``VSS`` straps of 2.0 um at 1.2 um spacing, on M8 every 20.0 um and on M9 every 19.944 um. The M9 pitch is a sixth of the slice columns' pitch (119.664 / 6), and a ``VDD`` and a ``VSS`` strap straddle the centre line of every slice column. The top's analysis draws a slice's current at its centre, on the supply pin nearest it, and the M6 pins carry it sideways at 1.3 ohm/um, so the stacks must land next to that point. The M9 straps are the block's supply pins, and the M8 to M9 vias use a cut pitch of 0.114 um.
+- Via stacks from M6 to M9. Wherever an M9 strap crosses an M6 strap or a slice supply pin of its own net, single-cut stacks stand on every third M7 track (x = 0.016 um plus a multiple of 0.192 um), the first track of each pair that is not reserved. Each lands on a minimum-width M7 piece 72 nm long. M7 allows widths of 0.032 um and then 0.16 um, and a 0.16 um wire always covers a reserved track, so M7 carries no power straps. The stacks of one crossing share an M8 bar at least 0.2 um long, and inside a same-net M8 strap they end on the strap without a V8 cut of their own, which would overlap the mesh's V8 arrays. A crossing whose bar would come within 0.2 um of another M8 strap is skipped. A 2.0 um strap less 27 nm at each side spans 1.946 um, which holds ten or eleven stacks at 0.192 um.
+- Bumps. The chip's flip-chip bumps feed the mesh. Each net's bumps stand in rows 40 um apart, the ``VSS`` rows 20 um above the ``VDD`` rows, and on every other M9 strap of their net, 2 x 19.944 = 39.888 um apart, with the columns centred on the die. Each bump has a 16 um pad and is fed over its whole footprint, at eight points 2 um apart along the strap under it. The points are written to ``build/top/reports/bumps.toml`` for the sign-off configuration.
+
+The static drop is split as 1% in the slice and 2% at the top, because a cell in a slice sees both in series. The first top build, with an earlier mesh, read a drop of 2.21% on ``VDD`` and 2.80% on ``VSS`` (estimates), worst inside slice 0, and 800 DRC markers in its M8 to M9 via arrays (run record "Top level: first build by make and whole sign-off run", Verdict). The present mesh and stacks were drawn against both misses, and no recorded run has judged them yet.
 
 Budgets
 -------
 
-The figures here are for three lanes. Cell counts come from the first synthesis, and the other figures are plan estimates until a run record replaces them.
+The main sizes and margins are derived here for three lanes.
 
 Link
 ~~~~
@@ -276,97 +355,125 @@ A lane that moves one pixel a cycle at ``b`` bits a pixel (headers included) use
 
     8 x ``LANES`` x ``b`` / 256
 
-of the cycles. At three lanes this is 0.70 at 7.5 bits a pixel and 0.75 at 8 bits, so the link has ample margin. Even at 8 bits a pixel, 1/0.75 - 1 = 33% of the link is left for stalls. The workload runs between 7.5 and 8 bits a pixel, which stresses the code supply.
+of the cycles. At three lanes this is 0.70 at 7.5 bits a pixel and 0.75 at 8 bits, which leaves 1/0.75 - 1 = 33% of the link for stalls even at 8 bits. The workload runs at 7.7 bits a pixel (run record "Slice sign-off run", Figures). A header beat has 42 entries of 6 bits and serves 42 payload beats, so headers take 1/43 = 2.3% of the link beats.
 
-A header beat has 42 entries of 6 bits (252 of its 256 bits) and serves 42 payload beats, so headers take 1/43 = 2.3% of the link beats. At 8 bits a pixel on the link, the payload itself is 8 x 42/43 = 7.8 bits a pixel.
-
-Lane count
-~~~~~~~~~~
-
-The link must carry 8 x ``LANES`` x 7.5 bits a cycle at the workload's lowest rate, so ``LANES`` is at most 256 / 60 = 4.3. Five lanes would need 40 x 7.5 = 300 bits against 256, and each lane would reach only 853 pixels per kcycle. Five lanes are therefore excluded by the link, and ``LANES`` is 3 or 4 while the link is 256 bits wide.
-
-The lane count was chosen once, from the first synthesis, as the one that comes nearest the planned 215,000 cells, and nothing was added to reach a size. Both counts were synthesized from the same RTL (``runs/trial_synthesis.rst``). Three lanes came out at 280,001 cells and four at 353,021, which is 30% and 64% above the plan, so ``LANES`` is 3. The plan was low for two reasons:
-
-- A lane is about 8,100 cells against about 6,000 in the plan. Most of it is the stage-A window (a 128-bit bit register with a 16-way one-hot shift, the word insertion at the valid-bit count and 16 parallel 17-bit compares).
-- The gatherer, with the pixel FIFOs at the north pins (see below), is most of the top's own cells.
-
-The planned size is therefore corrected to about 280,000 synthesized cells (8 x 32,159 + 22,729) with 56 SRAM macros. Placement adds buffers, and the placed count of every level is reported against this size.
+The link must carry 8 x ``LANES`` x 7.5 bits a cycle at the workload's lowest rate, so ``LANES`` is at most 256 / 60 = 4.3. Five lanes would need 300 bits against 256 and reach only 853 pixels per lane per kcycle, so ``LANES`` is 3 or 4 while the link is 256 bits wide.
 
 Code supply
 ~~~~~~~~~~~
 
-At 8 bits a pixel a lane uses one 256-bit beat every 32 cycles, and a slice of three lanes one beat every 256 / (3 x 8) = 10.7 cycles. The slice can write one beat in 4 cycles (four words on the register file's write port), so the write port is busy 37.5% of the time. The lanes read 3 x 8 = 24 bits a cycle, one word every 2.7 cycles, so the read port is also busy 37.5% of the time.
+At 8 bits a pixel a lane uses one beat every 32 cycles, and a slice of three lanes one beat every 256 / 24 = 10.7 cycles. A beat takes 4 cycles of the register file's write port, so the write port is busy 37.5% of the time. The lanes read 24 bits a cycle, one 64-bit word every 2.7 cycles, so the read port is also busy 37.5% of the time.
 
-Input buffer and credit loop
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Credit loops
+~~~~~~~~~~~~
 
-A slice has two credits. With a credit loop of ``L`` cycles from the distributor sending a beat to the credit being counted again, the slice can take 2 / ``L`` beats a cycle, which feeds 2 x 256 / (``L`` x ``LANES``) = 512 / (3 ``L``) bits a pixel on every lane.
+.. list-table::
+   :header-rows: 1
 
-A beat sent in cycle ``t`` is in the slice's input buffer at ``t + 2`` and written into the word buffer by ``t + 5``, and its credit is back at the counter at ``t + 8``. A loop of 8 cycles feeds 21.3 bits a pixel, well above the average of 8, and two credits in 8 cycles hold the spacing rule's peak of one beat in four cycles. Every register added to the spine or the credit return lengthens the loop, and at 10 cycles two credits would no longer cover that peak, so each keeps exactly one. A slice whose stripe needs more than the loop feeds stalls the link for a few cycles and loses nothing.
+   * - Loop
+     - Item taken in cycle ``t``, its credit usable again
+     - Cycles
+     - Credits
+     - Rate
+   * - Stream port to beat buffer
+     - Beat in the port registers in ``t + 1``, taken from the buffer's head in ``t + 2``, credit return high in ``t + 3``, ready register high from it in ``t + 4``
+     - 4
+     - ``LINK_DEPTH`` = 4
+     - One beat a cycle
+   * - Distributor to slice
+     - Beat at the slice pins in ``t + 1``, four words written in ``t + 2`` to ``t + 5``, slice credit register high in ``t + 6``, spine credit register in ``t + 7``, counter usable in ``t + 8``
+     - 8
+     - 2 per slice
+     - One beat in 4 cycles per slice
+   * - Slice to pixel FIFO
+     - Pixel at the slice pins in ``t + 1``, in the spine register and loaded into the head in ``t + 2``, credit register in ``t + 3``, spine credit register in ``t + 4``, slice credit input register in ``t + 5``, ready from it in ``t + 6``
+     - 6
+     - ``NORTH_DEPTH`` = 8 per lane
+     - One pixel a cycle per lane, two entries spare
+
+A loop of ``L`` cycles with ``C`` credits moves at most ``C`` / ``L`` items a cycle.
 
 Stream port and beat buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stream port registers stand at the south pins and the distributor in the spine, a slice row away. Every signal between the two starts and ends at a flop, so that the distributor's ``beat_take`` does not reach the south edge and the placer has no reason to pull the port registers north. The port registers send each beat to a FIFO of ``LINK_DEPTH`` entries in the spine, which the distributor reads as its head. The south edge accepts a beat only against a credit of that FIFO, and each pop returns the credit through a register in the spine.
+A beat accepted in cycle ``t`` is in the port registers in ``t + 1`` and written into the buffer at the end of that cycle. It is the head in ``t + 2`` at the earliest, and the distributor can take it then. The credit return register is high in ``t + 3``, the counter takes the credit back at the end of ``t + 3``, and the ready register is high from that credit in ``t + 4``. The loop is therefore
 
-A beat accepted in cycle ``t`` is in the port registers in ``t + 1`` and written into the FIFO at the end of that cycle. It is the head in ``t + 2`` at the earliest, and the distributor can take it in that cycle. The credit return register is then high in ``t + 3``, the counter takes the credit back at the end of ``t + 3``, and the ready register is high from that credit in ``t + 4``. The loop is therefore
+    ``LINK_LOOP`` = 4 cycles (port register, buffer entry, credit return, ready register)
 
-    ``LINK_LOOP`` = 4 cycles (port register, FIFO entry, credit return, ready register)
+and the port moves one beat a cycle only with at least ``LINK_LOOP`` credits. ``dcmp_pkg`` sets ``LINK_DEPTH`` = ``LINK_LOOP`` = 4. With three entries the port would take three beats in every four cycles. The credits also bound the buffer, since no more than ``LINK_DEPTH`` beats can be between the port and the distributor, so it never overflows. A beat takes two cycles from the port to the distributor.
 
-and the port moves one beat a cycle only with at least ``LINK_LOOP`` credits. The RTL counts the loop in ``dcmp_pkg`` and sets ``LINK_DEPTH`` = ``LINK_LOOP`` = 4. With three entries the port would take three beats in every four cycles. The credits also bound the FIFO, because no more than ``LINK_DEPTH`` beats can be between the port and the distributor, so it never overflows. The path from the port to the distributor is two cycles, one more than with the old skid registers at the pins.
+The link costs 264 flops in the stream window (257 port registers, the valid and ready registers, a 3-bit credit count, ``slices_ready`` and the local reset) and 1,042 in the spine (``LINK_DEPTH`` x 257 = 1,028 in the buffer, the two one-hot pointers, the held flags and the credit return). With it the top's own synthesis has 8,309 flops (run record "RTL freeze", Change after the freeze).
 
-Each entry's clock gate is enabled by its bit of the one-hot write pointer, a spine flop, and ``port_valid`` selects the new beat or the old value last, as ``strm_valid`` does at the port registers. No clock-gate enable therefore depends on a wire across the slice row. The port registers' gate is enabled by the ready register.
+Slice input buffer
+~~~~~~~~~~~~~~~~~~
 
-The link costs 264 flops at the south edge (257 port registers, the valid and ready registers, a 3-bit credit count, ``slices_ready`` and the local reset) and 1,042 in the spine (``LINK_DEPTH`` x 257 = 1,028 in the FIFO, the pointers, the held flags and the credit return). The old main and skid registers with their control were 519 flops. The top's own flops in synthesis went from 7,523 to 8,309, which is 787 more less one local reset register that synthesis merges with an identical one. These flops are counted in the top's own cells, the FIFO's in the spine.
+A beat sent in cycle ``t`` is in the slice's input buffer at ``t + 2``, and its last word enters the write register by ``t + 5``. The slice's credit register is high in ``t + 6``, the distributor's in ``t + 7``, and the credit can be used again at ``t + 8``. Two credits in 8 cycles give one beat in every four cycles, which is exactly the spacing rule's peak of one beat for a slice in any four payload beats. Any register added to the spine or the credit return makes the loop 9 cycles, and 2 / 9 < 1 / 4, so each keeps exactly one. On average the loop feeds 2 x 256 / (8 x 3) = 21.3 bits a pixel on every lane, well above the 8 that the stream carries. A beat that breaks the spacing rule stalls the link for a few cycles and loses nothing.
 
 Word buffer
 ~~~~~~~~~~~
 
-Each lane owns ``QUEUE_WORDS`` = 32 words, which is 2,048 bits or 8 beats. The word address is the lane number above the word index, so a queue must be a power of two long, and at three lanes 96 of the register file's 128 words are used. At 8 bits a pixel a queue is 256 cycles of supply, against one beat every 32 cycles. The queue absorbs the spread in the link's beat order and holds the next frame's first beats while a lane finishes its stripe.
+Each lane owns ``QUEUE_WORDS`` = 32 words, which is 2,048 bits or 8 beats. The word address is the lane number above the word index, so a queue must be a power of two long, and at three lanes 96 of the register file's 128 words are used. Room is reserved a whole beat at a time when the beat is started, so a beat is written only when its four words fit. At 8 bits a pixel a queue holds 256 cycles of supply against one beat every 32 cycles. It absorbs the spread in the link's beat order and holds the next frame's first beats while a lane finishes its stripe. The aligner holds up to 192 bits beside it (its 128-bit register and one 64-bit holding word).
 
 Row FIFO
 ~~~~~~~~
 
-256 words x 6 doses = 1,536 doses = 1.5 rows of 1,024. The writer can never lead its reader by more than a row, because of the ring. The writer's next row ``y + 3`` at column ``x`` needs row ``y + 2`` at ``x``, which needs the reader's row ``y + 1`` at ``x``, and the reader makes that only after it has taken row ``y`` up to column ``x``. The FIFO then holds at most one row plus the packing and the pushes in flight, and the remaining half row is margin.
+A row of 1,024 doses takes 171 words (1,024 / 6 rounded up), so the 256 words hold 1.5 rows, and ``full`` rises at 253 words to cover the two pushes in flight. The writer can never lead its reader by more than a row, because of the ring. The writer's next row ``y + 3`` at column ``x`` needs row ``y + 2`` at ``x``, which needs the reader's row ``y + 1`` at ``x``, and the reader makes that only after it has taken row ``y`` up to column ``x``. The FIFO then holds at most one row plus the packing and the pushes in flight, and the 82 words left are margin.
 
-Pixel FIFO at the north pins
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Pixel FIFO
+~~~~~~~~~~
 
-With ``pix_ready`` held high a lane moves one pixel a cycle, and each pixel holds a credit for one trip round the loop. The FIFO depth must cover that loop:
+With ``pix_ready`` held high a lane moves one pixel a cycle, and each pixel holds a credit for one trip round its loop. The depth must cover that loop:
 
     ``NORTH_DEPTH`` >= L\ :sub:`data` + L\ :sub:`credit`
 
-where L\ :sub:`data` counts the cycles from the slice's output register to the FIFO entry (the data latency) and L\ :sub:`credit` the cycles from the pop to the slice's credit counter (the ready latency). The RTL counts the loop and sets ``NORTH_DEPTH`` in ``dcmp_pkg`` from that count. The loop is 6 cycles (slice output register, spine register, FIFO head load, credit register, spine credit register and the slice's credit input register), and ``NORTH_DEPTH`` is two entries more, at 8. The FIFOs cost 24 x ``NORTH_DEPTH`` x 22 flops (a 10-bit dose and a 12-bit row tag), which is 4,224 flops at 8 entries. Every cycle added to the loop costs another 528 flops, so the loop is kept short. These flops are counted in the top's own cells and placed in the north strip.
+where L\ :sub:`data` counts the cycles from the slice's output register to the FIFO head and L\ :sub:`credit` those from the head load to the slice's ready. The loop is 6 cycles (see Credit loops), and ``NORTH_DEPTH`` is two entries more, at 8. The FIFOs cost 24 x ``NORTH_DEPTH`` x 22 = 4,224 flops (a 10-bit dose and a 12-bit row tag), and every cycle added to the loop costs another 528, so the loop is kept short. These flops are most of the north strip.
 
 Slice ports
 ~~~~~~~~~~~
 
-Every slice port is registered on both sides of the boundary. We give 0.60 ns of external delay to every slice input and output, which leaves 1.25 - 0.60 = 0.65 ns inside the slice for the pin-to-flop or flop-to-pin path, before the 35 ps setup uncertainty. The outside share covers the top's register, the spine wire and its buffers. The split is ours, so flat timing across the levels is the real check.
+Every slice port is registered on both sides of the boundary. We give 0.60 ns of external delay to every slice input and output, which leaves 1.25 - 0.60 = 0.65 ns inside the slice for the pin-to-flop or flop-to-pin path, before the 35 ps setup uncertainty. The outside share covers the top's register, the spine wire and its buffers. The split is ours, so flat timing across the levels is the real check. The slice keeps 6 ps of hold margin of its own, because flat timing reads hold 4 to 6 ps worse than the slice alone. The SRAM inputs need 50 ps of hold at every corner (estimate).
 
-Clock insertion
-~~~~~~~~~~~~~~~
+Slice outline
+~~~~~~~~~~~~~
 
-The target is 595 ps with 100 ps of skew, which gives the window of 545 to 645 ps at every clk_core register and SRAM clock pin. When the slice's own tree measures ``T`` from its clock pin, the top's trunk to each slice pin is set to 595 ps - ``T``, and the top's own leaves are balanced to 595 ps directly.
+The floorplan sizes the core for 52% utilization of the synthesized cells and the macros' LEF area:
 
-IR drop
-~~~~~~~
+- The macros take 280.9 + 3 x (351.1 + 702.2) = 3,441.0 um\ :sup:`2` and the synthesized cells 3,345.7 um\ :sup:`2` (run record "RTL freeze", Slice outline at 52% utilization).
+- (3,345.7 + 3,441.0) / 0.52 = 13,051 um\ :sup:`2`, whose square root of 114.24 um rounds up to the 0.432 um grid as 114.48 um. The height rounds up to two rows, also 114.48 um.
+- The die adds 0.432 um at each side and 0.54 um at top and bottom, 115.344 x 115.560 um (13,329 um\ :sup:`2`). Routed, the core is at 57.2%.
 
-The limit is 3% per rail, and a cell in a slice sees the top's drop and the slice's drop in series, so the slice takes 1% and the top 2%. A slice's SRAMs draw 3 x 1.5 + 3 x 1.0 + 0.9 = 8.4 mW, and the six lane SRAMs put 7.5 mW into a row of about 75 by 42 um, the densest load in the block. The block's SRAMs draw 8 x 8.4 = 67.2 mW. With one-point feeds on a 50 um bump grid the top's drop alone was estimated at 2.9% for four lanes, and the load density in the SRAM row is the same at three. Under a uniform load the drop scales with the square of the bump pitch, so 40 um brings it to about 2.9 x (40/50)\ :sup:`2` = 1.9%, and feeding each bump over its footprint removes the spreading drop at the feed point.
+The lane SRAM row is 3 x (8.36 + 16.72) = 75.24 um long, so the three lane channels get (114.48 - 75.24) / 3 = 13.08 um, or 13.068 um on the site grid. A channel must hold about five hold buffers for each input of its two SRAMs beside the 1.08 um halos, which sets a least channel of 6.48 um, below which the core would widen.
 
-Slice area
-~~~~~~~~~~
+Top outline and strips
+~~~~~~~~~~~~~~~~~~~~~~
 
-The first synthesis gives 4,058 um\ :sup:`2` of cells. The seven macros take 280.9 + 3 x (351.1 + 702.2) = 3,440.8 um\ :sup:`2`. At 52% utilization the slice needs (4,058 + 3,441) / 0.52 = about 14,400 um\ :sup:`2`, about 120 um square. The lane SRAM row is 3 x 16.72 + 3 x 8.36 = 75.2 um long, so it fits along the outer edge and leaves about 45 um for the three logic channels. The outline is fixed at RTL freeze from the placed cell area.
+Four slices with three 4.32 um channels make a row 4 x 115.344 + 3 x 4.32 = 474.336 um long. The strips are sized for their cells at 50% utilization across that length, in multiples of two rows (0.54 um), with 4.32 um at least:
 
-Top outline
-~~~~~~~~~~~
+- Spine. It must also carry both halves of the beat bus along its length, 2 x (256 + 3) = 518 bits, on half of the M4 and M6 tracks. That is 0.5 x (1/0.048 + 1/0.064) = 18.23 tracks per um of height, so 518 / 18.23 = 28.42 um, which rounds up to 28.62 um. Its cells alone need only a small part of that height.
+- South strip. Its cells need far less than the least, so it is 4.32 um.
+- West strip. At least 10.8 um. The script rounds 10.8 / 0.432 up to 26 grid steps because the quotient lands just above 25 in floating point, so it is 11.232 um as built.
+- North strip. It takes what the frozen outline leaves, 274.32 - 4.32 - 2 x 115.56 - 28.62 = 10.26 um, and the floorplan stops if its cells would fill it beyond 55%.
 
-Four slices of about 120 um with three 12 um channels make a row about 516 um long, and two rows are about 240 um high. The west region, the spine and the north and south strips fill the rest of an outline of about 540 x 270 um, which is 2:1. The top's own cells take about 3,500 um\ :sup:`2` (first synthesis) of the roughly 30,000 um\ :sup:`2` outside the slices. The rest is routing room for the spine buses and the channels.
+The core is then 11.232 + 4.32 + 474.336 = 489.888 um wide and 274.32 um high, and the die 490.752 x 275.400 um (135,153 um\ :sup:`2`). Outside the slices this leaves 135,153 - 8 x 13,329.2 = 28,520 um\ :sup:`2`, in which the top's own synthesized cells take 4,037.7 um\ :sup:`2` (run record "RTL freeze"). The rest is routing room for the spine buses. Once M7 was usable over the slices, the channels of the top's routing trial stood at a third of their capacity on M3 and M5 (run record "Top level from placement to routing", Fix), so 4.32 um is enough.
 
 M7 over the slice rows
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A row of about 516 um holds about 8,000 M7 tracks, of which every third stays free, which leaves about 5,400 for the top. The pixel port crosses the north row with 24 x 23 = 552 bits plus the credits, and the stream crosses the south row with about 260 bits, so the crossings need less than an eighth of the usable tracks in either row, beside the clock trunk and the power landings.
+M7 has 1 / 0.064 = 15.6 tracks per um, of which every third is reserved. Under each 2.0 um M9 strap the stack tracks, about ten per strap, are taken by landings as well. With two straps in every 19.944 um this leaves
+
+    15.6 x 2/3 - 2 x 10.4 / 19.944 = 9.4 tracks per um
+
+for signals over the slices.
+
+- Pixel gather. The north row carries 24 x (10 + 12 + 1) = 552 bits north and 24 credits south, 576 wires against 474.336 x 9.4 = 4,460 tracks, or 13%.
+- Stream crossing. The beat buffer takes 258 wires north (``port_valid``, 256 data bits and ``port_first``) and returns one credit, and the eight slice ready flags come back to the window. The stream's 259 pins need 259 x 1.5 x 0.064 = 24.9 um of M7 with every third track reserved, and the window is made at least twice that, 49.7 um, or wider where the port registers need more row at 50% utilization. Over 49.7 um, 9.4 tracks per um give 467 tracks for about 270 wires, 58%.
+
+Both crossings leave room for the clock trunk, the register tree and the power landings on the same layer.
+
+Power
+~~~~~
+
+For the IR analysis the SRAMs are taken at 1.5 mW (256x64), 1.0 mW (256x32) and 0.9 mW (128x64), all estimates. A slice's SRAMs then draw 3 x 1.5 + 3 x 1.0 + 0.9 = 8.4 mW and the block's 8 x 8.4 = 67.2 mW. The six lane SRAMs put 7.5 mW into a row of 75.24 by 42 um, the densest load in the block. The top's drop is checked with each slice at the power of its own sign-off run, 31.4 mW (estimate), which gave the first top build 257.1 mW at TT (estimate, run record "Top level: first build by make and whole sign-off run").
 
 Targets
 -------
@@ -384,22 +491,20 @@ Targets
      - 200 MHz (5.0 ns), asynchronous to clk_core, 150 ps uncertainty
    * - Modes
      - ``func``, and ``shift`` at 100 MHz
-   * - Stream port
-     - 560 ps input and output delay
-   * - Pixel port
-     - 625 ps input and output delay
-   * - AHB-Lite
-     - 2.0 ns input and output delay
-   * - Scan ports
-     - 2.0 ns input and output delay in ``shift``
+   * - Port budgets
+     - As in the integration notes (Port budgets)
    * - clk_core tree
      - 595 ps insertion delay, 100 ps skew, flat through the hierarchy
+   * - Slew
+     - 320 ps on every pin, the slices' inputs included
    * - Vt mix
      - SLVT at most 32% of cells. LVT and RVT free
    * - Static IR drop
      - 3% per rail: 1% in the slice and 2% at the top
    * - Cells
-     - About 280,000 synthesized and 56 macros, with the placed counts reported against it. Ceilings at twice each level's planned estimate (50,000 a slice, 30,000 for the top's own)
+     - Ceilings at twice each level's planned estimate (50,000 a slice, 30,000 for the top's own)
+   * - Outline
+     - Slice die 13,300 to 13,340 um\ :sup:`2`, top die at most 135,200 um\ :sup:`2`
    * - Throughput
      - ``lane_pixels_per_kcycle`` at least 1,000 in the workload's steady window
    * - Stream rate
