@@ -206,14 +206,14 @@ repair_timing -setup -verbose
 
 # LEGALIZATION
 # The legalizer keeps cells outside a group out of its region. The stream window admits other cells, so every
-# cell that repair left inside it joins its group first.
+# cell that repair left inside it or below it, as the port buffers at the pins are, joins its group first.
 set stream_group [$block findGroup stream_port]
 set stream_box [lindex [[$block findRegion stream_port] getBoundaries] 0]
 set joined 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
   lassign [$inst getLocation] x y
-  if {$x >= [$stream_box xMin] && $x < [$stream_box xMax] && $y >= [$stream_box yMin] && $y < [$stream_box yMax]} {
+  if {$x >= [$stream_box xMin] && $x < [$stream_box xMax] && $y < [$stream_box yMax]} {
     $stream_group addInst $inst
     incr joined
   }
