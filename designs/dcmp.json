@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 34,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=7",

@@ -107,27 +107,29 @@ Pixel lane ``i`` is lane ``k = i mod 3`` of slice ``s = i / 3``.
 Pixel port
 ----------
 
-A pixel moves on lane ``i`` in a cycle where ``pix_valid[i]`` and ``pix_ready`` are both high. A lane that has raised ``pix_valid`` keeps it and its dose and row tag until the pixel moves. The lanes are independent: in one cycle any subset of them may be valid.
+A pixel moves on lane ``i`` in a cycle where ``pix_valid[i]`` and ``pix_ready`` are both high. A lane that has raised ``pix_valid`` keeps it and its dose and row tag until the pixel moves. ``pix_valid``, ``pix_dose`` and ``pix_row`` come from registers and never depend on ``pix_ready`` in the same cycle, so the consumer may form ``pix_ready`` from ``pix_valid``. The lanes are independent: in one cycle any subset of them may be valid.
 
-Each lane delivers the rows of its stripe that it decodes, in row order, 1,024 pixels a row from column 0 upwards. ``pix_row`` gives the row index inside the stripe (0 for the stripe's first row). The consumer counts columns. While ``pix_ready`` is high and the code supply keeps up, every lane delivers one pixel per cycle. ``pix_ready`` may stay low for any time, and no pixel is lost or repeated.
+Each lane delivers the rows of its stripe that it decodes, in row order, 1,024 pixels a row from column 0 upwards. ``pix_row`` gives the row index inside the stripe (0 for the stripe's first row). The consumer counts columns. ``pix_ready`` may stay low for any time, and outside a core reset no pixel is lost or repeated.
+
+Behind its output register each lane has a FIFO of eight pixels (``NORTH_DEPTH``), which covers the six-cycle credit loop to its slice. While ``pix_ready`` is high and the code supply keeps up, every lane delivers one pixel per cycle. After a stall of any length this holds from the first cycle in which ``pix_ready`` is high, except that a lane whose row above is still being decoded by the lane before it can miss a few cycles while that row refills its row FIFO, six doses to a word. From the 32nd cycle after ``pix_ready`` rises every lane is back at one pixel per cycle.
 
 Stream port
 -----------
 
-A beat moves in a cycle where ``strm_valid`` and ``strm_ready`` are both high. ``strm_ready`` may fall at any time, and the source holds its beat until it moves.
+A beat moves in a cycle where ``strm_valid`` and ``strm_ready`` are both high. The source holds its beat until it moves.
 
-``strm_ready`` comes from a register, gated only by the core reset. It never depends on ``strm_valid``, ``strm_data`` or ``strm_first`` in the same cycle. The port holds four credits (``LINK_DEPTH`` in ``dcmp_pkg``) for the beats between it and the decoder:
+``strm_ready`` comes from a register, and ``rst_core_n`` forces it low without a clock edge. It never depends on ``strm_valid``, ``strm_data`` or ``strm_first`` in the same cycle. The port holds four credits (``LINK_DEPTH`` in ``dcmp_pkg``) for the beats between it and the decoder:
 
 - A beat that moves takes a credit. The decoder takes it two cycles later at the earliest, and a payload beat is at its slice's ``in_*`` ports one cycle after that.
 - The credit is counted again in the cycle after the decoder takes the beat, and ``strm_ready`` can be high from it in the cycle after that.
-- ``strm_ready`` is high in a cycle only if a credit was left at the end of the cycle before and every slice is out of reset. With ``strm_valid`` held high and the decoder taking a beat every cycle, one beat moves every cycle.
-- While the decoder takes nothing, at most four more beats move before ``strm_ready`` falls. No beat is lost or repeated.
+- ``strm_ready`` is high in a cycle exactly when the core and every slice are out of reset and a credit was left at the end of the cycle before. It therefore falls only in the cycle after a beat has taken the last credit, or when ``rst_core_n`` is asserted. With ``strm_valid`` held high and the decoder taking a beat every cycle, one beat moves every cycle.
+- While the decoder takes nothing, at most four more beats move before ``strm_ready`` falls. Outside a core reset no beat is lost or repeated.
 
 The stream is a sequence of groups. Each group is one header beat followed by the payload beats that the header names. A frame's stream starts with a new group, and the source sets ``strm_first`` on that group's header and on no other beat. A beat with ``strm_first`` set is always taken as a header.
 
 After the core reset, beats are taken and dropped until one with ``strm_first`` set, which is the first header. The source therefore need not restart with the reset: a link that was cut in the middle of a group resumes at the next frame's stream. Beats dropped in this way set no error.
 
-If a beat with ``strm_first`` set arrives where the header named more payload beats, those beats are missing. The group ends there, the beat is taken as the new header, and ``ERROR.GROUP`` is set.
+If a beat with ``strm_first`` set arrives where the header named more payload beats, those beats are missing. The group ends there, the beat is taken as the new header, and ``ERROR.GROUP`` is set. When no lane needs the missing beats, as with entries past a frame's last beats, decoding is not affected. A lane that misses a beat it needs takes its later beats as the rest of its stripe, so the pixels of its slice are undefined from there until the next core reset, and that slice may stay busy. The other slices decode correctly, although the link stalls if that slice stops taking beats.
 
 Header beat
 ~~~~~~~~~~~
@@ -146,14 +148,14 @@ Each lane has its own code stream for a frame: the code words of the rows it dec
 Beat order
 ~~~~~~~~~~
 
-The producer orders payload beats by the cycle in which their first bit will be needed, and names a slice at most once in any four consecutive payload beats (headers are not counted). While every lane's queue has room, a stream that keeps the spacing rule moves one beat every cycle. A stream that breaks the rule is decoded correctly, but the link stalls while the named slice has no room. Beats of the next frame may be sent before that frame starts, in the same order. They wait in the slice until the lane reaches them. A beat that is sent far ahead of its need can fill its lane's queue and stall the link until the lane drains it.
+The producer orders payload beats by the cycle in which their first bit will be needed, and names a slice at most once in any four consecutive payload beats (headers are not counted). Each slice has an input buffer of two beats, one for each of its two credits at the distributor. A beat leaves the input buffer as four 64-bit words, one a cycle, into its lane's queue, which holds 32 words (eight beats) and takes a beat only when the whole beat fits. The slice's credit returns when the last word is written. While every lane's queue has room, a stream that keeps the spacing rule moves one beat every cycle. A stream that breaks the rule is decoded correctly, but the link stalls while the named slice has no room. Beats of the next frame may be sent before that frame starts, in the same order. They wait in the slice until the lane reaches them. A beat that is sent far ahead of its need can fill its lane's queue and stall the link until the lane drains it.
 
 Code
 ----
 
 Each code word is a canonical Huffman code of 1 to 16 bits, first bit first, as in "Layout Decompression Chip for Maskless Lithography", Section 2.2. Let ``W`` be the next 16 bits of a lane's stream. The code length is the smallest ``l`` with ``W < LIMIT[l]``, and the symbol index is ``((W >> (16 - l)) + BASE[l]) mod 256``. The symbol is word ``index`` of the slice's symbol table.
 
-The escape code is compared separately: when the next ``ESCAPE.LENGTH`` bits equal ``ESCAPE.CODE``, the code word is an escape, and the 10 bits after it are the dose itself, first bit the most significant. The symbol table is not read for it. ``ESCAPE.LENGTH`` of 0 turns escapes off. The escape code is a code of the canonical table, and its table entry should hold an escape symbol.
+The escape code is compared separately: when the next ``ESCAPE.LENGTH`` bits equal ``ESCAPE.CODE``, the code word is an escape, and the 10 bits after it are the dose itself, first bit the most significant. The symbol table is not read for it. ``ESCAPE.LENGTH`` of 0, or of 17 to 31, turns escapes off. The escape code is a code of the canonical table, and its table entry should hold an escape symbol.
 
 When no length matches (``W >= LIMIT[16]``), 16 bits are consumed, the pixel gets a residual of 0, and ``STATUS.CODE_ERROR`` is set.
 
@@ -206,12 +208,30 @@ Frames and stripes
 
 A frame starts on the rising edge of ``frame_sync`` while ``CTRL.ENABLE`` is set. ``frame_sync`` must stay high and then low for at least three ``clk_core`` periods each. The edge starts a stripe in every slice. A stripe has ``ROWS.COUNT + 1`` rows. Lane ``k`` decodes rows ``k``, ``k + 3``, ``k + 6`` and so on, and a row needs the row before it, so lanes start in turn.
 
-A slice is busy from the start of its stripe until every lane has delivered its last pixel to the pixel port's output registers and has passed the padding at the end of its stream.
+We count ``clk_core`` edges from the first one that samples ``frame_sync`` high (edge 1). The synchronizer can add one edge to every figure below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 3
+     - The rising edge is taken if ``ENABLE`` was set in the cycle before, and ``FRAMES`` counts it
+   * - 5
+     - Every idle slice starts its stripe, and its ``STATUS.BUSY`` is set
+   * - 6
+     - The global ``STATUS`` shows the slice busy
+
+A ``frame_sync`` that is already high when the core reset ends starts nothing.
+
+A slice is busy from the start of its stripe until every lane has handed its last pixel to the slice's output register and has skipped the padding at the end of its stream. ``STATUS.BUSY`` clears at most 32 cycles after the slice's last pixel moves on the pixel port. It can clear before that pixel moves, since up to nine pixels of each lane wait at the top (the FIFO and the output register).
+
+A start that comes while the slice is busy waits in that slice (``STATUS.PENDING``) and begins in the cycle in which the stripe ends, so ``STATUS.BUSY`` stays set with no idle cycle between the two stripes. A start that comes while one is already waiting is dropped and sets ``STATUS.OVERRUN``. Clearing ``CTRL.ENABLE`` drops no waiting start.
 
 Registers
 ---------
 
-All registers are 32 bits wide and lie in the ``clk_core`` domain. Fields not shown read as 0 and ignore writes.
+All registers are 32 bits wide and lie in the ``clk_core`` domain. Fields not shown read as 0 and ignore writes. In every W1C field a new event wins over a clear in the same cycle.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -238,7 +258,7 @@ Global registers
    * - ``0x000c``
      - ``STATUS``
      - RO
-     - ``[7:0]`` slice busy, ``[15:8]`` slice error (an error bit of that slice's ``STATUS`` is set)
+     - ``[7:0]``: slice ``s`` has ``STATUS.BUSY`` or ``STATUS.PENDING`` set. ``[15:8]``: slice ``s`` has one of ``STATUS[7:4]`` set, ``OVERRUN`` included. Both are one cycle behind the slices' own ``STATUS``
    * - ``0x0010``
      - ``ERROR``
      - W1C
@@ -275,7 +295,7 @@ Slice ``s`` (0 to 7) lies at ``0x1000 * (s + 1)``. The same offsets at ``0xf000`
    * - ``0x408``
      - ``ESCAPE``
      - RW, idle only
-     - ``[15:0]`` ``CODE`` (right-aligned), ``[20:16]`` ``LENGTH`` (0 to 16). Reset 0
+     - ``[15:0]`` ``CODE`` (right-aligned), ``[20:16]`` ``LENGTH``, kept as written (see Code for 0 and 17 to 31). Reset 0
    * - ``0x440`` + 4 (``l`` - 1)
      - ``LIMIT[l]``, ``l`` = 1 to 16
      - RW, idle only
@@ -285,27 +305,41 @@ Slice ``s`` (0 to 7) lies at ``0x1000 * (s + 1)``. The same offsets at ``0xf000`
      - RW, idle only
      - ``[7:0]``: symbol index of code value 0 of length ``l``, modulo 256. Reset 0
 
-"Idle only" means that an access while the slice is busy (``STATUS.BUSY`` or ``STATUS.PENDING``) is answered with ERROR and changes nothing. A broadcast write is refused in the same way if any slice is busy. The symbol tables have no reset value.
+"Idle only" means that a read or write while the slice is busy (``STATUS.BUSY`` or ``STATUS.PENDING``) is answered with ERROR and changes nothing, and decoding goes on. A broadcast write to an idle-only register is refused in the same way if any slice is busy. A broadcast write to ``STATUS`` is always served and clears the written bits in every slice.
 
 AHB-Lite
 --------
 
-Only word transfers are served: ``hsize`` must be 2 and ``haddr[1:0]`` 0. IDLE and BUSY transfers get a zero-wait OKAY. Bursts are served as single transfers, and ``hprot`` is ignored. Every NONSEQ or SEQ transfer waits with ``hreadyout`` low while it crosses to ``clk_core`` and back, and ends with OKAY, or with the two-cycle ERROR response for:
+Only word transfers are served: ``hsize`` must be 2 and ``haddr[1:0]`` 0. IDLE and BUSY transfers get a zero-wait OKAY. Bursts are served as single transfers, and ``hprot`` is ignored. Every NONSEQ or SEQ transfer waits with ``hreadyout`` low while it crosses to ``clk_core`` and back, for at most 10 ``hclk`` cycles. It ends with OKAY, or with the two-cycle ERROR response for:
 
 - a byte or halfword transfer, or an unaligned address;
 - an address outside the map above, or a read in the broadcast range;
 - an "idle only" access to a busy slice;
-- any access while the core is in reset, and until the core's reset has ended and been seen in the ``hclk`` domain.
+- an access that starts while the core is in reset, or before the end of that reset has been seen in the ``hclk`` domain (see Resets for an access in flight when the reset comes).
 
 Writes to RO fields are ignored and get OKAY.
 
 Resets
 ------
 
-Each domain can be reset alone. ``rst_core_n`` is asserted asynchronously and released inside after two edges of ``clk_core``. ``hresetn`` is released by the system on an edge of ``hclk``, as is usual for AHB, and is used directly as a synchronous reset, so the slave is out of reset in the first cycle after it rises.
+Each domain can be reset alone. ``rst_core_n`` is asserted asynchronously and released inside after two edges of ``clk_core``. It must be low for at least one ``clk_core`` period, with ``clk_core`` running. ``hresetn`` is released by the system on an edge of ``hclk``, as is usual for AHB, and is used directly as a synchronous reset. It must be low at one rising edge of ``hclk`` at least, and the slave is out of reset in the first cycle after it rises.
 
-- ``rst_core_n`` clears the decoder, the slices, the registers and every buffered beat and pixel, and gives the stream port its four credits back. ``strm_ready`` falls as soon as ``rst_core_n`` is asserted, without waiting for a clock edge. The handshake in the cycle in which the reset is asserted is therefore undefined for the source, and a beat offered then counts as not taken. The source resumes with a beat that has ``strm_first`` set. While it is low and for a few cycles after, ``strm_ready`` and every ``pix_valid`` are low. ``strm_ready`` rises within 16 ``clk_core`` cycles after the reset ends, once every slice has left reset. An AHB access that is in flight when ``rst_core_n`` falls ends with ERROR, unless the core had already done it (then OKAY), and it is never done after the reset. Accesses end with ERROR until the end of the reset has reached ``hclk``, at most 8 ``hclk`` cycles after ``rst_core_n`` rises, and are then served normally.
-- ``hresetn`` clears the AHB slave and its side of the bridge. ``hreadyout`` is high during the reset. A write in flight when it falls is done once or not at all, and a read in flight is dropped. Decoding goes on. The first access after the reset is served normally.
+The core reset acts as follows:
+
+- It clears the decoder, the slices, every register and every buffered beat and pixel, and gives the stream port its four credits back. The symbol tables are memories and are not cleared: they are undefined after power-up and keep their contents across ``rst_core_n``.
+- ``strm_ready`` falls as soon as ``rst_core_n`` is asserted, without waiting for a clock edge. The handshake in the cycle in which the reset is asserted is therefore undefined for the source, and a beat offered then counts as not taken.
+- The pixel port runs on until ``pix_valid`` falls at the second ``clk_core`` edge after ``rst_core_n`` falls (the third if the fall comes within a setup time of an edge). A pixel that moves at those edges counts as delivered.
+- From then on ``pix_valid`` stays low until the first pixel of a stripe started after the reset.
+- The first beat can move at the seventh ``clk_core`` edge after ``rst_core_n`` rises (the eighth if the rise comes within a setup time of an edge), when ``strm_ready`` first rises. A beat offered from the first cycle after the reset is held by the source until then. It is a header if ``strm_first`` is set and is dropped otherwise, so the source resumes with a beat that has ``strm_first`` set.
+- An AHB access in flight when ``rst_core_n`` falls ends with ERROR, unless its answer reached ``hclk`` before the reset did (then OKAY). It is never done after the reset, but a ``SYMBOL`` write that ends with ERROR may have been done before it.
+- Accesses end with ERROR until the end of the reset has reached ``hclk``, at most 8 ``hclk`` cycles after ``rst_core_n`` rises, and are then served normally.
+
+The fabric reset acts as follows:
+
+- It clears the AHB slave and its side of the bridge, at every ``hclk`` edge with ``hresetn`` low. Decoding goes on.
+- ``hreadyout`` is high and ``hresp`` is OKAY from the moment ``hresetn`` falls, without waiting for a clock edge.
+- A write in flight when it falls is done once or not at all, and if it is done, that happens before the first access after the reset. A read in flight is dropped.
+- The first access after the reset is taken in the first cycle after ``hresetn`` rises and is served normally.
 
 Requests that meet
 ------------------
@@ -315,26 +349,26 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - AHB write to a table, ``ROWS`` or ``ESCAPE`` of a slice that is decoding
-     - ERROR response, nothing changes, decoding goes on
+   * - Idle-only access that reaches a slice in the cycle its stripe starts
+     - The access is served first, and the stripe uses the new value. A start that meets a ``SYMBOL`` access waits for it with ``STATUS.PENDING`` set, for up to three cycles
+   * - Idle-only access between a stripe's end and its pending start
+     - Refused, since the pending start begins in the cycle the stripe ends
+   * - Broadcast write to an idle-only register while the slices become busy, also against ``frame_sync`` through the crossing
+     - Every slice decides in the same cycle and alike, so the write is done in every slice (OKAY) or in none (ERROR)
+   * - ``frame_sync`` taken in the cycle a stripe ends
+     - The stripe's end counts first: a waiting start begins, the new start waits in its place, and ``OVERRUN`` is not set. With no start waiting, the new one begins at once
+   * - ``CTRL`` write against a ``frame_sync`` edge
+     - The edge is judged against ``ENABLE`` as it stands in the cycle before edge 3 (Frames and stripes), and ``FRAMES`` shows whether it was taken
+   * - W1C write in the cycle of a new error event
+     - The event wins, and its bit stays set
+   * - Beat for a lane whose queue is full
+     - The beat waits in the slice's input buffer. Once the slice has no credit, the decoder stops at the next beat for it, and ``strm_ready`` falls when the port's four credits are used
+   * - A credit comes back in the cycle a beat is sent to that slice
+     - Both count: the slice's credit count is unchanged
    * - Two lanes want the word buffer in one cycle
      - The lane holding the fewest bits gets the read; the others wait. Ties go to the lower lane
    * - Row FIFO write and read in one cycle
      - Both are served; a full FIFO stalls its writer, an empty one its reader
-   * - A credit comes back in the cycle a beat is sent to that slice
-     - Both count: the slice's credit count is unchanged
-   * - ``frame_sync`` while a slice is busy
-     - The start waits in that slice (``STATUS.PENDING``) and begins when the stripe ends. A third start while one waits is dropped and sets ``STATUS.OVERRUN``
-   * - Beat for a lane whose queue is full
-     - The beat waits in the slice's input buffer. Once the slice has no credit, the decoder stops at the next beat for it, and ``strm_ready`` falls when the port's four credits are used
-   * - Access in the first cycle after ``hresetn`` ends
-     - Served normally
-   * - Access in the first cycle after ``rst_core_n`` ends
-     - ERROR until the reset's end has reached ``hclk``, as above
-   * - Beat offered in the first cycle after ``rst_core_n`` ends
-     - Held by the source until ``strm_ready`` rises, then taken. It is a header if ``strm_first`` is set, and is dropped otherwise
-   * - Beat with ``strm_first`` set where a payload beat was due
-     - Taken as a header, the rest of the old group is missing, and ``ERROR.GROUP`` is set
 
 Slice ports
 -----------
@@ -367,7 +401,7 @@ The slice ``dcmp_slice`` is hardened and placed eight times. Every port is regis
    * - ``out_credit``
      - in
      - 3
-     - One pulse for each pixel that leaves the top's pixel FIFO of that lane. The slice starts with the FIFO's depth
+     - One pulse for each pixel that leaves the top's pixel FIFO of that lane. The slice starts with the FIFO's depth, 8 credits a lane
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 12, 32

@@ -67,6 +67,31 @@ def check_case(name, case, corrupt, folder):
     return not failures
 
 
+def check_escape_off(case):
+    """Decode the case again with ESCAPE.LENGTH of 17 and 31, which must give the same result as 0."""
+    failures = []
+    results = {}
+    for length in (0, 17, 31):
+        writes = []
+        for address, data in case.writes:
+            if address >= 0x1000 and address & 0xfff == model.ESCAPE_OFFSET:
+                data = (data & 0xffff) | (length << 16)
+            writes.append((address, data))
+        pixels, errors = model.decode(case.beats, case.firsts, writes, case.frames)
+        results[length] = (pixels, errors.code, errors.symbol, errors.run)
+    symbol_errors = sum(results[0][2])
+    if symbol_errors == 0:
+        failures.append("no escape code in the case, so LENGTH 0 decodes as the loaded code does")
+    for length in (17, 31):
+        if results[length] != results[0]:
+            failures.append("ESCAPE.LENGTH %d decodes differently from 0" % length)
+    print("%-9s %s  ESCAPE.LENGTH 17 and 31 decode as 0, with %d SYMBOL_ERROR"
+          % ("escape", "FAIL" if failures else "PASS", symbol_errors))
+    for failure in failures:
+        print("    " + failure)
+    return not failures
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Encode every case, decode it with the model's own decoder and compare with the image. "
@@ -86,7 +111,10 @@ def main():
     passed = True
     for name in names:
         folder = None if args.no_files else os.path.join(args.cases_dir, name)
-        passed &= check_case(name, gen_cases.BUILDERS[name](), args.corrupt, folder)
+        case = gen_cases.BUILDERS[name]()
+        passed &= check_case(name, case, args.corrupt, folder)
+        if name == "small" and not args.corrupt:
+            passed &= check_escape_off(case)
     print("model check %s" % ("PASS" if passed else "FAIL"))
     return 0 if passed else 1
 

@@ -577,7 +577,10 @@ def decode_row(bits, pos, above, regs, errors, slice_index):
     limit = regs.limit
     base = regs.base
     symbols = regs.symbols
+    # A LENGTH above 16 is kept in the register but turns escapes off, as 0 does.
     escape_length = (regs.escape >> 16) & 0x1f
+    if escape_length > MAX_LENGTH:
+        escape_length = 0
     escape_bits = format(regs.escape & 0xffff, "016b")[MAX_LENGTH - escape_length:] if escape_length else ""
     row = [0] * ROW_PIXELS
     x = 0

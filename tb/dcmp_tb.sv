@@ -10,10 +10,15 @@ module dcmp_tb;
   localparam int MAX_HOLDS = 256;
   localparam int MAX_PIXELS = 1 << 20;
   localparam int MAX_FAILS = 10;
-  localparam int RESET_GRACE = 4;           // edges before an asserted reset must show at the ports
-  localparam int READY_LIMIT = 18;          // two release edges plus 16 cycles
+  localparam int RESET_GRACE = 4;           // edges of the power-up reset before the ports are judged
+  localparam int PIXEL_RESET_EDGES = 2;     // edges after rst_core_n falls at which pix_valid may still be high
+  localparam int READY_EDGE = 7;            // edge after rst_core_n rises at which the first beat can move
   localparam int SERVE_EDGE = 10;           // hclk edges after rst_core_n rises
   localparam int AHB_WAIT_LIMIT = 256;
+  localparam int AHB_WAITS = 10;            // hreadyout low in one transfer
+  localparam int BUSY_CLEAR_CYCLES = 32;    // last pixel to STATUS.BUSY clear
+  localparam int STEADY_CYCLES = 64;        // pix_ready held high after the back-pressure stall
+  localparam int REFILL_CYCLES = 32;        // of which a lane may miss some while its row above refills
   localparam int STALL_LIMIT = 10000;
   localparam int TIMEOUT_CYCLES = 2000000;
   localparam int HOLD_CYCLES = 600;         // pix_ready low in the back-pressure run
@@ -374,8 +379,12 @@ module dcmp_tb;
   int unsigned last_cycle [PIX_LANES] = '{default: 0};
   int core_reset_edges = 0;
   int core_release_edges = 0;
+  int fall_edges = 0;                       // edges since rst_core_n last fell, counted up to the pixel limit
   bit core_judged = 1'b0;
   bit strm_ready_seen = 1'b0;
+  bit frame_since_reset = 1'b0;
+  logic ready_before = 1'b0;
+  logic moved_before = 1'b0;
   bit valid_seen = 1'b0;
   int valid_while_held = 0;
   logic [PIX_LANES-1:0] last_valid = '0;
@@ -456,6 +465,7 @@ module dcmp_tb;
     if (!rst_core_n) begin
       core_release_edges = 0;
       strm_ready_seen = 1'b0;
+      frame_since_reset = 1'b0;
       last_valid = '0;
       received_total = 0;
       for (int lane = 0; lane < PIX_LANES; lane++)
@@ -466,29 +476,46 @@ module dcmp_tb;
         fail($sformatf("strm_ready is %b at a clk_core edge with rst_core_n low", strm_ready));
       if (core_judged && strm_ready === 1'b1 && strm_valid)
         fail("a beat is taken at a clk_core edge with rst_core_n low");
-      if (core_reset_edges < RESET_GRACE) begin
-        core_reset_edges = core_reset_edges + 1;
-      end else begin
-        if (!core_judged && strm_ready !== 1'b0)
+      fall_edges = core_reset_edges == 0 ? 1 : fall_edges + 1;
+      core_reset_edges = core_reset_edges + 1;
+      if (!core_judged && core_reset_edges > RESET_GRACE) begin
+        if (strm_ready !== 1'b0)
           fail("strm_ready is high during the core reset");
         core_judged = 1'b1;
-        if (pix_valid !== '0)
-          fail($sformatf("pix_valid is 0x%08h during the core reset", pix_valid));
       end
+      if (core_judged && fall_edges > PIXEL_RESET_EDGES && pix_valid !== '0)
+        fail($sformatf("pix_valid is 0x%08h at edge %0d after rst_core_n fell", pix_valid, fall_edges));
     end else begin
       core_reset_edges = 0;
+      if (fall_edges <= PIXEL_RESET_EDGES)
+        fall_edges = fall_edges + 1;
       if (core_judged) begin
-        if (core_release_edges <= READY_LIMIT)
+        if (core_release_edges <= READY_EDGE)
           core_release_edges = core_release_edges + 1;
+
+        // strm_ready rises at a fixed edge after the reset, and then falls only in the cycle after a beat moved.
+        if (strm_ready === 1'b1 && !strm_ready_seen && core_release_edges != READY_EDGE)
+          fail($sformatf("strm_ready first high at edge %0d after rst_core_n rose, expected %0d", core_release_edges,
+                         READY_EDGE));
         if (strm_ready === 1'b1)
           strm_ready_seen = 1'b1;
-        if (core_release_edges == READY_LIMIT && !strm_ready_seen)
-          fail($sformatf("strm_ready has not risen %0d cycles after the core reset", READY_LIMIT));
+        if (core_release_edges == READY_EDGE && !strm_ready_seen)
+          fail($sformatf("strm_ready has not risen %0d edges after rst_core_n rose", READY_EDGE));
+        if (core_release_edges > READY_EDGE && ready_before && !moved_before && strm_ready !== 1'b1)
+          fail("strm_ready fell after a cycle in which no beat moved");
         if (strm_valid && strm_ready)
           last_progress = core_cycle;
-        check_pixels();
+
+        // Pixels that move while the reset reaches the pixel port belong to the frame that it ended.
+        if (fall_edges > PIXEL_RESET_EDGES) begin
+          if (!frame_since_reset && pix_valid !== '0)
+            fail($sformatf("pix_valid 0x%08h before any frame_sync since the core reset", pix_valid));
+          check_pixels();
+        end
       end
     end
+    ready_before = strm_ready === 1'b1;
+    moved_before = strm_ready === 1'b1 && strm_valid;
   end
 
   // WATCHDOG
@@ -575,11 +602,31 @@ module dcmp_tb;
       pix_ready <= 1'b1;
   end
 
+  // A pulse on pix_ready inside the clock's low phase must leave the pixel port as it was.
+  task automatic pulse_ready_every_cycle();
+    logic [PIX_LANES-1:0] valid_before;
+    logic [PIX_LANES*DOSE_BITS-1:0] dose_before;
+    logic [PIX_LANES*ROW_BITS-1:0] row_before;
+
+    forever begin
+      @(negedge clk_core);
+      valid_before = pix_valid;
+      dose_before = pix_dose;
+      row_before = pix_row;
+      pix_ready = ~pix_ready;
+      #(DRIVE_NS);
+      if (rst_core_n && (pix_valid !== valid_before || pix_dose !== dose_before || pix_row !== row_before))
+        fail("the pixel port changed with pix_ready inside a cycle");
+      pix_ready = ~pix_ready;
+    end
+  endtask
+
   // FRAME SYNC
   task automatic pulse_frame_sync();
     @(posedge clk_core);
     #(DRIVE_NS);
     frame_sync = 1'b1;
+    frame_since_reset = 1'b1;
     repeat (4) @(posedge clk_core);
     #(DRIVE_NS);
     frame_sync = 1'b0;
@@ -675,6 +722,9 @@ module dcmp_tb;
         if (waits > AHB_WAIT_LIMIT)
           fail($sformatf("AHB %s 0x%04h: hreadyout low for %0d cycles", kind, request_address, waits), 1'b1);
       end
+      if (!response_dropped && waits > AHB_WAITS)
+        fail($sformatf("AHB %s 0x%04h: hreadyout low for %0d cycles, more than %0d", kind, request_address, waits,
+                       AHB_WAITS));
       if (response_dropped)
         ahb_htrans = IDLE;
       ahb_phase = 0;
@@ -809,7 +859,18 @@ module dcmp_tb;
   endtask
 
   task automatic finish_checks(input int frames_started, input bit slice_errors, input bit stream_errors);
-    int polls;
+    int unsigned last_pixel;
+
+    // The slices must be idle a fixed time after the last pixel, with no start waiting.
+    last_pixel = 0;
+    for (int lane = 0; lane < PIX_LANES; lane++)
+      if (last_cycle[lane] > last_pixel)
+        last_pixel = last_cycle[lane];
+    while (core_cycle < last_pixel + BUSY_CLEAR_CYCLES)
+      @(posedge clk_core);
+    ahb_read(REG_STATUS);
+    if (response_data[7:0] != '0 || response_data[31:16] != '0 || (!slice_errors && response_data[15:8] != '0))
+      fail($sformatf("STATUS 0x%08h read %0d cycles after the last pixel", response_data, BUSY_CLEAR_CYCLES));
 
     repeat (64) @(posedge clk_core);
     if (beat_index != beat_total)
@@ -818,13 +879,6 @@ module dcmp_tb;
       fail($sformatf("%0d beats with strm_first taken, expected %0d", firsts_sent, frame_total));
     if (hold_index != hold_total)
       fail($sformatf("%0d of %0d held beats released", hold_index, hold_total));
-    polls = 0;
-    do begin
-      ahb_read(REG_STATUS);
-      polls = polls + 1;
-    end while (response_data[7:0] != '0 && polls < 32);
-    if (response_data[7:0] != '0 || response_data[31:16] != '0 || (!slice_errors && response_data[15:8] != '0))
-      fail($sformatf("STATUS 0x%08h after the last pixel", response_data));
     if (!stream_errors)
       ahb_check(REG_ERROR, 32'h0);
     ahb_check(REG_FRAMES, 32'(frames_started), 32'hffff);
@@ -891,8 +945,14 @@ module dcmp_tb;
     int stall_beat;
     int taken;
     int quiet;
+    logic [PIX_LANES-1:0] waiting;
+    logic [PIX_LANES-1:0] first_row;
+    int judged;
 
     ready_random = 1'b1;
+    fork
+      pulse_ready_every_cycle();
+    join_none
     start_case();
     pulse_frame_sync();
     wait_received(pixel_total / 2);
@@ -916,9 +976,38 @@ module dcmp_tb;
         taken = taken + 1;
       quiet = strm_valid && !strm_ready ? quiet + 1 : 0;
     end
+    // A lane on its stripe's first row must deliver one pixel a cycle from the first cycle pix_ready is high,
+    // and every lane with pixels waiting must do so after REFILL_CYCLES.
+    #(DRIVE_NS);
     ready_hold_low = 1'b0;
+    ready_random = 1'b0;
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    waiting = pix_valid;
+    first_row = '0;
+    judged = 0;
+    for (int lane = 0; lane < PIX_LANES; lane++) begin
+      if (lane_goal(lane) - received[lane] <= STEADY_CYCLES)
+        waiting[lane] = 1'b0;
+      first_row[lane] = waiting[lane] && pix_row[lane * ROW_BITS +: ROW_BITS] == '0;
+      judged = judged + int'(waiting[lane]);
+    end
+    for (int cycle = 0; cycle < STEADY_CYCLES; cycle++) begin
+      if ((pix_valid & first_row) != first_row)
+        fail($sformatf("lanes 0x%06h on row 0 without a pixel in cycle %0d after pix_ready rose", first_row & ~pix_valid,
+                       cycle));
+      if (cycle >= REFILL_CYCLES && (pix_valid & waiting) != waiting)
+        fail($sformatf("lanes 0x%06h without a pixel in cycle %0d after pix_ready rose", waiting & ~pix_valid, cycle));
+      @(posedge clk_core);
+      #(DRIVE_NS);
+    end
+    ready_random = 1'b1;
+    if (first_row == '0 || judged == $countones(first_row))
+      fail("no lane on row 0 and another lane had pixels waiting when pix_ready rose");
     $display("pix_ready held low for %0d cycles from beat %0d, with %0d lane-cycles of pixels waiting and %0d beats taken",
              HOLD_CYCLES, stall_beat, valid_while_held, taken);
+    $display("%0d lanes gave one pixel a cycle after pix_ready rose, %0d of them on row 0 from the first cycle", judged,
+             $countones(first_row));
     $display("link stopped for the last %0d cycles of the stall", quiet);
     if (valid_while_held == 0)
       fail("no pixel was waiting while pix_ready was held low");
@@ -1074,6 +1163,10 @@ module dcmp_tb;
     ahb_check(slice_address(slice, SLICE_ESCAPE), 32'h0005c3a5);
     ahb_write(slice_address(slice, SLICE_ESCAPE), 32'h00103c5a);
     ahb_check(slice_address(slice, SLICE_ESCAPE), 32'h00103c5a);
+    ahb_write(slice_address(slice, SLICE_ESCAPE), 32'h00113c5a);
+    ahb_check(slice_address(slice, SLICE_ESCAPE), 32'h00113c5a);
+    ahb_write(slice_address(slice, SLICE_ESCAPE), 32'h001fffff);
+    ahb_check(slice_address(slice, SLICE_ESCAPE), 32'h001fffff);
     for (int length = 1; length <= CODE_BITS; length++) begin
       offset = 12'(4 * (length - 1));
       pattern = {16'h5a5a ^ 16'(length * 16'h0923), 16'ha5a5 ^ 16'(length * 16'h1357)};
@@ -1170,8 +1263,6 @@ module dcmp_tb;
   endtask
 
   task automatic test_framesync();
-    logic [15:0] frames_read;
-
     if (frame_total < 2)
       fail("the case needs at least two frames");
     reset_all();
@@ -1201,20 +1292,23 @@ module dcmp_tb;
       ahb_check(slice_address(slice, SLICE_STATUS), STATUS_BUSY | STATUS_PENDING | STATUS_OVERRUN);
     ahb_check(REG_STATUS, {16'h0, slices_with_pixels(), slices_with_pixels()});
 
-    // Whether the dropped start counts in FRAMES is left open, so both counts pass.
-    ahb_read(REG_FRAMES);
-    frames_read = response_data[15:0];
-    $display("FRAMES reads %0d after the dropped start", frames_read);
-    if (frames_read != 16'd2 && frames_read != 16'd3)
-      fail($sformatf("FRAMES 0x%08h after a dropped start, expected 2 or 3", response_data));
+    ahb_check(REG_FRAMES, 32'h3);
+
+    // broadcast clear of STATUS while every slice is busy
+    ahb_write(BROADCAST | 16'(SLICE_STATUS), STATUS_OVERRUN);
+    for (int slice = 0; slice < SLICES; slice++)
+      ahb_check(slice_address(slice, SLICE_STATUS), STATUS_BUSY | STATUS_PENDING);
+    ahb_check(REG_STATUS, {16'h0, 8'h0, slices_with_pixels()});
+
+    // waiting start after CTRL.ENABLE is cleared
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_check(slice_address(0, SLICE_STATUS), STATUS_BUSY | STATUS_PENDING);
+    wait_frame_started(1);
+    ahb_check(REG_FRAMES, 32'h3);
+    ahb_write(REG_CTRL, 32'h1);
 
     run_frames(2, 1'b0);
-    finish_checks(frame_total + int'(frames_read) - 2, 1'b1, 1'b0);
-    for (int slice = 0; slice < SLICES; slice++) begin
-      ahb_check(slice_address(slice, SLICE_STATUS), STATUS_OVERRUN);
-      ahb_write(slice_address(slice, SLICE_STATUS), STATUS_OVERRUN);
-    end
-    ahb_check(REG_STATUS, 32'h0);
+    finish_checks(frame_total + 1, 1'b0, 1'b0);
     ahb_check(slice_address(3, SLICE_STATUS), 32'h0);
   endtask
 
@@ -1285,7 +1379,7 @@ module dcmp_tb;
     do begin
       @(posedge clk_core);
       waited = waited + 1;
-    end while (strm_ready !== 1'b1 && waited <= READY_LIMIT);
+    end while (strm_ready !== 1'b1 && waited <= READY_EDGE);
     repeat (LINK_LOOP) @(posedge clk_core);
 
     taken = 0;
@@ -1335,12 +1429,12 @@ module dcmp_tb;
   endtask
 
   // Core reset alone, asserted now, with no AHB access in flight.
-  task automatic core_reset_now(input int target);
+  task automatic core_reset_now(input int target, input int width = 8);
     rst_core_n = 1'b0;
     reset_beat = beat_index;
     jump_source(target);
     frame_base = beat_frame[next_first(target)];
-    repeat (8) @(posedge clk_core);
+    repeat (width) @(posedge clk_core);
     #(0.4);
     rst_core_n = 1'b1;
     source_quiet = 1'b0;
@@ -1400,6 +1494,15 @@ module dcmp_tb;
       fail($sformatf("rst_core_n fell at beat %0d, not inside a group of frame 0 followed by another", reset_beat));
     ahb_check(REG_CTRL, 32'h0);
 
+    // The symbol tables keep their contents, and the other slice registers are cleared.
+    foreach (CHECKED_SLICES[index]) begin
+      ahb_check(slice_address(CHECKED_SLICES[index], 12'h000), loaded_value(CHECKED_SLICES[index], 12'h000, '1));
+      ahb_check(slice_address(CHECKED_SLICES[index], 12'h3fc), loaded_value(CHECKED_SLICES[index], 12'h3fc, '1));
+    end
+    ahb_check(slice_address(3, SLICE_ROWS), 32'h0);
+    ahb_check(slice_address(3, SLICE_ESCAPE), 32'h0);
+    ahb_check(slice_address(3, SLICE_LIMIT + 12'h03c), 32'h0);
+
     // read in flight, then a long run of frame 0's beats to drop
     pulse_core_reset(1'b0, frame_one - LINK_WINDOW - LINK_LOOP - 24, 1'b1);
     ahb_check(REG_CTRL, 32'h0);
@@ -1449,8 +1552,9 @@ module dcmp_tb;
     ready_hold_low = 1'b0;
     resume_decoding();
 
-    // Reset the cycle after frame 2's header and two payload beats were taken, so that they are still in
-    // the port's buffers. Frame 1's header is then offered from the first cycle after the reset ends.
+    // Reset for one cycle, the shortest allowed, the cycle after frame 2's header and two payload beats were
+    // taken, so that they are still in the port's buffers. Frame 1's header is then offered from the first
+    // cycle after the reset ends.
     source_limit = frame_two;
     wait_received(pixel_total / frame_total);
     wait (beat_index == frame_two);
@@ -1461,7 +1565,7 @@ module dcmp_tb;
     source_limit = MAX_BEATS;
     $display("rst_core_n fell the cycle after beats %0d to %0d, frame 2's header and two payload beats, were taken",
              frame_two, beat_index - 1);
-    core_reset_now(frame_one);
+    core_reset_now(frame_one, 1);
     @(posedge clk_core);
     waited = 0;
     do begin
@@ -1469,7 +1573,7 @@ module dcmp_tb;
       waited = waited + 1;
       if (!strm_valid || !strm_first)
         fail("frame 1's header is not on the link in the first cycle after the core reset");
-    end while (strm_ready !== 1'b1 && waited <= READY_LIMIT);
+    end while (strm_ready !== 1'b1 && waited <= READY_EDGE);
     first_ready = waited;
     #(DRIVE_NS);
     if (beat_index != frame_one + 1)
@@ -1488,11 +1592,12 @@ module dcmp_tb;
     pulse_frame_sync();
     wait_received(pixel_total / 4);
 
+    // The reset comes once the core has taken the write, before its answer is back.
     fork
       ahb(EXPECT_ANY, 1'b1, REG_CTRL, 32'h0);
       begin
         wait (ahb_phase == 2);
-        #(0.9);
+        #(5.9);
         hresetn = 1'b0;
         #(0.1);
         if (ahb_hreadyout !== 1'b1)
@@ -1504,13 +1609,10 @@ module dcmp_tb;
     hresetn = 1'b1;
     rise_edge = hclk_count;
 
-    // The write in flight is done once or not at all, so either value of ENABLE may be read.
-    ahb_read(REG_CTRL);
+    // The write in flight is done once or not at all, and never after the first access that follows.
+    ahb_write(REG_CTRL, 32'h1);
     if (ahb_address_edge - rise_edge != 2)
       fail($sformatf("first access after hresetn taken at hclk edge %0d, not in the first cycle", ahb_address_edge - rise_edge));
-    if (response_data !== 32'h0 && response_data !== 32'h1)
-      fail($sformatf("CTRL 0x%08h after hresetn", response_data));
-    ahb_write(REG_CTRL, 32'h1);
     ahb_check(REG_CTRL, 32'h1);
     ahb_check(REG_ID, ID_VALUE);
     run_frames(1, 1'b0);
