@@ -254,18 +254,6 @@ $stream_region setRegionType INCLUSIVE
 odb::dbBox_create $stream_region [ord::microns_to_dbu $stream_left] [ord::microns_to_dbu $margin_y] \
   [ord::microns_to_dbu $stream_right] [ord::microns_to_dbu $lower_y]
 set stream_group [odb::dbGroup_create $stream_region stream_port]
-set stream_cells 0
-foreach inst [$block getInsts] {
-  if {1 in [lmap pattern $stream_patterns {string match $pattern [$inst getName]}]} {
-    $stream_group addInst $inst
-    incr stream_cells
-  }
-}
-if {$stream_cells == 0} {
-  utl::error FLW 9 "no instance matches $stream_patterns for the stream port window"
-}
-append outline_report [format "stream window %.3f to %.3f um (%.2f um) with %d cells\n" $stream_left \
-  $stream_right $stream_width $stream_cells]
 place_pin -pin_name pix_ready -layer M5 -location [list $ready_x $die_height] -pin_size {0.024 0.192} \
   -force_to_die_boundary
 set_io_pin_constraint -region bottom:$stream_left-$stream_right -pin_names [get_ports strm_*]
@@ -283,6 +271,20 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 if {[file exists flow/scan_swap.tcl]} {
   source flow/scan_swap.tcl
 }
+
+# The scan swap makes new instances of the flops, so the stream port's cells join the window's group after it.
+set stream_cells 0
+foreach inst [$block getInsts] {
+  if {1 in [lmap pattern $stream_patterns {string match $pattern [$inst getName]}]} {
+    $stream_group addInst $inst
+    incr stream_cells
+  }
+}
+if {$stream_cells < $stream_bits} {
+  utl::error FLW 9 "only $stream_cells instances match $stream_patterns for the stream port window"
+}
+append outline_report [format "stream window %.3f to %.3f um (%.2f um) with %d cells\n" $stream_left \
+  $stream_right $stream_width $stream_cells]
 
 # FLOW RECORD
 # The floorplan check reads the halo from the database.

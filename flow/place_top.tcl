@@ -223,6 +223,17 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $build_dir/reports/check_placement.rpt
 
+set strays 0
+foreach inst [$stream_group getInsts] {
+  lassign [$inst getLocation] x y
+  if {$x < [$stream_box xMin] || $x >= [$stream_box xMax] || $y >= [$stream_box yMax]} {
+    incr strays
+  }
+}
+if {$strays} {
+  utl::error FLW 33 "$strays cells of the stream window's group lie outside it after legalization"
+}
+
 # Once the registers are legal in the window, the region has served. The later stages move them little, and their
 # tree and repair buffers may then stand in the window too.
 odb::dbGroup_destroy $stream_group
