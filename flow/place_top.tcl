@@ -72,7 +72,7 @@ proc is_plain_buffer {inst} {
   return [regexp {^BUF} [[$inst getMaster] getName]]
 }
 
-# The loads that the port's buffers reach, and those buffers.
+# The loads that a net's buffers reach, and those buffers.
 proc buffered_loads {net} {
   set loads {}
   set buffers {}
@@ -108,77 +108,125 @@ proc placed_buffer {block master name x y} {
   return [list $inst $net]
 }
 
-set ready_net [[$block findBTerm pix_ready] getNet]
-lassign [buffered_loads $ready_net] ready_loads ready_buffers
-foreach iterm $ready_loads {
-  $iterm disconnect
-}
-foreach inst $ready_buffers {
-  set output [[$inst findITerm Y] getNet]
-  odb::dbInst_destroy $inst
-  if {$output ne "NULL" && $output ne $ready_net} {
-    odb::dbNet_destroy $output
+# The old buffers between a net and its loads go, and the loads are disconnected.
+proc strip_buffers {net loads buffers} {
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && $output ne $net} {
+      odb::dbNet_destroy $output
+    }
   }
 }
 
-# Loads by leaf, in strip order.
-set xs {}
+# A root buffer at (pin_x, strip_y) driven by the net, trunk buffers east and west of it, and a leaf buffer for each
+# leaf_width of the strip at its loads' centre, on the nearest trunk buffer. Returns the root's output net.
+proc distribute {block net loads prefix pin_x strip_y} {
+  global trunk_step leaf_width
+  lassign [placed_buffer $block BUFx16f_ASAP7_75t_SL ${prefix}_root $pin_x $strip_y] root root_net
+  [$root findITerm A] connect $net
+  if {![llength $loads]} {
+    return $root_net
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
+  set width [ord::microns_to_dbu $leaf_width]
+  set leaves {}
+  foreach iterm $loads x $xs y $ys {
+    dict lappend leaves [expr {($x - $left) / $width}] [list $iterm $x $y]
+  }
+
+  set step [ord::microns_to_dbu $trunk_step]
+  set trunk [list [list $pin_x $root_net]]
+  foreach {side limit} [list -1 $left 1 $right] {
+    set driver $root_net
+    set x $pin_x
+    set index 0
+    while {($side < 0 && $x - $step / 2 > $limit) || ($side > 0 && $x + $step / 2 < $limit)} {
+      set x [expr {$x + $side * $step}]
+      lassign [placed_buffer $block BUFx12f_ASAP7_75t_SL ${prefix}_trunk_[expr {$side < 0 ? "w" : "e"}]$index \
+        $x $strip_y] buffer trunk_net
+      [$buffer findITerm A] connect $driver
+      lappend trunk [list $x $trunk_net]
+      set driver $trunk_net
+      incr index
+    }
+  }
+
+  dict for {leaf members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set nearest [lindex [lsort -integer -index 0 [lmap node $trunk {list [expr {abs([lindex $node 0] - $x)}] \
+      [lindex $node 1]}]] 0 1]
+    lassign [placed_buffer $block BUFx6f_ASAP7_75t_SL ${prefix}_leaf_$leaf $x $y] buffer leaf_net
+    [$buffer findITerm A] connect $nearest
+    foreach member $members {
+      [lindex $member 0] connect $leaf_net
+    }
+  }
+  utl::info FLW 31 "$prefix: [llength $loads] loads, [expr {[llength $trunk] - 1}] trunk and [dict size $leaves] leaf buffers"
+  return $root_net
+}
+
+# Synthesis may invert pix_ready once for most of its loads. Such an inverter, with more than inverted_least loads
+# behind it, becomes an INVx5 beside the pin on the root's net, and its loads get a distribution of their own. In the
+# build with the credit-based stream port, 528 of the loads sat behind one INVx1, and the resizer had strung six
+# buffers after it (setup -11.4 ps after placement).
+set inverted_least 20
+set ready_net [[$block findBTerm pix_ready] getNet]
+lassign [[$block findBTerm pix_ready] getFirstPinLocation] found pin_x pin_y
+lassign [buffered_loads $ready_net] ready_loads ready_buffers
 set ys {}
 foreach iterm $ready_loads {
   lassign [$iterm getAvgXY] found x y
-  lappend xs $x
   lappend ys $y
 }
-set left [tcl::mathfunc::min {*}$xs]
-set right [tcl::mathfunc::max {*}$xs]
 set strip_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-set width [ord::microns_to_dbu $leaf_width]
-set leaves {}
-foreach iterm $ready_loads x $xs y $ys {
-  dict lappend leaves [expr {($x - $left) / $width}] [list $iterm $x $y]
-}
-
-# Root at the pin, then trunk buffers east and west of it.
-lassign [[$block findBTerm pix_ready] getFirstPinLocation] found pin_x pin_y
-lassign [placed_buffer $block BUFx16f_ASAP7_75t_SL pix_ready_root $pin_x $strip_y] root root_net
-[$root findITerm A] connect $ready_net
-set step [ord::microns_to_dbu $trunk_step]
-set trunk [list [list $pin_x $root_net]]
-foreach {side limit} [list -1 $left 1 $right] {
-  set driver $root_net
-  set x $pin_x
-  set index 0
-  while {($side < 0 && $x - $step / 2 > $limit) || ($side > 0 && $x + $step / 2 < $limit)} {
-    set x [expr {$x + $side * $step}]
-    lassign [placed_buffer $block BUFx12f_ASAP7_75t_SL pix_ready_trunk_[expr {$side < 0 ? "w" : "e"}]$index \
-      $x $strip_y] buffer net
-    [$buffer findITerm A] connect $driver
-    lappend trunk [list $x $net]
-    set driver $net
-    incr index
+set inverters {}
+set direct_loads {}
+foreach iterm $ready_loads {
+  set inst [$iterm getInst]
+  if {[regexp {^INV} [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    lassign [buffered_loads $output] inverted_loads inverted_buffers
+    if {[llength $inverted_loads] > $inverted_least} {
+      lappend inverters [list $inst $inverted_loads $inverted_buffers]
+      continue
+    }
   }
+  lappend direct_loads $iterm
 }
-
-# Each leaf buffer stands at its loads' centre and hangs on the nearest trunk buffer.
-dict for {leaf members} $leaves {
-  set sum_x 0
-  set sum_y 0
-  foreach member $members {
-    incr sum_x [lindex $member 1]
-    incr sum_y [lindex $member 2]
-  }
-  set x [expr {$sum_x / [llength $members]}]
-  set y [expr {$sum_y / [llength $members]}]
-  set nearest [lindex [lsort -integer -index 0 [lmap node $trunk {list [expr {abs([lindex $node 0] - $x)}] \
-    [lindex $node 1]}]] 0 1]
-  lassign [placed_buffer $block BUFx6f_ASAP7_75t_SL pix_ready_leaf_$leaf $x $y] buffer net
-  [$buffer findITerm A] connect $nearest
-  foreach member $members {
-    [lindex $member 0] connect $net
-  }
+strip_buffers $ready_net $ready_loads $ready_buffers
+set root_net [distribute $block $ready_net $direct_loads pix_ready $pin_x $strip_y]
+set index 0
+foreach inverter $inverters {
+  lassign $inverter inst inverted_loads inverted_buffers
+  set output [[$inst findITerm Y] getNet]
+  strip_buffers $output $inverted_loads $inverted_buffers
+  [$inst findITerm A] connect $root_net
+  $inst swapMaster [[ord::get_db] findMaster INVx5_ASAP7_75t_SL]
+  $inst setLocation [expr {int($pin_x)}] [expr {int($strip_y)}]
+  $inst setPlacementStatus PLACED
+  distribute $block $output $inverted_loads pix_ready_inverted$index $pin_x $strip_y
+  incr index
 }
-utl::info FLW 31 "pix_ready: [llength $ready_loads] loads, [llength $ready_buffers] buffers replaced by a root,\
- [expr {[llength $trunk] - 1}] trunk and [dict size $leaves] leaf buffers"
+utl::info FLW 34 "pix_ready: [llength $ready_buffers] buffers replaced, [llength $inverters] inverters with their own distribution"
 
 # REPAIR
 # repair_design and buffer_ports leave constant nets alone, and the func SDC holds the test inputs (scan_en,
