@@ -1,7 +1,7 @@
 Surviving mutants
 =================
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic for each level, and both levels pass their bars (slice 26 of 30 and 19 of 20, top 27 of 30 and 20 of 20, ``signoff run signoff/dcmp_slice.toml --only mutants`` and ``signoff run signoff/dcmp.toml --only mutants`` at commit cf3376d, 248 s and 715 s). This record gives the reason for each survivor of those two runs. The top's draw was made before the stream port change of commit d42e6f8, and no survivor lay in the stream port's files.
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic for each level, and both levels pass their bars (slice 26 of 30 and 19 of 20, top 27 of 30 and 20 of 20, ``signoff run signoff/dcmp_slice.toml --only mutants`` and ``signoff run signoff/dcmp.toml --only mutants`` at commit cf3376d, 248 s and 715 s). This record gives the reason for each survivor of those two runs. The top's draw was made before the stream port change of commit d42e6f8, and no survivor lay in the stream port's files. With that change and the bench of commit 52b18cb, the top's draw catches 28 of 30 and 20 of 20 in control (``signoff run signoff/dcmp.toml --only lock,design,bench,coverage,mutants``, 1,029 s at 3 jobs; coverage 99.5% of lines and 98.5% of branches). Its survivors are 4 and 14, the same two places as 4 and 13 below; 31 is no longer drawn.
 
 The check's own proof replaces a mutant that changes no output from a start of zeros, and it stopped on each of these at its conflict limit or with a macro cut out. A test at the ports cannot catch any of them under the interface note, and an assertion cannot either: the bench may not reach inside the design (a bench-only ``bind`` file failed the design check with "bench/inside: 1 places where the bench reaches inside the design"), and mutants are made from the RTL without its assertions.
 
