@@ -286,31 +286,6 @@ if {$stream_cells < $stream_bits} {
 append outline_report [format "stream window %.3f to %.3f um (%.2f um) with %d cells\n" $stream_left \
   $stream_right $stream_width $stream_cells]
 
-# PIXEL FIFO REGION
-# Each pixel FIFO entry is written from the spine and read at the north pins, so its wire is equally long wherever
-# it stands, and the placer once put part of a lane's entries in the spine, 118 um from their clock gate's other
-# registers (clocked up to 754 ps). An inclusive region over the north strip holds the entries, their gates, the
-# read side and the pixel port registers there. The write pointers and spine registers stay free.
-set north_patterns {u_gatherer.gen_lane*.entry* u_gatherer.gen_lane*.gen_entry* u_gatherer.gen_lane*.read_*
-  u_gatherer.gen_lane*.head_* pix_*}
-set north_region [odb::dbRegion_create $block pixel_fifo]
-$north_region setRegionType INCLUSIVE
-odb::dbBox_create $north_region [ord::microns_to_dbu $rows_left] \
-  [ord::microns_to_dbu [expr {$upper_y + $slice_height}]] [ord::microns_to_dbu $rows_right] \
-  [ord::microns_to_dbu [expr {$margin_y + $core_height}]]
-set north_group [odb::dbGroup_create $north_region pixel_fifo]
-set north_cells 0
-foreach inst [$block getInsts] {
-  if {1 in [lmap pattern $north_patterns {string match $pattern [$inst getName]}]} {
-    $north_group addInst $inst
-    incr north_cells
-  }
-}
-if {$north_cells < 24 * 8} {
-  utl::error FLW 11 "only $north_cells instances match $north_patterns for the pixel FIFO region"
-}
-append outline_report [format "pixel FIFO region over the north strip with %d cells\n" $north_cells]
-
 # FLOW RECORD
 # The floorplan check reads the halo from the database.
 odb::dbDoubleProperty_create $block dcmp_macro_halo [expr {min($halo_x, $halo_y)}]

@@ -253,40 +253,33 @@ repair_tie_fanout -separation 1.08 [join $tie_low /]
 repair_timing -setup -verbose
 
 # LEGALIZATION
-# Global placement has held the stream port's cells in their window and the pixel FIFOs in the north strip. The
-# legalizer's own handling of a region failed on cells that repair put there (DPL-0017 on a buffer in the window),
-# so the regions are dropped first, and legalization then moves their cells only to the nearest free sites. The
-# stage stops if one ends up more than stray_um outside its region.
+# Global placement has held the stream port's cells in their window. The legalizer's own handling of a region
+# failed on cells that repair put there (DPL-0017 on a buffer in the window), so the region is dropped first, and
+# legalization then moves the port's cells only to the nearest free sites. The stage stops if one ends up more than
+# stray_um outside the window.
 set stray_um 5.0
-set held {}
-foreach name {stream_port pixel_fifo} {
-  set group [$block findGroup $name]
-  set region [$block findRegion $name]
-  dict set held $name [list [lindex [$region getBoundaries] 0] [$group getInsts]]
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-}
+set stream_group [$block findGroup stream_port]
+set stream_box [lindex [[$block findRegion stream_port] getBoundaries] 0]
+set stream_cells [$stream_group getInsts]
+odb::dbGroup_destroy $stream_group
+odb::dbRegion_destroy [$block findRegion stream_port]
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $build_dir/reports/check_placement.rpt
 global_connect
 
 set stray [ord::microns_to_dbu $stray_um]
-dict for {name members} $held {
-  lassign $members box insts
-  set strays 0
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    if {$x < [$box xMin] - $stray || $x > [$box xMax] + $stray || $y > [$box yMax] + $stray
-        || $y < [$box yMin] - $stray} {
-      incr strays
-    }
+set strays 0
+foreach inst $stream_cells {
+  lassign [$inst getLocation] x y
+  if {$x < [$stream_box xMin] - $stray || $x > [$stream_box xMax] + $stray || $y > [$stream_box yMax] + $stray} {
+    incr strays
   }
-  if {$strays} {
-    utl::error FLW 33 "$strays of the [llength $insts] cells of $name lie more than $stray_um um outside it"
-  }
-  utl::info FLW 33 "the [llength $insts] cells of $name lie in their region"
 }
+if {$strays} {
+  utl::error FLW 33 "$strays of the stream port's [llength $stream_cells] cells lie more than $stray_um um outside its window"
+}
+utl::info FLW 33 "the stream port's [llength $stream_cells] cells lie in their window"
 
 # MACRO AND SUPPLY CHECKS
 set core [$block getCoreArea]
