@@ -65,6 +65,58 @@ foreach iterm [$clock_net getITerms] {
 $root_buffer setLocation [expr {$port_x + [ord::microns_to_dbu 2.0]}] $port_y
 $root_buffer setPlacementStatus PLACED
 
+# SPLIT CLOCK GATES
+# A pixel FIFO entry is written from the spine and read at the north pins, so the placer may put part of a lane's
+# entries in the spine and the rest in the north strip, 118 um apart behind one gate (its registers were clocked up
+# to 754 ps, against a mean of 598). A gate whose registers fall into groups more than split_um apart in y gets a
+# copy for each further group, on the same clock, enable and test enable, so that each copy can stand at its own
+# registers.
+set split_um 40.0
+set split_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $y $iterm]
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [list [list [lindex $loads 0]]]
+  foreach load [lrange $loads 1 end] previous [lrange $loads 0 end-1] {
+    if {[lindex $load 0] - [lindex $previous 0] > [ord::microns_to_dbu $split_um]} {
+      lappend groups {}
+    }
+    lset groups end [concat [lindex $groups end] [list $load]]
+  }
+  if {[llength $groups] < 2} continue
+  set largest [lindex [lsort -integer -decreasing -index 0 [lmap group $groups {list [llength $group] $group}]] 0 1]
+  set index 0
+  foreach group $groups {
+    if {$group eq $largest} continue
+    set name "[$gate getName]_split$index"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    incr index
+    incr split_gates
+  }
+}
+global_connect
+utl::info FLW 38 "$split_gates clock gate copies for registers far from the rest of their gate's"
+
 # CLOCK GATES
 # The placer puts a clock gate near the logic of its enable, which can be far from the registers that it clocks: the
 # stream port's gates stood in the spine, 115 um from their 257 registers along the south edge, and their registers
