@@ -241,11 +241,14 @@ set ready_x [expr {round((($rows_left + $rows_right) / 2 - 0.012) / 0.048) * 0.0
 # The stream pins and their port registers share one window at the middle of the south edge, under the
 # centre channel, so that the registers' clock branch stays short and their 256 outputs rise straight to the
 # beat buffer in the spine. The window holds the registers at the strip's utilization, and it is at least twice
-# as wide as the stream's wires need on M7, where every third track is reserved. A region over the window
-# keeps the registers in it and admits other cells (an inclusive region).
+# as wide as the stream's wires need on M7 over the slice row, where the global router counts m7_share of the
+# tracks (its derated M7 resources, after the reserved tracks, the power stacks and the route stage's adjustment).
+# A window of 58 um, twice the wires' need at two tracks in three, left 23,000 overflow over the slices there. A
+# region over the window keeps the registers in it and admits other cells (an inclusive region).
 set stream_bits [llength [get_ports strm_*]]
+set m7_share 0.27
 set stream_width [expr {max($flop_area(south) * $logic_factor / $south_height / $strip_utilization,
-                            2 * $stream_bits * 1.5 * 0.064)}]
+                            2 * $stream_bits * 0.064 / $m7_share)}]
 set stream_width [expr {ceil($stream_width / $x_grid) * $x_grid}]
 set stream_left [expr {round((($rows_left + $rows_right) - $stream_width) / 2 / $x_grid) * $x_grid}]
 set stream_right [expr {$stream_left + $stream_width}]

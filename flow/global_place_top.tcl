@@ -77,6 +77,60 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
 
+# PIXEL FIFO ENTRIES
+# A pixel FIFO entry is written from the spine and read at the north pins, so its wires are equally long wherever it
+# stands. In the build with the credit-based stream port the placer put 2,664 of the 4,224 entries in the spine,
+# so that a lane's entries sat on both sides of the upper slice row, up to 176 outputs a lane crossed that row, and
+# global routing overflowed over it. Every entry below the north strip goes straight up into it, and so do the
+# cells of the read select that it drives, up to three levels short of a register. A region over the strip made
+# the placer diverge (GPL-0305), since the select logic could not follow its registers into it.
+set north_bottom [ord::microns_to_dbu 0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set north_bottom [expr {max($north_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set north_y [expr {($north_bottom + [[$block getCoreArea] yMax]) / 2}]
+set moved 0
+set frontier {}
+foreach inst [$block getInsts] {
+  if {![string match u_gatherer.gen_lane*.entry* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$y < $north_bottom} {
+    $inst setLocation $x $north_y
+    incr moved
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
+set moved_logic 0
+for {set level 0} {$level < 3} {incr level} {
+  set next {}
+  foreach net [lsort -unique $frontier] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$inst isFixed]} continue
+      lassign [$inst getLocation] x y
+      if {$y < $north_bottom} {
+        $inst setLocation $x $north_y
+        incr moved_logic
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+utl::info FLW 42 "$moved pixel FIFO entries and $moved_logic select cells moved into the north strip"
+
 # SCAN CHAINS
 if {[file exists flow/scan_stitch.tcl]} {
   source flow/scan_stitch.tcl
