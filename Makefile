@@ -109,6 +109,9 @@ $(foreach level,slice top,$(eval $(call physical,$(level),global_place,pdn.odb))
 $(foreach level,slice top,$(eval $(call physical,$(level),place,global_place.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),cts,place.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),route,cts.odb)))
+# The slice's clock-routing stage is tried on its own for now; the route stage does not yet read its database
+# (runs/clock_layers.rst).
+$(eval $(call physical,slice,clock_route,cts.odb))
 # The top takes a slew and hold ECO on its routed database, and its final stage merges the slice GDS.
 $(eval $(call physical,top,eco,route.odb))
 $(eval $(call physical,top,final,eco.odb,build/slice/final.gds))
@@ -117,11 +120,13 @@ $(eval $(call physical,top,final,eco.odb,build/slice/final.gds))
 $(eval $(call physical,slice,eco,route.odb))
 $(eval $(call physical,slice,final,eco.odb))
 
-.PHONY: place-slice place-top cts-slice cts-top route-slice route-top eco-slice eco-top final-slice final-top
+.PHONY: place-slice place-top cts-slice cts-top clock-route-slice route-slice route-top eco-slice eco-top final-slice \
+  final-top
 place-slice: build/slice/place.odb
 place-top: build/top/place.odb
 cts-slice: build/slice/cts.odb
 cts-top: build/top/cts.odb
+clock-route-slice: build/slice/clock_route.odb
 route-slice: build/slice/route.odb
 route-top: build/top/route.odb
 eco-slice: build/slice/eco.odb

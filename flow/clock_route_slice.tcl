@@ -1,0 +1,629 @@
+source flow/platform.tcl
+set build_dir $::env(BUILD_DIR)
+set pass [expr {[info exists ::env(CLOCK_PASS)] ? $::env(CLOCK_PASS) : "stage"}]
+
+# CLOCK NETS
+# Traced from clk_core through buffers, inverters and clock gates, as the rule check traces them. A net that
+# clocks a register or an SRAM is a leaf net, and every other one is a trunk net.
+proc is_repeater {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]]}]
+}
+
+proc clock_nets {block} {
+  set kinds {}
+  set frontier [list [[$block findBTerm clk_core] getNet]]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    if {[dict exists $kinds $net]} continue
+    set kind trunk
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {!([is_repeater $master] || ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"))} {
+        set kind leaf
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+    dict set kinds $net $kind
+  }
+  return $kinds
+}
+
+proc nets_of_kind {kinds kind} {
+  set nets {}
+  dict for {net net_kind} $kinds {
+    if {$net_kind eq $kind && [$net getITermCount] + [$net getBTermCount] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# WIRE COUNT
+# Segments and vias of a set of nets, by layer, so that a later stage can show that it kept them.
+proc wire_count {nets} {
+  set counts {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict incr counts unrouted
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set previous ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+          || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+        set layer [[$decoder getLayer] getName]
+        set previous ""
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne "" && $point ne $previous} {
+          dict incr counts $layer
+        }
+        set previous $point
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        dict incr counts via
+      }
+    }
+  }
+  return [lsort -stride 2 -index 0 $counts]
+}
+
+# CLOCK CELL SPACING
+# Pins of the clock tree cells often stand closer than their windows can be cut apart, so each cell with a trunk
+# pin is moved, where needed, to the nearest free site at which every one of its trunk pins is at least 0.3 um
+# from those of the cells already placed. A moved cell keeps one free site on each side and takes its new row's
+# orientation, so the placement stays legal and the padding rule holds.
+proc trunk_pin_boxes {inst trunk_set x y orient} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {![dict exists $trunk_set [$iterm getNet]]} continue
+    set box [[$iterm getMTerm] getBBox]
+    set left [$box xMin]
+    set right [$box xMax]
+    set bottom [$box yMin]
+    set top [$box yMax]
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top
+    }
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
+    }
+    lappend boxes [list [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+  }
+  return $boxes
+}
+
+proc clear_of {boxes placed spacing} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    foreach other $placed {
+      lassign $other other_left other_bottom other_right other_top
+      if {max($other_left - $right, $left - $other_right, $other_bottom - $top, $bottom - $other_top) < $spacing} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc space_clock_cells {block trunks spacing} {
+  set trunk_set {}
+  set cells {}
+  foreach net $trunks {
+    dict set trunk_set $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        dict set cells $inst 1
+      }
+    }
+  }
+
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set first_row [lindex [$block getRows] 0]
+  set site [[$first_row getSite] getWidth]
+  set row_height [[$first_row getSite] getHeight]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+
+  set placed {}
+  set moved 0
+  set stuck 0
+  foreach inst [dict keys $cells] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set width [expr {[$box xMax] - $x0}]
+    set found ""
+    for {set step 0} {$step <= 60 && $found eq ""} {incr step} {
+      set candidates {}
+      for {set row_step -6} {$row_step <= 6} {incr row_step} {
+        set y [expr {$y0 + $row_step * $row_height}]
+        if {![dict exists $rows $y]} continue
+        foreach offset [lsort -unique [list $step [expr {-$step}]]] {
+          lappend candidates [list [expr {$step * $site + abs($row_step) * $row_height}] \
+            [expr {$x0 + $offset * $site}] $y]
+        }
+      }
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate - x y
+        set orient ""
+        foreach segment [dict get $rows $y] {
+          lassign $segment left right row_orient
+          if {$x >= $left && $x + $width <= $right} {
+            set orient $row_orient
+          }
+        }
+        if {$orient eq ""} continue
+        set free 1
+        foreach other [dict get $taken $y] {
+          lassign $other left right other_inst
+          if {$other_inst ne $inst && $x < $right + $site && $x + $width > $left - $site} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set boxes [trunk_pin_boxes $inst $trunk_set $x $y $orient]
+        if {[clear_of $boxes $placed $spacing]} {
+          set found [list $x $y $orient $boxes]
+          break
+        }
+      }
+    }
+    if {$found eq ""} {
+      incr stuck
+      lappend placed {*}[trunk_pin_boxes $inst $trunk_set $x0 $y0 [$inst getOrient]]
+      continue
+    }
+    lassign $found x y orient boxes
+    if {$x != $x0 || $y != $y0} {
+      dict set taken $y0 [lsearch -all -inline -not -index 2 [dict get $taken $y0] $inst]
+      dict lappend taken $y [list $x [expr {$x + $width}] $inst]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr moved
+    }
+    lappend placed {*}$boxes
+  }
+  return [list [dict size $cells] $moved $stuck]
+}
+
+# PIN WINDOWS
+# Every pin of a trunk net gets a window of its pin shapes plus 0.4 um, and M2 to M4 are blocked outside the
+# windows, so a trunk wire can leave M5 only inside the rule's 0.5 um of pin access. Windows of two pins, of the
+# same cell or of two cells, are cut back to a blocked strip between them. A merged window would let one net
+# reach through the other pin's window, out of reach of its own pins.
+proc pin_windows {nets reach strip} {
+  set pins {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [$iterm getInst] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set windows {}
+  foreach pin $pins {
+    lassign $pin - left bottom right top
+    lappend windows [list [expr {$left - $reach}] [expr {$bottom - $reach}] [expr {$right + $reach}] \
+      [expr {$top + $reach}]]
+  }
+
+  set count [llength $pins]
+  for {set first 0} {$first < $count} {incr first} {
+    lassign [lindex $pins $first] - left bottom right top
+    for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+      lassign [lindex $pins $second] - other_left other_bottom other_right other_top
+      set dx [expr {max($other_left - $right, $left - $other_right)}]
+      set dy [expr {max($other_bottom - $top, $bottom - $other_top)}]
+      if {max($dx, $dy) <= $strip || max($dx, $dy) >= 2 * $reach + $strip} continue
+      lassign [lindex $windows $first] a_left a_bottom a_right a_top
+      lassign [lindex $windows $second] b_left b_bottom b_right b_top
+      if {$dx >= $dy} {
+        if {$right < $other_left} {
+          set middle [expr {($right + $other_left) / 2}]
+          set a_right [expr {min($a_right, $middle - $strip / 2)}]
+          set b_left [expr {max($b_left, $middle + $strip / 2)}]
+        } else {
+          set middle [expr {($other_right + $left) / 2}]
+          set b_right [expr {min($b_right, $middle - $strip / 2)}]
+          set a_left [expr {max($a_left, $middle + $strip / 2)}]
+        }
+      } else {
+        if {$top < $other_bottom} {
+          set middle [expr {($top + $other_bottom) / 2}]
+          set a_top [expr {min($a_top, $middle - $strip / 2)}]
+          set b_bottom [expr {max($b_bottom, $middle + $strip / 2)}]
+        } else {
+          set middle [expr {($other_top + $bottom) / 2}]
+          set b_top [expr {min($b_top, $middle - $strip / 2)}]
+          set a_bottom [expr {max($a_bottom, $middle + $strip / 2)}]
+        }
+      }
+      lset windows $first [list $a_left $a_bottom $a_right $a_top]
+      lset windows $second [list $b_left $b_bottom $b_right $b_top]
+    }
+  }
+  return $windows
+}
+
+# The die outside the windows as rectangles, by horizontal bands between window edges. A rectangle that
+# continues unchanged into the next band is extended instead of repeated.
+proc outside_windows {die windows} {
+  lassign $die die_left die_bottom die_right die_top
+  set edges {}
+  foreach window $windows {
+    lassign $window - bottom - top
+    if {$bottom > $die_bottom && $bottom < $die_top} { lappend edges $bottom }
+    if {$top > $die_bottom && $top < $die_top} { lappend edges $top }
+  }
+  set edges [lsort -integer -unique [concat $die_bottom $edges $die_top]]
+  set windows [lsort -integer -index 1 $windows]
+
+  set done {}
+  set open {}
+  for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+    set bottom [lindex $edges $index]
+    set top [lindex $edges [expr {$index + 1}]]
+    set spans {}
+    foreach window $windows {
+      lassign $window left window_bottom right window_top
+      if {$window_bottom >= $top} break
+      if {$window_top > $bottom} {
+        lappend spans [list $left $right]
+      }
+    }
+    set gaps {}
+    set x $die_left
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span left right
+      if {$left > $x} {
+        lappend gaps [list $x $left]
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < $die_right} {
+      lappend gaps [list $x $die_right]
+    }
+    set next {}
+    foreach gap $gaps {
+      if {[dict exists $open $gap]} {
+        dict set next $gap [dict get $open $gap]
+        dict unset open $gap
+      } else {
+        dict set next $gap $bottom
+      }
+    }
+    dict for {gap start} $open {
+      lappend done [list [lindex $gap 0] $start [lindex $gap 1] $bottom]
+    }
+    set open $next
+  }
+  dict for {gap start} $open {
+    lappend done [list [lindex $gap 0] $start [lindex $gap 1] $die_top]
+  }
+  return $done
+}
+
+# FIXED WIRES
+# The detailed router takes a net as fixed, and never rips it up, when the first path of its wire is FIXED. Each
+# clock wire therefore gets a first path of one point, FIXED, ahead of its own paths, which are copied unchanged.
+# The net itself stays ROUTED, which the global router takes as a net that is already routed.
+proc fix_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} return
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+    if {$opcode == $odb::dbWireDecoder_PATH} {
+      if {[$decoder getWireType] eq "FIXED"} return
+      set layer [$decoder getLayer]
+    }
+  }
+  set fixed [odb::dbWire_create [$net getBlock]]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $fixed
+  $encoder newPath $layer FIXED
+  $encoder addPoint {*}[lrange [$decoder getPoint] 0 1]
+  $encoder end
+  $fixed append $wire
+  $wire detach
+  $fixed attach $net
+  odb::dbWire_destroy $wire
+  $net setWireType ROUTED
+}
+
+# OFF-LAYER SHAPES
+# Segments and via metal of a net off its layers that lie beyond the rule's reach of every pin of the net.
+proc off_layer_shapes {net layers reach} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
+      [expr {[$box yMax] + $reach}]]
+  }
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
+      set layer [$decoder getLayer]
+      set previous [expr {$opcode == $odb::dbWireDecoder_JUNCTION ? [lrange [$decoder getPoint] 0 1] : ""}]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne "" && $point ne $previous} {
+        set half [expr {[$layer getWidth] / 2}]
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        lappend shapes [list [$layer getName] [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+      }
+      set previous $point
+    } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lassign $previous x y
+      foreach box [$via getBoxes] {
+        set via_layer [$box getTechLayer]
+        if {$via_layer eq "NULL" || [$via_layer getType] ne "ROUTING"} continue
+        lappend shapes [list [$via_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+      set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+    }
+  }
+  set off {}
+  foreach shape $shapes {
+    lassign $shape layer left bottom right top
+    if {$layer in $layers} continue
+    set near 0
+    foreach pin $pins {
+      lassign $pin pin_left pin_bottom pin_right pin_top
+      if {$left >= $pin_left && $bottom >= $pin_bottom && $right <= $pin_right && $top <= $pin_top} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend off $shape
+    }
+  }
+  return $off
+}
+
+# ROUND NETS
+# After the first round, only nets whose pins stand clear of each other's reach are routed together, so that no
+# net finds another net's window on its way.
+proc clear_nets {nets margin} {
+  set chosen {}
+  set boxes {}
+  foreach net $nets {
+    set box [$net getTermBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+      [expr {[$box yMax] + $margin}]]
+    set clear 1
+    foreach other $boxes {
+      lassign $other left bottom right top
+      lassign $area area_left area_bottom area_right area_top
+      if {$left < $area_right && $right > $area_left && $bottom < $area_top && $top > $area_bottom} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend chosen $net
+      lappend boxes $area
+    }
+  }
+  return $chosen
+}
+
+if {$pass eq "trunk"} {
+  # TRUNK ROUNDS
+  # The first round routes every trunk net. A net left with shapes off M5 and M6 out of reach of its pins, or
+  # in a marker against another net, is torn up and routed again in a later round, with windows at the pins of
+  # that round's nets only and the wires of the others FIXED. A marker against the obstructions alone is left
+  # as it is, since it goes with them.
+  set round $::env(CLOCK_ROUND)
+  set last [expr {$round == $::env(CLOCK_ROUNDS)}]
+  read_db $build_dir/[expr {$round == 1 ? "cts.odb" : "clock_trunk.odb"}]
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set kinds [clock_nets $block]
+  set trunks [nets_of_kind $kinds trunk]
+
+  if {$round == 1} {
+    lassign [space_clock_cells $block $trunks [ord::microns_to_dbu 0.3]] cells moved stuck
+    utl::info FLW 58 "$cells clock cells, $moved moved apart, $stuck without a free site in reach"
+    check_placement -verbose -report_file_name $build_dir/reports/clock_check_placement.rpt
+  }
+  set waiting {}
+  foreach net $trunks {
+    if {[$net getWire] eq "NULL"} {
+      lappend waiting $net
+    } else {
+      fix_wire $net
+    }
+  }
+  set routed [expr {$round == 1 || $last ? $waiting : [clear_nets $waiting [ord::microns_to_dbu 2.0]]}]
+
+  set windows [pin_windows $routed [ord::microns_to_dbu 0.4] [ord::microns_to_dbu 0.03]]
+  set die [$block getDieArea]
+  set rectangles [outside_windows [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
+  set obstructions {}
+  foreach layer {M2 M3 M4} {
+    foreach rectangle $rectangles {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$rectangle]
+    }
+  }
+
+  # The obstructions count as wide metal, 0.072 um from M4 wires, so some window edges keep markers that no
+  # iteration clears. The router therefore stops after six iterations.
+  set_routing_layers -signal M2-M6 -clock M2-M6
+  foreach net $routed {
+    grt::add_net_to_route $net
+  }
+  global_route -congestion_iterations 50 -verbose
+  set drc_report $build_dir/reports/clock_trunk_${round}_drc.rpt
+  detailed_route -droute_end_iter 6 -output_drc $drc_report -verbose 1
+  set markers [detailed_route_num_drvs]
+
+  set marked {}
+  set real 0
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*srcs:*" $line] && ![string match "*obstruction*" $line]} {
+      incr real
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set marked $name 1
+      }
+    }
+  }
+  close $channel
+  set torn 0
+  set off_count 0
+  foreach net $routed {
+    set off [llength [off_layer_shapes $net {M5 M6} [ord::microns_to_dbu 0.5]]]
+    incr off_count $off
+    if {!$last && ($off || [dict exists $marked [$net getName]])} {
+      odb::dbWire_destroy [$net getWire]
+      incr torn
+    }
+  }
+  set still [expr {[llength $waiting] - [llength $routed] + $torn}]
+  utl::info FLW 51 "trunk round $round: [llength $routed] nets routed, $off_count shapes off M5 and M6,\
+    $markers markers ($real not against obstructions), $torn nets torn up, $still waiting"
+
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach net $trunks {
+    $net clearGuides
+  }
+  write_db $build_dir/clock_trunk.odb
+  exit
+}
+
+if {$pass eq "leaf"} {
+  # LEAF PASS
+  read_db $build_dir/clock_trunk.odb
+  set block [ord::get_db_block]
+  set kinds [clock_nets $block]
+  set trunks [nets_of_kind $kinds trunk]
+  set leaves [nets_of_kind $kinds leaf]
+  set before [wire_count $trunks]
+  foreach net $trunks {
+    fix_wire $net
+  }
+  if {[wire_count $trunks] ne $before} {
+    utl::error FLW 53 "trunk wires changed when written as FIXED: $before, now [wire_count $trunks]"
+  }
+
+  set_routing_layers -signal M2-M4 -clock M2-M4
+  foreach net $leaves {
+    grt::add_net_to_route $net
+  }
+  global_route -congestion_iterations 50 -verbose
+
+  # With M4 as its top layer the detailed router would route the ports on M5 and M6 itself and stop at
+  # clk_core, which is already routed (DRT-0415). It keeps M2 to M6, and M5 and M6 are blocked instead.
+  set die [$block getDieArea]
+  set obstructions {}
+  foreach layer {M5 M6} {
+    lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$die xMin] \
+      [$die yMin] [$die xMax] [$die yMax]]
+  }
+  set_routing_layers -signal M2-M6 -clock M2-M6
+  detailed_route -output_drc $build_dir/reports/clock_leaf_drc.rpt -verbose 1
+  utl::info FLW 54 "leaf pass: [detailed_route_num_drvs] violations"
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  if {[wire_count $trunks] ne $before} {
+    utl::error FLW 55 "the leaf pass changed trunk wires: $before, now [wire_count $trunks]"
+  }
+  foreach net $leaves {
+    $net clearGuides
+    fix_wire $net
+  }
+  write_db $build_dir/clock_leaf.odb
+  exit
+}
+
+# PASSES
+# A second detailed_route in one session keeps the first one's design and obstructions, and the database cannot
+# be read again once nets have wires (DRT-0415), so each pass runs in an OpenROAD session of its own and hands
+# on its database through a file.
+set threads [ord::thread_count]
+proc run_pass {pass log threads} {
+  set ::env(CLOCK_PASS) $pass
+  if {[catch {exec openroad -exit -no_init -threads $threads flow/clock_route_slice.tcl >& $log}]} {
+    utl::error FLW 56 "the clock $pass pass failed, see $log"
+  }
+  set summary [regsub {^\[INFO FLW-005[14]\] } [exec grep -h "FLW-005\[14\]" $log] ""]
+  utl::info FLW 57 $summary
+  return $summary
+}
+
+set summaries {}
+set ::env(CLOCK_ROUNDS) 4
+for {set round 1} {$round <= $::env(CLOCK_ROUNDS)} {incr round} {
+  set ::env(CLOCK_ROUND) $round
+  lappend summaries [run_pass trunk $build_dir/reports/clock_trunk_$round.log $threads]
+  if {[string match "* 0 waiting" [lindex $summaries end]]} break
+}
+lappend summaries [run_pass leaf $build_dir/reports/clock_leaf.log $threads]
+
+# The clock wires go on FIXED, and no later router can mend a marker between two of them.
+if {![string match "*(0 not against obstructions)*" [lindex $summaries end-1]]
+    || [lindex $summaries end] ne "leaf pass: 0 violations"} {
+  utl::error FLW 59 "the clock wires end with markers: [join $summaries {; }]"
+}
+unset ::env(CLOCK_PASS)
+
+# CLOCK WIRES
+read_db $build_dir/clock_leaf.odb
+set block [ord::get_db_block]
+set kinds [clock_nets $block]
+set report $build_dir/reports/clock_route.rpt
+set channel [open $report w]
+foreach summary $summaries {
+  puts $channel $summary
+}
+foreach kind {trunk leaf} {
+  set nets [nets_of_kind $kinds $kind]
+  puts $channel "$kind nets: [llength $nets], segments and vias: [wire_count $nets]"
+}
+close $channel
+write_db $build_dir/clock_route.odb
