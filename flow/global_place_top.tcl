@@ -82,7 +82,8 @@ global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -p
 # stands. In the build with the credit-based stream port the placer put 2,664 of the 4,224 entries in the spine,
 # so that a lane's entries sat on both sides of the upper slice row, up to 176 outputs a lane crossed that row, and
 # global routing overflowed over it. Every entry below the north strip goes straight up into it, and so do the
-# cells of the read select that it drives, up to three levels short of a register. A region over the strip made
+# cells of the read select that it drives, up to two levels short of a register (three levels took 4,928 cells and
+# overfilled the strip's east end). A region over the strip made
 # the placer diverge (GPL-0305), since the select logic could not follow its registers into it.
 set north_bottom [ord::microns_to_dbu 0]
 foreach inst [$block getInsts] {
@@ -107,7 +108,7 @@ foreach inst [$block getInsts] {
   }
 }
 set moved_logic 0
-for {set level 0} {$level < 3} {incr level} {
+for {set level 0} {$level < 2} {incr level} {
   set next {}
   foreach net [lsort -unique $frontier] {
     foreach iterm [$net getITerms] {
