@@ -265,8 +265,8 @@ odb::dbGroup_destroy $stream_group
 odb::dbRegion_destroy [$block findRegion stream_port]
 
 # The pixel FIFO entries that global placement left in the spine were moved up into the north strip at their own x,
-# which crowds it in places, so legalization may move a cell up to 1,000 sites along its row.
-detailed_placement -max_displacement {1000 100}
+# which crowds it in places, so legalization may move a cell up to 54 um (1,000 sites) along its row.
+detailed_placement -max_displacement {54 27}
 optimize_mirroring
 check_placement -verbose -report_file_name $build_dir/reports/check_placement.rpt
 global_connect
