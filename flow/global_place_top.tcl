@@ -79,58 +79,83 @@ global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -p
 
 # PIXEL FIFO ENTRIES
 # A pixel FIFO entry is written from the spine and read at the north pins, so its wires are equally long wherever it
-# stands. In the build with the credit-based stream port the placer put 2,664 of the 4,224 entries in the spine,
-# so that a lane's entries sat on both sides of the upper slice row, up to 176 outputs a lane crossed that row, and
-# global routing overflowed over it. Every entry below the north strip goes straight up into it, and so do the
-# cells of the read select that it drives, up to two levels short of a register (three levels took 4,928 cells and
-# overfilled the strip's east end). A region over the strip made
-# the placer diverge (GPL-0305), since the select logic could not follow its registers into it.
-set north_bottom [ord::microns_to_dbu 0]
+# stands. In the build with the credit-based stream port the placer put 2,664 of the 4,224 entries in the spine and
+# the rest in the north strip, so that lanes were split across the upper slice row behind one clock gate and up to
+# 176 outputs a lane crossed it, and global routing overflowed there. Each lane's entries go to the side that holds
+# most of them, and so do the cells of the read select that they drive, two levels deep. A region over the north
+# strip made the placer diverge (GPL-0305), and moving every entry north overfilled the strip (DPL-0036).
+set spine_bottom [[$block getCoreArea] yMax]
+set spine_top [[$block getCoreArea] yMin]
+set north_bottom [[$block getCoreArea] yMin]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set north_bottom [expr {max($north_bottom, [[$inst getBBox] yMax])}]
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > [[$block getCoreArea] yMin] + [ord::microns_to_dbu 20]} {
+    set spine_top [expr {max($spine_top, [$box yMin])}]
+  } else {
+    set spine_bottom [expr {min($spine_bottom, [$box yMax])}]
+  }
+  set north_bottom [expr {max($north_bottom, [$box yMax])}]
+}
+set sides [dict create spine [expr {($spine_bottom + $spine_top) / 2}] \
+  north [expr {($north_bottom + [[$block getCoreArea] yMax]) / 2}]]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_gatherer\.gen_lane\\?\[(\d+)\\?\]\.entry} [$inst getName]  -> lane]} {
+    dict lappend lanes $lane $inst
   }
 }
-set north_y [expr {($north_bottom + [[$block getCoreArea] yMax]) / 2}]
 set moved 0
-set frontier {}
-foreach inst [$block getInsts] {
-  if {![string match u_gatherer.gen_lane*.entry* [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  if {$y < $north_bottom} {
-    $inst setLocation $x $north_y
-    incr moved
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend frontier [$iterm getNet]
+set moved_logic 0
+dict for {lane entries} $lanes {
+  set north 0
+  foreach inst $entries {
+    if {[lindex [$inst getLocation] 1] >= $north_bottom} {
+      incr north
     }
   }
-}
-set moved_logic 0
-for {set level 0} {$level < 2} {incr level} {
-  set next {}
-  foreach net [lsort -unique $frontier] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [$master isSequential] || [$inst isFixed]} continue
-      lassign [$inst getLocation] x y
-      if {$y < $north_bottom} {
-        $inst setLocation $x $north_y
-        incr moved_logic
+  set side [expr {2 * $north >= [llength $entries] ? "north" : "spine"}]
+  set target_y [dict get $sides $side]
+  set frontier {}
+  foreach inst $entries {
+    lassign [$inst getLocation] x y
+    if {($side eq "north") != ($y >= $north_bottom)} {
+      $inst setLocation $x $target_y
+      incr moved
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
       }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
+    }
+  }
+  for {set level 0} {$level < 2} {incr level} {
+    set next {}
+    foreach net [lsort -unique $frontier] {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        if {($side eq "north") != ($y >= $north_bottom)} {
+          $inst setLocation $x $target_y
+          incr moved_logic
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
         }
       }
     }
+    set frontier $next
   }
-  set frontier $next
+  dict set lane_side $lane $side
 }
-utl::info FLW 42 "$moved pixel FIFO entries and $moved_logic select cells moved into the north strip"
+set north_lanes [llength [lsearch -all [dict values $lane_side] north]]
+utl::info FLW 42 "pixel FIFOs: $north_lanes lanes in the north strip, [expr {[dict size $lanes] - $north_lanes}] in the spine;\
+ $moved entries and $moved_logic select cells moved to their lane's side"
 
 # SCAN CHAINS
 if {[file exists flow/scan_stitch.tcl]} {
