@@ -79,49 +79,47 @@ global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -p
 
 # PIXEL FIFO ENTRIES
 # A pixel FIFO entry is written from the spine and read at the north pins, so its wires are equally long wherever it
-# stands. In the build with the credit-based stream port the placer put 2,664 of the 4,224 entries in the spine and
-# the rest in the north strip, so that lanes were split across the upper slice row behind one clock gate and up to
-# 176 outputs a lane crossed it, and global routing overflowed there. Each lane's entries go to the side that holds
-# most of them, and so do the cells of the read select that they drive, two levels deep. A region over the north
-# strip made the placer diverge (GPL-0305), and moving every entry north overfilled the strip (DPL-0036).
-set spine_bottom [[$block getCoreArea] yMax]
-set spine_top [[$block getCoreArea] yMin]
+# stands, and the placer puts some lanes' entries in the spine (16 of 24 lanes in one run, and lanes split across
+# the upper slice row in another). The read select of such a lane then stands in the spine too, and pix_ready,
+# which selects the head's next value at the north pins, crossed the slice row twice (setup -40.5 ps after
+# placement). Every entry below the north strip therefore moves into it, spread over lane_spread um around its
+# lane's head register, and so do the cells of the read select that it drives, two levels deep. A region over the
+# strip made the placer diverge (GPL-0305), and moving the entries straight up at their own x overfilled the strip
+# where lanes had gathered (DPL-0036).
+set lane_spread 20.0
 set north_bottom [[$block getCoreArea] yMin]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box yMin] > [[$block getCoreArea] yMin] + [ord::microns_to_dbu 20]} {
-    set spine_top [expr {max($spine_top, [$box yMin])}]
-  } else {
-    set spine_bottom [expr {min($spine_bottom, [$box yMax])}]
+  if {[[$inst getMaster] isBlock]} {
+    set north_bottom [expr {max($north_bottom, [[$inst getBBox] yMax])}]
   }
-  set north_bottom [expr {max($north_bottom, [$box yMax])}]
 }
-set sides [dict create spine [expr {($spine_bottom + $spine_top) / 2}] \
-  north [expr {($north_bottom + [[$block getCoreArea] yMax]) / 2}]]
+set north_top [[$block getCoreArea] yMax]
 set lanes {}
+set heads {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_gatherer\.gen_lane\\?\[(\d+)\\?\]\.entry} [$inst getName]  -> lane]} {
-    dict lappend lanes $lane $inst
+  if {[regexp {^u_gatherer\.gen_lane\\?\[(\d+)\\?\]\.(entry|head_valid)} [$inst getName] -> lane kind]} {
+    if {$kind eq "entry"} {
+      dict lappend lanes $lane $inst
+    } else {
+      dict set heads $lane [lindex [$inst getLocation] 0]
+    }
   }
 }
+if {[dict size $lanes] != 24 || [dict size $heads] != 24} {
+  utl::error FLW 43 "found the entries of [dict size $lanes] and the heads of [dict size $heads] pixel FIFO lanes, not 24"
+}
+set spread [ord::microns_to_dbu $lane_spread]
+set rows [expr {($north_top - $north_bottom) / [ord::microns_to_dbu 0.27] - 1}]
 set moved 0
 set moved_logic 0
 dict for {lane entries} $lanes {
-  set north 0
-  foreach inst $entries {
-    if {[lindex [$inst getLocation] 1] >= $north_bottom} {
-      incr north
-    }
-  }
-  set side [expr {2 * $north >= [llength $entries] ? "north" : "spine"}]
-  set target_y [dict get $sides $side]
+  set head_x [dict get $heads $lane]
   set frontier {}
+  set index 0
+  set low {}
   foreach inst $entries {
-    lassign [$inst getLocation] x y
-    if {($side eq "north") != ($y >= $north_bottom)} {
-      $inst setLocation $x $target_y
-      incr moved
+    if {[lindex [$inst getLocation] 1] < $north_bottom} {
+      lappend low $inst
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -137,9 +135,8 @@ dict for {lane entries} $lanes {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential] || [$inst isFixed]} continue
-        lassign [$inst getLocation] x y
-        if {($side eq "north") != ($y >= $north_bottom)} {
-          $inst setLocation $x $target_y
+        if {[lindex [$inst getLocation] 1] < $north_bottom} {
+          lappend low $inst
           incr moved_logic
         }
         foreach output [$inst getITerms] {
@@ -151,11 +148,17 @@ dict for {lane entries} $lanes {
     }
     set frontier $next
   }
-  dict set lane_side $lane $side
+  set low [lsort -unique $low]
+  set count [llength $low]
+  foreach inst $low {
+    set x [expr {$head_x - $spread / 2 + ($index * $spread) / max(1, $count)}]
+    set y [expr {$north_bottom + [ord::microns_to_dbu 0.27] * (1 + $index % $rows)}]
+    $inst setLocation $x $y
+    incr index
+  }
+  incr moved [expr {$count}]
 }
-set north_lanes [llength [lsearch -all [dict values $lane_side] north]]
-utl::info FLW 42 "pixel FIFOs: $north_lanes lanes in the north strip, [expr {[dict size $lanes] - $north_lanes}] in the spine;\
- $moved entries and $moved_logic select cells moved to their lane's side"
+utl::info FLW 42 "$moved pixel FIFO entries and select cells moved into the north strip, $moved_logic of them select cells"
 
 # SCAN CHAINS
 if {[file exists flow/scan_stitch.tcl]} {
