@@ -102,6 +102,30 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 177 (router); 800 V8 markers (sign-off DRC)
      - 5,222 of its own
      - same run; ``SIGNOFF FAIL``, ``runs/top_signoff.rst``
+   * - Top, third build, placement (58 um stream window)
+     - +4.7
+     - 0
+     - -
+     - -
+     - -
+     - 111,765 with the slices, 83%
+     - ``make views-top``, scripts of commit 4ff67e6, ``runs/top_third_build.rst``
+   * - Top, third build, clock tree with split gates (58 um window)
+     - -17.9
+     - -336.7
+     - -3.1
+     - 60,262 (global route, no rounds)
+     - -
+     - -
+     - same run; global route still ripping up after 15 rounds, stopped
+   * - Top, third build, placement (123 um window)
+     - -40.5
+     - -508.8
+     - -
+     - -
+     - -
+     - -
+     - ``make views-top``, scripts of commit f593a5d, ``runs/top_third_build.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 
