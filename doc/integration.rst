@@ -122,7 +122,7 @@ The layout keeps the free tracks empty, with no wire, landing or power shape on 
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, with no power gating. Its own mesh of 1.6 um straps on M8 and M9, 20 um apart, is fed directly from the chip's flip-chip bumps. ``flow/pdn_top.tcl`` puts each bump over an M9 strap of its own net and writes the feed points to ``build/top/reports/bumps.toml``, which the sign-off configuration repeats. The chip must place its bumps there, and over an MX copy mirror them about the block's horizontal centre line.
+The block has one supply, ``VDD`` and ``VSS``, with no power gating. Its own mesh of 2.0 um straps on M8 (20 um apart) and M9 (19.944 um apart, a sixth of the slice columns' pitch, with a VSS and a VDD strap straddling each column's centre) is fed directly from the chip's flip-chip bumps. ``flow/pdn_top.tcl`` puts each bump over an M9 strap of its own net and writes the feed points to ``build/top/reports/bumps.toml``, which the sign-off configuration repeats. The chip must place its bumps there, and over an MX copy mirror them about the block's horizontal centre line.
 
 .. list-table::
    :header-rows: 1
@@ -133,11 +133,11 @@ The block has one supply, ``VDD`` and ``VSS``, with no power gating. Its own mes
      - Rows (y, um)
    * - ``VDD``
      - 84 (12 x 7)
-     - 28.232 and every 40 um to 468.232
+     - 35.368 and every 39.888 um to 474.136
      - 17.7 and every 40 um to 257.7
    * - ``VSS``
      - 72 (12 x 6)
-     - 25.432 and every 40 um to 465.432
+     - 32.168 and every 39.888 um to 470.936
      - 37.7 and every 40 um to 237.7
 
 Each bump has a 16 um pad and must be connected to the strap over its whole footprint, not at one point. Sign-off feeds each at 8 points 2 um apart along the strap (672 on ``VDD``, 576 on ``VSS``).
@@ -159,7 +159,7 @@ The static IR budget is 3% per rail, counted from the bumps. A cell in a slice s
      - Slice sign-off run, Figures
    * - Top
      - 2%
-     - 2.80% on ``VSS``, 2.21% on ``VDD``, worst inside slice 0
+     - 2.80% on ``VSS``, 2.21% on ``VDD``, worst at slice 0's centre, on the first build's grid; the present grid gave 1.34% and 1.31% for the slices' share in a scratch analysis of its power-grid database (Third top build: stream port at the pins, Power grid)
      - 257.1 mW for the block with each slice at 31.4 mW, so the top's own cells take 5.9 mW
      - Top level: first build by make and whole sign-off run, Verdict
 
