@@ -200,7 +200,7 @@ Resets
 - ``rst_core_n`` is released inside the block after two clk_core edges, so the chip needs no reset synchronizer for it. Each slice takes the raw pin and has its own synchronizer, so the slices leave reset in different cycles, and the block holds ``strm_ready`` low until every slice is out of reset.
 - ``hresetn`` follows the AHB convention. The chip must release it on an hclk edge, usually from the fabric's own reset synchronizer, because the block uses it directly as the AHB slave's synchronous reset. An access in the first hclk cycle after ``hresetn`` rises is served.
 
-Either domain can be reset alone, and there is no required order between the two. While clk_core is in reset the stream and pixel ports take and give nothing, and AHB accesses end with ERROR until the end of the reset has reached hclk. The exact behaviour is in the interface note (Resets, Requests that meet). ``test_mode`` must be held low in functional use.
+Either domain can be reset alone, and there is no required order between the two. While clk_core is in reset the stream port takes nothing, the pixel port gives nothing from the second clk_core edge after the reset is asserted, and AHB accesses end with ERROR until the end of the reset has reached hclk. The exact behaviour is in the interface note (Resets, Requests that meet). ``test_mode`` must be held low in functional use.
 
 Starting frames
 ---------------
