@@ -1,7 +1,7 @@
 Shaanxi-DCMP design review
 ==========================
 
-The plan had one review round before design work. It read only the requirements and the plan, in three independent passes, each looking for one kind of fault across the whole design: ordinary operation, then limits, errors and mode changes, then budgets. Only faults shown with a failing case were reported. The specification carries every fix, and R9 was kept as it stands, for the reason given. The change to a credit-based stream port after the first top layout was reviewed in the same way, by a reader given only the requirements and the change (R16 to R18).
+The plan had one review round before design work. It read only the requirements and the plan, in three independent passes, each looking for one kind of fault across the whole design: ordinary operation, then limits, errors and mode changes, then budgets. Only faults shown with a failing case were reported. The specification carries every fix, and R9 was kept as it stands, for the reason given. The change to a credit-based stream port after the first top layout was reviewed in the same way, by a reader given only the requirements and the change (R16 to R18). Every bench run named in the last column passed at commit 52b18cb (``make bench`` and the sign-off bench check), and each layout run named there is the one in the record it cites.
 
 .. list-table::
    :header-rows: 1
