@@ -28,6 +28,10 @@ foreach module $hardened {
 read_slang --top $design --compat vcs --ignore-assertions {*}$blackbox_args {*}$files
 setattr -unset init
 hierarchy -check -top $design
+
+# The pixel FIFO's read select is kept apart from the head's last select, which pix_ready drives, so that ABC does
+# not merge the two and pix_ready reaches only cells at the head.
+setattr -set keep 1 w:*next_pixel*
 set rtl_gates [llength [tee -q -s result.string select -list t:ICG*]]
 
 # The black-boxed slice instances pick up the generate loop's parameters from slang. The slice takes no
