@@ -208,7 +208,7 @@ Data flow
 ~~~~~~~~~
 
 - Beats. The port registers in the stream window take a beat from the south pins against a credit, and their 258 outputs rise over the middle of the south row to the beat buffer in the spine. The distributor reads the buffer's head, decodes headers, and sends each payload beat into the register of the west half (columns 0 and 1) or the east half (columns 2 and 3) of the spine, which feeds the four slices of that half. A slice captures the beat in its input buffer at its spine edge and writes it into the word buffer.
-- Pixels. Each lane's pixel leaves its slice from an output register at the spine edge, is registered once in the spine and crosses the north row to its FIFO in the north strip. The FIFO's head drives the pixel pins.
+- Pixels. Each lane's pixel leaves its slice from an output register at the spine edge and is registered once in the spine. Its FIFO's entries are written from there and read through the read select, whose output crosses the north row to the FIFO's head at the north pins, and the head drives the pixel pins. An entry's wires are equally long wherever it stands, so the placer decides where the entries go, in the spine or the north strip, and synthesis keeps the read select apart from the head's last select, so that ``pix_ready`` reaches only cells at the head.
 - Credits. Each pop of the beat buffer returns a credit to the south strip through a spine register. Each beat written into a slice's word buffer returns a credit through a register on each side of the slice boundary. Each pixel that enters a FIFO head returns a credit through two registers in the gatherer and one inside the slice.
 
 Every signal between the south strip and the spine starts and ends at a flop, so no loop through the distributor pulls the port registers away from the pins. The clock gates of the beat buffer entries are enabled by the one-hot write pointer, a spine flop, and ``port_valid`` selects the new beat last. The port registers' gate is enabled by the ready register, and ``strm_valid`` only selects the beat or the old value. ``pix_ready`` likewise enables no clock gate and reaches only the last select ahead of the head, pointer and valid flops, through a buffer tree that the placement stage builds along the north strip.
@@ -426,7 +426,7 @@ With ``pix_ready`` held high a lane moves one pixel a cycle, and each pixel hold
 
     ``NORTH_DEPTH`` >= L\ :sub:`data` + L\ :sub:`credit`
 
-where L\ :sub:`data` counts the cycles from the slice's output register to the FIFO head and L\ :sub:`credit` those from the head load to the slice's ready. The loop is 6 cycles (see Credit loops), and ``NORTH_DEPTH`` is two entries more, at 8. The FIFOs cost 24 x ``NORTH_DEPTH`` x 22 = 4,224 flops (a 10-bit dose and a 12-bit row tag), and every cycle added to the loop costs another 528, so the loop is kept short. These flops are most of the north strip.
+where L\ :sub:`data` counts the cycles from the slice's output register to the FIFO head and L\ :sub:`credit` those from the head load to the slice's ready. The loop is 6 cycles (see Credit loops), and ``NORTH_DEPTH`` is two entries more, at 8. The FIFOs cost 24 x ``NORTH_DEPTH`` x 22 = 4,224 flops (a 10-bit dose and a 12-bit row tag), and every cycle added to the loop costs another 528, so the loop is kept short. The strip was sized to hold them, and the placer may put them in the spine instead (Floorplan and data flow).
 
 Slice ports
 ~~~~~~~~~~~
