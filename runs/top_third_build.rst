@@ -67,7 +67,13 @@ Holding the FIFOs in the north strip was tried three ways, each judged at placem
    * - Region with the registers and their logic found by connectivity
      - 12,128 cells of logic (the scan enable's tree among them) and 7 minutes of script; not run
 
-The build was then finished with the 123 um window and the FIFOs where the placer puts them. The lasting fix belongs in the RTL or in a placement of the whole gatherer: a register after the read select, so that ``pix_ready`` meets only the head's last select at the pins, or a region whose members are the gatherer's own cells by hierarchy (synthesis flattens it now, so its logic cells have no names).
+The cause of the setup miss was not where the entries stand but that synthesis had merged ``pix_ready``'s select of the head's next value into the read select (an AO221 that took 121 ps to reach the head from the spine). ``flow/synth.tcl`` now keeps the read select's output (``next_pixel``) as a wire of its own, so that ABC cannot merge across it. ``pix_ready`` then reaches only the head's last select at the pins, with 48 loads and no inverter, while the placer keeps most entries in the spine (3,696 of 4,224) and only the read select's output crosses the upper slice row. Placement met the period again::
+
+    worst slack max 9.7
+    tns max 0.0
+    [INFO FLW-0033] the stream port's 263 cells lie in their window
+
+The build was finished from this netlist, with the 123 um window.
 
 Power grid
 ----------
