@@ -226,8 +226,9 @@ PICTURE_LEFS = $(filter-out %tech_1x_201209.lef,$(KIT_LEFS))
 picture-top: build/top/final.odb build/slice/final.odb build/slice/dcmp_slice.lef
 	$(PYTHON_EXE) flow/layout_picture.py --def build/top/final.def --lef $(PICTURE_LEFS) build/slice/dcmp_slice.lef \
 	  --block-def dcmp_slice=build/slice/final.def --block-label 'slice {index} ({orient})' \
-	  --units u_link_in=u_link_in u_distributor=u_distributor u_gatherer=u_gatherer u_ahb_slave=u_ahb_slave \
-	    u_cfg_bridge=u_cfg_bridge u_cfg_regs=u_cfg_regs u_frame_sync=u_frame_sync \
+	  --units 'port_=stream port registers' 'u_link_in=stream port control' 'u_beat_buffer=beat buffer' \
+	    u_distributor=u_distributor u_gatherer=u_gatherer u_ahb_slave=u_ahb_slave u_cfg_bridge=u_cfg_bridge \
+	    u_cfg_regs=u_cfg_regs u_frame_sync=u_frame_sync \
 	  --edges 'north=north: pixel port (pix_*)' 'south=south: stream port (strm_*)' \
 	    'west=west: AHB-Lite, clocks, resets, scan' \
 	  --width 800 --out runs/top_layout.png

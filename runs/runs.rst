@@ -126,6 +126,22 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - -
      - -
      - ``make views-top``, scripts of commit f593a5d, ``runs/top_third_build.rst``
+   * - Top, third build, placement (123 um window, read select kept apart)
+     - +9.7
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``make views-top``, scripts of commit fc9d0ae, ``runs/top_third_build.rst``
+   * - Top, third build, clock tree of that placement
+     - -236.6
+     - -5,842.8
+     - -2.0
+     - -
+     - -
+     - -
+     - same run; lane 23's registers on a copy of the root buffer at 255 ps, stopped
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 

@@ -73,7 +73,14 @@ The cause of the setup miss was not where the entries stand but that synthesis h
     tns max 0.0
     [INFO FLW-0033] the stream port's 263 cells lie in their window
 
-The build was finished from this netlist, with the 123 um window.
+The clock tree on this placement failed (``make views-top``, commit fc9d0ae's scripts)::
+
+    SS registers  8190 pins  min  255.3  mean  586.1  max  625.6 ps
+    worst slack max -236.6
+    tns max -5842.8
+
+Ten registers of lane 23 (its pointers and head valid) and twelve clock gates hang on ``clone_1_clkbuf_root``, a copy of the tree's root buffer that the setup repair after the tree made beside them (``RSZ-0049 Cloned 13 instances``), so they are clocked at 255 ps, ahead of every other register. The repair started from -343 ps on those registers, so they were already early before the copy; why the tree left them there was not found in this work, and the route stage was stopped. The picture in the README is drawn from this tree's database: the gatherer (purple) stands mostly in the spine, the stream port's registers in their window, and some beat buffer entries (green) along the south strip, where, like the FIFO entries, their wires are equally long.
+
 
 Power grid
 ----------
@@ -109,7 +116,10 @@ ECO
 
 ``flow/eco_top.tcl`` now holds the slow corner alone in its main session and judges hold in a child session with the fast corner alone, as sign-off does: with both corners in one session, FF hold read tens of ps better. A path that starts at a slice's output counts 20 ps less, since the slice's view has only the late clock-to-output arc (up to 17.8 ps early at FF against flat timing). If the router stops on a pin without an access point (DRT-1231), every signal net is routed again from its guides, since routing only the stopped net again left 9,466 violations in the second build.
 
-Not yet run
------------
+What failed or went unchecked
+-----------------------------
 
-This record is written while the build's route stage runs. Its routed, ECO and sign-off figures follow below once they exist.
+- No routed database of the third build exists. The route stage ran on two of its trees and was stopped each time: on the 58 um window its global route did not converge, and the last tree clocked lane 23's registers at 255 ps.
+- So the ECO changes (one corner a session, the slice-output margin, the DRT-1231 fallback) ran only in parts: the FF hold session was run alone on the second build's routed database (FF hold -45.2 ps, 2,868 endpoints below 5 ps), and the main session not at all.
+- The power grid changes were judged by a scratch analysis of the power-grid database and a scan of its vias, not by sign-off's IR and DRC checks.
+- Registers whose only input comes from one place and whose only output goes to another float in placement: the stream port registers (held by their window), the pixel FIFO entries (16 to 21 of 24 lanes in the spine) and some beat buffer entries (in the south strip). Only the first is constrained. Holding the others needs the gatherer and the beat buffer kept as placement groups, which needs their logic cells to keep their hierarchy through synthesis.

@@ -5,6 +5,8 @@ Shaanxi-DCMP is the layout bitmap decompressor of a multi-beam blanker data chip
 
 ![Top layout](runs/top_layout.png)
 
+The picture shows the third top build after its clock tree, with the stream pins and port registers in their window at the middle of the south edge, the beat buffer and distributor in the spine, and the gatherer mostly in the spine and the north strip.
+
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), what the chip must provide around it in [doc/integration.rst](doc/integration.rst), and the review findings with the test or run covering each in [doc/design_review.rst](doc/design_review.rst). Every run that decided something has a record in [runs/](runs/), and [runs/runs.rst](runs/runs.rst) holds the table of physical runs.
 
 Status
@@ -37,7 +39,7 @@ The slice is signed off. The top is not: its last whole sign-off run failed, and
 | Top outline | die at most 135,200 um2 (goal), about 2:1 | 490.752 x 275.400 um (135,153 um2), aspect 1.78, held by `flow/floorplan_top.tcl` since RTL freeze | third build's floorplan report |
 | Top whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on the first build: slack (setup -38.3 ps, hold -32.6 ps at FF), clocks (port skew 106 ps), electrical (143 slew pins, 31 unbuffered ports), IR (2.80%), DRC (800 V8 markers) | `signoff run signoff/dcmp.toml --record`, [runs/top_signoff.rst](runs/top_signoff.rst) |
 | Top IR drop | at most 2% | 2.21% VDD, 2.80% VSS on the first build; 1.31% and 1.34% for the slices' share on the new grid in a scratch analysis of its power-grid database | [runs/top_third_build.rst](runs/top_third_build.rst) |
-| Top setup after placement and after the tree, third build | WNS about 0 | +9.7 ps, TNS 0 after placement with the 123 um stream window and the read select kept apart (-40.5 ps without it; -17.9 ps after the tree with the 58 um window) | `make views-top`, [runs/top_third_build.rst](runs/top_third_build.rst) |
+| Top setup after placement and after the tree, third build | WNS about 0 | +9.7 ps, TNS 0 after placement with the 123 um stream window and the read select kept apart (-40.5 ps without it); after the tree -236.6 ps on lane 23's registers left on a copy of the root buffer (-17.9 ps with the 58 um window) | `make views-top`, [runs/top_third_build.rst](runs/top_third_build.rst) |
 | Top power, workload at TT | none | 257.1 mW (slices at 31.4 mW each), first build | top whole sign-off run |
 | Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | slice: 244 trunk and 10 leaf shapes off on the routed slice; 0 and 0 on the database of the slice's clock-routing stage, whose route did not finish clean; top: 3,404 and 103 on the first build | `make checks` (`check-rules`), [runs/clock_layers.rst](runs/clock_layers.rst) |
 | Padding of cells with 5 or more signal pins | none closer | 0 at both levels (10,661 padded cells at the top), first build | `make checks`, `signoff` placement |
@@ -65,7 +67,7 @@ Closed:
 
 Open:
 
-- The top is not signed off. The third build was still being routed when these figures were taken; its placement meets the period (+9.7 ps) once synthesis keeps the pixel FIFO's read select apart from `pix_ready`'s select at the head ([runs/top_third_build.rst](runs/top_third_build.rst)).
+- The top is not signed off, and the third build has no routed database. Its placement meets the period (+9.7 ps) once synthesis keeps the pixel FIFO's read select apart from `pix_ready`'s select at the head, but its clock tree left ten registers of lane 23 on a copy of the root buffer at 255 ps (setup -236.6 ps), for a reason not yet found ([runs/top_third_build.rst](runs/top_third_build.rst)). Registers between two distant places (the pixel FIFO entries, some beat buffer entries) float in placement, and only the stream port's are held.
 - The top's first-build failures stand in `signoff/pending` until a routed third build is signed off: slack, clock port skew and slew, electrical, IR and DRC. Their causes have fixes in the scripts (stream port, grid, port buffers, slew limit, ECO), not yet shown by a sign-off run.
 - Clock trunks leave their layers at both levels. The slice's clock-routing stage meets the rule on its own database, but the route after it stopped at 13 markers, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)).
 - The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
