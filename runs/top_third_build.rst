@@ -79,7 +79,7 @@ The clock tree on this placement failed (``make views-top``, commit fc9d0ae's sc
     worst slack max -236.6
     tns max -5842.8
 
-Ten registers of lane 23 (its pointers and head valid) and twelve clock gates hang on ``clone_1_clkbuf_root``, a copy of the tree's root buffer that the setup repair after the tree made beside them (``RSZ-0049 Cloned 13 instances``), so they are clocked at 255 ps, ahead of every other register. The repair started from -343 ps on those registers, so they were already early before the copy; why the tree left them there was not found in this work, and the route stage was stopped. The picture in the README is drawn from this tree's database: the gatherer (purple) stands mostly in the spine, the stream port's registers in their window, and some beat buffer entries (green) along the south strip, where, like the FIFO entries, their wires are equally long.
+Ten registers of lane 23 (its pointers and head valid) and twelve clock gates hang on ``clone_1_clkbuf_root``, a copy of the tree's root buffer that the setup repair after the tree made beside them (``RSZ-0049 Cloned 13 instances``), so they are clocked at 255 ps, ahead of every other register. The repair started from -343 ps on those registers, so they were already early before it, and a scratch tree with the repair's gate cloning switched off (``repair_timing -skip_gate_cloning``) came out the same, with the same copy. So the copy does not come from that repair; no copy exists in the placed database, and the tree builder, which splits the root net into a macro tree and a register tree (``clknet_root`` 254 macro sinks, ``clknet_root_regs`` 417 register sinks), is the next suspect. The route stage was stopped. The picture in the README is drawn from this tree's database: the gatherer (purple) stands mostly in the spine, the stream port's registers in their window, and some beat buffer entries (green) along the south strip, where, like the FIFO entries, their wires are equally long.
 
 
 Power grid
