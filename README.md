@@ -17,7 +17,7 @@ The slice is signed off. The top is not: its last whole sign-off run failed, and
 - The slice was signed off again after the locked limits gained a die-area goal: `SIGNOFF PASS`, 28 checks, with `--record`, on the routed slice of commit 922085e's scripts, with the sources of commit a081ab2 ([runs/slice_signoff.rst](runs/slice_signoff.rst)).
 - The stream port now keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The change was reviewed on its own (R16 to R18 in the review table), and the bench has new checks for it.
 - The top's recorded sign-off is still that of its first build ([runs/top_signoff.rst](runs/top_signoff.rst)), on the old stream port. The third build, with the new stream port and the top script changes of this work, reached the clock tree in several forms but no routed database; [runs/top_third_build.rst](runs/top_third_build.rst) records each stage it reached and what failed.
-- Figures without a named run come from the runs named in the last column. `make ci` passed on a clean clone of commit 7de1120 in 9 minutes 24 seconds, with an empty HOME and no other variables than PATH; the present commit's CI function run (lock, design, bench, coverage, mutants) passed at commit 52b18cb.
+- Figures without a named run come from the runs named in the last column. `make ci` (through `.ci/run`) passed on a clean clone of commit d35b1af in 11 minutes 3 seconds, with an empty HOME and no other variables than PATH; its function run there caught 28 of 30 mutants.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
