@@ -423,7 +423,10 @@ proc pad_to_targets {groups passes} {
 sta::worst_slack_cmd max
 set branch_loads {}
 set branch_units {}
-set branches [find_branches clknet_root]
+# The branches are sought from the clock port's net and not from the root buffer's alone: the tree builder may leave
+# a copy of the root buffer beside a group of sinks, fed from the port by repair buffers (ten registers and twelve
+# gates of the last pixel lanes in the third build, which then stayed at 255 ps).
+set branches [find_branches clk_core]
 set branch_means [lmap {net pins} $branches {mean_arrival $pins}]
 set slice_arrivals [lmap pin [slice_pins] {arrival $pin}]
 utl::info FLW 37 "branch means (ps): [lmap mean [lsort -real $branch_means] {format %.0f $mean}]"

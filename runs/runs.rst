@@ -142,6 +142,14 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - -
      - -
      - same run; lane 23's registers on a copy of the root buffer at 255 ps, stopped
+   * - Top, third build, clock tree with branches sought from the port (scratch)
+     - -20.2
+     - -198.5
+     - -2.0
+     - -
+     - -
+     - -
+     - scratch run from the same placement; registers 497.3 to 619.2 ps, slice pins 367 ps
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 

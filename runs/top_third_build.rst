@@ -79,7 +79,13 @@ The clock tree on this placement failed (``make views-top``, commit fc9d0ae's sc
     worst slack max -236.6
     tns max -5842.8
 
-Ten registers of lane 23 (its pointers and head valid) and twelve clock gates hang on ``clone_1_clkbuf_root``, a copy of the tree's root buffer that the setup repair after the tree made beside them (``RSZ-0049 Cloned 13 instances``), so they are clocked at 255 ps, ahead of every other register. The repair started from -343 ps on those registers, so they were already early before it, and a scratch tree with the repair's gate cloning switched off (``repair_timing -skip_gate_cloning``) came out the same, with the same copy. So the copy does not come from that repair; no copy exists in the placed database, and the tree builder, which splits the root net into a macro tree and a register tree (``clknet_root`` 254 macro sinks, ``clknet_root_regs`` 417 register sinks), is the next suspect. The route stage was stopped. The picture in the README is drawn from this tree's database: the gatherer (purple) stands mostly in the spine, the stream port's registers in their window, and some beat buffer entries (green) along the south strip, where, like the FIFO entries, their wires are equally long.
+Ten registers of lane 23 (its pointers and head valid) and twelve clock gates hang on ``clone_1_clkbuf_root``, a copy of the tree's root buffer that the setup repair after the tree made beside them (``RSZ-0049 Cloned 13 instances``), so they are clocked at 255 ps, ahead of every other register. The repair started from -343 ps on those registers, so they were already early before it, and a scratch tree with the repair's gate cloning switched off (``repair_timing -skip_gate_cloning``) came out the same, with the same copy. So the copy does not come from that repair; no copy exists in the placed database, and the tree builder, which splits the root net into a macro tree and a register tree (``clknet_root`` 254 macro sinks, ``clknet_root_regs`` 417 register sinks), is the next suspect. The copy's input comes from the clock port through a chain of repair buffers, beside the root buffer rather than below it, so the tree stage's delay padding, which sought its branches from the root buffer's net, never saw its registers. It now seeks them from the port's net. A scratch tree from the same placement then gave::
+
+    SS registers  8190 pins  min  497.3  mean  586.4  max  619.2 ps
+    worst slack max -20.2
+    tns max -198.5
+
+Lane 23's registers still lie about 90 ps early (497 to 503 ps), as the padding's passes ran out, and the slice clock pins came out at 367 ps against their target of 347.2 ps (flat 615 ps). Both are open. The route stage was stopped. The picture in the README is drawn from this tree's database: the gatherer (purple) stands mostly in the spine, the stream port's registers in their window, and some beat buffer entries (green) along the south strip, where, like the FIFO entries, their wires are equally long.
 
 
 Power grid
@@ -119,7 +125,7 @@ ECO
 What failed or went unchecked
 -----------------------------
 
-- No routed database of the third build exists. The route stage ran on two of its trees and was stopped each time: on the 58 um window its global route did not converge, and the last tree clocked lane 23's registers at 255 ps.
+- No routed database of the third build exists. The route stage ran on two of its trees and was stopped each time: on the 58 um window its global route did not converge, and the next tree clocked lane 23's registers at 255 ps. The tree with the padding's branches sought from the port was made in a scratch folder only.
 - So the ECO changes (one corner a session, the slice-output margin, the DRT-1231 fallback) ran only in parts: the FF hold session was run alone on the second build's routed database (FF hold -45.2 ps, 2,868 endpoints below 5 ps), and the main session not at all.
 - The power grid changes were judged by a scratch analysis of the power-grid database and a scan of its vias, not by sign-off's IR and DRC checks.
 - Registers whose only input comes from one place and whose only output goes to another float in placement: the stream port registers (held by their window), the pixel FIFO entries (16 to 21 of 24 lanes in the spine) and some beat buffer entries (in the south strip). Only the first is constrained. Holding the others needs the gatherer and the beat buffer kept as placement groups, which needs their logic cells to keep their hierarchy through synthesis.

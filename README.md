@@ -67,7 +67,7 @@ Closed:
 
 Open:
 
-- The top is not signed off, and the third build has no routed database. Its placement meets the period (+9.7 ps) once synthesis keeps the pixel FIFO's read select apart from `pix_ready`'s select at the head, but its clock tree left ten registers of lane 23 on a copy of the root buffer at 255 ps (setup -236.6 ps), for a reason not yet found ([runs/top_third_build.rst](runs/top_third_build.rst)). Registers between two distant places (the pixel FIFO entries, some beat buffer entries) float in placement, and only the stream port's are held.
+- The top is not signed off, and the third build has no routed database. Its placement meets the period (+9.7 ps) once synthesis keeps the pixel FIFO's read select apart from `pix_ready`'s select at the head, but its clock tree left ten registers of lane 23 on a copy of the root buffer at 255 ps (setup -236.6 ps), which the tree's delay padding did not see. Seeking the padding's branches from the clock port brought the registers to 497 to 619 ps and setup to -20.2 ps in a scratch tree; lane 23 is still early and the slice pins 20 ps late ([runs/top_third_build.rst](runs/top_third_build.rst)). Registers between two distant places (the pixel FIFO entries, some beat buffer entries) float in placement, and only the stream port's are held.
 - The top's first-build failures stand in `signoff/pending` until a routed third build is signed off: slack, clock port skew and slew, electrical, IR and DRC. Their causes have fixes in the scripts (stream port, grid, port buffers, slew limit, ECO), not yet shown by a sign-off run.
 - Clock trunks leave their layers at both levels. The slice's clock-routing stage meets the rule on its own database, but the route after it stopped at 13 markers, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)).
 - The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
