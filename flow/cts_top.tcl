@@ -170,7 +170,8 @@ $root_buffer setLocation [expr {$port_x + [ord::microns_to_dbu 2.0]}] $port_y
 # SLICE TRUNK
 # The slice clock pins pair up across the spine, a north and a south pin at the middle of each column. A buffer
 # tree along the middle of the spine splits the columns in halves down to pairs of columns, and the buffer of a
-# pair drives the four pins.
+# pair drives an end buffer beside each of the four pins. Driven from the pair buffer through the half column's
+# wire, a pin's slew was 132 ps at SS on the third build's tree (60 ps is the limit at TT).
 set columns {}
 foreach iterm $slice_clock_pins {
   lassign [$iterm getAvgXY] found x y
@@ -198,7 +199,10 @@ proc trunk_tree {driver_net xs y} {
   if {[llength $xs] <= 2} {
     foreach x $xs {
       foreach iterm [dict get $columns $x] {
-        $iterm connect $net
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set offset [ord::microns_to_dbu 1.5]
+        set end_y [expr {$pin_y > $y ? $pin_y - $offset : $pin_y + $offset}]
+        $iterm connect [trunk_buffer $net $pin_x $end_y]
       }
     }
     return
@@ -344,6 +348,18 @@ proc branch_units {net} {
   return $units
 }
 
+# The registers that a branch clocks directly, without a gate.
+proc branch_direct {net} {
+  set direct {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {![string match ICG* [$master getName]] && ![$master isBlock] && [get_property $pin is_register_clock]} {
+      lappend direct $pin
+    }
+  }
+  return $direct
+}
+
 proc latest_unit {units} {
   return [tcl::mathfunc::max {*}[lmap pins $units {mean_arrival $pins}]]
 }
@@ -372,6 +388,7 @@ proc find_branches {root} {
       dict set branches $net $registers
       dict set ::branch_loads $net [branch_loads $net]
       dict set ::branch_units $net [branch_units $net]
+      dict set ::branch_direct $net [branch_direct $net]
     }
     foreach pin [get_pins -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $pin]
@@ -423,6 +440,7 @@ proc pad_to_targets {groups passes} {
 sta::worst_slack_cmd max
 set branch_loads {}
 set branch_units {}
+set branch_direct {}
 # The branches are sought from the clock port's net and not from the root buffer's alone: the tree builder may leave
 # a copy of the root buffer beside a group of sinks, fed from the port by repair buffers (ten registers and twelve
 # gates of the last pixel lanes in the third build, which then stayed at 255 ps).
@@ -475,10 +493,21 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   lappend fine_groups $gate $target_insertion [list mean_arrival $pins] \
     [list delay_branch BUFx4_ASAP7_75t_L -net $output]
 }
-foreach pin [slice_pins] {
-  lappend fine_groups $pin $slice_pin_target [list arrival $pin] \
-    [list delay_branch BUFx4_ASAP7_75t_L -load_pins $pin]
+# A branch's own registers, beside its gates, are brought to the target as a group of their own: the branch's
+# delay stops at its latest unit, and on the third build's tree that left ten registers of lane 23 90 ps early.
+dict for {net pins} $branch_direct {
+  if {![llength $pins] || [llength $pins] == [llength [dict get $branches $net]]} continue
+  lappend fine_groups "direct $net" $target_insertion [list mean_arrival $pins] \
+    [list delay_branch BUFx4_ASAP7_75t_L -load_pins $pins]
 }
+# The slice pins lie within 2 ps of each other, so their delay goes ahead of the whole slice trunk, in buffers as
+# strong as the trunk's. One BUFx4 chain a pin, at the far end of the half column's wire, took them 20 ps past
+# their target on the third build's tree.
+proc slice_mean {} {
+  return [mean_arrival [slice_pins]]
+}
+lappend fine_groups slices $slice_pin_target slice_mean \
+  [list delay_branch BUFx12_ASAP7_75t_L -load_pins [get_pins clkbuf_slices_0/A]]
 incr padded [pad_to_targets $fine_groups 4]
 utl::info FLW 35 "delay buffers: $shared shared, $tree ahead of the register trees, $padded on branches, gates\
   and slice pins"
