@@ -258,6 +258,16 @@ SIGNOFF_JOBS := 6
 function:
 	signoff run signoff/dcmp.toml -j $(SIGNOFF_JOBS) --out build/ci/function --only lock,design,bench,coverage,mutants
 
+# MUTANT PROOFS
+# Survivors of sign-off's mutant check that no port test can show are proven equivalent to the RTL, one
+# miter each (tests/formal/mutants.list). The self-test needs a counterexample on a mutant the bench catches.
+.PHONY: prove-mutants prove-mutants-self-test
+prove-mutants:
+	bash scripts/prove_mutants.sh
+
+prove-mutants-self-test:
+	bash scripts/prove_mutants.sh --self-test
+
 # MODEL
 # The committed cases must be what the model writes, and the model must decode them back to their images.
 .PHONY: model-check
@@ -339,4 +349,4 @@ checks-self-test: $(FINAL_DATABASES)
 # and every one runs to its end so that CI shows all failures at once.
 .PHONY: ci
 ci:
-	$(MAKE) -k -j 4 model-check function early-slice check-floorplan early-top sim-four-state
+	$(MAKE) -k -j 4 model-check function early-slice check-floorplan early-top sim-four-state prove-mutants prove-mutants-self-test

@@ -72,7 +72,7 @@ Open:
 - Clock trunks leave their layers at both levels. The slice's clock-routing stage meets the rule on its own database, but the route after it stopped at 13 markers, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)).
 - The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
 - After a long pixel stall, lanes 1 and 2 of each slice miss 2 to 4 cycles of output while their row refills (the interface note states the exception), which is short of one pixel a cycle.
-- Mutant survivors that no test can see at the ports, each argued in [runs/mutants.rst](runs/mutants.rst): slice 0, 16, 22, 29 and 94; top 4 and 14.
+- Mutant survivors that no test can see at the ports ([runs/mutants.rst](runs/mutants.rst)): slice 0, 16 and 29 are proven equivalent (`make prove-mutants`), and slice 22 and 94 and top 4 and 14 are argued only. Slice 22 and top 14 move pixels by one to eight cycles in some bench runs, in cases where the interface note leaves the timing free.
 - The slice's worst slew is 318.7 ps at FF against 320 ps, a margin of 1.3 ps.
 - `make signoff` from a clean checkout has not been run.
 
@@ -105,6 +105,7 @@ Other targets:
 | `make picture-slice`, `make picture-top` | The layout pictures in `runs/` |
 | `make checks` | Our own checks on the final databases: rules, outline, Vt mix, scan shift, four-state simulation, flat timing, the slice's Liberty against flat timing |
 | `make checks-self-test` | Each own check on a planted fault, which it must fail |
+| `make prove-mutants` | Equivalence proofs of the mutant survivors in `tests/formal/mutants.list`; `make prove-mutants-self-test` needs a counterexample on mutants that the bench catches |
 | `make handoff` | Both levels' views under `build/handoff`, with a manifest of sizes, checksums and the commit |
 | `make clock-route-slice` | The slice's clock-routing stage on its own (not yet used by the route stage) |
 | `make signoff` | Both levels to GDS and views, the whole sign-off of each with `--record`, then `make checks` (hours) |
