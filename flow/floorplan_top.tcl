@@ -218,6 +218,23 @@ foreach inst [$block getInsts] {
   lappend placed_macros $inst
 }
 
+# STREAM PORT WINDOW
+# The stream pins and their port registers share one window at the middle of the south edge, under the
+# centre channel, so that the registers' clock branch stays short and their 256 outputs rise straight to the
+# beat buffer in the spine. The window holds the registers at the strip's utilization, and it is at least twice
+# as wide as the stream's wires need on M7 over the slice row, where the global router counts m7_share of the
+# tracks (its derated M7 resources, after the reserved tracks, the power stacks and the route stage's adjustment).
+# A window of 58 um, twice the wires' need at two tracks in three, left 23,000 overflow over the slices there.
+set rows_left [expr {$columns_x}]
+set rows_right [expr {$columns_x + $rows_width}]
+set stream_bits [llength [get_ports strm_*]]
+set m7_share 0.27
+set stream_width [expr {max($flop_area(south) * $logic_factor / $south_height / $strip_utilization,
+                            2 * $stream_bits * 0.064 / $m7_share)}]
+set stream_width [expr {ceil($stream_width / $x_grid) * $x_grid}]
+set stream_left [expr {round((($rows_left + $rows_right) - $stream_width) / 2 / $x_grid) * $x_grid}]
+set stream_right [expr {$stream_left + $stream_width}]
+
 # KEEP-OUTS AND TAPS
 # Half a channel on each side of a slice keeps the channels free of rows.
 set halo_x [expr {$channel / 2}]
@@ -231,32 +248,27 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # reaches the read side of every lane's pixel FIFO along the whole north strip, so it enters at the strip's
 # centre to halve its longest run.
 set_routing_layers -signal M2-M7 -clock M2-M7
-set rows_left [expr {$columns_x}]
-set rows_right [expr {$columns_x + $rows_width}]
 set clock_y [expr {round(($lower_y + $slice_height + $spine_height / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name clk_core -layer M4 -location [list 0 $clock_y] -pin_size {0.192 0.024} -force_to_die_boundary
 set ready_x [expr {round((($rows_left + $rows_right) / 2 - 0.012) / 0.048) * 0.048 + 0.012}]
 
-# STREAM PORT WINDOW
-# The stream pins and their port registers share one window at the middle of the south edge, under the
-# centre channel, so that the registers' clock branch stays short and their 256 outputs rise straight to the
-# beat buffer in the spine. The window holds the registers at the strip's utilization, and it is at least twice
-# as wide as the stream's wires need on M7 over the slice row, where the global router counts m7_share of the
-# tracks (its derated M7 resources, after the reserved tracks, the power stacks and the route stage's adjustment).
-# A window of 58 um, twice the wires' need at two tracks in three, left 23,000 overflow over the slices there. A
-# region over the window keeps the registers in it and admits other cells (an inclusive region).
-set stream_bits [llength [get_ports strm_*]]
-set m7_share 0.27
-set stream_width [expr {max($flop_area(south) * $logic_factor / $south_height / $strip_utilization,
-                            2 * $stream_bits * 0.064 / $m7_share)}]
-set stream_width [expr {ceil($stream_width / $x_grid) * $x_grid}]
-set stream_left [expr {round((($rows_left + $rows_right) - $stream_width) / 2 / $x_grid) * $x_grid}]
-set stream_right [expr {$stream_left + $stream_width}]
+# STREAM PORT REGION
+# The stream port's cells are held in the south strip by an exclusive region over the whole strip, which keeps
+# every other cell out of it, and their pins hold them at the window. An inclusive region over the window alone
+# let registers that stand between the stream port and the spine (beat buffer entries and their input logic)
+# settle along the rest of the strip and fill its few horizontal tracks: 129 entries at x 44 to 126 um on the
+# third build's tree, and 77,600 global-route overflow at the window's west end. Placement blockages over the
+# rest of the strip cannot serve, since the global placer counts every blockage as fixed area of the region
+# (1,536 um2 in 532 um2) and then diverges (GPL-0305), and rows cut there do not stop it either.
+set strip_left [expr {$margin_x + $west_width}]
 set stream_region [odb::dbRegion_create $block stream_port]
-$stream_region setRegionType INCLUSIVE
-odb::dbBox_create $stream_region [ord::microns_to_dbu $stream_left] [ord::microns_to_dbu $margin_y] \
-  [ord::microns_to_dbu $stream_right] [ord::microns_to_dbu $lower_y]
+$stream_region setRegionType EXCLUSIVE
+odb::dbBox_create $stream_region [ord::microns_to_dbu $strip_left] [ord::microns_to_dbu $margin_y] \
+  [ord::microns_to_dbu $rows_right] [ord::microns_to_dbu $lower_y]
 set stream_group [odb::dbGroup_create $stream_region stream_port]
+odb::dbDoubleProperty_create $block dcmp_stream_left $stream_left
+odb::dbDoubleProperty_create $block dcmp_stream_right $stream_right
+
 place_pin -pin_name pix_ready -layer M5 -location [list $ready_x $die_height] -pin_size {0.024 0.192} \
   -force_to_die_boundary
 set_io_pin_constraint -region bottom:$stream_left-$stream_right -pin_names [get_ports strm_*]
@@ -275,17 +287,64 @@ if {[file exists flow/scan_swap.tcl]} {
   source flow/scan_swap.tcl
 }
 
-# The scan swap makes new instances of the flops, so the stream port's cells join the window's group after it.
-set stream_cells 0
+# The scan swap makes new instances of the flops, so the stream port's cells join the region's group after it.
+# The logic that feeds them keeps no name of theirs: a cell joins when every load of its outputs is a member
+# already, three levels deep. That takes in the port registers' input multiplexers, which otherwise stood along
+# the strip up to 180 um west of their registers.
+set stream_members {}
 foreach inst [$block getInsts] {
   if {1 in [lmap pattern $stream_patterns {string match $pattern [$inst getName]}]} {
-    $stream_group addInst $inst
-    incr stream_cells
+    dict set stream_members [$inst getName] $inst
   }
 }
-if {$stream_cells < $stream_bits} {
-  utl::error FLW 9 "only $stream_cells instances match $stream_patterns for the stream port window"
+set named_members [dict size $stream_members]
+proc feeds_only {inst members} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} continue
+      if {![dict exists $members [[$load getInst] getName]]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
 }
+for {set level 0} {$level < 3} {incr level} {
+  set drivers {}
+  dict for {name inst} $stream_members {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set candidate [$driver getInst]
+      if {[[$candidate getMaster] isBlock] || [dict exists $stream_members [$candidate getName]]} continue
+      dict set drivers [$candidate getName] $candidate
+    }
+  }
+  set added 0
+  dict for {name inst} $drivers {
+    if {[feeds_only $inst $stream_members]} {
+      dict set stream_members $name $inst
+      incr added
+    }
+  }
+  if {!$added} break
+}
+dict for {name inst} $stream_members {
+  $stream_group addInst $inst
+}
+set stream_cells [dict size $stream_members]
+if {$named_members < $stream_bits} {
+  utl::error FLW 9 "only $named_members instances match $stream_patterns for the stream port region"
+}
+utl::info FLW 41 "stream port region: $named_members cells by name, [expr {$stream_cells - $named_members}] that feed only them"
 append outline_report [format "stream window %.3f to %.3f um (%.2f um) with %d cells\n" $stream_left \
   $stream_right $stream_width $stream_cells]
 

@@ -58,13 +58,12 @@ foreach inst [$block getInsts] {
     set rows_right [expr {max($rows_right, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
   }
 }
-set stream_region [$block findRegion stream_port]
-if {$stream_region eq "NULL"} {
-  utl::error FLW 9 "the floorplan has no stream_port region"
+set stream_left [odb::dbDoubleProperty_find $block dcmp_stream_left]
+set stream_right [odb::dbDoubleProperty_find $block dcmp_stream_right]
+if {$stream_left eq "NULL" || $stream_right eq "NULL"} {
+  utl::error FLW 9 "the floorplan has no stream port window"
 }
-set stream_box [lindex [$stream_region getBoundaries] 0]
-set_io_pin_constraint -region bottom:[ord::dbu_to_microns [$stream_box xMin]]-[ord::dbu_to_microns [$stream_box xMax]] \
-  -pin_names [get_ports strm_*]
+set_io_pin_constraint -region bottom:[$stream_left getValue]-[$stream_right getValue] -pin_names [get_ports strm_*]
 set_io_pin_constraint -region top:$rows_left-$rows_right -pin_names [get_ports pix_*]
 set west_ports {}
 foreach port [get_ports *] {
