@@ -25,7 +25,7 @@ if {[info exists ::env(ECO_PREPARE)]} {
   close $channel
   exit
 }
-if {![info exists ::env(ECO_HOLD)]} {
+if {![info exists ::env(ECO_HOLD)] && ![info exists ::env(ECO_REPORT)]} {
   exec env ECO_PREPARE=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
 }
 
@@ -64,6 +64,28 @@ if {[info exists ::env(ECO_HOLD)]} {
   puts $channel [list hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]] hold_tns \
     [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
   close $channel
+  exit
+}
+
+# FF AFTER THE ECO
+if {[info exists ::env(ECO_REPORT)]} {
+  define_corners FF
+  foreach lib [concat $libs(FF) [list $slice_dir/dcmp_slice_FF.lib]] {
+    read_liberty -corner FF $lib
+  }
+  read_db $build_dir/eco.odb
+  read_spef -corner FF $build_dir/eco.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/dcmp_func.sdc
+  set scene [sta::find_scene FF]
+  set channel [open $build_dir/reports/eco.rpt a]
+  puts $channel [format "%-14s %s  setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" eco FF \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  close $channel
+  tee -file $build_dir/reports/eco.rpt -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
   exit
 }
 
@@ -285,6 +307,12 @@ dict for {name value} $held_inputs {
 }
 report_corners $report "slew repaired"
 
+# SETUP
+# Paths that the routed parasitics show short of the period are repaired with 5 ps in hand for the ECO's own
+# routing, before hold is judged.
+repair_timing -setup -setup_margin 5 -verbose
+report_corners $report "setup repaired"
+
 # HOLD BUFFERS
 # Every endpoint below the margin at SS or at FF gets a delay cell of its own in front of it, chosen from the
 # cell's delay at FF with a short wire, where the endpoint has the cell's SS delay and 20 ps more of setup slack.
@@ -466,10 +494,9 @@ write_db $build_dir/eco.odb
 # TIMING AFTER THE ECO
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco.spef
-}
+read_spef -corner SS $build_dir/eco.spef
 report_corners $report "eco"
 tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1}
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
+exec env ECO_REPORT=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr

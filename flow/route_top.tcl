@@ -185,7 +185,10 @@ foreach property $default_vias {
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M6-M7
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+# The fourth build reached one violation in the router's 7th iteration and then spent over an hour of later
+# iterations on it, the last ones on one thread, so the router stops after its 12th and the ECO's router, which
+# checks the whole block again, takes what is left.
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 12
 set violations [detailed_route_num_drvs]
 set channel [open $report a]
 puts $channel "detailed route: $violations violations"

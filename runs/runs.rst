@@ -150,6 +150,54 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - -
      - -
      - scratch run from the same placement; registers 497.3 to 619.2 ps, slice pins 367 ps
+   * - Top, third build, clock tree with end buffers at the slice pins and ungated registers padded (scratch)
+     - +6.0
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - scratch run from the same placement, SS alone; registers 590 to 680 ps late arrival, slice pins 364.5 ps, ``runs/top_fourth_build.rst``
+   * - Top, third build, global route of the tree of commit 251cb99 (scratch, three rounds)
+     - -
+     - -
+     - -
+     - 77,615
+     - -
+     - -
+     - scratch run; 48,353 of it over the lower slice row beside the stream window, ``runs/top_fourth_build.rst``
+   * - Top, fourth build, placement
+     - +86.8
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``make views-top``, scripts of commit 4efa860, ``runs/top_fourth_build.rst``
+   * - Top, fourth build, clock tree
+     - +7.1
+     - 0
+     - -3.1
+     - -
+     - -
+     - -
+     - same run; registers 561.3 to 625.3 ps (mean 579.9), slice pins 326.5 ps (574.3 ps flat), 2,620 hold buffers
+   * - Top, fourth build, global route, after repair
+     - +16.6
+     - 0
+     - 0.0
+     - 0
+     - -
+     - -
+     - same run; -75.0 ps setup and -80.4 ps FF hold before the repair
+   * - Top, fourth build, detailed route, extracted (both corners in one session)
+     - +19.9
+     - 0
+     - -17.8
+     - 0
+     - 1
+     - 112,336, 84%
+     - same tree, route stage with the router capped at 12 iterations (this commit); the uncapped run was stopped at iteration 60 with 1 violation
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 

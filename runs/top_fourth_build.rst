@@ -1,0 +1,67 @@
+Fourth top build: the south strip held for the stream port
+==========================================================
+
+The third build (``runs/top_third_build.rst``) met the period after placement but had no routed database: its clock tree left lane 23's registers early and the slice pins late, and its global route did not converge. This build is ``make views-top`` at 8 threads from the same slice, with the changes below to the clock tree, the floorplan and the ECO.
+
+Clock tree
+----------
+
+The third build's last tree, made again from its placement in a scratch folder, showed two causes:
+
+- Ten registers of lane 23 (its pointers and head valid) hang directly on a branch that also drives clock gates. The branch's delay stops when its latest unit reaches the target, so the gates' registers were on time and the ungated ones 90 ps early (529 to 533 ps late arrival, against 598 to 658 ps for the rest). A branch's ungated registers now form a group of their own for the delay padding.
+- Each slice pin got its own BUFx4 chain, three buffers at the far end of the half column's wire, which took the pins 20 ps past their target, with 132 ps of slew at SS on the pin. The pair buffer of each two columns now drives an end buffer (BUFx16f) beside each of its four pins, and the slices' delay goes ahead of the whole slice trunk in BUFx12s, since the eight pins lie within 2 ps of each other.
+
+From the third build's placement, in a scratch folder (late arrivals at SS, SS corner alone)::
+
+    before:  registers 529 to 658 ps, slice pins 389.8 ps late arrival, 132.1 ps slew, setup -20.2 ps
+    after:   registers 590 to 680 ps, slice pins 364.5 ps late arrival,  17.6 ps slew, setup +6.0 ps, TNS 0
+
+Stream port region
+------------------
+
+The route stage on that tree did not converge in global routing. A scratch global route of three rounds ended at 77,615 overflow, 48,353 of it horizontal over the lower slice row at x 140 to 220 um, where no horizontal layer is free, and most of the rest in the south strip at the same place. The strip is 4.32 um high. Along it, west of the stream window, stood 129 beat buffer entries (x 44 to 126 um) and the port registers' input multiplexers, with repair buffers on their long nets: 340 um2 of cells in a strip that was meant for the stream port alone. A beat buffer entry is written from the port registers and read in the spine, so its wires are equally long anywhere in between, and the inclusive region over the window held the port's own cells but nothing else.
+
+Three ways of closing the rest of the strip failed:
+
+- Placement blockages over the strip beside the window. The global placer counts every blockage as fixed area of the window's region (1,536 um2 in a region of 532 um2), even with a gap of 1 um, and then diverged (GPL-0305).
+- Rows cut out of the strip beside the window. The global placer still put 524 cells there, and legalization failed on 156 of them (DPL-0036).
+- An inclusive region over the whole strip. The port's named cells stayed at the window, but 217 other cells were still placed in the strip west of it, among them the input multiplexers, 180 um from their registers.
+
+The floorplan now puts an exclusive region over the whole south strip, which keeps every other cell out, with the stream pins in their window. Its members are the port's 263 cells by name and the 587 cells that feed only them, three levels deep, which takes in the input multiplexers::
+
+    [INFO FLW-0041] stream port region: 263 cells by name, 587 that feed only them
+    [INFO FLW-0033] the stream port's 850 cells lie in the south strip
+
+The beat buffer's 1,045 entries are all in the spine (x 207 to 315 um, 10th to 90th percentile), and the port registers at the window (x 208 to 313 um). The placer draws some of the port's cells up to 40 um west of the window, so the stray check of the place stage now holds them to the strip and no longer to the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS after placement (ps)
+     - Global route overflow
+   * - Third build, inclusive region over the window
+     - +9.7
+     - 77,615 after three rounds (scratch), not converged
+   * - Fourth build, exclusive region over the strip
+     - +86.8
+     - 0, after 17 extra rounds
+
+Route
+-----
+
+The route stage met the period at global route once its repair had run (-75.0 ps before it, from slew on long nets; +16.6 ps after, hold 0.0 ps at FF), with 0 overflow after 17 extra rounds. The detailed router reached one violation in its 7th iteration. With no cap it went on to its 60th iteration without clearing it, the last iterations on a single thread for over 13 minutes each, and that run was stopped after 2 hours 20 minutes of detailed routing (its log is kept as ``reports/route_uncapped.log``). The route stage now stops the router after its 12th iteration and leaves what is left to the ECO, whose router checks the whole block again. The same run with the cap, from the same tree::
+
+    detailed route: 1 violations
+    detailed route SS  setup WNS    19.9 TNS       0.0  hold WNS   -28.7 TNS    -133.1 ps
+    detailed route FF  setup WNS   150.8 TNS       0.0  hold WNS   -17.8 TNS    -778.4 ps
+
+These figures come from a session with both corners loaded. The ECO judges hold with each corner alone, as sign-off does.
+
+What failed or went unchecked
+-----------------------------
+
+- The first run of the route stage, without the cap, was stopped, so it wrote no database.
+- The one router violation was not looked at; its report is written only at the end of the route stage.
+- The route stage's guides still put 115 trunk nets off M6 and M7 and 7 leaf nets off M2 to M4; the top has no clock-routing stage.
+- The ECO with its new setup repair and its FF report in a session of its own, the final stage and sign-off had not run when this record was written.

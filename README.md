@@ -5,18 +5,18 @@ Shaanxi-DCMP is the layout bitmap decompressor of a multi-beam blanker data chip
 
 ![Top layout](runs/top_layout.png)
 
-The picture shows the third top build after its clock tree, with the stream pins and port registers in their window at the middle of the south edge, the beat buffer and distributor in the spine, and the gatherer mostly in the spine and the north strip.
+The picture shows the third top build after its clock tree, with the stream pins and port registers in their window at the middle of the south edge, the beat buffer and distributor in the spine, and the gatherer mostly in the spine and the north strip. It is not yet redrawn for the fourth build.
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), what the chip must provide around it in [doc/integration.rst](doc/integration.rst), and the review findings with the test or run covering each in [doc/design_review.rst](doc/design_review.rst). Every run that decided something has a record in [runs/](runs/), and [runs/runs.rst](runs/runs.rst) holds the table of physical runs.
 
 Status
 ------
 
-The slice is signed off. The top is not: its last whole sign-off run failed, and the causes it showed led to a change of the stream port's RTL and to a third top build, which is not yet routed.
+The slice is signed off. The top is not: its last whole sign-off run failed on its first build, and the causes it showed led to a change of the stream port's RTL and to a third and a fourth top build. The fourth build is routed; its ECO, final stage and sign-off had not run when these figures were written.
 
 - The slice was signed off again after the locked limits gained a die-area goal: `SIGNOFF PASS`, 28 checks, with `--record`, on the routed slice of commit 922085e's scripts, with the sources of commit a081ab2 ([runs/slice_signoff.rst](runs/slice_signoff.rst)).
 - The stream port now keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The change was reviewed on its own (R16 to R18 in the review table), and the bench has new checks for it.
-- The top's recorded sign-off is still that of its first build ([runs/top_signoff.rst](runs/top_signoff.rst)), on the old stream port. The third build, with the new stream port and the top script changes of this work, reached the clock tree in several forms but no routed database; [runs/top_third_build.rst](runs/top_third_build.rst) records each stage it reached and what failed.
+- The top's recorded sign-off is still that of its first build ([runs/top_signoff.rst](runs/top_signoff.rst)), on the old stream port. The third build reached the clock tree in several forms but no routed database ([runs/top_third_build.rst](runs/top_third_build.rst)). The fourth build holds the stream port's cells and the logic that feeds them in an exclusive region over the whole south strip, pads the clock tree's ungated registers and slice pins as groups of their own, and caps the route stage's router at 12 iterations; it met the period after placement (+86.8 ps) and after global route and repair (+16.6 ps), with 0 overflow, and its detailed route ended with 1 router violation ([runs/top_fourth_build.rst](runs/top_fourth_build.rst), scripts of commit 4efa860 and the route cap of this commit).
 - Figures without a named run come from the runs named in the last column. `make ci` (through `.ci/run`) passed on a clean clone of commit d35b1af in 11 minutes 3 seconds, with an empty HOME and no other variables than PATH; its function run there caught 28 of 30 mutants.
 
 | Target | Limit | Measured | Run |
@@ -39,7 +39,7 @@ The slice is signed off. The top is not: its last whole sign-off run failed, and
 | Top outline | die at most 135,200 um2 (goal), about 2:1 | 490.752 x 275.400 um (135,153 um2), aspect 1.78, held by `flow/floorplan_top.tcl` since RTL freeze | third build's floorplan report |
 | Top whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on the first build: slack (setup -38.3 ps, hold -32.6 ps at FF), clocks (port skew 106 ps), electrical (143 slew pins, 31 unbuffered ports), IR (2.80%), DRC (800 V8 markers) | `signoff run signoff/dcmp.toml --record`, [runs/top_signoff.rst](runs/top_signoff.rst) |
 | Top IR drop | at most 2% | 2.21% VDD, 2.80% VSS on the first build; 1.31% and 1.34% for the slices' share on the new grid in a scratch analysis of its power-grid database | [runs/top_third_build.rst](runs/top_third_build.rst) |
-| Top setup after placement and after the tree, third build | WNS about 0 | +9.7 ps, TNS 0 after placement with the 123 um stream window and the read select kept apart (-40.5 ps without it); after the tree -236.6 ps on lane 23's registers left on a copy of the root buffer (-17.9 ps with the 58 um window) | `make views-top`, [runs/top_third_build.rst](runs/top_third_build.rst) |
+| Top setup after placement, the tree and global route, fourth build | WNS about 0 | +86.8 ps after placement, +7.1 ps (hold -3.1 ps) after the tree, +16.6 ps (hold 0.0 ps at FF) after global route and repair, 0 overflow; the third build's placement gave +9.7 ps and its global route did not converge | `make views-top`, [runs/top_fourth_build.rst](runs/top_fourth_build.rst) |
 | Top power, workload at TT | none | 257.1 mW (slices at 31.4 mW each), first build | top whole sign-off run |
 | Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | slice: 244 trunk and 10 leaf shapes off on the routed slice; 0 and 0 on the database of the slice's clock-routing stage, whose route did not finish clean; top: 3,404 and 103 on the first build | `make checks` (`check-rules`), [runs/clock_layers.rst](runs/clock_layers.rst) |
 | Padding of cells with 5 or more signal pins | none closer | 0 at both levels (10,661 padded cells at the top), first build | `make checks`, `signoff` placement |
@@ -67,8 +67,8 @@ Closed:
 
 Open:
 
-- The top is not signed off, and the third build has no routed database. Its placement meets the period (+9.7 ps) once synthesis keeps the pixel FIFO's read select apart from `pix_ready`'s select at the head, but its clock tree left ten registers of lane 23 on a copy of the root buffer at 255 ps (setup -236.6 ps), which the tree's delay padding did not see. Seeking the padding's branches from the clock port brought the registers to 497 to 619 ps and setup to -20.2 ps in a scratch tree; lane 23 is still early and the slice pins 20 ps late ([runs/top_third_build.rst](runs/top_third_build.rst)). Registers between two distant places (the pixel FIFO entries, some beat buffer entries) float in placement, and only the stream port's are held.
-- The top's first-build failures stand in `signoff/pending` until a routed third build is signed off: slack, clock port skew and slew, electrical, IR and DRC. Their causes have fixes in the scripts (stream port, grid, port buffers, slew limit, ECO), not yet shown by a sign-off run.
+- The top is not signed off. The fourth build is routed with 1 router violation left for the ECO's router; the ECO, final stage, views and sign-off had not run when these figures were written ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)). The route stage's router first ran without a cap and spent over an hour of later iterations on that one violation, the last ones on a single thread. Registers between two distant places (the pixel FIFO entries) still float in placement.
+- The top's first-build failures stand in `signoff/pending` until a later build is signed off: slack, clock port skew and slew, electrical, IR and DRC. Their causes have fixes in the scripts (stream port, grid, port buffers, slew limit, ECO), not yet shown by a sign-off run.
 - Clock trunks leave their layers at both levels. The slice's clock-routing stage meets the rule on its own database, but the route after it stopped at 13 markers, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)).
 - The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
 - After a long pixel stall, lanes 1 and 2 of each slice miss 2 to 4 cycles of output while their row refills (the interface note states the exception), which is short of one pixel a cycle.
@@ -81,7 +81,7 @@ Tools
 
 The sign-off is the installed `signoff` command, which the project needs and does not contain. Only its verdict `SIGNOFF PASS` counts as signed off. Its configurations are `signoff/dcmp.toml` (top) and `signoff/dcmp_slice.toml` (slice), with the locked limits in `signoff/*.limits.toml`, and the checks that are not yet passing are listed in `signoff/pending` with their figures.
 
-Besides `signoff`, the build uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 and GNU make, all as installed on the build machine. `.ci/run` installs make, Python, Verilator and Icarus Verilog from Debian's packages where they are missing, points `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` at their installed places when the shell does not set them, and stops if an EDA tool is absent.
+Besides `signoff`, the build uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, SymbiYosys with Yices for the mutant proofs, GNU patch, KLayout with its Python module, Python 3 and GNU make, all as installed on the build machine. `.ci/run` installs make, Python, Verilator and Icarus Verilog from Debian's packages where they are missing, points `FLOW_HOME`, `PDK_ROOT` and `PYTHON_EXE` at their installed places when the shell does not set them, and stops if an EDA tool is absent.
 
 Building and testing
 --------------------
@@ -90,7 +90,7 @@ The test command is:
 
     make ci
 
-It runs, side by side and each to its end: the reference model's check of the committed cases (`model-check`), `signoff run` on the top with the checks `lock`, `design`, `bench`, `coverage` and `mutants` (`function`), the slice flow through global placement with `signoff run --early` on it (`early-slice`), the floorplan and scan check on the placed slice (`check-floorplan`), `signoff run --early` on the top's synthesized netlist (`early-top`), and the four-state reset simulation (`sim-four-state`).
+It runs, side by side and each to its end: the reference model's check of the committed cases (`model-check`), `signoff run` on the top with the checks `lock`, `design`, `bench`, `coverage` and `mutants` (`function`), the slice flow through global placement with `signoff run --early` on it (`early-slice`), the floorplan and scan check on the placed slice (`check-floorplan`), `signoff run --early` on the top's synthesized netlist (`early-top`), the four-state reset simulation (`sim-four-state`), and the mutant proofs with their self-test (`prove-mutants`, `prove-mutants-self-test`).
 
 Other targets:
 
