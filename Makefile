@@ -108,10 +108,14 @@ $(foreach level,slice top,$(eval $(call physical,$(level),pdn,floorplan.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),global_place,pdn.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),place,global_place.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),cts,place.odb)))
-$(foreach level,slice top,$(eval $(call physical,$(level),route,cts.odb)))
-# The slice's clock-routing stage is tried on its own for now; the route stage does not yet read its database
-# (runs/clock_layers.rst).
+# The slice's route stage reads the clock tree's database. With ROUTE_FROM=clock_route it reads the database of
+# the clock-routing stage instead, whose clock nets arrive routed on their own layers. That route is not yet the
+# build's (runs/clock_layers.rst).
+ROUTE_FROM := cts
+export ROUTE_FROM
 $(eval $(call physical,slice,clock_route,cts.odb))
+$(eval $(call physical,slice,route,$(ROUTE_FROM).odb))
+$(eval $(call physical,top,route,cts.odb))
 # The top takes a slew and hold ECO on its routed database, and its final stage merges the slice GDS.
 $(eval $(call physical,top,eco,route.odb))
 $(eval $(call physical,top,final,eco.odb,build/slice/final.gds))

@@ -364,16 +364,13 @@ proc fix_wire {net} {
   $net setWireType ROUTED
 }
 
-# OFF-LAYER SHAPES
-# Segments and via metal of a net off its layers that lie beyond the rule's reach of every pin of the net.
-proc off_layer_shapes {net layers reach} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
-      [expr {[$box yMax] + $reach}]]
-  }
+# WIRE SHAPES
+# Segments and via metal of a net's wire, as {layer left bottom right top}.
+proc wire_shapes {net} {
   set shapes {}
+  if {[$net getWire] eq "NULL"} {
+    return $shapes
+  }
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
   set previous ""
@@ -403,8 +400,20 @@ proc off_layer_shapes {net layers reach} {
       set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
     }
   }
+  return $shapes
+}
+
+# OFF-LAYER SHAPES
+# Segments and via metal of a net off its layers that lie beyond the rule's reach of every pin of the net.
+proc off_layer_shapes {net layers reach} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
+      [expr {[$box yMax] + $reach}]]
+  }
   set off {}
-  foreach shape $shapes {
+  foreach shape [wire_shapes $net] {
     lassign $shape layer left bottom right top
     if {$layer in $layers} continue
     set near 0
@@ -420,6 +429,125 @@ proc off_layer_shapes {net layers reach} {
     }
   }
   return $off
+}
+
+# SIGNAL PIN ACCESS
+# The clock wires go on FIXED, and the route stage can reach a signal pin whose access points all lie under
+# them only through a short. The pins pass writes the router's preferred access point of every pin on M1, and
+# while clock nets are routed each signal point is kept free on M2: the via's landing with one M3 pitch of
+# track on either side, or the landing alone where the longer box would come within end-of-line spacing of a
+# clock pin's landing or a trunk wire. A point that not even the landing leaves clear is left open.
+# An access point is stored as an offset from the instance's lower left corner, already in the instance's
+# orientation.
+proc access_point {inst ap} {
+  lassign [$ap getPoint] u v
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] + $u}] [expr {[$box yMin] + $v}]]
+}
+
+proc read_access {file} {
+  set access [dict create signal {} clock {}]
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 3} {
+      lassign $line kind x y
+      dict lappend access $kind [list $x $y]
+    }
+  }
+  close $channel
+  return $access
+}
+
+# The M2 enclosure of the kit's VIA12, 0.028 by 0.018 um.
+proc landing {point} {
+  lassign $point x y
+  set half_x [ord::microns_to_dbu 0.014]
+  set half_y [ord::microns_to_dbu 0.009]
+  return [list [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]]
+}
+
+proc add_to_rows {rows_name box row_height} {
+  upvar $rows_name rows
+  lassign $box - bottom - top
+  for {set row [expr {$bottom / $row_height}]} {$row <= $top / $row_height} {incr row} {
+    dict lappend rows $row $box
+  }
+}
+
+proc clear_in_rows {rows box row_height clear_x clear_y} {
+  lassign $box left bottom right top
+  set left [expr {$left - $clear_x}]
+  set right [expr {$right + $clear_x}]
+  set bottom [expr {$bottom - $clear_y}]
+  set top [expr {$top + $clear_y}]
+  for {set row [expr {$bottom / $row_height}]} {$row <= $top / $row_height} {incr row} {
+    if {![dict exists $rows $row]} continue
+    foreach other [dict get $rows $row] {
+      lassign $other other_left other_bottom other_right other_top
+      if {$left < $other_right && $right > $other_left && $bottom < $other_top && $top > $other_bottom} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc access_reservations {access trunks row_height} {
+  set track [ord::microns_to_dbu 0.036]
+  set clear_x [ord::microns_to_dbu 0.036]
+  set clear_y [ord::microns_to_dbu 0.017]
+  set taken {}
+  foreach point [dict get $access clock] {
+    add_to_rows taken [landing $point] $row_height
+  }
+  foreach net $trunks {
+    foreach shape [wire_shapes $net] {
+      if {[lindex $shape 0] eq "M2"} {
+        add_to_rows taken [lrange $shape 1 4] $row_height
+      }
+    }
+  }
+
+  set boxes {}
+  set landings 0
+  set left_open 0
+  foreach point [dict get $access signal] {
+    set short [landing $point]
+    lassign $short left bottom right top
+    set long [list [expr {$left - $track}] $bottom [expr {$right + $track}] $top]
+    if {[clear_in_rows $taken $long $row_height $clear_x $clear_y]} {
+      lappend boxes $long
+    } elseif {[clear_in_rows $taken $short $row_height $clear_x $clear_y]} {
+      lappend boxes $short
+      incr landings
+    } else {
+      incr left_open
+    }
+  }
+  return [list $boxes $landings $left_open]
+}
+
+# Whether a net's M2 wire lies across a signal pin's landing.
+proc covers_access {net signal_rows row_height} {
+  foreach shape [wire_shapes $net] {
+    if {[lindex $shape 0] eq "M2" && ![clear_in_rows $signal_rows [lrange $shape 1 4] $row_height 0 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc reserve_access {block access trunks} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  lassign [access_reservations $access $trunks $row_height] boxes landings left_open
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set obstructions {}
+  foreach box $boxes {
+    lappend obstructions [odb::dbObstruction_create $block $m2 {*}$box]
+  }
+  utl::info FLW 61 "[llength [dict get $access signal]] signal access points: [expr {[llength $boxes] - $landings}]\
+    kept free with their track, $landings as the landing alone, $left_open left open"
+  return $obstructions
 }
 
 # ROUND NETS
@@ -449,25 +577,67 @@ proc clear_nets {nets margin} {
   return $chosen
 }
 
+if {$pass eq "space"} {
+  # SPACING PASS
+  read_db $build_dir/cts.odb
+  set block [ord::get_db_block]
+  set trunks [nets_of_kind [clock_nets $block] trunk]
+  lassign [space_clock_cells $block $trunks [ord::microns_to_dbu 0.3]] cells moved stuck
+  utl::info FLW 58 "$cells clock cells, $moved moved apart, $stuck without a free site in reach"
+  check_placement -verbose -report_file_name $build_dir/reports/clock_check_placement.rpt
+  write_db $build_dir/clock_spaced.odb
+  exit
+}
+
+if {$pass eq "pins"} {
+  # PINS PASS
+  # The router's own access points, found with fill in place as the route stage will have it.
+  read_db $build_dir/clock_spaced.odb
+  set block [ord::get_db_block]
+  set kinds [clock_nets $block]
+  filler_placement $fill_cells
+  set_routing_layers -signal M2-M6 -clock M2-M6
+  pin_access
+  set channel [open $build_dir/clock_access.txt w]
+  set counts [dict create signal 0 clock 0]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set kind [expr {[dict exists $kinds $net] ? "clock" : "signal"}]
+      foreach ap [$iterm getPrefAccessPoints] {
+        if {[[$ap getLayer] getName] ne "M1"} continue
+        puts $channel "$kind [access_point $inst $ap]"
+        dict incr counts $kind
+      }
+    }
+  }
+  close $channel
+  utl::info FLW 60 "pins pass: [dict get $counts signal] signal and [dict get $counts clock] clock access points on M1"
+  exit
+}
+
 if {$pass eq "trunk"} {
   # TRUNK ROUNDS
-  # The first round routes every trunk net. A net left with shapes off M5 and M6 out of reach of its pins, or
-  # in a marker against another net, is torn up and routed again in a later round, with windows at the pins of
-  # that round's nets only and the wires of the others FIXED. A marker against the obstructions alone is left
-  # as it is, since it goes with them.
+  # The first round routes every trunk net. A net left with shapes off M5 and M6 out of reach of its pins, in
+  # a marker against another net, or with M2 across a signal pin's access point, is torn up and routed again in
+  # a later round, with windows at the pins of that round's nets only and the wires of the others FIXED. A
+  # marker against the obstructions alone is left as it is, since it goes with them.
   set round $::env(CLOCK_ROUND)
   set last [expr {$round == $::env(CLOCK_ROUNDS)}]
-  read_db $build_dir/[expr {$round == 1 ? "cts.odb" : "clock_trunk.odb"}]
+  read_db $build_dir/[expr {$round == 1 ? "clock_spaced.odb" : "clock_trunk.odb"}]
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set kinds [clock_nets $block]
   set trunks [nets_of_kind $kinds trunk]
-
-  if {$round == 1} {
-    lassign [space_clock_cells $block $trunks [ord::microns_to_dbu 0.3]] cells moved stuck
-    utl::info FLW 58 "$cells clock cells, $moved moved apart, $stuck without a free site in reach"
-    check_placement -verbose -report_file_name $build_dir/reports/clock_check_placement.rpt
+  set access [read_access $build_dir/clock_access.txt]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set signal_rows {}
+  foreach point [dict get $access signal] {
+    add_to_rows signal_rows [landing $point] $row_height
   }
+
   set waiting {}
   foreach net $trunks {
     if {[$net getWire] eq "NULL"} {
@@ -487,6 +657,7 @@ if {$pass eq "trunk"} {
       lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$rectangle]
     }
   }
+  lappend obstructions {*}[reserve_access $block $access $trunks]
 
   # The obstructions count as wide metal, 0.072 um from M4 wires, so some window edges keep markers that no
   # iteration clears. The router therefore stops after six iterations.
@@ -513,17 +684,21 @@ if {$pass eq "trunk"} {
   close $channel
   set torn 0
   set off_count 0
+  set covering 0
   foreach net $routed {
     set off [llength [off_layer_shapes $net {M5 M6} [ord::microns_to_dbu 0.5]]]
     incr off_count $off
-    if {!$last && ($off || [dict exists $marked [$net getName]])} {
+    set covers [covers_access $net $signal_rows $row_height]
+    incr covering $covers
+    if {!$last && ($off || $covers || [dict exists $marked [$net getName]])} {
       odb::dbWire_destroy [$net getWire]
       incr torn
     }
   }
   set still [expr {[llength $waiting] - [llength $routed] + $torn}]
   utl::info FLW 51 "trunk round $round: [llength $routed] nets routed, $off_count shapes off M5 and M6,\
-    $markers markers ($real not against obstructions), $torn nets torn up, $still waiting"
+    $covering nets across signal access points, $markers markers ($real not against obstructions), $torn nets\
+    torn up, $still waiting"
 
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
@@ -564,6 +739,7 @@ if {$pass eq "leaf"} {
     lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$die xMin] \
       [$die yMin] [$die xMax] [$die yMax]]
   }
+  lappend obstructions {*}[reserve_access $block [read_access $build_dir/clock_access.txt] $trunks]
   set_routing_layers -signal M2-M6 -clock M2-M6
   detailed_route -output_drc $build_dir/reports/clock_leaf_drc.rpt -verbose 1
   utl::info FLW 54 "leaf pass: [detailed_route_num_drvs] violations"
@@ -591,23 +767,26 @@ proc run_pass {pass log threads} {
   if {[catch {exec openroad -exit -no_init -threads $threads flow/clock_route_slice.tcl >& $log}]} {
     utl::error FLW 56 "the clock $pass pass failed, see $log"
   }
-  set summary [regsub {^\[INFO FLW-005[14]\] } [exec grep -h "FLW-005\[14\]" $log] ""]
+  set summary [regsub {^\[INFO FLW-00(5[148]|60)\] } [exec grep -h -E "FLW-00(5\[148\]|60)" $log] ""]
   utl::info FLW 57 $summary
   return $summary
 }
 
 set summaries {}
+lappend summaries [run_pass space $build_dir/reports/clock_space.log $threads]
+lappend summaries [run_pass pins $build_dir/reports/clock_pins.log $threads]
 set ::env(CLOCK_ROUNDS) 4
 for {set round 1} {$round <= $::env(CLOCK_ROUNDS)} {incr round} {
   set ::env(CLOCK_ROUND) $round
-  lappend summaries [run_pass trunk $build_dir/reports/clock_trunk_$round.log $threads]
-  if {[string match "* 0 waiting" [lindex $summaries end]]} break
+  set trunk_summary [run_pass trunk $build_dir/reports/clock_trunk_$round.log $threads]
+  lappend summaries $trunk_summary
+  if {[string match "* 0 waiting" $trunk_summary]} break
 }
-lappend summaries [run_pass leaf $build_dir/reports/clock_leaf.log $threads]
+set leaf_summary [run_pass leaf $build_dir/reports/clock_leaf.log $threads]
+lappend summaries $leaf_summary
 
 # The clock wires go on FIXED, and no later router can mend a marker between two of them.
-if {![string match "*(0 not against obstructions)*" [lindex $summaries end-1]]
-    || [lindex $summaries end] ne "leaf pass: 0 violations"} {
+if {![string match "*(0 not against obstructions)*" $trunk_summary] || $leaf_summary ne "leaf pass: 0 violations"} {
   utl::error FLW 59 "the clock wires end with markers: [join $summaries {; }]"
 }
 unset ::env(CLOCK_PASS)

@@ -8,7 +8,8 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/cts.odb
+set source [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "cts"}]
+read_db $build_dir/$source.odb
 set block [ord::get_db_block]
 
 # CONSTRAINTS
@@ -40,8 +41,69 @@ proc report_corners {report stage} {
 set report $build_dir/reports/route.rpt
 file delete $report
 
+# CLOCK WIRES
+# From the clock-routing stage the clock nets arrive routed, as the only nets with wires, and both routers
+# route around them. A clock cell that moved or changed size would make the incremental global router tear up
+# the wires of its nets, so the cells on clock nets are fixed in place until the repair is done, and the flops
+# are kept from resizing by a bar on every flop cell for that time. The resizer skips clock nets itself. Setting
+# the flops untouchable instead stops the hold repair, which cannot then put a buffer in front of a flop's SI
+# pin (RSZ-3009).
+proc wire_count {nets} {
+  set counts {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      dict incr counts unrouted
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
+        set layer [[$decoder getLayer] getName]
+        set previous ""
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne "" && $point ne $previous} {
+          dict incr counts $layer
+        }
+        set previous $point
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        dict incr counts via
+      }
+    }
+  }
+  return [lsort -stride 2 -index 0 $counts]
+}
+
+set clock_wires {}
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  lappend clock_wires $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isFixed]} {
+      dict set clock_cells $inst 1
+    }
+  }
+}
+set clock_cells [dict keys $clock_cells]
+set clock_wires_before [wire_count $clock_wires]
+foreach inst $clock_cells {
+  $inst setPlacementStatus FIRM
+}
+set flop_cells [get_lib_cells {*/DFF* */SDF*}]
+if {[llength $clock_wires]} {
+  set_dont_use $flop_cells
+}
+set channel [open $report a]
+puts $channel "clock nets routed: [llength $clock_wires], cells fixed for the repair: [llength $clock_cells]"
+close $channel
+
 # GLOBAL ROUTE
-# Signals use M2 to M6. Trunk nets, which the global router tells from leaf nets, stay on M5 and M6.
+# Signals use M2 to M6. A trunk net without wires, which the global router tells from leaf nets, would stay on
+# M5 and M6.
 set_routing_layers -signal M2-M6 -clock M5-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 tee -file $build_dir/reports/global_route.rpt "global_route -congestion_iterations 50 -verbose \
@@ -78,9 +140,20 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 6 -verbose
 set_dont_use $delay_cells
 global_route -start_incremental
-detailed_placement
+
+# Plain legalization turns every mirrored cell back to its row's orientation (9,448 cells on the clock-routing
+# stage's database), and their pins would no longer stand where that stage kept their access free. Below routed
+# clock nets only the new cells are placed.
+detailed_placement {*}[expr {[llength $clock_wires] ? "-incremental" : ""}]
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 check_placement -verbose -report_file_name $build_dir/reports/route_check_placement.rpt
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
+if {[llength $clock_wires]} {
+  unset_dont_use $flop_cells
+  set_dont_use $dont_use
+}
 estimate_parasitics -global_routing
 report_corners $report "repaired"
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1}
@@ -154,8 +227,11 @@ check_placement -verbose -report_file_name $build_dir/reports/fill_check_placeme
 detailed_route -output_drc $build_dir/reports/route_drc.rpt \
   -verbose 1
 set violations [detailed_route_num_drvs]
+set clock_wires_after [wire_count $clock_wires]
 set channel [open $report a]
 puts $channel "detailed route: $violations violations"
+puts $channel "clock wires before global routing: $clock_wires_before"
+puts $channel "clock wires after detailed routing: $clock_wires_after"
 close $channel
 write_db $build_dir/route.odb
 
@@ -173,3 +249,7 @@ tee -file $report -append -quiet {report_checks -path_delay max -group_path_coun
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -width 900 $build_dir/reports/route.png
+
+if {$clock_wires_after ne $clock_wires_before} {
+  utl::error FLW 41 "the routers changed clock wires, see $report"
+}

@@ -3,7 +3,7 @@ Clock layers in the slice: trunks on M5 and M6
 
 The slice's yield rule puts every clock net above the last buffer level (trunk nets, 160 in the slice) on M5 and M6 and every leaf net (375) on M2 to M4. ``scripts/check_rules.tcl`` counts the wire shapes of each clock net that lie off its layers. A shape off its layers still passes as pin access when the whole shape, a segment widened by half the layer's width on each side and at each end or the metal of a via, lies inside the bounding box of a pin of the same net grown by 0.5 um on every side. A guide cell of a net that is not yet routed passes when it touches a pin of the net.
 
-On the routed database of ``make route-slice`` the rule failed with 244 trunk shapes on 78 nets and 10 leaf shapes on two nets. The clock nets can now be routed in a stage of their own, ``flow/clock_route_slice.tcl`` (``make clock-route-slice``), between the clock tree and the route stage, and a route stage that reads its database routes the signals around them. The stage's output meets both layer rules. A route stage after it stopped at 13 router markers that did not clear, so the rule is not yet shown on a routed database, and the slice's build still routes from the clock tree's database: the stage is in the Makefile on its own, and the route stage's changes that read its output (a count of the clock wires before and after, the clock cells held FIRM during repair) were not taken into ``flow/route_slice.tcl``.
+On the routed database of ``make route-slice`` the rule failed with 244 trunk shapes on 78 nets and 10 leaf shapes on two nets. The clock nets are now routed in a stage of their own, ``flow/clock_route_slice.tcl`` (``make clock-route-slice``), between the clock tree and the route stage, and the route stage reads its database and routes the signals around them. With the fix below, the route stage on its database ends with no markers and both rules hold on the routed slice. The slice's build still routes from the clock tree's database, because the timing of that route is worse than the build's and the new order of the clock-routing stage's passes has not been run as a whole. ``make route-slice ROUTE_FROM=clock_route`` routes from the clock-routing stage's database instead.
 
 Cause
 -----
@@ -17,24 +17,51 @@ The off-layer trunk shapes were M4 (147), M3 (47) and M2 (50), and 201 of the 24
 Method
 ------
 
-The stage runs three kinds of OpenROAD session, each started from the stage's own session with ``exec`` and handing its database on through a file. One session cannot do it, because a second ``detailed_route`` in a session keeps the design and obstructions of the first, and the database cannot be read again once nets have wires (DRT-0415).
+The stage runs four kinds of OpenROAD session, each started from the stage's own session with ``exec`` and handing its database on through a file. One session cannot do it, because a second ``detailed_route`` in a session keeps the design and obstructions of the first, and the database cannot be read again once nets have wires (DRT-0415).
 
-- Trunk rounds. The first round moves clock cells apart (below), opens a window at every trunk pin, blocks M2 to M4 everywhere else, and routes all trunk nets. A window is the pin's bounding box grown by 0.4 um, and two windows that would touch are cut back to a blocked strip of 0.03 um halfway between the pins, so a net can leave M5 only within reach of its own pins. Each later round first marks the wires already routed as FIXED, then routes only the nets that the round before tore up, with windows at their own pins alone. Nets whose pins lie within 2 um of each other's are routed in different rounds, and the last round takes whatever is left.
+- Spacing pass. Clock cells are moved apart (below) and the placement is written as ``clock_spaced.odb``.
+- Pins pass. With fill placed as the route stage will place it, ``pin_access`` finds the router's preferred access point of every pin, and the points on M1 are written to ``clock_access.txt``, signal and clock apart (93,214 signal and 5,520 clock points).
+- Trunk rounds. The first round opens a window at every trunk pin, blocks M2 to M4 everywhere else, and routes all trunk nets. A window is the pin's bounding box grown by 0.4 um, and two windows that would touch are cut back to a blocked strip of 0.03 um halfway between the pins, so a net can leave M5 only within reach of its own pins. Each later round first marks the wires already routed as FIXED, then routes only the nets that the round before tore up, with windows at their own pins alone. Nets whose pins lie within 2 um of each other's are routed in different rounds, and the last round takes whatever is left.
 - Leaf pass. The trunk wires are FIXED, the leaf nets are globally routed on M2 to M4, and M5 and M6 are blocked for the detailed router.
 - Route stage. The clock nets are the only nets with wires when it starts, with FIXED paths, so the global router routes around them and the detailed router never rips them up.
 
-A round tears up a net that is left with a shape off M5 and M6 beyond 0.5 um of its pins, or that is named in a marker against another net. Markers against the obstructions alone are accepted: the obstructions count as wide metal, which needs 0.072 um of spacing on M4, so a few window edges keep markers that no iteration clears, and they disappear with the obstructions. Each round therefore stops after six router iterations.
+In every trunk round and in the leaf pass, each signal access point is kept free on M2 by an obstruction: the M2 landing of the kit's VIA12 (0.028 by 0.018 um) with one M3 pitch (0.036 um) of its track on either side. Where that box would come within 0.036 um along the track, or 0.017 um across it, of a clock pin's landing or a trunk wire already routed, the landing alone is kept free, and where the landing too is that close, the point is left open (4 of 93,214 in the last run).
+
+A round tears up a net that is left with a shape off M5 and M6 beyond 0.5 um of its pins, that has M2 across a signal pin's landing, or that is named in a marker against another net. Markers against the obstructions alone are accepted: the obstructions count as wide metal, which needs 0.072 um of spacing on M4, so a few window edges keep markers that no iteration clears, and they disappear with the obstructions. Each round therefore stops after six router iterations.
 
 In the first round, most of the shapes left off M5 were jogs that a net took through another net's window: a V4 down, 0.12 um of M4 and a V4 up, in the window of a neighbouring tree buffer. Such a jog cannot be blocked per net, which is why the torn-up nets are routed again with only their own windows open.
 
-Clock cells are moved apart before the windows are made. Each cell with a trunk pin goes, where needed, to the nearest free site (within 60 sites and 6 rows) at which each of its trunk pins lies at least 0.3 um from the trunk pins of the cells already placed. A moved cell keeps one free site on each side and takes its new row's orientation, so the placement stays legal and the padding rule holds, and ``check_placement`` checks it. Without the move, the windows of tree buffers placed side by side were cut down too far to reach M5 without markers.
+Each cell with a trunk pin goes, where needed, to the nearest free site (within 60 sites and 6 rows) at which each of its trunk pins lies at least 0.3 um from the trunk pins of the cells already placed. A moved cell keeps one free site on each side and takes its new row's orientation, so the placement stays legal and the padding rule holds, and ``check_placement`` checks it. Without the move, the windows of tree buffers placed side by side were cut down too far to reach M5 without markers.
 
-The route stage reads ``clock_route.odb``. The incremental global router tears up the wires of any net whose pins move, so during the repair at global route every cell on a clock net is fixed in place and every flop cell is barred from use, which keeps the resizer from sizing flops. The resizer leaves clock nets alone by itself. Setting the flops untouchable instead stopped the hold repair at once, because it cannot put a buffer in front of an untouchable flop's SI pin (RSZ-3009). The stage counts the clock segments and vias by layer before global routing and after detailed routing, and stops with FLW-41 when they differ.
+The route stage reads ``clock_route.odb``. The incremental global router tears up the wires of any net whose pins move, so during the repair at global route every cell on a clock net is fixed in place and every flop cell is barred from use, which keeps the resizer from sizing flops. The resizer leaves clock nets alone by itself. Setting the flops untouchable instead stopped the hold repair at once, because it cannot put a buffer in front of an untouchable flop's SI pin (RSZ-3009). Legalization after the repair places the new cells only (``detailed_placement -incremental``), because a plain ``detailed_placement`` turns every mirrored cell back to its row's orientation (9,448 cells), which moves their pins away from the access points that the clock stage kept free. The stage counts the clock segments and vias by layer before global routing and after detailed routing, and stops with FLW-41 when they differ.
+
+Route stage markers
+-------------------
+
+The first route stage on ``clock_route.odb`` stopped at 13 markers that did not clear. To read them we ran the same stage up to detailed routing, wrote that database, and routed it again for six iterations with the marker report written at the end (31.9 min at 4 threads). Its figures up to that point are those of the stopped run (11,719 markers after the first iteration, 1,336 after the second). Of the 18 markers at the end, 12 were M2 shorts between a signal net and a leaf clock net, for example::
+
+    violation type: Short
+    	srcs: net:_08821_ net:clknet_1_0__leaf_u_code_tables.gen_limit\[9\].limit_clk
+    	bbox = (14.9170, 44.8920) - (14.9630, 44.9100) on Layer M2
+
+The others were three M3 spacing markers of signal nets to the rails, one of them on a net of the shorts, and three end-of-line markers between two signal nets, which later iterations clear.
+
+In each of the 12 shorts the signal's V1 lands on the M2 track of a FIXED leaf wire that runs across the pin. In the example the leaf wire runs 2.1 um along the track through the pin's preferred access point at (14.931, 44.901) um. For the NAND2 ``_35214_`` the preferred point lay under the leaf of one entry gate and the point that the router took under the leaf of the other. The leaf pass routes with no signal net present, so nothing keeps its M2 off signal pins, and once its wires are FIXED a pin whose access points are all covered can only be reached through a short. On the route stage's placement, 2,062 of 97,571 preferred signal access points had their landing on a clock M2 wire, and the router found another way for all but these 12. On the routed database after the fix none has (0 of 97,567).
+
+While looking at the places we found that the route stage's legalization after the repair had turned 9,448 cells back from their mirrored orientation (MY to R0, R180 to MX), so their pins moved after the clock wires were routed. Four of the 12 cells were among them, about the share of the whole design, so the flip did not make these shorts, but it would undo any care that the clock stage takes of signal pins. The route stage now legalizes the new cells only.
+
+The fix keeps the clock wires off the signal pins' access points while they are routed:
+
+- A pins pass finds the router's preferred access points before the first trunk round, on the spaced placement, and writes them to a file. The cell move therefore became a pass of its own ahead of it.
+- The trunk rounds and the leaf pass put an M2 obstruction on every signal point, the landing with one M3 pitch of track on either side (``Method`` above).
+- A trunk round tears up a net whose M2 crosses a signal landing, so that a later round routes it again with the obstructions.
+
+The access points are stored as offsets from the instance's lower left corner, already in the instance's orientation. Our first version mirrored them once more for mirrored cells, and the obstructions of those cells stood on the mirror image of their points. With it, two runs still stopped at 4 M2 shorts, listed in ``Trials that failed``.
 
 Run
 ---
 
-The stage was run by hand in a scratch build folder at 4 threads, from ``build/slice/cts.odb`` of the current build, and the route stage after it. The sessions were started one by one, with the round and the round count set by hand as the stage sets them. The first round came from an earlier revision of the script, which stopped after five router iterations and left the tear-up to a separate step with the same rule. Rounds 2 and 3 ran as rounds of three, so round 3 took all 15 remaining nets and tore up nothing. Its one net with a jog was torn up by the same separate step and routed in round 4, as the last of four rounds, which is the count that the stage now sets. The leaf pass is the script's own.
+The stage was run by hand in our own build folder at 4 threads, from ``build/slice/cts.odb`` of the current build, and the route stage after it. Trunk rounds 1 to 4 are those of the earlier revision of the script, without obstructions at signal points, whose final trunk database we kept. The pins pass ran on it (its placement is the spaced one), the nine trunk nets whose M2 crossed a signal landing were torn up by the stage's rule in a session of their own, and round 5 routed them as the last round. The leaf pass and the stage's report are the script's own. The spacing pass as a session of its own, and the stage as one ``make`` run, were not run.
 
 .. list-table::
    :header-rows: 1
@@ -64,68 +91,115 @@ The stage was run by hand in a scratch build folder at 4 threads, from ``build/s
      - 0
      - 0
      - 8.1
+   * - Pins pass
+     - none
+     - none
+     - none
+     - 1.0
+   * - Trunk round 5, the nine nets across signal landings
+     - 9
+     - 0
+     - 0
+     - 9.1
    * - Leaf pass
      - 375
      - 0 trunk and 0 leaf shapes
      - 0
-     - 9.2
+     - 8.0
 
 From the logs::
 
-    [INFO FLW-0058] 540 clock cells, 303 moved apart, 13 without a free site in reach
-    [INFO FLW-0051] trunk round 2: 8 nets routed, 0 shapes off M5 and M6, 0 markers (0 not against obstructions), 0 nets torn up, 15 waiting
-    [INFO FLW-0051] trunk round 4: 1 nets routed, 0 shapes off M5 and M6, 0 markers (0 not against obstructions), 0 nets torn up, 0 waiting
+    [INFO FLW-0060] pins pass: 93214 signal and 5520 clock access points on M1
+    [INFO FLW-0061] 93214 signal access points: 93183 kept free with their track, 27 as the landing alone, 4 left open
+    [INFO FLW-0051] trunk round 5: 9 nets routed, 0 shapes off M5 and M6, 0 nets across signal access points, 0 markers (0 not against obstructions), 0 nets torn up, 0 waiting
     [INFO FLW-0054] leaf pass: 0 violations
+
+A whole stage from ``cts.odb`` would take about an hour at 4 threads by these sessions, most of it router set-up, since every round needs 7 to 9 minutes even for a few nets.
 
 Results
 -------
 
-``scripts/check_rules.tcl`` on the stage's output, ``clock_route.odb``::
+``scripts/check_rules.tcl`` on the stage's output, ``clock_route.odb``, and on the route stage's ``route.odb`` after it, both with the same three lines::
 
     clock trunks (M5-M6)   ok    160 routed and 0 guided of 160 nets, 0 shapes off their layers
     clock leaves (M2-M4)   ok    375 routed and 0 guided of 375 nets, 0 shapes off their layers
     padding                ok    9098 padded cells, 0 pairs closer than their padding
 
-The route stage then ran on it at 4 threads. Its global route skipped the 535 clock nets (27,200 nets routed, against 27,735 in the build), and the repair at global route ran with the 4,986 cells on clock nets fixed in place. The reference is the build's routed database, ``route.odb`` with ``route.spef``, which we timed again with the route stage's own corner report, because that build's ``route.rpt`` had since been overwritten empty by a later trial. Its global-route figures are those of ``runs/slice_layout.rst``.
+The route stage ran at 4 threads as ``ROUTE_FROM=clock_route``. Its global route skipped the 535 clock nets, the repair at global route ran with the 4,986 cells on clock nets fixed in place, and the detailed router ended with no markers after its sixth iteration. The clock wires came out as they went in::
+
+    detailed route: 0 violations
+    clock wires before global routing: M2 5208 M3 5937 M4 859 M5 925 M6 507 via 18103
+    clock wires after detailed routing: M2 5208 M3 5937 M4 859 M5 925 M6 507 via 18103
+
+The reference is the build's routed database, ``route.odb`` with ``route.spef``, timed with the route stage's own corner report. Its global-route figures are those of ``runs/slice_layout.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Build (route stage from ``cts.odb``)
-     - Clock-routing stage, then route stage
+     - First route from ``clock_route.odb``
+     - Route from ``clock_route.odb`` with the fix
    * - Trunk shapes off M5 and M6
      - 244 on 78 nets
      - not measured (route stopped)
+     - 0
    * - Leaf shapes off M2 to M4
      - 10 on 2 nets
      - not measured (route stopped)
+     - 0
    * - Global route, before repair, SS setup / FF hold (ps)
      - +57.0 / -4.1
      - +42.1 / +0.3
+     - +42.7 / +0.3
    * - Global route, after repair, SS setup / FF hold (ps)
      - +39.6 / -3.6
      - +38.7 / +6.0
+     - +42.7 / +6.0
    * - Detailed-route markers
      - 0
      - 13 after 13 iterations, stopped
+     - 0 after 6 iterations
    * - Extracted, SS setup WNS (ps)
      - +70.2
      - not reached
+     - +47.1
    * - Extracted, hold WNS SS / FF (ps)
      - +11.8 / -6.1 (TNS -9.0)
      - not reached
+     - +4.6 / -8.0 (TNS -15.5)
    * - Run time
      - 48.7 min at 8 threads
-     - 61 min at 4 threads up to the stop, 58 of them in detailed routing
+     - 61 min at 4 threads up to the stop
+     - 34.1 min at 4 threads
 
-The detailed router's markers by iteration were 11,719, 1,336, 855, 77, 19, 18, 18 and then 13 for six iterations, against 10,435 after the first iteration in the build. The last table before the stop::
+The rule now holds on a routed database, but the slice's timing at the route stage is worse than the build's: 23.1 ps less setup slack at SS and 1.9 ps more hold violation at FF. The worst setup path runs inside lane 2's aligner (``bits_q[125]`` to ``bits_q[119]``), with the launch clock at 257.7 ps and the capture clock at 231.7 ps, and the repair at global route did not move the SS setup figure (+42.7 ps before and after). The flops were barred from resizing during that repair, so the launching flop's QN drives its 10.8 fF at 143.9 ps of slew. We have not measured how much of the loss comes from the clock wires and how much from the repair, so the cause is open. The hold violations at FF are those that the ECO stage mends (below 8 ps, with a delay cell each).
 
-    Viol/Layer          M2     M3
-    Metal Spacing        0      2
-    Short               11      0
+The ECO and final stages ran after it at 4 threads (13.5 and 2.6 min). The ECO put a delay cell in front of 523 endpoints (403 in the build), its detailed router ended with no markers, and the rule holds on ``eco.odb`` and on ``final.odb`` with the same three lines as above. From the final stage's own sessions (``final_timing.rpt``, ps):
 
-The run was stopped there, in its 14th iteration, with the router's memory grown to 13 GB, so the stage wrote no ``route.odb``, and neither the rule on the routed database nor the extracted timing was measured. The markers themselves were not read, because the router writes its report only at its end. The likely cause is the leaf pass. It routes the leaf nets on M2 to M4 with no other net present, so its M2 wires run over the M1 pins of signal cells, and once those wires are FIXED a signal pin whose every access point lies under one can only be reached through a short. On ``clock_route.odb``, 4,179 of the 97,531 signal pins have a clock M2 wire across their whole width (most of them keep other access points on the same pin).
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Build, setup / hold WNS
+     - Route from ``clock_route.odb``, setup / hold WNS
+   * - func SS
+     - +70.1 / +15.1
+     - +47.2 / +15.2
+   * - func TT
+     - +321.7 / +10.7
+     - +329.5 / +11.1
+   * - func FF
+     - +398.4 / +7.5
+     - +405.3 / +5.3
+   * - shift SS
+     - +1139.7 / +26.6
+     - +1139.9 / +26.8
+   * - shift FF
+     - +1194.3 / +8.2
+     - +1194.3 / +8.0
+
+Every TNS is 0. The hold at FF after the ECO (+5.3 ps) is below the 6 ps that the slice keeps for flat timing.
 
 Trials that failed
 ------------------
@@ -151,16 +225,44 @@ The trunk pass alone, all 160 nets in one round, on the clock-tree database:
 - ``set_nets_to_route`` found none of the 100 trunk nets whose names hold escaped brackets, so only 60 were routed in the first try. The passes use ``grt::add_net_to_route`` instead.
 - Setting the obstructions' effective width to the layer's minimum width changed nothing, and the detailed router kept the wide-metal spacing.
 - A leaf pass with M4 as the top routing layer stopped at once with DRT-0415 on ``clk_core``, because the router then routes the ports on M5 and M6 itself.
+- ``pin_access`` no longer takes ``-bottom_routing_layer`` (DRT-0511). The pins pass sets the layers with ``set_routing_layers``.
+
+Two runs of the fix stood the obstructions of mirrored cells on the mirror image of their access points (``Route stage markers`` above). The route stage after each was run at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock stage
+     - Route stage markers by iteration
+     - Outcome
+   * - Obstructions in the leaf pass only, trunk wires of the first run kept
+     - leaf pass 8.6 min, 0 violations
+     - 10,973, 1,316, 799, 36, 7, 7, then 4 M2 shorts up to the 10th iteration
+     - stopped in iteration 11, counted from 0 as the router counts (about 33 min of detailed routing), no marker report
+   * - Obstructions in the leaf pass and a fifth trunk round for the four trunk nets that crossed a (mirrored) signal landing
+     - round 5 7.1 min and leaf pass 7.1 min, 0 violations
+     - 10,777, 1,346, 787, 23, 10, 10, 4
+     - stopped in iteration 8; the same database routed again for seven iterations (35.5 min) gave the report below
+
+All four shorts were at the A pin of an XNOR2x2 placed R180 or MX, for example::
+
+    violation type: Short
+    	srcs: net:_00516_ net:clknet_1_1__leaf_gen_lane\[2\].u_lane.u_predict.f_clk
+    	bbox = (102.8110, 65.6820) - (102.9470, 65.7000) on Layer M2
+
+The signal's V1 is at (102.933, 65.691) um, and the mirrored point (102.861, 65.799) um lies outside the pin. With the extra mirror, 40,249 of the 71,334 preferred points of mirrored cells fell outside their pin's bounding box, and none does without it.
 
 Open points
 -----------
 
-- The stage was not run as one session. Its own orchestration (child sessions, round loop, report, ``clock_route.odb``) was run only with stand-in child sessions that copied finished databases, and ``make clock-route-slice route-slice`` was not run, so the stamps and the pinned 8 threads are untried. A whole stage from ``cts.odb`` takes about 50 minutes at 4 threads by the sessions above, most of it router set-up, since every round needs 8 to 9 minutes even for one net.
-- With four rounds the third round of a whole stage routes only a clear subset of its 15 nets, not all of them as here, so its figures will differ.
-- The windows, the 0.3 um spacing and the 2 um clearance between the nets of a round are single trials. 13 clock cells found no free site within reach and kept their places.
-- The route stage did not reach its end, so the ECO and final stages were not run, and neither was sign-off.
-- The next step is to keep the leaf pass off signal pins: an M2 obstruction over every signal pin's access points during the leaf pass (or leaves on M3 and M4 away from their own pins), so that no FIXED clock wire covers a pin that the route stage must reach. Judging it takes a leaf pass (about 9 minutes) and a route stage (about an hour at 4 threads).
-- The global route's timing differs from the build's (+42.1 against +57.0 ps of setup at SS before repair). Whether the estimate gives the routed clock nets their wire parasitics was not checked.
-- The global route at the repair wrote its congestion report (one overflow at (98.6, 10.3) um on two clock nets' usage) into the working folder under the name ``-placement -global_routing``, not to ``congestion_repair.rpt``. The file was removed, and the cause was not looked into.
+- The stage was not run as one ``make clock-route-slice``. The new order of passes (spacing, pins, trunk rounds, leaf) and the orchestration that runs it were not run, and neither was a whole stage from ``cts.odb`` with the obstructions in all four trunk rounds, whose rounds will differ from those above. The stamps and the pinned 8 threads are untried.
+- The route stage from ``cts.odb``, which the build uses, was not run again. Its commands change only when the database holds routed nets, and it reads no other input.
+- The timing loss at the route stage (setup and FF hold) is not explained, and no trial was made to recover it.
+- Only the preferred access point of each signal pin is kept free. Four points were left open beside clock pins' landings, and the router found other points for them. A signal pin whose every point is covered would again end in a short that no iteration clears.
+- The obstructions use the kit's VIA12 landing and the M2 end-of-line spacing as fixed numbers. The windows, the 0.3 um spacing and the 2 um clearance between the nets of a round are single trials. 13 clock cells found no free site within reach and kept their places.
+- The route stage's new cells and the ECO's delay cells are placed after the clock wires, and nothing keeps their pins clear of them. In this run the routers found a way to all of them.
+- The route stage still writes a congestion report into the working folder under the name ``-placement -global_routing``, with the one overflow at (98.6, 10.3) um on two clock nets' usage. We removed it after every run, and the cause was not looked into.
+- Sign-off was not run.
 
 The top needs the same stage with M2 to M5 blocked in the trunk rounds (trunks on M6 and M7), a window at each slice's clock pin on M5, and the reserved M7 tracks kept as obstructions throughout. The top has 894 trunk nets, many of them short nets between delay buffers and into clock gates and slice pins, so the rounds there would be many more and each takes about 8 minutes of router set-up and iteration even for one net. Whether the double spacing on M6 and M7 converges beside the reserved tracks is not known.

@@ -41,7 +41,7 @@ The slice is signed off. The top is not: its last whole sign-off run failed on i
 | Top IR drop | at most 2% | 2.21% VDD, 2.80% VSS on the first build; 1.31% and 1.34% for the slices' share on the new grid in a scratch analysis of its power-grid database | [runs/top_third_build.rst](runs/top_third_build.rst) |
 | Top setup after placement, the tree and global route, fourth build | WNS about 0 | +86.8 ps after placement, +7.1 ps (hold -3.1 ps) after the tree, +16.6 ps (hold 0.0 ps at FF) after global route and repair, 0 overflow; the third build's placement gave +9.7 ps and its global route did not converge | `make views-top`, [runs/top_fourth_build.rst](runs/top_fourth_build.rst) |
 | Top power, workload at TT | none | 257.1 mW (slices at 31.4 mW each), first build | top whole sign-off run |
-| Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | slice: 244 trunk and 10 leaf shapes off on the routed slice; 0 and 0 on the database of the slice's clock-routing stage, whose route did not finish clean; top: 3,404 and 103 on the first build | `make checks` (`check-rules`), [runs/clock_layers.rst](runs/clock_layers.rst) |
+| Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | slice: 244 trunk and 10 leaf shapes off on the build's routed slice; 0 and 0 on a slice routed from the clock-routing stage (`ROUTE_FROM=clock_route`), through ECO and final, with setup +47.2 ps and FF hold +5.3 ps; top: 3,404 and 103 on the first build | `make checks` (`check-rules`), [runs/clock_layers.rst](runs/clock_layers.rst) |
 | Padding of cells with 5 or more signal pins | none closer | 0 at both levels (10,661 padded cells at the top), first build | `make checks`, `signoff` placement |
 | Reserved M7 tracks at the top | no wire, landing or power shape on them | 0 of 2,556 tracks used, first build | `make checks` |
 | SLVT share | at most 32% | slice 0.3%, top 0.5%, all levels 0.3%, first build | `make checks` (`check-vt`) |
@@ -69,7 +69,7 @@ Open:
 
 - The top is not signed off. The fourth build is routed with 1 router violation left for the ECO's router; the ECO, final stage, views and sign-off had not run when these figures were written ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)). The route stage's router first ran without a cap and spent over an hour of later iterations on that one violation, the last ones on a single thread. Registers between two distant places (the pixel FIFO entries) still float in placement.
 - The top's first-build failures stand in `signoff/pending` until a later build is signed off: slack, clock port skew and slew, electrical, IR and DRC. Their causes have fixes in the scripts (stream port, grid, port buffers, slew limit, ECO), not yet shown by a sign-off run.
-- Clock trunks leave their layers at both levels. The slice's clock-routing stage meets the rule on its own database, but the route after it stopped at 13 markers, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)).
+- Clock trunks leave their layers at both levels. A slice routed from the clock-routing stage meets the rule with no router markers through its final stage, but its setup slack at SS is 23 ps below the build's (+47.2 ps), its FF hold (+5.3 ps) is below the 6 ps kept in the slice, and the stage's new order of passes has not been run as a whole, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)). The top has no clock-routing stage.
 - The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
 - After a long pixel stall, lanes 1 and 2 of each slice miss 2 to 4 cycles of output while their row refills (the interface note states the exception), which is short of one pixel a cycle.
 - Mutant survivors that no test can see at the ports ([runs/mutants.rst](runs/mutants.rst)): slice 0, 16 and 29 are proven equivalent (`make prove-mutants`), and slice 22 and 94 and top 4 and 14 are argued only. Slice 22 and top 14 move pixels by one to eight cycles in some bench runs, in cases where the interface note leaves the timing free.
@@ -107,7 +107,7 @@ Other targets:
 | `make checks-self-test` | Each own check on a planted fault, which it must fail |
 | `make prove-mutants` | Equivalence proofs of the mutant survivors in `tests/formal/mutants.list`; `make prove-mutants-self-test` needs a counterexample on mutants that the bench catches |
 | `make handoff` | Both levels' views under `build/handoff`, with a manifest of sizes, checksums and the commit |
-| `make clock-route-slice` | The slice's clock-routing stage on its own (not yet used by the route stage) |
+| `make clock-route-slice` | The slice's clock-routing stage; `make route-slice ROUTE_FROM=clock_route` routes the slice from its database (not yet the build's route) |
 | `make signoff` | Both levels to GDS and views, the whole sign-off of each with `--record`, then `make checks` (hours) |
 
 Build results go to `build/`, which is never committed (we keep it as a link to a folder outside the checkout). A stage is rerun when the content of its inputs changes, and the thread count is pinned at 8 in the Makefile because placement and routing repeat exactly only at a fixed count.
