@@ -198,6 +198,14 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 1
      - 112,336, 84%
      - same tree, route stage with the router capped at 12 iterations (this commit); the uncapped run was stopped at iteration 60 with 1 violation
+   * - Top, fourth build, ECO before its router (SS alone; FF alone for hold)
+     - +33.1
+     - 0
+     - -17.4 before, 2,253 delay cells
+     - -
+     - -
+     - -
+     - ``make views-top``, scripts of commit cbaded5; the router stopped on DRT-1231 and the whole-block fallback had not ended, ``runs/top_fourth_build.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 

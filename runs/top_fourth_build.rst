@@ -58,10 +58,35 @@ The route stage met the period at global route once its repair had run (-75.0 ps
 
 These figures come from a session with both corners loaded. The ECO judges hold with each corner alone, as sign-off does.
 
+ECO
+---
+
+The ECO stage ran on that database with the slow corner alone in its main session. Its figures before its router ran (``reports/eco.rpt``)::
+
+    routed         SS  setup WNS    21.4 TNS       0.0  hold WNS   -29.3 TNS    -133.7 ps
+    clock balance: mean register arrival 589.2 ps at SS
+    slew repaired  SS  setup WNS    36.5 TNS       0.0  hold WNS   -29.3 TNS    -133.7 ps
+    setup repaired SS  setup WNS    36.5 TNS       0.0  hold WNS   -29.3 TNS    -133.7 ps
+    FF alone before the delay cells: hold WNS -17.4 TNS -1191.3 ps
+    hold endpoints below 5.0 ps: 2253, delay cells added: 2253
+    left without a delay cell: ahb_hreadyout -3.9 ps
+    hold repaired  SS  setup WNS    33.1 TNS       0.0  hold WNS     5.4 TNS       0.0 ps
+    new or resized cells: 2356, nets routed again: 4702
+
+The routed database had 15 pins over the 320 ps slew limit on the output port buffers' inputs and a few gates along the north strip (up to 823 ps), which the slew repair cleared with setup improving to +36.5 ps. The slices' clock pins read 589.9 to 620.6 ps flat at SS (the west column's four slices 30 ps later than the east's), inside the 545 to 645 ps window, so the clock balance changed nothing.
+
+The ECO's router stopped after two of its iterations (4,276 and then 293 violations) on a pin without an access point::
+
+    [ERROR DRT-1231] Pin u_gatherer.gen_lane\[17\].entry\[152\]_reg/SI does not have access point
+
+and the stage's fallback then destroyed the wires of all 32,498 routed nets and began to route the whole block again, with no cap on the router's iterations. That run had not ended when this record was written. The ECO stage now computes every pin's access points (``pin_access``) before its router runs; a scratch run of the stage with that change, at 6 threads, was started from the same routed database and had not ended either.
+
 What failed or went unchecked
 -----------------------------
 
 - The first run of the route stage, without the cap, was stopped, so it wrote no database.
 - The one router violation was not looked at; its report is written only at the end of the route stage.
 - The route stage's guides still put 115 trunk nets off M6 and M7 and 7 leaf nets off M2 to M4; the top has no clock-routing stage.
-- The ECO with its new setup repair and its FF report in a session of its own, the final stage and sign-off had not run when this record was written.
+- The ECO's router stopped on DRT-1231, so the fourth build has no ECO database, no final database, no views and no sign-off run. Its FF report session has not run.
+- The ECO's slew repair and setup repair ran; its setup repair found nothing to do at 5 ps of margin.
+- ``ahb_hreadyout`` is 3.9 ps short of hold at FF against its output budget; the ECO does not repair ports.

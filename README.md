@@ -12,7 +12,7 @@ The design is described in [doc/spec.rst](doc/spec.rst), its ports and registers
 Status
 ------
 
-The slice is signed off. The top is not: its last whole sign-off run failed on its first build, and the causes it showed led to a change of the stream port's RTL and to a third and a fourth top build. The fourth build is routed; its ECO, final stage and sign-off had not run when these figures were written.
+The slice is signed off. The top is not: its last whole sign-off run failed on its first build, and the causes it showed led to a change of the stream port's RTL and to a third and a fourth top build. The fourth build is routed, but its ECO's router stopped on a pin without an access point (DRT-1231), so it has no final database and no sign-off run yet.
 
 - The slice was signed off again after the locked limits gained a die-area goal: `SIGNOFF PASS`, 28 checks, with `--record`, on the routed slice of commit 922085e's scripts, with the sources of commit a081ab2 ([runs/slice_signoff.rst](runs/slice_signoff.rst)).
 - The stream port now keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The change was reviewed on its own (R16 to R18 in the review table), and the bench has new checks for it.
@@ -67,7 +67,7 @@ Closed:
 
 Open:
 
-- The top is not signed off. The fourth build is routed with 1 router violation left for the ECO's router; the ECO, final stage, views and sign-off had not run when these figures were written ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)). The route stage's router first ran without a cap and spent over an hour of later iterations on that one violation, the last ones on a single thread. Registers between two distant places (the pixel FIFO entries) still float in placement.
+- The top is not signed off. The fourth build is routed (setup +19.9 ps at SS extracted, 1 router violation). Its ECO repaired slew, and hold with 2,253 delay cells (setup +33.1 ps, hold +5.4 ps on estimates), but its router then stopped on DRT-1231 at a scan input of the gatherer, and the fallback that routes the whole block again had not ended when these figures were written. The ECO now computes every pin's access points before routing; that change has only been started in a scratch run ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)). The route stage's router first ran without a cap and spent over an hour of later iterations on one violation, the last ones on a single thread. Registers between two distant places (the pixel FIFO entries) still float in placement.
 - The top's first-build failures stand in `signoff/pending` until a later build is signed off: slack, clock port skew and slew, electrical, IR and DRC. Their causes have fixes in the scripts (stream port, grid, port buffers, slew limit, ECO), not yet shown by a sign-off run.
 - Clock trunks leave their layers at both levels. A slice routed from the clock-routing stage meets the rule with no router markers through its final stage, but its setup slack at SS is 23 ps below the build's (+47.2 ps), its FF hold (+5.3 ps) is below the 6 ps kept in the slice, and the stage's new order of passes has not been run as a whole, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)). The top has no clock-routing stage.
 - The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
