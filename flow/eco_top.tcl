@@ -465,10 +465,10 @@ check_placement -verbose -report_file_name $build_dir/reports/eco_check_placemen
 # An ECO's router computes access points only for the pins of nets that it must route. When it then rips up an
 # untouched neighbour whose pin has none, it stops (DRT-1231, on a scan enable pin of the spine in the second
 # build and on a pixel FIFO entry's scan input in the fourth), and destroying that one net's wire and running again
-# left 9,466 violations. So every pin's access points are computed first, and on that stop every signal net still
-# loses its wire, keeps its guides, and the router routes the whole block again.
+# left 9,466 violations. Computing every pin's access points first (pin_access) did not prevent it in the fourth
+# build. So on that stop every signal net loses its wire, keeps its guides, and the router routes the whole block
+# again.
 set_routing_layers -signal M2-M7 -clock M6-M7
-pin_access
 if {[dict size $rewired]} {
   if {[catch {tee -variable route_messages "detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1"} \
         message]} {

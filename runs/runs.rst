@@ -205,7 +205,7 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - -
      - -
      - -
-     - ``make views-top``, scripts of commit cbaded5; the router stopped on DRT-1231 and the whole-block fallback had not ended, ``runs/top_fourth_build.rst``
+     - ``make views-top``, scripts of commit cbaded5; the router stopped on DRT-1231 and the whole-block fallback was stopped, ``runs/top_fourth_build.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 

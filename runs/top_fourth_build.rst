@@ -79,7 +79,9 @@ The ECO's router stopped after two of its iterations (4,276 and then 293 violati
 
     [ERROR DRT-1231] Pin u_gatherer.gen_lane\[17\].entry\[152\]_reg/SI does not have access point
 
-and the stage's fallback then destroyed the wires of all 32,498 routed nets and began to route the whole block again, with no cap on the router's iterations. That run had not ended when this record was written. The ECO stage now computes every pin's access points (``pin_access``) before its router runs; a scratch run of the stage with that change, at 6 threads, was started from the same routed database and had not ended either.
+and the stage's fallback then destroyed the wires of all 32,498 routed nets and began to route the whole block again, with no cap on the router's iterations. That run was stopped, since it could not reach sign-off within the session.
+
+A scratch run of the stage from the same routed database, at 6 threads, with every pin's access points computed (``pin_access``) just before the router, stopped in the same way: 4,276 and 293 violations, then DRT-1231 on the same pin. So that change was taken out again. A third scratch run wrote the database just before the router. The pin's cell (SDFHx1, MX, at x 152.172 um, y 143.910 um) has no new or resized cell within 2 um in its own row or the rows beside it; the nearest delay cell stands 1.2 um away, one row up. Its SI pin is an M1 shape with an M2 strip, and its net (``_03878_``) was not touched by the ECO. The cause is not found. The next step is to route the ECO in sessions of its own and, on each DRT-1231, destroy the named pin's net as well and route again from the same database, as a fresh session.
 
 What failed or went unchecked
 -----------------------------
@@ -88,5 +90,6 @@ What failed or went unchecked
 - The one router violation was not looked at; its report is written only at the end of the route stage.
 - The route stage's guides still put 115 trunk nets off M6 and M7 and 7 leaf nets off M2 to M4; the top has no clock-routing stage.
 - The ECO's router stopped on DRT-1231, so the fourth build has no ECO database, no final database, no views and no sign-off run. Its FF report session has not run.
+- The cause of DRT-1231 is not found (above).
 - The ECO's slew repair and setup repair ran; its setup repair found nothing to do at 5 ps of margin.
 - ``ahb_hreadyout`` is 3.9 ps short of hold at FF against its output budget; the ECO does not repair ports.

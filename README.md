@@ -67,7 +67,7 @@ Closed:
 
 Open:
 
-- The top is not signed off. The fourth build is routed (setup +19.9 ps at SS extracted, 1 router violation). Its ECO repaired slew, and hold with 2,253 delay cells (setup +33.1 ps, hold +5.4 ps on estimates), but its router then stopped on DRT-1231 at a scan input of the gatherer, and the fallback that routes the whole block again had not ended when these figures were written. The ECO now computes every pin's access points before routing; that change has only been started in a scratch run ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)). The route stage's router first ran without a cap and spent over an hour of later iterations on one violation, the last ones on a single thread. Registers between two distant places (the pixel FIFO entries) still float in placement.
+- The top is not signed off. The fourth build is routed (setup +19.9 ps at SS extracted, 1 router violation). Its ECO repaired slew, and hold with 2,253 delay cells (setup +33.1 ps, hold +5.4 ps on estimates), but its router then stopped on DRT-1231 at a scan input of the gatherer, and the fallback that routes the whole block again had not ended when these figures were written. The fallback was stopped. Computing every pin's access points before the router did not help in a scratch run (same stop, same pin), and the cause is not found ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)). The route stage's router first ran without a cap and spent over an hour of later iterations on one violation, the last ones on a single thread. Registers between two distant places (the pixel FIFO entries) still float in placement.
 - The top's first-build failures stand in `signoff/pending` until a later build is signed off: slack, clock port skew and slew, electrical, IR and DRC. Their causes have fixes in the scripts (stream port, grid, port buffers, slew limit, ECO), not yet shown by a sign-off run.
 - Clock trunks leave their layers at both levels. A slice routed from the clock-routing stage meets the rule with no router markers through its final stage, but its setup slack at SS is 23 ps below the build's (+47.2 ps), its FF hold (+5.3 ps) is below the 6 ps kept in the slice, and the stage's new order of passes has not been run as a whole, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)). The top has no clock-routing stage.
 - The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
