@@ -17,7 +17,7 @@ The slice is signed off. The top is not: its last whole sign-off run failed on i
 - The slice was signed off again after the locked limits gained a die-area goal: `SIGNOFF PASS`, 28 checks, with `--record`, on the routed slice of commit 922085e's scripts, with the sources of commit a081ab2 ([runs/slice_signoff.rst](runs/slice_signoff.rst)).
 - The stream port now keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The change was reviewed on its own (R16 to R18 in the review table), and the bench has new checks for it.
 - The top's recorded sign-off is still that of its first build ([runs/top_signoff.rst](runs/top_signoff.rst)), on the old stream port. The third build reached the clock tree in several forms but no routed database ([runs/top_third_build.rst](runs/top_third_build.rst)). The fourth build holds the stream port's cells and the logic that feeds them in an exclusive region over the whole south strip, pads the clock tree's ungated registers and slice pins as groups of their own, and caps the route stage's router at 12 iterations; it met the period after placement (+86.8 ps) and after global route and repair (+16.6 ps), with 0 overflow, and its detailed route ended with 1 router violation ([runs/top_fourth_build.rst](runs/top_fourth_build.rst), scripts of commit 4efa860 and the route cap of this commit).
-- Figures without a named run come from the runs named in the last column. `make ci` (through `.ci/run`) passed on a clean clone of commit 5cf001c in 10 minutes 56 seconds, with an empty HOME and no other variables than PATH; its function run there caught 28 of 30 mutants, and the three mutant proofs and their self-test passed.
+- Figures without a named run come from the runs named in the last column. `make ci` (through `.ci/run`) passed on a clean clone of commit 5e8a63d in 10 minutes 8 seconds, with an empty HOME and no other variables than PATH; its function run there caught 28 of 30 mutants, and the three mutant proofs and their self-test passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
