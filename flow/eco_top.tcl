@@ -25,6 +25,34 @@ if {[info exists ::env(ECO_PREPARE)]} {
   close $channel
   exit
 }
+
+# ROUTE SESSION
+# The router takes the placed database in a session of its own, with every signal wire destroyed and the guides
+# kept. With the untouched wires kept, it stopped on DRT-1231 (a pin without an access point) at nets that the ECO
+# had not touched, in the second build and twice in the fourth, the second time after the first pin's net had been
+# routed again in a new session. The route stage's router was down to its last violation after the 6th iteration.
+set route_iterations 8
+if {[info exists ::env(ECO_ROUTE)]} {
+  read_db $build_dir/eco_placed.odb
+  set block [ord::get_db_block]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations
+  set channel [open $build_dir/eco_route_result.txt w]
+  puts $channel [list $unrouted [detailed_route_num_drvs]]
+  close $channel
+  write_db $build_dir/eco.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  exit
+}
+
 if {![info exists ::env(ECO_HOLD)] && ![info exists ::env(ECO_REPORT)]} {
   exec env ECO_PREPARE=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
 }
@@ -67,25 +95,30 @@ if {[info exists ::env(ECO_HOLD)]} {
   exit
 }
 
-# FF AFTER THE ECO
+# TIMING AFTER THE ECO
+# One corner a session, on the routed database and its extracted parasitics.
 if {[info exists ::env(ECO_REPORT)]} {
-  define_corners FF
-  foreach lib [concat $libs(FF) [list $slice_dir/dcmp_slice_FF.lib]] {
-    read_liberty -corner FF $lib
+  set corner $::env(ECO_REPORT)
+  define_corners $corner
+  foreach lib [concat $libs($corner) [list $slice_dir/dcmp_slice_$corner.lib]] {
+    read_liberty -corner $corner $lib
   }
   read_db $build_dir/eco.odb
-  read_spef -corner FF $build_dir/eco.spef
+  read_spef -corner $corner $build_dir/eco.spef
   set ::clock_tree_built 1
   read_sdc constraints/dcmp_func.sdc
-  set scene [sta::find_scene FF]
-  set channel [open $build_dir/reports/eco.rpt a]
-  puts $channel [format "%-14s %s  setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" eco FF \
+  set scene [sta::find_scene $corner]
+  set report $build_dir/reports/eco.rpt
+  set channel [open $report a]
+  puts $channel [format "%-14s %s  setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" eco $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   close $channel
-  tee -file $build_dir/reports/eco.rpt -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
+  tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1}
+  tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
   exit
 }
 
@@ -316,7 +349,7 @@ report_corners $report "setup repaired"
 # HOLD BUFFERS
 # Every endpoint below the margin at SS or at FF gets a delay cell of its own in front of it, chosen from the
 # cell's delay at FF with a short wire, where the endpoint has the cell's SS delay and 20 ps more of setup slack.
-# The margin of 5 ps covers the ECO's own routing. Ports are left to the budgets outside.
+# The margin of 5 ps covers the ECO's own routing. An output port gets its cells ahead of its port buffer.
 set margin 5.0
 set delay_cells {HB1xp67_ASAP7_75t_R 11.0 25.0 HB2xp67_ASAP7_75t_R 18.0 40.0 HB3xp67_ASAP7_75t_R 25.0 55.0
   HB4xp67_ASAP7_75t_R 33.0 70.0}
@@ -375,12 +408,21 @@ foreach endpoint $endpoints {
     set slow_total [expr {$slow_total + $slow}]
     set needed [expr {$needed - $fast}]
   }
-  if {$needed > 0 || [$pin is_top_level_port] || [get_property $pin slack_max] < $slow_total + 20.0} {
+  set target $pin
+  if {[$pin is_top_level_port]} {
+    set target ""
+    set port_net [[[ord::get_db_block] findBTerm [get_full_name $pin]] getNet]
+    set driver [get_pins -quiet -of_objects [get_nets [$port_net getName]] -filter "direction==output"]
+    if {[llength $driver] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] is_buffer]} {
+      set target [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+    }
+  }
+  if {$needed > 0 || $target eq "" || [get_property $target slack_max] < $slow_total + 20.0} {
     lappend left [format "%s %.1f ps" [get_full_name $pin] $slack]
     continue
   }
   foreach cell $chain {
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    insert_buffer -buffer_cell $cell -load_pins [list $target] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     incr index
   }
 }
@@ -391,6 +433,7 @@ foreach line $left {
 }
 close $channel
 report_corners $report "hold repaired"
+tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 3 -digits 1}
 
 # PLACEMENT
 # Every master with five or more signal pins, scan flops included, gets one site on each side. Unchanged cells are
@@ -461,44 +504,19 @@ close $channel
 # routed wires, left the router a million violations in its first pass.
 global_connect
 check_placement -verbose -report_file_name $build_dir/reports/eco_check_placement.rpt
+write_db $build_dir/eco_placed.odb
 
-# An ECO's router computes access points only for the pins of nets that it must route. When it then rips up an
-# untouched neighbour whose pin has none, it stops (DRT-1231, on a scan enable pin of the spine in the second
-# build and on a pixel FIFO entry's scan input in the fourth), and destroying that one net's wire and running again
-# left 9,466 violations. Computing every pin's access points first (pin_access) did not prevent it in the fourth
-# build. So on that stop every signal net loses its wire, keeps its guides, and the router routes the whole block
-# again.
-set_routing_layers -signal M2-M7 -clock M6-M7
-if {[dict size $rewired]} {
-  if {[catch {tee -variable route_messages "detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1"} \
-        message]} {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin_name]} {
-      error $message
-    }
-    set unrouted 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
-      }
-    }
-    set channel [open $report a]
-    puts $channel "detailed route stopped on $pin_name, so all $unrouted routed nets are routed again"
-    close $channel
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-  }
-  set channel [open $report a]
-  puts $channel "detailed route: [detailed_route_num_drvs] violations"
-  close $channel
-}
-write_db $build_dir/eco.odb
+file delete $build_dir/eco_route_result.txt
+exec env ECO_ROUTE=1 openroad -exit -no_init -threads [ord::thread_count] [info script] \
+  > $build_dir/reports/eco_route.log 2>@ stderr
+set channel [open $build_dir/eco_route_result.txt]
+lassign [read $channel] unrouted violations
+close $channel
+set channel [open $report a]
+puts $channel "detailed route of all $unrouted routed nets again: $violations violations"
+close $channel
 
 # TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef -corner SS $build_dir/eco.spef
-report_corners $report "eco"
-tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1}
-tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
-exec env ECO_REPORT=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+foreach corner {SS FF} {
+  exec env ECO_REPORT=$corner openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+}
