@@ -206,6 +206,22 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - -
      - -
      - ``make views-top``, scripts of commit cbaded5; the router stopped on DRT-1231 and the whole-block fallback was stopped, ``runs/top_fourth_build.rst``
+   * - Top, fourth build, ECO routed again as a whole, extracted (one corner a session)
+     - -25.2
+     - -37.9
+     - +2.0
+     - -
+     - 1
+     - -
+     - ``make views-top``, scripts of commit 498bb25; 47 min of detailed routing at 8 threads, ``runs/top_fourth_build.rst``
+   * - Top, fourth build, sign-off
+     - -25.2
+     - -
+     - +1.6
+     - -
+     - 0 judged
+     - 135,153 die
+     - ``signoff run signoff/dcmp.toml --record`` on commit 498bb25: SIGNOFF FAIL, open slack, clocks (clock slew 75.2 ps at TT) and electrical (57 slew pins); IR and DRC pass, ``runs/top_fourth_build.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 

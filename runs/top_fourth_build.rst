@@ -75,21 +75,63 @@ The ECO stage ran on that database with the slow corner alone in its main sessio
 
 The routed database had 15 pins over the 320 ps slew limit on the output port buffers' inputs and a few gates along the north strip (up to 823 ps), which the slew repair cleared with setup improving to +36.5 ps. The slices' clock pins read 589.9 to 620.6 ps flat at SS (the west column's four slices 30 ps later than the east's), inside the 545 to 645 ps window, so the clock balance changed nothing.
 
-The ECO's router stopped after two of its iterations (4,276 and then 293 violations) on a pin without an access point::
+The ECO's router kept the untouched wires and stopped after two of its iterations (4,276 and then 293 violations) on a pin without an access point::
 
     [ERROR DRT-1231] Pin u_gatherer.gen_lane\[17\].entry\[152\]_reg/SI does not have access point
 
-and the stage's fallback then destroyed the wires of all 32,498 routed nets and began to route the whole block again, with no cap on the router's iterations. That run was stopped, since it could not reach sign-off within the session.
+A scratch run with every pin's access points computed (``pin_access``) just before the router stopped in the same way, on the same pin. The pin's cell (SDFHx1, MX, at x 152.172 um, y 143.910 um) has no new or resized cell within 2 um, and its net (``_03878_``) was not touched by the ECO. A second scratch run, a new session from the database that the ECO wrote before its router, destroyed that net's wire as well and routed again. It went through the same first two iterations (4,276 and 293 violations, 20 minutes) and then stopped on another pixel FIFO entry's scan input, which the ECO had not touched either::
 
-A scratch run of the stage from the same routed database, at 6 threads, with every pin's access points computed (``pin_access``) just before the router, stopped in the same way: 4,276 and 293 violations, then DRT-1231 on the same pin. So that change was taken out again. A third scratch run wrote the database just before the router. The pin's cell (SDFHx1, MX, at x 152.172 um, y 143.910 um) has no new or resized cell within 2 um in its own row or the rows beside it; the nearest delay cell stands 1.2 um away, one row up. Its SI pin is an M1 shape with an M2 strip, and its net (``_03878_``) was not touched by the ECO. The cause is not found. The next step is to route the ECO in sessions of its own and, on each DRT-1231, destroy the named pin's net as well and route again from the same database, as a fresh session.
+    [ERROR DRT-1231] Pin u_gatherer.gen_lane\[20\].entry\[143\]_reg/SI does not have access point
+
+The router's worker takes a pin into a window's nets when the net's existing wire reaches the pin there, and then keeps only those of the pin's access points that lie inside the window. It stops when none does. A session that computes the access points afresh need not find the point that the old wire used, so a pin whose old landing lies just inside a window and whose new points lie outside it stops the run, on any untouched net. We did not find which pins are exposed before the router reaches them.
+
+The ECO's router therefore runs in a session of its own on the placed database with every signal wire destroyed and the guides kept, capped at 8 iterations (commit 498bb25). It took 47 minutes at 8 threads (15,793 violations after the first iteration, 1,687 after the second, 21 after the fifth and 1 after the sixth) and ended with one violation. The route stage ended with a violation of the same kind::
+
+    violation type: Metal Spacing
+    	srcs: obstruction:  net:clknet_1_0_1_clknet_root_regs
+    	bbox = (187.3460, 5.1090) - (187.3920, 120.5550) on Layer M7
+
+The obstruction is the 4 nm marker of a reserved M7 track (every third track, 0.192 um apart), and the clock root wire beside it keeps the LEF's spacing (0.032 um to a wire on the reserved track) but not the double spacing of the clock's non-default rule. The marker is not in the GDS, so the rule deck cannot see it. A wire of the chip on that track would stand at the normal spacing from the clock root, not at the double spacing.
+
+The same commit puts an output port's delay cells ahead of its port buffer, which took ``ahb_hreadyout`` out of the list of endpoints left without one, and times the routed database one corner a session.
+
+Sign-off of the fourth build
+----------------------------
+
+``signoff run signoff/dcmp.toml -j 8 --record`` on the final database of commit 498bb25 (47 minutes, with a top ECO and a scratch route running beside it)::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 57 pins over; worst output6246/A 0.9395 ns (at most 0.32), output6645/A 0.9097 ns (at most 0.32)
+    OPEN  slack        34 of 36 items passed
+            fail setup/func/SS: -0.00894 ns (at least 0), strm_valid to port_data[71]_reg/D; 2 of 19390 endpoints miss
+            fail output_setup/func/SS: -0.025245 ns (at least 0), u_gatherer.gen_lane[22].head_valid_reg/QN to pix_valid[22]
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 75.184 ps (at most 60), u_cfg_bridge.request_reg/CLK; 8 of 8309 pins over
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row dcmp:ir: remove the row
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row dcmp:drc: remove the row
+    SIGNOFF FAIL dcmp (not signed off): 24 passed; failed: ir, drc; open: slack, clocks, electrical
+
+The grid now passes IR and DRC, so their pending rows are removed. Hold passes at every corner and mode (+1.6 ps), and so do the port-register skew, LVS, equivalence, gate-level simulation, coverage and mutants (survivors 4 and 14). What is left has three causes, all in the ECO:
+
+- The slew repair worked with no wire on the nets that it made, since the main session read the routed parasitics but never estimated the rest (EST-0027). It put BUFx2 cells beside the drivers of the pixel port nets (``wire10321`` at y 147.7 um, its port buffer at y 274.6 um), and the router took those nets 280 to 315 um round the slices on M2 and M3::
+
+      Net net10312 detailed route wire length: 279.76um
+          Layer M2   : 152.36um
+          Layer M3   : 127.40um
+
+  The ECO's incremental global route also ran with the router's defaults, in which M7 over the slices has half its capacity, and not with the route stage's resources (``flow/route_top.tcl``, GLOBAL ROUTING RESOURCES).
+- The delay cells' delays in the ECO's table were half the routed ones. The medians after routing were 39, 54 and 96 ps at SS and 18, 24 and 45 ps at FF for HB1, HB2 and HB3, against 25, 40 and 55 ps and 11, 18 and 25 ps in the table, so the setup check let HB1 cells onto stream port registers with too little slack (``eco_hold_62811048``, 70.6 ps at SS on a 3.4 fF net).
+- Clock slew was never repaired after routing: an hclk leaf of the configuration bridge spans 163 um (179 um of wire) from one BUFx12, and a padding delay buffer stands 114 um from its one register (``credit_return_reg``).
+
+The next ECO estimates the nets that it makes, takes the route stage's global routing resources, uses the routed delays, mends clock pins over 57 ps at TT in a TT session (moving a lone sink's buffer beside it, or a BUFx8 at each 40 um cluster of far sinks), and judges hold in shift mode too, where the final reports showed -0.9 ps at FF that sign-off did not.
 
 What failed or went unchecked
 -----------------------------
 
 - The first run of the route stage, without the cap, was stopped, so it wrote no database.
-- The one router violation was not looked at; its report is written only at the end of the route stage.
-- The route stage's guides still put 115 trunk nets off M6 and M7 and 7 leaf nets off M2 to M4; the top has no clock-routing stage.
-- The ECO's router stopped on DRT-1231, so the fourth build has no ECO database, no final database, no views and no sign-off run. Its FF report session has not run.
-- The cause of DRT-1231 is not found (above).
-- The ECO's slew repair and setup repair ran; its setup repair found nothing to do at 5 ps of margin.
-- ``ahb_hreadyout`` is 3.9 ps short of hold at FF against its output budget; the ECO does not repair ports.
+- The route stage's guides still put 115 trunk nets off M6 and M7 and 7 leaf nets off M2 to M4; the top has no clock-routing stage in the build.
+- Why some pins lose their access points in an ECO session is not found; the ECO avoids the stop by routing the whole block again.
+- The ECO's main session reported setup -1,621.8 ps after its delay cells in one run and -2,695.7 ps in the next, where ``report_checks`` in the same session and every later session showed nothing below -25.2 ps. We did not find the endpoint behind the figure.
+- ``make checks`` (rules, flat timing, clock insertion, Liberty against flat timing) has not been run on the fourth build.

@@ -12,11 +12,11 @@ The design is described in [doc/spec.rst](doc/spec.rst), its ports and registers
 Status
 ------
 
-The slice is signed off. The top is not: its last whole sign-off run failed on its first build, and the causes it showed led to a change of the stream port's RTL and to a third and a fourth top build. The fourth build is routed, but its ECO's router stopped on a pin without an access point (DRT-1231), so it has no final database and no sign-off run yet.
+The slice is signed off. The top is not. Its first build's sign-off failures led to a change of the stream port's RTL and to a third and a fourth top build. The fourth build went through ECO, final database, views and a whole sign-off run with `--record` (scripts of commit 498bb25): `SIGNOFF FAIL`, with IR drop and DRC passing now and three checks open, slack (-25.2 ps at a pixel output, -8.9 ps at two stream port registers), clock slew (75.2 ps at TT on 8 pins) and slew (57 pins over 320 ps at SS). Hold passes at every corner.
 
 - The slice was signed off again after the locked limits gained a die-area goal: `SIGNOFF PASS`, 28 checks, with `--record`, on the routed slice of commit 922085e's scripts, with the sources of commit a081ab2 ([runs/slice_signoff.rst](runs/slice_signoff.rst)).
 - The stream port now keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The change was reviewed on its own (R16 to R18 in the review table), and the bench has new checks for it.
-- The top's recorded sign-off is still that of its first build ([runs/top_signoff.rst](runs/top_signoff.rst)), on the old stream port. The third build reached the clock tree in several forms but no routed database ([runs/top_third_build.rst](runs/top_third_build.rst)). The fourth build holds the stream port's cells and the logic that feeds them in an exclusive region over the whole south strip, pads the clock tree's ungated registers and slice pins as groups of their own, and caps the route stage's router at 12 iterations; it met the period after placement (+86.8 ps) and after global route and repair (+16.6 ps), with 0 overflow, and its detailed route ended with 1 router violation ([runs/top_fourth_build.rst](runs/top_fourth_build.rst), scripts of commit 4efa860 and the route cap of this commit).
+- The top's recorded sign-off is that of its fourth build ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)); the first build's is in [runs/top_signoff.rst](runs/top_signoff.rst). The third build reached the clock tree in several forms but no routed database ([runs/top_third_build.rst](runs/top_third_build.rst)). The fourth build holds the stream port's cells and the logic that feeds them in an exclusive region over the whole south strip, pads the clock tree's ungated registers and slice pins as groups of their own, and caps the route stage's router at 12 iterations; it met the period after placement (+86.8 ps) and after global route and repair (+16.6 ps), with 0 overflow, and its detailed route ended with 1 router violation ([runs/top_fourth_build.rst](runs/top_fourth_build.rst), scripts of commit 4efa860 and the route cap of commit cbaded5). Its ECO routes the whole block again in a session of its own, since keeping the untouched wires stopped the router on DRT-1231 at pins that the ECO had not touched.
 - Figures without a named run come from the runs named in the last column. `make ci` (through `.ci/run`) passed on a clean clone of commit 5e8a63d in 10 minutes 8 seconds, with an empty HOME and no other variables than PATH; its function run there caught 28 of 30 mutants, and the three mutant proofs and their self-test passed.
 
 | Target | Limit | Measured | Run |
@@ -37,10 +37,10 @@ The slice is signed off. The top is not: its last whole sign-off run failed on i
 | Slice power, workload at TT | none | 31.4 mW, 26.5 mW of it in the SRAMs | slice whole sign-off run |
 | Slice outline | die 13,300 to 13,340 um2 (goal) | 115.344 x 115.560 um, 13,329 um2, from 52% utilization at RTL freeze | slice whole sign-off run (`goals`) |
 | Top outline | die at most 135,200 um2 (goal), about 2:1 | 490.752 x 275.400 um (135,153 um2), aspect 1.78, held by `flow/floorplan_top.tcl` since RTL freeze | third build's floorplan report |
-| Top whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on the first build: slack (setup -38.3 ps, hold -32.6 ps at FF), clocks (port skew 106 ps), electrical (143 slew pins, 31 unbuffered ports), IR (2.80%), DRC (800 V8 markers) | `signoff run signoff/dcmp.toml --record`, [runs/top_signoff.rst](runs/top_signoff.rst) |
-| Top IR drop | at most 2% | 2.21% VDD, 2.80% VSS on the first build; 1.31% and 1.34% for the slices' share on the new grid in a scratch analysis of its power-grid database | [runs/top_third_build.rst](runs/top_third_build.rst) |
+| Top whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on the fourth build: 24 checks pass; open slack (setup -25.2 ps at `pix_valid[22]`, -8.9 ps at `port_data[71]_reg`; hold +1.6 ps), clocks (clock slew 75.2 ps at TT on 8 pins; port skew passes) and electrical (57 pins over 320 ps at SS, worst 939.5 ps); IR and DRC pass, so their pending rows are gone. First build: slack, clocks, electrical, IR (2.80%) and DRC (800 V8 markers) failed | `signoff run signoff/dcmp.toml --record` on commit 498bb25, [runs/top_fourth_build.rst](runs/top_fourth_build.rst); first build [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top IR drop | at most 2% | passes on the fourth build (sign-off's `ir`, static, at the bumps); 2.21% VDD, 2.80% VSS on the first build | top whole sign-off run on commit 498bb25 |
 | Top setup after placement, the tree and global route, fourth build | WNS about 0 | +86.8 ps after placement, +7.1 ps (hold -3.1 ps) after the tree, +16.6 ps (hold 0.0 ps at FF) after global route and repair, 0 overflow; the third build's placement gave +9.7 ps and its global route did not converge | `make views-top`, [runs/top_fourth_build.rst](runs/top_fourth_build.rst) |
-| Top power, workload at TT | none | 257.1 mW (slices at 31.4 mW each), first build | top whole sign-off run |
+| Top power, workload at TT | none | 257.1 mW (slices at 31.4 mW each), fourth build | top whole sign-off run on commit 498bb25 |
 | Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | slice: 244 trunk and 10 leaf shapes off on the build's routed slice; 0 and 0 on a slice routed from the clock-routing stage (`ROUTE_FROM=clock_route`), through ECO and final, with setup +47.2 ps and FF hold +5.3 ps; top: 3,404 and 103 on the first build | `make checks` (`check-rules`), [runs/clock_layers.rst](runs/clock_layers.rst) |
 | Padding of cells with 5 or more signal pins | none closer | 0 at both levels (10,661 padded cells at the top), first build | `make checks`, `signoff` placement |
 | Reserved M7 tracks at the top | no wire, landing or power shape on them | 0 of 2,556 tracks used, first build | `make checks` |
@@ -67,8 +67,8 @@ Closed:
 
 Open:
 
-- The top is not signed off. The fourth build is routed (setup +19.9 ps at SS extracted, 1 router violation). Its ECO repaired slew, and hold with 2,253 delay cells (setup +33.1 ps, hold +5.4 ps on estimates), but its router then stopped on DRT-1231 at a scan input of the gatherer, and the fallback that routes the whole block again had not ended when these figures were written. The fallback was stopped. Computing every pin's access points before the router did not help in a scratch run (same stop, same pin), and the cause is not found ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)). The route stage's router first ran without a cap and spent over an hour of later iterations on one violation, the last ones on a single thread. Registers between two distant places (the pixel FIFO entries) still float in placement.
-- The top's first-build failures stand in `signoff/pending` until a later build is signed off: slack, clock port skew and slew, electrical, IR and DRC. Their causes have fixes in the scripts (stream port, grid, port buffers, slew limit, ECO), not yet shown by a sign-off run.
+- The top is not signed off. On the fourth build three checks stay open, each from the ECO ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)): its slew repair had no wire on the nets that it made and its incremental global route had not the route stage's resources, so the pixel port nets ran 280 to 315 um round the slices on M2 and M3 (slack -25.2 ps, slew up to 939.5 ps); its delay-cell table held half the routed delays (-8.9 ps at the stream port registers); and it did not repair clock slew (an hclk leaf of 179 um, 75.2 ps at TT). The ECO's router and the route stage's each leave one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock's double spacing. Why pins lose their access points in an ECO session is not found; the ECO routes the whole block again instead. Registers between two distant places (the pixel FIFO entries) still float in placement.
+- `signoff/pending` holds the fourth build's open checks (slack, clocks, electrical) with their figures. Our own checks (`make checks`) have not been run on the fourth build, so their rows still give the first build's figures.
 - Clock trunks leave their layers at both levels. A slice routed from the clock-routing stage meets the rule with no router markers through its final stage, but its setup slack at SS is 23 ps below the build's (+47.2 ps), its FF hold (+5.3 ps) is below the 6 ps kept in the slice, and the stage's new order of passes has not been run as a whole, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)). The top has no clock-routing stage.
 - The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
 - After a long pixel stall, lanes 1 and 2 of each slice miss 2 to 4 cycles of output while their row refills (the interface note states the exception), which is short of one pixel a cycle.
