@@ -53,13 +53,38 @@ if {[info exists ::env(ECO_ROUTE)]} {
   exit
 }
 
-if {![info exists ::env(ECO_HOLD)] && ![info exists ::env(ECO_REPORT)]} {
+# CLOCK SLEW AT TT
+# Sign-off holds clock pins to 60 ps of slew at TT. This session lists every register clock pin over
+# clock_slew_ps at TT on the routed database, for the main session to mend.
+set clock_slew_ps 57.0
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  foreach lib [concat $libs(TT) [list $slice_dir/dcmp_slice_TT.lib]] {
+    read_liberty $lib
+  }
+  read_db $build_dir/eco_input.odb
+  read_spef $build_dir/eco_input.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/dcmp_func.sdc
+  set channel [open $build_dir/reports/eco_clock_slew.txt w]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew_ps} {
+      puts $channel [list [get_full_name $pin] $slew]
+    }
+  }
+  puts $channel end
+  close $channel
+  exit
+}
+
+if {![info exists ::env(ECO_HOLD)] && ![info exists ::env(ECO_REPORT)] && ![info exists ::env(ECO_CLOCK_SLEW)]} {
   exec env ECO_PREPARE=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
 }
 
 # HOLD AT FF
 # Hold is judged with the fast corner alone loaded, as sign-off judges it: with both corners in one session, FF hold
-# read tens of ps better than sign-off's. This session reads the database that the main session wrote after its
+# read tens of ps better than sign-off's. Scan shift is judged in a session of its own, since func holds scan_en
+# low and its scan inputs go untimed there. This session reads the database that the main session wrote after its
 # clock and slew repair, estimates every net and then takes the routed parasitics for the nets that have them, and
 # lists each endpoint below the margin with its slack. A path that starts at a slice's output counts slice_early
 # less, since the slice's Liberty view has only the late clock-to-output arc, which read up to 17.8 ps early at FF
@@ -76,8 +101,9 @@ if {[info exists ::env(ECO_HOLD)]} {
   estimate_parasitics -placement
   read_spef -corner FF $build_dir/eco_input.spef
   set ::clock_tree_built 1
-  read_sdc constraints/dcmp_func.sdc
-  set channel [open $build_dir/reports/eco_hold_endpoints.txt w]
+  set mode $::env(ECO_MODE)
+  read_sdc constraints/dcmp_$mode.sdc
+  set channel [open $build_dir/reports/eco_hold_endpoints_$mode.txt w]
   foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD) + $slice_early}] \
       -group_path_count 100000 -endpoint_path_count 1] {
     set slack [sta::time_sta_ui [$path_end slack]]
@@ -133,12 +159,14 @@ set block [ord::get_db_block]
 
 # PARASITICS AND CONSTRAINTS
 # Read in the order that sign-off reads them, so that the port budgets count from the same registers. Nets that
-# the ECO adds or changes are estimated until the next extraction, clock nets on M6 as in the tree stage.
+# the ECO adds or changes are estimated from placement, clock nets on M6 as in the tree stage. Without the estimate
+# they had no wire at all, and the slew repair put BUFx2 cells beside the drivers of 290 um pixel port nets.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
 read_spef -corner SS $build_dir/eco_input.spef
 set ::clock_tree_built 1
 read_sdc constraints/dcmp_func.sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M6
 set_dont_use $dont_use
 
 # TIMING BY CORNER
@@ -177,6 +205,16 @@ foreach net [$block getNets] {
   }
 }
 remove_fillers
+
+# The incremental global route takes the route stage's resources (flow/route_top.tcl). With the defaults, M7 over the
+# slices had half its capacity, and the pixel port nets that the ECO touched went round the slices on M2 and M3.
+set_routing_layers -signal M2-M8 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
+set default_vias {}
+foreach name {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67} {
+  lappend default_vias [odb::dbStringProperty_create [[ord::get_db_tech] findVia $name] OR_DEFAULT 1]
+}
 global_route -start_incremental
 
 # CLOCK BALANCE
@@ -320,6 +358,75 @@ puts $channel [format "clock balance: %d cells strengthened, %d early leaf nets 
   $strengthened $delayed $slice_delays [mean_ss_arrival]]
 close $channel
 
+# CLOCK SLEW
+# A clock pin over the limit at TT sits at the far end of a long leaf (hclk leaves of 180 um, or a padding delay
+# buffer 114 um from its one register). Where the pins over are all of the net's sinks and its driver is a buffer,
+# the driver moves to their centre, and otherwise a BUFx8 at the centre of each 40 um cluster of them takes them over.
+exec env ECO_CLOCK_SLEW=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+set channel [open $build_dir/reports/eco_clock_slew.txt]
+set lines [split [string trim [read $channel]] \n]
+close $channel
+if {[lindex $lines end] ne "end"} {
+  utl::error FLW 55 "the TT clock slew session left no complete list in reports/eco_clock_slew.txt"
+}
+set slow_pins {}
+set slow_nets {}
+foreach line [lrange $lines 0 end-1] {
+  set pin [sta::find_pin [lindex $line 0]]
+  set net [get_nets -of_objects $pin]
+  dict lappend slow_pins [get_full_name $net] $pin
+  dict set slow_nets [get_full_name $net] $net
+}
+set moved_cells {}
+set clock_buffers 0
+set channel [open $report a]
+dict for {name pins} $slow_pins {
+  set net [dict get $slow_nets $name]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+  set sinks [get_pins -of_objects $net -filter "direction==input"]
+
+  # Pins within 40 um of a cluster's first pin join it.
+  set clusters {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+    set joined 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] seed_x seed_y members
+      if {abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= 40000} {
+        lset clusters $index 2 [concat $members [list [list $pin $pin_x $pin_y]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend clusters [list $pin_x $pin_y [list [list $pin $pin_x $pin_y]]]
+    }
+  }
+
+  foreach cluster $clusters {
+    set members [lindex $cluster 2]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set cluster_pins [lmap member $members {lindex $member 0}]
+    if {[llength $clusters] == 1 && [llength $sinks] == [llength $cluster_pins]
+        && [get_property [get_lib_cells -of_objects $driver] is_buffer]} {
+      set cell [sta::sta_to_db_inst $driver]
+      lappend moved_cells [$cell getName]
+      puts $channel [format "clock slew: %s moved beside its %d sinks on %s" [$cell getName] [llength $cluster_pins] $name]
+    } else {
+      set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $cluster_pins \
+        -buffer_name eco_clock_slew_$clock_buffers -net_name eco_clock_slew_net_$clock_buffers]]
+      [[$cell findITerm A] getNet] setSigType CLOCK
+      [[$cell findITerm Y] getNet] setSigType CLOCK
+      incr clock_buffers
+      puts $channel [format "clock slew: %s takes %d of %d sinks of %s" [$cell getName] [llength $cluster_pins] \
+        [llength $sinks] $name]
+    }
+    $cell setLocation $x $y
+  }
+}
+close $channel
+
 # SLEW AND LOAD
 # The routed parasitics show slews that the global route's estimates did not, on long nets along the strips. They
 # are repaired with 5% in hand, with the test inputs' case analysis lifted, since sign-off judges slew in every
@@ -351,22 +458,30 @@ report_corners $report "setup repaired"
 # cell's delay at FF with a short wire, where the endpoint has the cell's SS delay and 20 ps more of setup slack.
 # The margin of 5 ps covers the ECO's own routing. An output port gets its cells ahead of its port buffer.
 set margin 5.0
-set delay_cells {HB1xp67_ASAP7_75t_R 11.0 25.0 HB2xp67_ASAP7_75t_R 18.0 40.0 HB3xp67_ASAP7_75t_R 25.0 55.0
-  HB4xp67_ASAP7_75t_R 33.0 70.0}
+# The cells' delays are the medians of the fourth build's delay cells after routing, FF and SS.
+set delay_cells {HB1xp67_ASAP7_75t_R 18.0 39.0 HB2xp67_ASAP7_75t_R 24.0 54.0 HB3xp67_ASAP7_75t_R 45.0 96.0
+  HB4xp67_ASAP7_75t_R 90.0 160.0}
 write_db $build_dir/eco_balanced.odb
-exec env ECO_HOLD=$margin openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
 set fast_slack {}
-set channel [open $build_dir/reports/eco_hold_endpoints.txt]
-foreach line [split [read $channel] \n] {
-  if {[llength $line] == 2} {
-    dict set fast_slack [lindex $line 0] [lindex $line 1]
-  } elseif {[lindex $line 0] eq "hold_wns"} {
-    set fast_summary $line
+set fast_summary {}
+foreach mode {func shift} {
+  exec env ECO_HOLD=$margin ECO_MODE=$mode openroad -exit -no_init -threads [ord::thread_count] [info script] \
+    >@ stdout 2>@ stderr
+  set channel [open $build_dir/reports/eco_hold_endpoints_$mode.txt]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} {
+      lassign $line name slack
+      if {![dict exists $fast_slack $name] || $slack < [dict get $fast_slack $name]} {
+        dict set fast_slack $name $slack
+      }
+    } elseif {[lindex $line 0] eq "hold_wns"} {
+      dict set fast_summary $mode $line
+    }
   }
-}
-close $channel
-if {![info exists fast_summary]} {
-  utl::error FLW 50 "the FF hold session left no summary in reports/eco_hold_endpoints.txt"
+  close $channel
+  if {![dict exists $fast_summary $mode]} {
+    utl::error FLW 50 "the FF hold session of $mode left no summary in reports/eco_hold_endpoints_$mode.txt"
+  }
 }
 foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
   set name [get_full_name [[$path_end vertex] pin]]
@@ -386,8 +501,10 @@ dict for {name slack} $fast_slack {
   }
 }
 set channel [open $report a]
-puts $channel [format "FF alone before the delay cells: hold WNS %.1f TNS %.1f ps" [lindex $fast_summary 1] \
-  [lindex $fast_summary 3]]
+dict for {mode summary} $fast_summary {
+  puts $channel [format "FF alone before the delay cells, %s: hold WNS %.1f TNS %.1f ps" $mode [lindex $summary 1] \
+    [lindex $summary 3]]
+}
 close $channel
 set left $unplaced
 set index 0
@@ -417,7 +534,9 @@ foreach endpoint $endpoints {
       set target [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
     }
   }
-  if {$needed > 0 || $target eq "" || [get_property $target slack_max] < $slow_total + 20.0} {
+  # A scan input has no setup path in func, so its slack reads as infinite there.
+  set setup_slack [expr {$target eq "" ? 0.0 : [get_property $target slack_max]}]
+  if {$needed > 0 || $target eq "" || ([string is double -strict $setup_slack] && $setup_slack < $slow_total + 20.0)} {
     lappend left [format "%s %.1f ps" [get_full_name $pin] $slack]
     continue
   }
@@ -459,7 +578,8 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && $name ni $moved_cells} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -495,6 +615,9 @@ dict for {name net} $rewired {
   }
 }
 global_route -end_incremental
+foreach property $default_vias {
+  odb::dbProperty_destroy $property
+}
 set channel [open $report a]
 puts $channel "new or resized cells: [llength $changed], nets routed again: [dict size $rewired]"
 close $channel
