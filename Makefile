@@ -108,14 +108,13 @@ $(foreach level,slice top,$(eval $(call physical,$(level),pdn,floorplan.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),global_place,pdn.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),place,global_place.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),cts,place.odb)))
-# The slice's route stage reads the clock tree's database. With ROUTE_FROM=clock_route it reads the database of
+# Each level's route stage reads the clock tree's database. With ROUTE_FROM=clock_route it reads the database of
 # the clock-routing stage instead, whose clock nets arrive routed on their own layers. That route is not yet the
-# build's (runs/clock_layers.rst).
+# build's at either level (runs/clock_layers.rst, runs/clock_layers_top.rst).
 ROUTE_FROM := cts
 export ROUTE_FROM
-$(eval $(call physical,slice,clock_route,cts.odb))
-$(eval $(call physical,slice,route,$(ROUTE_FROM).odb))
-$(eval $(call physical,top,route,cts.odb))
+$(foreach level,slice top,$(eval $(call physical,$(level),clock_route,cts.odb)))
+$(foreach level,slice top,$(eval $(call physical,$(level),route,$(ROUTE_FROM).odb)))
 # The top takes a slew and hold ECO on its routed database, and its final stage merges the slice GDS.
 $(eval $(call physical,top,eco,route.odb))
 $(eval $(call physical,top,final,eco.odb,build/slice/final.gds))
@@ -124,13 +123,14 @@ $(eval $(call physical,top,final,eco.odb,build/slice/final.gds))
 $(eval $(call physical,slice,eco,route.odb))
 $(eval $(call physical,slice,final,eco.odb))
 
-.PHONY: place-slice place-top cts-slice cts-top clock-route-slice route-slice route-top eco-slice eco-top final-slice \
-  final-top
+.PHONY: place-slice place-top cts-slice cts-top clock-route-slice clock-route-top route-slice route-top eco-slice \
+  eco-top final-slice final-top
 place-slice: build/slice/place.odb
 place-top: build/top/place.odb
 cts-slice: build/slice/cts.odb
 cts-top: build/top/cts.odb
 clock-route-slice: build/slice/clock_route.odb
+clock-route-top: build/top/clock_route.odb
 route-slice: build/slice/route.odb
 route-top: build/top/route.odb
 eco-slice: build/slice/eco.odb

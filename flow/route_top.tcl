@@ -9,7 +9,8 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/cts.odb
+set source [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "cts"}]
+read_db $build_dir/$source.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -41,6 +42,64 @@ proc report_corners {report stage} {
 
 set report $build_dir/reports/route.rpt
 file delete $report
+
+# CLOCK WIRES
+# From the clock-routing stage the clock nets arrive routed, as the only nets with wires, and both routers
+# route around them. The cells on clock nets are fixed in place and the flops barred from resizing until the
+# repair is done, since the incremental global router would tear up the wires of a net whose pins move. The
+# resizer skips clock nets itself.
+proc wire_count {nets} {
+  set counts {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      dict incr counts unrouted
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
+        set layer [[$decoder getLayer] getName]
+        set previous ""
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne "" && $point ne $previous} {
+          dict incr counts $layer
+        }
+        set previous $point
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        dict incr counts via
+      }
+    }
+  }
+  return [lsort -stride 2 -index 0 $counts]
+}
+
+set clock_wires {}
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  lappend clock_wires $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isFixed]} {
+      dict set clock_cells $inst 1
+    }
+  }
+}
+set clock_cells [dict keys $clock_cells]
+set clock_wires_before [wire_count $clock_wires]
+foreach inst $clock_cells {
+  $inst setPlacementStatus FIRM
+}
+set flop_cells [get_lib_cells {*/DFF* */SDF*}]
+if {[llength $clock_wires]} {
+  set_dont_use $flop_cells
+  set channel [open $report a]
+  puts $channel "clock nets routed: [llength $clock_wires], cells fixed for the repair: [llength $clock_cells]"
+  close $channel
+}
 
 # GLOBAL ROUTING RESOURCES
 # Signals use M2 to M7, and M8 and M9 carry power only. Two rules of the global router would take away M7 over
@@ -163,9 +222,20 @@ unset_dont_use $delay_cells
 repair_timing -hold -verbose
 set_dont_use $delay_cells
 global_route -start_incremental
-detailed_placement
+
+# Plain legalization turns every mirrored cell back to its row's orientation, and their pins would no longer
+# stand where the clock-routing stage kept their access free. Below routed clock nets only the new cells are
+# placed.
+detailed_placement {*}[expr {[llength $clock_wires] ? "-incremental" : ""}]
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 check_placement -verbose -report_file_name $build_dir/reports/route_check_placement.rpt
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
+if {[llength $clock_wires]} {
+  unset_dont_use $flop_cells
+  set_dont_use $dont_use
+}
 report_corners $report "repaired"
 
 # CLOCK LAYER COUNT
@@ -190,8 +260,13 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # checks the whole block again, takes what is left.
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 12
 set violations [detailed_route_num_drvs]
+set clock_wires_after [wire_count $clock_wires]
 set channel [open $report a]
 puts $channel "detailed route: $violations violations"
+if {[llength $clock_wires]} {
+  puts $channel "clock wires before global routing: $clock_wires_before"
+  puts $channel "clock wires after detailed routing: $clock_wires_after"
+}
 close $channel
 write_db $build_dir/route.odb
 
@@ -209,3 +284,7 @@ tee -file $report -append -quiet {report_checks -path_delay max -group_path_coun
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -width 900 $build_dir/reports/route.png
+
+if {$clock_wires_after ne $clock_wires_before} {
+  utl::error FLW 41 "the routers changed clock wires, see $report"
+}

@@ -222,6 +222,22 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 0 judged
      - 135,153 die
      - ``signoff run signoff/dcmp.toml --record`` on commit 498bb25: SIGNOFF FAIL, open slack, clocks (clock slew 75.2 ps at TT) and electrical (57 slew pins); IR and DRC pass, ``runs/top_fourth_build.rst``
+   * - Top, fourth build, second ECO (one corner a session), then sign-off without ``--record``
+     - -14.6
+     - -20.1
+     - -12.5
+     - -
+     - 1
+     - -
+     - ``make views-top``, scripts of commit d3d95e6; sign-off open slack and electrical (7 slew pins), clocks pass, ``runs/top_fourth_build.rst``
+   * - Top, fourth build's tree, clock-routing stage of two trunk rounds, then detailed route, extracted (both corners in one session)
+     - +55.8
+     - 0
+     - -27.3
+     - 0
+     - 0
+     - 112,265, 84%
+     - passes and route stage (``ROUTE_FROM=clock_route``) by hand at 6 threads; 989 trunk shapes off M6 and M7, 0 leaf shapes; the build still routes from the tree, ``runs/clock_layers_top.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 

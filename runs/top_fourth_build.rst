@@ -125,7 +125,56 @@ The grid now passes IR and DRC, so their pending rows are removed. Hold passes a
 - The delay cells' delays in the ECO's table were half the routed ones. The medians after routing were 39, 54 and 96 ps at SS and 18, 24 and 45 ps at FF for HB1, HB2 and HB3, against 25, 40 and 55 ps and 11, 18 and 25 ps in the table, so the setup check let HB1 cells onto stream port registers with too little slack (``eco_hold_62811048``, 70.6 ps at SS on a 3.4 fF net).
 - Clock slew was never repaired after routing: an hclk leaf of the configuration bridge spans 163 um (179 um of wire) from one BUFx12, and a padding delay buffer stands 114 um from its one register (``credit_return_reg``).
 
-The next ECO estimates the nets that it makes, takes the route stage's global routing resources, uses the routed delays, mends clock pins over 57 ps at TT in a TT session (moving a lone sink's buffer beside it, or a BUFx8 at each 40 um cluster of far sinks), and judges hold in shift mode too, where the final reports showed -0.9 ps at FF that sign-off did not.
+Second ECO
+----------
+
+The ECO of commit d3d95e6 estimates the nets that it makes from placement, takes the route stage's global routing resources, holds the routed medians in its delay-cell table, judges hold in scan shift as well (-2.6 ps at FF before its cells, where func read -17.6 ps), and mends clock slew. A TT session lists the register clock pins over 57 ps on the routed database, and the main session either moves a lone sink's driver beside it or gives each 40 um cluster of far sinks a BUFx8 at its centre::
+
+    clock slew: eco_clock_slew_010320 takes 11 of 13 sinks of clknet_1_0_0_hclk_regs
+    clock slew: clkdelay7153 moved beside its 1 sinks on clknet_delay7144
+    clock slew: eco_clock_slew_110321 takes 2 of 9 sinks of clknet_1_1_0_hclk_regs
+    clock slew: eco_clock_slew_210322 takes 5 of 9 sinks of clknet_1_1_0_hclk_regs
+    clock slew: eco_clock_slew_310323 takes 1 of 9 sinks of clknet_1_1_0_hclk_regs
+    hold endpoints below 5.0 ps: 2257, delay cells added: 2257
+    detailed route of all 32489 routed nets again: 1 violations
+
+Its router took 46 minutes and ended on the same M7 marker beside a reserved track. The final stage's reports, one mode and corner a session::
+
+    func  SS  setup WNS   -17.7 TNS     -27.6  hold WNS     2.6 TNS       0.0 ps
+    func  TT  setup WNS   188.0 TNS       0.0  hold WNS     1.4 TNS       0.0 ps
+    func  FF  setup WNS   229.7 TNS       0.0  hold WNS   -12.5 TNS     -12.5 ps
+    shift FF  setup WNS   854.1 TNS       0.0  hold WNS   -12.5 TNS     -12.6 ps
+
+The pixel port paths left the worst paths (func TT setup +188.0 ps, against +50.9 ps after the first ECO). A whole sign-off run on this database, without ``--record`` (``signoff run signoff/dcmp.toml -j 8 --out build/signoff/dcmp_eco2``)::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 7 pins over; worst output6206/A 0.3922 ns (at most 0.32), output6614/A 0.3783 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.014561 ns (at least 0), strm_valid to port_data[67]_reg/D; 2 of 19390 endpoints miss
+            fail hold/func/FF: -0.012466 ns (at least 0), u_cfg_bridge.settle_count[1]_reg/QN to u_cfg_bridge.settle_count[0]_reg/SI; 6 of 19295 endpoints miss
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row dcmp:clocks: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off check
+     - First ECO (commit 498bb25, recorded)
+     - Second ECO (commit d3d95e6)
+   * - Setup at SS
+     - -25.2 ps (``pix_valid[22]``), -8.9 ps (stream port)
+     - -14.6 ps (stream port, 2 endpoints)
+   * - Hold at FF
+     - +1.6 ps
+     - -12.5 ps (6 endpoints, hclk scan paths in the configuration bridge)
+   * - Slew over 320 ps at SS
+     - 57 pins, worst 939.5 ps
+     - 7 pins, worst 392.2 ps
+   * - Clock slew at TT
+     - 8 pins, worst 75.2 ps
+     - passes
+
+The hold miss comes from the clock slew repair. ``settle_count[0]_reg`` went under a new BUFx8 and ``settle_count[1]_reg`` did not, so its capture clock arrives 31 ps after the launch. The FF hold session, on placement estimates with the new buffer not yet legalized, read the path at 5 ps or more, since it is not in its list, so estimate and route differ by at least 17.5 ps there. hclk carries 150 ps of hold uncertainty, and the path already has three HB4 cells. The stream port's two setup misses are HB1 cells at the registers' D pins that legalization put up to 10 um away in the full south strip (73.2 ps at SS on 3.7 fF, against 39 ps in the table). Next steps: legalize the clock slew buffers before hold is judged and take a whole leaf net under a new buffer where its sinks' skew would change, and check setup again after legalization with each cell's placed load.
 
 What failed or went unchecked
 -----------------------------

@@ -1,0 +1,901 @@
+set build_dir $::env(BUILD_DIR)
+set level $::env(LEVEL)
+set pass [expr {[info exists ::env(CLOCK_PASS)] ? $::env(CLOCK_PASS) : "stage"}]
+
+# LAYERS
+# The level's script names the trunk layers, the layers blocked below them in the trunk rounds, the layers
+# blocked above the leaves in the leaf pass, and the top layer of the detailed router.
+set route_range M2-$route_top
+set trunk_text "[lindex $trunk_layers 0] and [lindex $trunk_layers end]"
+
+# CLOCK NETS
+# Traced from the clock ports through buffers, inverters and clock gates, as the rule check traces them. A net
+# that clocks a register or an SRAM is a leaf net, and every other one is a trunk net, a net into a hardened
+# block's clock pin included.
+proc is_repeater {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]]}]
+}
+
+proc clock_nets {block} {
+  set kinds {}
+  set frontier [lmap port $::clock_ports {[$block findBTerm $port] getNet}]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    if {[dict exists $kinds $net]} continue
+    set kind trunk
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] && [$master getName] in $::hardened_blocks} continue
+      if {!([is_repeater $master] || ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"))} {
+        set kind leaf
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+    dict set kinds $net $kind
+  }
+  return $kinds
+}
+
+proc nets_of_kind {kinds kind} {
+  set nets {}
+  dict for {net net_kind} $kinds {
+    if {$net_kind eq $kind && [$net getITermCount] + [$net getBTermCount] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc box_list {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# WIRE COUNT
+# Segments and vias of a set of nets, by layer, so that a later stage can show that it kept them.
+proc wire_count {nets} {
+  set counts {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict incr counts unrouted
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set previous ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+          || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+        set layer [[$decoder getLayer] getName]
+        set previous ""
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne "" && $point ne $previous} {
+          dict incr counts $layer
+        }
+        set previous $point
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        dict incr counts via
+      }
+    }
+  }
+  return [lsort -stride 2 -index 0 $counts]
+}
+
+# CLOCK CELL SPACING
+# Pins of the clock tree cells often stand closer than their windows can be cut apart, so each cell with a trunk
+# pin is moved, where needed, to the nearest free site at which every one of its trunk pins is at least 0.3 um
+# from those of the cells already placed. A moved cell keeps one free site on each side and takes its new row's
+# orientation, so the placement stays legal and the padding rule holds.
+proc trunk_pin_boxes {inst trunk_set x y orient} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {![dict exists $trunk_set [$iterm getNet]]} continue
+    set box [[$iterm getMTerm] getBBox]
+    set left [$box xMin]
+    set right [$box xMax]
+    set bottom [$box yMin]
+    set top [$box yMax]
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top
+    }
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
+    }
+    lappend boxes [list [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+  }
+  return $boxes
+}
+
+# Trunk pins already placed are kept in buckets of 1 um, so each candidate site is compared with its
+# neighbourhood only.
+proc bucket_range {box margin} {
+  lassign $box left bottom right top
+  set size [ord::microns_to_dbu 1.0]
+  return [list [expr {($left - $margin) / $size}] [expr {($bottom - $margin) / $size}] \
+    [expr {($right + $margin) / $size}] [expr {($top + $margin) / $size}]]
+}
+
+proc add_placed {placed_name boxes} {
+  upvar $placed_name placed
+  foreach box $boxes {
+    lassign [bucket_range $box 0] first_x first_y last_x last_y
+    for {set x $first_x} {$x <= $last_x} {incr x} {
+      for {set y $first_y} {$y <= $last_y} {incr y} {
+        dict lappend placed $x,$y $box
+      }
+    }
+  }
+}
+
+proc clear_of {boxes placed spacing} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    lassign [bucket_range $box $spacing] first_x first_y last_x last_y
+    for {set x $first_x} {$x <= $last_x} {incr x} {
+      for {set y $first_y} {$y <= $last_y} {incr y} {
+        if {![dict exists $placed $x,$y]} continue
+        foreach other [dict get $placed $x,$y] {
+          lassign $other other_left other_bottom other_right other_top
+          if {max($other_left - $right, $left - $other_right, $other_bottom - $top, $bottom - $other_top) < $spacing} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# A cell keeps to its side of every hardened block's lower and upper edge. At the top that keeps the stream
+# port's cells in the south strip and every other cell out of it, as the floorplan's exclusive region did.
+proc band_of {y edges} {
+  set band 0
+  foreach edge $edges {
+    incr band [expr {$y >= $edge}]
+  }
+  return $band
+}
+
+proc space_clock_cells {block trunks spacing} {
+  set trunk_set {}
+  set cells {}
+  foreach net $trunks {
+    dict set trunk_set $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        dict set cells $inst 1
+      }
+    }
+  }
+
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set first_row [lindex [$block getRows] 0]
+  set site [[$first_row getSite] getWidth]
+  set row_height [[$first_row getSite] getHeight]
+  set taken {}
+  set edges {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      if {[[$inst getMaster] getName] in $::hardened_blocks} {
+        lappend edges [$box yMin] [$box yMax]
+      }
+      continue
+    }
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+
+  # Trunk pins of the hardened blocks and the ports stay where they are.
+  set placed {}
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        add_placed placed [list [box_list [$iterm getBBox]]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      add_placed placed [list [box_list [$bterm getBBox]]]
+    }
+  }
+  set moved 0
+  set stuck 0
+  foreach inst [dict keys $cells] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set width [expr {[$box xMax] - $x0}]
+    set band [band_of $y0 $edges]
+    set found ""
+    for {set step 0} {$step <= 60 && $found eq ""} {incr step} {
+      set candidates {}
+      for {set row_step -6} {$row_step <= 6} {incr row_step} {
+        set y [expr {$y0 + $row_step * $row_height}]
+        if {![dict exists $rows $y] || [band_of $y $edges] != $band} continue
+        foreach offset [lsort -unique [list $step [expr {-$step}]]] {
+          lappend candidates [list [expr {$step * $site + abs($row_step) * $row_height}] \
+            [expr {$x0 + $offset * $site}] $y]
+        }
+      }
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate - x y
+        set orient ""
+        foreach segment [dict get $rows $y] {
+          lassign $segment left right row_orient
+          if {$x >= $left && $x + $width <= $right} {
+            set orient $row_orient
+          }
+        }
+        if {$orient eq ""} continue
+        set free 1
+        foreach other [dict get $taken $y] {
+          lassign $other left right other_inst
+          if {$other_inst ne $inst && $x < $right + $site && $x + $width > $left - $site} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set boxes [trunk_pin_boxes $inst $trunk_set $x $y $orient]
+        if {[clear_of $boxes $placed $spacing]} {
+          set found [list $x $y $orient $boxes]
+          break
+        }
+      }
+    }
+    if {$found eq ""} {
+      incr stuck
+      add_placed placed [trunk_pin_boxes $inst $trunk_set $x0 $y0 [$inst getOrient]]
+      continue
+    }
+    lassign $found x y orient boxes
+    if {$x != $x0 || $y != $y0} {
+      dict set taken $y0 [lsearch -all -inline -not -index 2 [dict get $taken $y0] $inst]
+      dict lappend taken $y [list $x [expr {$x + $width}] $inst]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr moved
+    }
+    add_placed placed $boxes
+  }
+  return [list [dict size $cells] $moved $stuck]
+}
+
+# PIN WINDOWS
+# Every pin of a trunk net gets a window of its pin shapes plus 0.4 um, and the layers below the trunk layers
+# are blocked outside the windows, so a trunk wire can leave them only inside the rule's 0.5 um of pin access.
+# Windows of two pins, of the same cell or of two cells, are cut back to a blocked strip between them. A merged
+# window would let one net reach through the other pin's window, out of reach of its own pins.
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [box_list [$iterm getBBox]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [box_list [$bterm getBBox]]
+  }
+  return $boxes
+}
+
+proc pin_windows {nets reach strip} {
+  set pins {}
+  foreach net $nets {
+    foreach box [pin_boxes $net] {
+      lappend pins [list - {*}$box]
+    }
+  }
+  set pins [lsort -integer -index 1 $pins]
+  set windows {}
+  foreach pin $pins {
+    lassign $pin - left bottom right top
+    lappend windows [list [expr {$left - $reach}] [expr {$bottom - $reach}] [expr {$right + $reach}] \
+      [expr {$top + $reach}]]
+  }
+
+  set count [llength $pins]
+  for {set first 0} {$first < $count} {incr first} {
+    lassign [lindex $pins $first] - left bottom right top
+    for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+      lassign [lindex $pins $second] - other_left other_bottom other_right other_top
+      if {$other_left - $right >= 2 * $reach + $strip} break
+      set dx [expr {max($other_left - $right, $left - $other_right)}]
+      set dy [expr {max($other_bottom - $top, $bottom - $other_top)}]
+      if {max($dx, $dy) <= $strip || max($dx, $dy) >= 2 * $reach + $strip} continue
+      lassign [lindex $windows $first] a_left a_bottom a_right a_top
+      lassign [lindex $windows $second] b_left b_bottom b_right b_top
+      if {$dx >= $dy} {
+        if {$right < $other_left} {
+          set middle [expr {($right + $other_left) / 2}]
+          set a_right [expr {min($a_right, $middle - $strip / 2)}]
+          set b_left [expr {max($b_left, $middle + $strip / 2)}]
+        } else {
+          set middle [expr {($other_right + $left) / 2}]
+          set b_right [expr {min($b_right, $middle - $strip / 2)}]
+          set a_left [expr {max($a_left, $middle + $strip / 2)}]
+        }
+      } else {
+        if {$top < $other_bottom} {
+          set middle [expr {($top + $other_bottom) / 2}]
+          set a_top [expr {min($a_top, $middle - $strip / 2)}]
+          set b_bottom [expr {max($b_bottom, $middle + $strip / 2)}]
+        } else {
+          set middle [expr {($other_top + $bottom) / 2}]
+          set b_top [expr {min($b_top, $middle - $strip / 2)}]
+          set a_bottom [expr {max($a_bottom, $middle + $strip / 2)}]
+        }
+      }
+      lset windows $first [list $a_left $a_bottom $a_right $a_top]
+      lset windows $second [list $b_left $b_bottom $b_right $b_top]
+    }
+  }
+  return $windows
+}
+
+# The die outside the windows as rectangles, by horizontal bands between window edges. A rectangle that
+# continues unchanged into the next band is extended instead of repeated.
+proc outside_windows {die windows} {
+  lassign $die die_left die_bottom die_right die_top
+  set edges {}
+  foreach window $windows {
+    lassign $window - bottom - top
+    if {$bottom > $die_bottom && $bottom < $die_top} { lappend edges $bottom }
+    if {$top > $die_bottom && $top < $die_top} { lappend edges $top }
+  }
+  set edges [lsort -integer -unique [concat $die_bottom $edges $die_top]]
+  set windows [lsort -integer -index 1 $windows]
+
+  set done {}
+  set open {}
+  for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+    set bottom [lindex $edges $index]
+    set top [lindex $edges [expr {$index + 1}]]
+    set spans {}
+    foreach window $windows {
+      lassign $window left window_bottom right window_top
+      if {$window_bottom >= $top} break
+      if {$window_top > $bottom} {
+        lappend spans [list $left $right]
+      }
+    }
+    set gaps {}
+    set x $die_left
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span left right
+      if {$left > $x} {
+        lappend gaps [list $x $left]
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < $die_right} {
+      lappend gaps [list $x $die_right]
+    }
+    set next {}
+    foreach gap $gaps {
+      if {[dict exists $open $gap]} {
+        dict set next $gap [dict get $open $gap]
+        dict unset open $gap
+      } else {
+        dict set next $gap $bottom
+      }
+    }
+    dict for {gap start} $open {
+      lappend done [list [lindex $gap 0] $start [lindex $gap 1] $bottom]
+    }
+    set open $next
+  }
+  dict for {gap start} $open {
+    lappend done [list [lindex $gap 0] $start [lindex $gap 1] $die_top]
+  }
+  return $done
+}
+
+# FIXED WIRES
+# The detailed router takes a net as fixed, and never rips it up, when the first path of its wire is FIXED. Each
+# clock wire therefore gets a first path of one point, FIXED, ahead of its own paths, which are copied unchanged.
+# The net itself stays ROUTED, which the global router takes as a net that is already routed.
+proc fix_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} return
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} {
+    if {$opcode == $odb::dbWireDecoder_PATH} {
+      if {[$decoder getWireType] eq "FIXED"} return
+      set layer [$decoder getLayer]
+    }
+  }
+  set fixed [odb::dbWire_create [$net getBlock]]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $fixed
+  $encoder newPath $layer FIXED
+  $encoder addPoint {*}[lrange [$decoder getPoint] 0 1]
+  $encoder end
+  $fixed append $wire
+  $wire detach
+  $fixed attach $net
+  odb::dbWire_destroy $wire
+  $net setWireType ROUTED
+}
+
+# WIRE SHAPES
+# Segments and via metal of a net's wire, as {layer left bottom right top}.
+proc wire_shapes {net} {
+  set shapes {}
+  if {[$net getWire] eq "NULL"} {
+    return $shapes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
+      set layer [$decoder getLayer]
+      set previous [expr {$opcode == $odb::dbWireDecoder_JUNCTION ? [lrange [$decoder getPoint] 0 1] : ""}]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne "" && $point ne $previous} {
+        set half [expr {[$layer getWidth] / 2}]
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        lappend shapes [list [$layer getName] [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+      }
+      set previous $point
+    } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lassign $previous x y
+      foreach box [$via getBoxes] {
+        set via_layer [$box getTechLayer]
+        if {$via_layer eq "NULL" || [$via_layer getType] ne "ROUTING"} continue
+        lappend shapes [list [$via_layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+      set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+    }
+  }
+  return $shapes
+}
+
+# OFF-LAYER SHAPES
+# Segments and via metal of a net off its layers that lie beyond the rule's reach of every pin of the net.
+proc off_layer_shapes {net layers reach} {
+  set pins {}
+  foreach box [pin_boxes $net] {
+    lassign $box left bottom right top
+    lappend pins [list [expr {$left - $reach}] [expr {$bottom - $reach}] [expr {$right + $reach}] [expr {$top + $reach}]]
+  }
+  set off {}
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer left bottom right top
+    if {$layer in $layers} continue
+    set near 0
+    foreach pin $pins {
+      lassign $pin pin_left pin_bottom pin_right pin_top
+      if {$left >= $pin_left && $bottom >= $pin_bottom && $right <= $pin_right && $top <= $pin_top} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend off $shape
+    }
+  }
+  return $off
+}
+
+# SIGNAL PIN ACCESS
+# The clock wires go on FIXED, and the route stage can reach a signal pin whose access points all lie under
+# them only through a short. The pins pass writes the router's preferred access point of every pin on M1, and
+# while clock nets are routed each signal point is kept free on M2: the via's landing with one M3 pitch of
+# track on either side, or the landing alone where the longer box would come within end-of-line spacing of a
+# clock pin's landing or a trunk wire. A point that not even the landing leaves clear is left open.
+# An access point is stored as an offset from the instance's lower left corner, already in the instance's
+# orientation.
+proc access_point {inst ap} {
+  lassign [$ap getPoint] u v
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] + $u}] [expr {[$box yMin] + $v}]]
+}
+
+proc read_access {file} {
+  set access [dict create signal {} clock {}]
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 3} {
+      lassign $line kind x y
+      dict lappend access $kind [list $x $y]
+    }
+  }
+  close $channel
+  return $access
+}
+
+# The M2 enclosure of the kit's VIA12, 0.028 by 0.018 um.
+proc landing {point} {
+  lassign $point x y
+  set half_x [ord::microns_to_dbu 0.014]
+  set half_y [ord::microns_to_dbu 0.009]
+  return [list [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]]
+}
+
+proc add_to_rows {rows_name box row_height} {
+  upvar $rows_name rows
+  lassign $box - bottom - top
+  for {set row [expr {$bottom / $row_height}]} {$row <= $top / $row_height} {incr row} {
+    dict lappend rows $row $box
+  }
+}
+
+proc clear_in_rows {rows box row_height clear_x clear_y} {
+  lassign $box left bottom right top
+  set left [expr {$left - $clear_x}]
+  set right [expr {$right + $clear_x}]
+  set bottom [expr {$bottom - $clear_y}]
+  set top [expr {$top + $clear_y}]
+  for {set row [expr {$bottom / $row_height}]} {$row <= $top / $row_height} {incr row} {
+    if {![dict exists $rows $row]} continue
+    foreach other [dict get $rows $row] {
+      lassign $other other_left other_bottom other_right other_top
+      if {$left < $other_right && $right > $other_left && $bottom < $other_top && $top > $other_bottom} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc access_reservations {access trunks row_height} {
+  set track [ord::microns_to_dbu 0.036]
+  set clear_x [ord::microns_to_dbu 0.036]
+  set clear_y [ord::microns_to_dbu 0.017]
+  set taken {}
+  foreach point [dict get $access clock] {
+    add_to_rows taken [landing $point] $row_height
+  }
+  foreach net $trunks {
+    foreach shape [wire_shapes $net] {
+      if {[lindex $shape 0] eq "M2"} {
+        add_to_rows taken [lrange $shape 1 4] $row_height
+      }
+    }
+  }
+
+  set boxes {}
+  set landings 0
+  set left_open 0
+  foreach point [dict get $access signal] {
+    set short [landing $point]
+    lassign $short left bottom right top
+    set long [list [expr {$left - $track}] $bottom [expr {$right + $track}] $top]
+    if {[clear_in_rows $taken $long $row_height $clear_x $clear_y]} {
+      lappend boxes $long
+    } elseif {[clear_in_rows $taken $short $row_height $clear_x $clear_y]} {
+      lappend boxes $short
+      incr landings
+    } else {
+      incr left_open
+    }
+  }
+  return [list $boxes $landings $left_open]
+}
+
+# Whether a net's M2 wire lies across a signal pin's landing.
+proc covers_access {net signal_rows row_height} {
+  foreach shape [wire_shapes $net] {
+    if {[lindex $shape 0] eq "M2" && ![clear_in_rows $signal_rows [lrange $shape 1 4] $row_height 0 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc reserve_access {block access trunks} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  lassign [access_reservations $access $trunks $row_height] boxes landings left_open
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set obstructions {}
+  foreach box $boxes {
+    lappend obstructions [odb::dbObstruction_create $block $m2 {*}$box]
+  }
+  utl::info FLW 61 "[llength [dict get $access signal]] signal access points: [expr {[llength $boxes] - $landings}]\
+    kept free with their track, $landings as the landing alone, $left_open left open"
+  return $obstructions
+}
+
+# ROUND NETS
+# After the first round, only nets whose pins stand clear of each other's reach are routed together, so that no
+# net finds another net's window on its way.
+proc clear_nets {nets margin} {
+  set chosen {}
+  set boxes {}
+  foreach net $nets {
+    set box [$net getTermBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+      [expr {[$box yMax] + $margin}]]
+    set clear 1
+    foreach other $boxes {
+      lassign $other left bottom right top
+      lassign $area area_left area_bottom area_right area_top
+      if {$left < $area_right && $right > $area_left && $bottom < $area_top && $top > $area_bottom} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend chosen $net
+      lappend boxes $area
+    }
+  }
+  return $chosen
+}
+
+if {$pass eq "space"} {
+  # SPACING PASS
+  read_db $build_dir/cts.odb
+  set block [ord::get_db_block]
+  set trunks [nets_of_kind [clock_nets $block] trunk]
+  lassign [space_clock_cells $block $trunks [ord::microns_to_dbu 0.3]] cells moved stuck
+  utl::info FLW 58 "$cells clock cells, $moved moved apart, $stuck without a free site in reach"
+  check_placement -verbose -report_file_name $build_dir/reports/clock_check_placement.rpt
+  write_db $build_dir/clock_spaced.odb
+  exit
+}
+
+if {$pass eq "pins"} {
+  # PINS PASS
+  # The router's own access points, found with fill in place where the route stage places it first.
+  read_db $build_dir/clock_spaced.odb
+  set block [ord::get_db_block]
+  set kinds [clock_nets $block]
+  if {$fill_before_route} {
+    filler_placement $fill_cells
+  }
+  set_routing_layers -signal $route_range -clock $route_range
+  pin_access
+  set channel [open $build_dir/clock_access.txt w]
+  set counts [dict create signal 0 clock 0]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set kind [expr {[dict exists $kinds $net] ? "clock" : "signal"}]
+      foreach ap [$iterm getPrefAccessPoints] {
+        if {[[$ap getLayer] getName] ne "M1"} continue
+        puts $channel "$kind [access_point $inst $ap]"
+        dict incr counts $kind
+      }
+    }
+  }
+  close $channel
+  utl::info FLW 60 "pins pass: [dict get $counts signal] signal and [dict get $counts clock] clock access points on M1"
+  exit
+}
+
+if {$pass eq "trunk"} {
+  # TRUNK ROUNDS
+  # The first round routes every trunk net. A net left with shapes off its layers out of reach of its pins, in
+  # a marker against another net, or with M2 across a signal pin's access point, is torn up and routed again in
+  # a later round, with windows at the pins of that round's nets only and the wires of the others FIXED. A
+  # marker against the obstructions alone is left as it is, since it goes with them.
+  set round $::env(CLOCK_ROUND)
+  set last [expr {$round == $::env(CLOCK_ROUNDS)}]
+  read_db $build_dir/[expr {$round == 1 ? "clock_spaced.odb" : "clock_trunk.odb"}]
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set kinds [clock_nets $block]
+  set trunks [nets_of_kind $kinds trunk]
+  set access [read_access $build_dir/clock_access.txt]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set signal_rows {}
+  foreach point [dict get $access signal] {
+    add_to_rows signal_rows [landing $point] $row_height
+  }
+
+  set waiting {}
+  foreach net $trunks {
+    if {[$net getWire] eq "NULL"} {
+      lappend waiting $net
+    } else {
+      fix_wire $net
+    }
+  }
+  set routed [expr {$round == 1 || $last ? $waiting : [clear_nets $waiting [ord::microns_to_dbu 2.0]]}]
+
+  set windows [pin_windows $routed [ord::microns_to_dbu 0.4] [ord::microns_to_dbu 0.03]]
+  set die [$block getDieArea]
+  set rectangles [outside_windows [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
+  set obstructions {}
+  foreach layer $below_trunks {
+    foreach rectangle $rectangles {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$rectangle]
+    }
+  }
+  lappend obstructions {*}[reserve_access $block $access $trunks]
+
+  # The level's script may keep a layer above the detailed router's range in the global router's, with no
+  # capacity, and name default vias for it (flow/route_top.tcl gives the reason).
+  set_routing_layers -signal M2-$global_top -clock M2-$global_top
+  foreach layer $empty_layers {
+    set_global_routing_layer_adjustment $layer 1.0
+  }
+  set properties [lmap name $default_vias {odb::dbStringProperty_create [$tech findVia $name] OR_DEFAULT 1}]
+  foreach net $routed {
+    grt::add_net_to_route $net
+  }
+  global_route -congestion_iterations 50 -verbose
+  foreach property $properties {
+    odb::dbProperty_destroy $property
+  }
+
+  # The obstructions count as wide metal, 0.072 um from M4 wires, so some window edges keep markers that no
+  # iteration clears. The router therefore stops after six iterations.
+  set_routing_layers -signal $route_range -clock $route_range
+  set drc_report $build_dir/reports/clock_trunk_${round}_drc.rpt
+  detailed_route -droute_end_iter 6 -output_drc $drc_report -verbose 1
+  set markers [detailed_route_num_drvs]
+
+  set marked {}
+  set real 0
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*srcs:*" $line] && ![string match "*obstruction*" $line]} {
+      incr real
+      # The report escapes the brackets in net names.
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set marked [string map {\\ ""} $name] 1
+      }
+    }
+  }
+  close $channel
+  set torn 0
+  set off_count 0
+  set covering 0
+  foreach net $routed {
+    set off [llength [off_layer_shapes $net $trunk_layers [ord::microns_to_dbu 0.5]]]
+    incr off_count $off
+    set covers [covers_access $net $signal_rows $row_height]
+    incr covering $covers
+    if {!$last && ($off || $covers || [dict exists $marked [$net getName]])} {
+      odb::dbWire_destroy [$net getWire]
+      incr torn
+    }
+  }
+  set still [expr {[llength $waiting] - [llength $routed] + $torn}]
+  utl::info FLW 51 "trunk round $round: [llength $routed] nets routed, $off_count shapes off $trunk_text,\
+    $covering nets across signal access points, $markers markers ($real not against obstructions), $torn nets\
+    torn up, $still waiting"
+
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach net $trunks {
+    $net clearGuides
+  }
+  write_db $build_dir/clock_trunk.odb
+  exit
+}
+
+if {$pass eq "leaf"} {
+  # LEAF PASS
+  read_db $build_dir/clock_trunk.odb
+  set block [ord::get_db_block]
+  set kinds [clock_nets $block]
+  set trunks [nets_of_kind $kinds trunk]
+  set leaves [nets_of_kind $kinds leaf]
+  set before [wire_count $trunks]
+  foreach net $trunks {
+    fix_wire $net
+  }
+  if {[wire_count $trunks] ne $before} {
+    utl::error FLW 53 "trunk wires changed when written as FIXED: $before, now [wire_count $trunks]"
+  }
+
+  set_routing_layers -signal M2-M4 -clock M2-M4
+  foreach net $leaves {
+    grt::add_net_to_route $net
+  }
+  global_route -congestion_iterations 50 -verbose
+
+  # With M4 as its top layer the detailed router would route the ports on the layers above itself and stop at
+  # clk_core, which is already routed (DRT-0415). It keeps its whole range, and the layers above M4 are blocked
+  # instead.
+  set die [$block getDieArea]
+  set obstructions {}
+  foreach layer $above_leaves {
+    lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$die xMin] \
+      [$die yMin] [$die xMax] [$die yMax]]
+  }
+  lappend obstructions {*}[reserve_access $block [read_access $build_dir/clock_access.txt] $trunks]
+  set_routing_layers -signal $route_range -clock $route_range
+  detailed_route -output_drc $build_dir/reports/clock_leaf_drc.rpt -verbose 1 -droute_end_iter $leaf_iterations
+  utl::info FLW 54 "leaf pass: [detailed_route_num_drvs] violations"
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  if {[wire_count $trunks] ne $before} {
+    utl::error FLW 55 "the leaf pass changed trunk wires: $before, now [wire_count $trunks]"
+  }
+  foreach net $leaves {
+    $net clearGuides
+    fix_wire $net
+  }
+  write_db $build_dir/clock_leaf.odb
+  exit
+}
+
+# PASSES
+# A second detailed_route in one session keeps the first one's design and obstructions, and the database cannot
+# be read again once nets have wires (DRT-0415), so each pass runs in an OpenROAD session of its own and hands
+# on its database through a file.
+set threads [ord::thread_count]
+proc run_pass {pass log threads} {
+  set ::env(CLOCK_PASS) $pass
+  if {[catch {exec openroad -exit -no_init -threads $threads flow/clock_route_$::level.tcl >& $log}]} {
+    utl::error FLW 56 "the clock $pass pass failed, see $log"
+  }
+  set summary [regsub {^\[INFO FLW-00(5[148]|60)\] } [exec grep -h -E "FLW-00(5\[148\]|60)" $log] ""]
+  utl::info FLW 57 $summary
+  return $summary
+}
+
+set summaries {}
+lappend summaries [run_pass space $build_dir/reports/clock_space.log $threads]
+lappend summaries [run_pass pins $build_dir/reports/clock_pins.log $threads]
+set ::env(CLOCK_ROUNDS) $trunk_rounds
+for {set round 1} {$round <= $::env(CLOCK_ROUNDS)} {incr round} {
+  set ::env(CLOCK_ROUND) $round
+  set trunk_summary [run_pass trunk $build_dir/reports/clock_trunk_$round.log $threads]
+  lappend summaries $trunk_summary
+  if {[string match "* 0 waiting" $trunk_summary]} break
+}
+set leaf_summary [run_pass leaf $build_dir/reports/clock_leaf.log $threads]
+lappend summaries $leaf_summary
+
+# The clock wires go on FIXED, and no later router can mend a marker between two of them.
+if {![string match "*(0 not against obstructions)*" $trunk_summary] || $leaf_summary ne "leaf pass: 0 violations"} {
+  utl::error FLW 59 "the clock wires end with markers: [join $summaries {; }]"
+}
+unset ::env(CLOCK_PASS)
+
+# CLOCK WIRES
+read_db $build_dir/clock_leaf.odb
+set block [ord::get_db_block]
+set kinds [clock_nets $block]
+set report $build_dir/reports/clock_route.rpt
+set channel [open $report w]
+foreach summary $summaries {
+  puts $channel $summary
+}
+foreach kind {trunk leaf} {
+  set nets [nets_of_kind $kinds $kind]
+  puts $channel "$kind nets: [llength $nets], segments and vias: [wire_count $nets]"
+}
+close $channel
+write_db $build_dir/clock_route.odb
