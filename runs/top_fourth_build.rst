@@ -176,6 +176,24 @@ The pixel port paths left the worst paths (func TT setup +188.0 ps, against +50.
 
 The hold miss comes from the clock slew repair. ``settle_count[0]_reg`` went under a new BUFx8 and ``settle_count[1]_reg`` did not, so its capture clock arrives 31 ps after the launch. The FF hold session, on placement estimates with the new buffer not yet legalized, read the path at 5 ps or more, since it is not in its list, so estimate and route differ by at least 17.5 ps there. hclk carries 150 ps of hold uncertainty, and the path already has three HB4 cells. The stream port's two setup misses are HB1 cells at the registers' D pins that legalization put up to 10 um away in the full south strip (73.2 ps at SS on 3.7 fF, against 39 ps in the table). Next steps: legalize the clock slew buffers before hold is judged and take a whole leaf net under a new buffer where its sinks' skew would change, and check setup again after legalization with each cell's placed load.
 
+Our own checks on the second ECO's build
+----------------------------------------
+
+``make -k checks`` on the final databases of commit d3d95e6 (the top's rule check was run by hand after the slice's stopped the recipe)::
+
+    FAIL  rules (slice): clock trunks (M5-M6) (244), clock leaves (M2-M4) (10)
+    FAIL  rules (top): clock trunks (M6-M7) (3601), clock leaves (M2-M4) (69)
+    PASS  outline (top): utilization 26.4%, aspect 1.78, channels up to 4.320 um
+    PASS  vt mix: SLVT slice 0.3%, top 0.5%, top + 8 x slice 0.3%, at most 32%
+    PASS  scan shift (top): 40 chains, 117 to 1170 flops, flushed with zeros and ones and 256 pattern bits each
+    PASS  clock insertion: 42166 pins at SS, window 545 to 645 ps
+    FAIL  flat timing (func, SS): setup missed; setup WNS -0.8 ps, TNS -0.8 ps, hold WNS 2.6 ps
+    FAIL  flat timing (func, FF): hold missed; setup WNS 226.6 ps, hold WNS -12.5 ps
+    FAIL  flat timing (shift, SS): hold missed; hold WNS -1.3 ps
+    FAIL  liberty check: SS input setup +99.6 ps; SS input hold -92.2 ps; SS clock to output, early -36.7 ps
+
+Every register and SRAM clock pin now lies inside the insertion window, flat at SS, so that row leaves the pending list.
+
 What failed or went unchecked
 -----------------------------
 

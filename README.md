@@ -5,19 +5,19 @@ Shaanxi-DCMP is the layout bitmap decompressor of a multi-beam blanker data chip
 
 ![Top layout](runs/top_layout.png)
 
-The picture shows the third top build after its clock tree, with the stream pins and port registers in their window at the middle of the south edge, the beat buffer and distributor in the spine, and the gatherer mostly in the spine and the north strip. It is not yet redrawn for the fourth build.
+The picture shows the fourth top build's final database after its second ECO, with the stream port's registers along the south strip under the stream pins, the beat buffer and distributor in the spine, and the gatherer spread along the spine.
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), what the chip must provide around it in [doc/integration.rst](doc/integration.rst), and the review findings with the test or run covering each in [doc/design_review.rst](doc/design_review.rst). Every run that decided something has a record in [runs/](runs/), and [runs/runs.rst](runs/runs.rst) holds the table of physical runs.
 
 Status
 ------
 
-The slice is signed off. The top is not. Its first build's sign-off failures led to a change of the stream port's RTL and to a third and a fourth top build. The fourth build went through ECO, final database, views and a whole sign-off run with `--record` (scripts of commit 498bb25): `SIGNOFF FAIL`, with IR drop and DRC passing now and three checks open, slack (-25.2 ps at a pixel output, -8.9 ps at two stream port registers), clock slew (75.2 ps at TT on 8 pins) and slew (57 pins over 320 ps at SS). Hold passes at every corner.
+The slice is signed off. The top is not. Its first build's sign-off failures led to a change of the stream port's RTL and to a third and a fourth top build. The fourth build went through ECO, final database, views and a whole sign-off run with `--record` (scripts of commit 498bb25): `SIGNOFF FAIL`, with IR drop and DRC passing now and three checks open, slack (-25.2 ps at a pixel output, -8.9 ps at two stream port registers), clock slew (75.2 ps at TT on 8 pins) and slew (57 pins over 320 ps at SS). A second ECO (commit d3d95e6) closed the clock slew and all but 7 slew pins, and its sign-off run, made without `--record`, passed 27 checks and left two open: slack (setup -14.6 ps at two stream port registers, hold -12.5 ps at FF on six hclk scan inputs) and electrical (7 pins, worst 392.2 ps). The database of that ECO is the one that `build/` holds and the picture shows.
 
 - The slice was signed off again after the locked limits gained a die-area goal: `SIGNOFF PASS`, 28 checks, with `--record`, on the routed slice of commit 922085e's scripts, with the sources of commit a081ab2 ([runs/slice_signoff.rst](runs/slice_signoff.rst)).
 - The stream port now keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The change was reviewed on its own (R16 to R18 in the review table), and the bench has new checks for it.
 - The top's recorded sign-off is that of its fourth build ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)); the first build's is in [runs/top_signoff.rst](runs/top_signoff.rst). The third build reached the clock tree in several forms but no routed database ([runs/top_third_build.rst](runs/top_third_build.rst)). The fourth build holds the stream port's cells and the logic that feeds them in an exclusive region over the whole south strip, pads the clock tree's ungated registers and slice pins as groups of their own, and caps the route stage's router at 12 iterations; it met the period after placement (+86.8 ps) and after global route and repair (+16.6 ps), with 0 overflow, and its detailed route ended with 1 router violation ([runs/top_fourth_build.rst](runs/top_fourth_build.rst), scripts of commit 4efa860 and the route cap of commit cbaded5). Its ECO routes the whole block again in a session of its own, since keeping the untouched wires stopped the router on DRT-1231 at pins that the ECO had not touched.
-- Figures without a named run come from the runs named in the last column. `make ci` (through `.ci/run`) passed on a clean clone of commit 5e8a63d in 10 minutes 8 seconds, with an empty HOME and no other variables than PATH; its function run there caught 28 of 30 mutants, and the three mutant proofs and their self-test passed.
+- Figures without a named run come from the runs named in the last column. `make ci` (through `.ci/run`) passed on a clean clone of commit f9f8bdc in 12 minutes 36 seconds, with a sign-off run sharing the machine, an empty HOME and no other variables than PATH; its function run there caught 28 of 30 mutants, and the three mutant proofs and their self-test passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,19 +37,19 @@ The slice is signed off. The top is not. Its first build's sign-off failures led
 | Slice power, workload at TT | none | 31.4 mW, 26.5 mW of it in the SRAMs | slice whole sign-off run |
 | Slice outline | die 13,300 to 13,340 um2 (goal) | 115.344 x 115.560 um, 13,329 um2, from 52% utilization at RTL freeze | slice whole sign-off run (`goals`) |
 | Top outline | die at most 135,200 um2 (goal), about 2:1 | 490.752 x 275.400 um (135,153 um2), aspect 1.78, held by `flow/floorplan_top.tcl` since RTL freeze | third build's floorplan report |
-| Top whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on the fourth build: 24 checks pass; open slack (setup -25.2 ps at `pix_valid[22]`, -8.9 ps at `port_data[71]_reg`; hold +1.6 ps), clocks (clock slew 75.2 ps at TT on 8 pins; port skew passes) and electrical (57 pins over 320 ps at SS, worst 939.5 ps); IR and DRC pass, so their pending rows are gone. First build: slack, clocks, electrical, IR (2.80%) and DRC (800 V8 markers) failed | `signoff run signoff/dcmp.toml --record` on commit 498bb25, [runs/top_fourth_build.rst](runs/top_fourth_build.rst); first build [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Top whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on the fourth build after its second ECO, without `--record`: 27 checks pass, open slack (setup -14.6 ps at `port_data[67]_reg`, hold -12.5 ps at FF) and electrical (7 pins over 320 ps, worst 392.2 ps); clocks, IR and DRC pass (`signoff run signoff/dcmp.toml --out build/signoff/dcmp_eco2` on commit d3d95e6). After the first ECO, recorded: 24 checks pass; open slack (setup -25.2 ps at `pix_valid[22]`, -8.9 ps at `port_data[71]_reg`; hold +1.6 ps), clocks (clock slew 75.2 ps at TT on 8 pins; port skew passes) and electrical (57 pins over 320 ps at SS, worst 939.5 ps); IR and DRC pass, so their pending rows are gone. First build: slack, clocks, electrical, IR (2.80%) and DRC (800 V8 markers) failed | `signoff run signoff/dcmp.toml --record` on commit 498bb25, [runs/top_fourth_build.rst](runs/top_fourth_build.rst); first build [runs/top_signoff.rst](runs/top_signoff.rst) |
 | Top IR drop | at most 2% | passes on the fourth build (sign-off's `ir`, static, at the bumps); 2.21% VDD, 2.80% VSS on the first build | top whole sign-off run on commit 498bb25 |
 | Top setup after placement, the tree and global route, fourth build | WNS about 0 | +86.8 ps after placement, +7.1 ps (hold -3.1 ps) after the tree, +16.6 ps (hold 0.0 ps at FF) after global route and repair, 0 overflow; the third build's placement gave +9.7 ps and its global route did not converge | `make views-top`, [runs/top_fourth_build.rst](runs/top_fourth_build.rst) |
 | Top power, workload at TT | none | 257.1 mW (slices at 31.4 mW each), fourth build | top whole sign-off run on commit 498bb25 |
 | Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | slice: 244 trunk and 10 leaf shapes off on the build's routed slice; 0 and 0 on a slice routed from the clock-routing stage (`ROUTE_FROM=clock_route`), through ECO and final, with setup +47.2 ps and FF hold +5.3 ps; top: 3,601 and 69 on the fourth build after its second ECO, 3,404 and 103 on the first build, 989 and 0 on a route from the top's clock-routing stage after two of its rounds | `make checks` (`check-rules`), [runs/clock_layers.rst](runs/clock_layers.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst) |
-| Padding of cells with 5 or more signal pins | none closer | 0 at both levels (10,661 padded cells at the top), first build | `make checks`, `signoff` placement |
-| Reserved M7 tracks at the top | no wire, landing or power shape on them | 0 of 2,556 tracks used, first build | `make checks` |
-| SLVT share | at most 32% | slice 0.3%, top 0.5%, all levels 0.3%, first build | `make checks` (`check-vt`) |
-| Scan | at most 2,000 flops a chain, shift through every chain | 40 chains of 117 to 1,065 flops, every chain flushed and shifted in the routed netlists of both levels, first build | `make checks` (`scan-shift`) |
+| Padding of cells with 5 or more signal pins | none closer | 0 at both levels (10,740 padded cells at the top), fourth build after its second ECO | `make checks`, `signoff` placement |
+| Reserved M7 tracks at the top | no wire, landing or power shape on them | 0 of 2,556 tracks used, fourth build after its second ECO | `make checks` |
+| SLVT share | at most 32% | slice 0.3%, top 0.5%, all levels 0.3%, fourth build after its second ECO | `make checks` (`check-vt`) |
+| Scan | at most 2,000 flops a chain, shift through every chain | top: 40 chains of 117 to 1,170 flops, slice: 4 chains of 1,059 to 1,060 flops, every chain flushed and shifted in the routed netlists of both levels, fourth build after its second ECO | `make checks` (`scan-shift`) |
 | Four-state simulation after reset | no unknown control output | none (3 resets, 1,875 clk_core samples) | `make sim-four-state`, commit d42e6f8, also in CI |
-| Flat timing across the levels | slack at least 0 | func setup -30.3 ps at SS, hold -32.6 ps at FF, first build | `make checks` (`flat-timing`) |
-| Clock insertion, flat, SS | 545 to 645 ps at every register and SRAM clock pin | 535.0 to 681.3 ps, 1,333 of 41,380 pins outside, first build | `make checks` (`flat-timing`) |
-| Slice Liberty against flat timing | within 10 ps | input setup up to 305.9 ps and hold -288.9 ps apart (slew at the slice inputs, up to 1,131 ps), clock-to-output early arc 32.8 ps optimistic, first build | `make check-liberty` |
+| Flat timing across the levels | slack at least 0 | func setup -0.8 ps at SS and hold -12.5 ps at FF, shift hold -1.3 ps at SS and -12.5 ps at FF, fourth build after its second ECO (first build: -30.3 and -32.6 ps) | `make checks` (`flat-timing`) on commit d3d95e6's build |
+| Clock insertion, flat, SS | 545 to 645 ps at every register and SRAM clock pin | all 42,166 pins inside, fourth build after its second ECO (first build: 1,333 of 41,380 outside) | `make checks` (`flat-timing`) on commit d3d95e6's build |
+| Slice Liberty against flat timing | within 10 ps | input setup up to +99.6 ps and hold -92.2 ps apart at SS, early clock-to-output arc 36.7 ps optimistic, fourth build after its second ECO (first build: 305.9 and -288.9 ps) | `make check-liberty` on commit d3d95e6's build |
 
 Closed and open
 ---------------
@@ -67,8 +67,8 @@ Closed:
 
 Open:
 
-- The top is not signed off. On the fourth build three checks stay open, each from the ECO ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)): its slew repair had no wire on the nets that it made and its incremental global route had not the route stage's resources, so the pixel port nets ran 280 to 315 um round the slices on M2 and M3 (slack -25.2 ps, slew up to 939.5 ps); its delay-cell table held half the routed delays (-8.9 ps at the stream port registers); and it did not repair clock slew (an hclk leaf of 179 um, 75.2 ps at TT). The ECO's router and the route stage's each leave one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock's double spacing. Why pins lose their access points in an ECO session is not found; the ECO routes the whole block again instead. Registers between two distant places (the pixel FIFO entries) still float in placement.
-- `signoff/pending` holds the fourth build's open checks (slack, clocks, electrical) with their figures. Our own checks (`make checks`) have not been run on the fourth build, so their rows still give the first build's figures.
+- The top is not signed off. After the fourth build's second ECO two sign-off checks stay open, each from the ECO ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)): setup at two stream port registers (-14.6 ps), whose HB1 delay cells legalization put up to 10 um away in the full south strip, and FF hold at six hclk scan inputs (-12.5 ps), whose capture clock the new clock slew buffer made 31 ps later than the launch; and 7 slew pins (worst 392.2 ps). The ECO's router and the route stage's each leave one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock's double spacing. Why pins lose their access points in an ECO session is not found; the ECO routes the whole block again instead (46 minutes). The next step is a small scripted ECO on the routed database for these few endpoints. Registers between two distant places (the pixel FIFO entries) still float in placement.
+- `signoff/pending` holds the open checks of the fourth build after its second ECO (slack, electrical) and our own checks that fail on it (clock layers, flat timing, the slice's Liberty against flat timing), each with its figure. The flat clock insertion check now passes, and its row is gone.
 - Clock trunks leave their layers at both levels. A slice routed from the clock-routing stage meets the rule with no router markers through its final stage, but its setup slack at SS is 23 ps below the build's (+47.2 ps), its FF hold (+5.3 ps) is below the 6 ps kept in the slice, and the stage's new order of passes has not been run as a whole, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)). The top's clock-routing stage, run for two of its rounds, left 989 trunk shapes on 90 nets and no leaf shape, and the route from it ended with no router markers, setup +55.8 ps at SS and hold -27.3 ps at FF before the ECO. Its rounds take 16 to 41 minutes each at 6 threads, and a round that keeps its nets apart routes only 14 to 19 of them, so the top still routes from the tree ([runs/clock_layers_top.rst](runs/clock_layers_top.rst)).
 - The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
 - After a long pixel stall, lanes 1 and 2 of each slice miss 2 to 4 cycles of output while their row refills (the interface note states the exception), which is short of one pixel a cycle.
