@@ -115,16 +115,18 @@ ROUTE_FROM := cts
 export ROUTE_FROM
 $(foreach level,slice top,$(eval $(call physical,$(level),clock_route,cts.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),route,$(ROUTE_FROM).odb)))
-# The top takes a slew and hold ECO on its routed database, and its final stage merges the slice GDS.
+# The top takes a slew and hold ECO on its routed database, then a small fix of the last misses on the ECO's routed
+# database, and its final stage merges the slice GDS.
 $(eval $(call physical,top,eco,route.odb))
-$(eval $(call physical,top,final,eco.odb,build/slice/final.gds))
+$(eval $(call physical,top,eco_fix,eco.odb))
+$(eval $(call physical,top,final,eco_fix.odb,build/slice/final.gds))
 
 # The slice takes a hold ECO on its routed database ahead of the final stage.
 $(eval $(call physical,slice,eco,route.odb))
 $(eval $(call physical,slice,final,eco.odb))
 
 .PHONY: place-slice place-top cts-slice cts-top clock-route-slice clock-route-top route-slice route-top eco-slice \
-  eco-top final-slice final-top
+  eco-top eco-fix-top final-slice final-top
 place-slice: build/slice/place.odb
 place-top: build/top/place.odb
 cts-slice: build/slice/cts.odb
@@ -135,6 +137,7 @@ route-slice: build/slice/route.odb
 route-top: build/top/route.odb
 eco-slice: build/slice/eco.odb
 eco-top: build/top/eco.odb
+eco-fix-top: build/top/eco_fix.odb
 final-slice: build/slice/final.odb
 final-top: build/top/final.odb
 

@@ -28,7 +28,7 @@ if {[info exists ::env(FINAL_CORNER)]} {
 }
 
 # DESIGN
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_fix.odb
 set block [ord::get_db_block]
 
 # FILL

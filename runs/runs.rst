@@ -230,6 +230,14 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 1
      - -
      - ``make views-top``, scripts of commit d3d95e6; sign-off open slack and electrical (7 slew pins), clocks pass, ``runs/top_fourth_build.rst``
+   * - Top, fourth build, fix stage on the second ECO's routed database (one corner a session)
+     - +5.1
+     - 0
+     - 0.0
+     - -
+     - 1
+     - -
+     - ``flow/eco_fix_top.tcl`` by hand at 8 threads in a scratch folder (scripts of this commit); 2 delay cells out, 16 in, 4 slew pins left; final stage and sign-off not run, ``runs/top_fourth_build.rst``
    * - Top, fourth build's tree, clock-routing stage of two trunk rounds, then detailed route, extracted (both corners in one session)
      - +55.8
      - 0

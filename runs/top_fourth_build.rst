@@ -176,6 +176,26 @@ The pixel port paths left the worst paths (func TT setup +188.0 ps, against +50.
 
 The hold miss comes from the clock slew repair. ``settle_count[0]_reg`` went under a new BUFx8 and ``settle_count[1]_reg`` did not, so its capture clock arrives 31 ps after the launch. The FF hold session, on placement estimates with the new buffer not yet legalized, read the path at 5 ps or more, since it is not in its list, so estimate and route differ by at least 17.5 ps there. hclk carries 150 ps of hold uncertainty, and the path already has three HB4 cells. The stream port's two setup misses are HB1 cells at the registers' D pins that legalization put up to 10 um away in the full south strip (73.2 ps at SS on 3.7 fF, against 39 ps in the table). Next steps: legalize the clock slew buffers before hold is judged and take a whole leaf net under a new buffer where its sinks' skew would change, and check setup again after legalization with each cell's placed load.
 
+Fix stage on the ECO's routed database
+--------------------------------------
+
+``flow/eco_fix_top.tcl`` (``make eco-fix-top``, between the ECO and the final stage) mends the last misses on the ECO's routed database and keeps every untouched wire. It takes out an ECO delay cell that drives an endpoint short of setup at SS, gives each endpoint below 2 ps of hold at FF (func and shift, one session each, on the ECO's extraction) HB1 cells where setup at SS has 60 ps a cell and 20 ps more, repairs slew with 10% in hand, legalizes the new cells alone, and routes with the route stage's global routing resources. Its router session keeps the untouched wires and, on a DRT-1231 stop, hands the pin's net back for a new session that routes it as well.
+
+A scratch run on the second ECO's database (8 threads, by hand in ``build/scr_fix``), before the final stage::
+
+    routed         SS  setup WNS   -14.6 TNS     -20.1  hold WNS     2.6 TNS       0.0 ps
+    delay cells taken out: 2 (eco_hold_54310967, eco_hold_62711051)
+    cells out      SS  setup WNS     2.3 TNS       0.0  hold WNS     2.6 TNS       0.0 ps
+    hold endpoints below 2.0 ps at FF: 48, delay cells added: 16
+    left without a delay cell: port_data[191]_reg/D -0.9 ps
+    new or resized cells: 32, nets routed again: 65
+    detailed route: 1 violations
+    fixed          SS  setup WNS     5.1 TNS       0.0  hold WNS     3.1 TNS       0.0 ps
+    fixed          FF  setup WNS   237.1 TNS       0.0  hold WNS     0.0 TNS       0.0 ps
+
+The router kept the untouched wires and did not stop (one session, 31 minutes, 75 violations after its first iteration, 2 after the second and 1 from the fourth on, the M7 marker beside a reserved track). On the block's own timing, func, one corner a session, setup and hold are met at SS and FF after the fix. Four slew pins remain over 320 ps at SS (374.1 ps at ``u_cfg_regs.gen_rdata[2].rdata[7]_reg/D``), which the slew repair with 10% in hand left alone; why is not yet found. The final stage, views, sign-off and ``make checks`` have not been run on the fix's database, and the stage has not been run by ``make``.
+The stream port registers behind ``strm_valid`` have both little setup and little hold: 32 of them were below 2 ps of hold at FF on the ECO's extraction (down to -0.9 ps at ``port_data[191]_reg``) with less than 80 ps of setup at SS, so the stage left them, and after its routing FF hold reads 0.0 ps with no margin. A BUFx2 (about 10 ps at FF) would serve them where an HB1 cannot, which is not yet tried.
+
 Our own checks on the second ECO's build
 ----------------------------------------
 

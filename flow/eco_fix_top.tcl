@@ -1,0 +1,324 @@
+source flow/platform.tcl
+set build_dir $::env(BUILD_DIR)
+set slice_dir [file join [file dirname $build_dir] slice]
+set report $build_dir/reports/eco_fix.rpt
+
+# HOLD AT FF
+# One mode a session with the fast corner alone, on the ECO's routed database and its extraction.
+set margin 2.0
+if {[info exists ::env(FIX_HOLD)]} {
+  set mode $::env(FIX_HOLD)
+  define_corners FF
+  foreach lib [concat $libs(FF) [list $slice_dir/dcmp_slice_FF.lib]] {
+    read_liberty -corner FF $lib
+  }
+  read_db $build_dir/eco.odb
+  read_spef -corner FF $build_dir/eco.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/dcmp_$mode.sdc
+  set channel [open $build_dir/reports/eco_fix_hold_$mode.txt w]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    puts $channel [list [get_full_name [[$path_end vertex] pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  puts $channel end
+  close $channel
+  exit
+}
+
+# ROUTE SESSION
+# The router keeps every untouched wire. A stop on a pin without an access point (DRT-1231) is handed back, and the
+# main session routes again in a new session with that pin's net torn up as well.
+if {[info exists ::env(FIX_ROUTE)]} {
+  read_db $build_dir/eco_fix_placed.odb
+  set block [ord::get_db_block]
+  set channel [open $build_dir/eco_fix_nets.txt]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  close $channel
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  if {[catch {tee -variable route_messages "detailed_route -output_drc $build_dir/reports/eco_fix_drc.rpt \
+        -verbose 1 -droute_end_iter 8"} message]} {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin_name]} {
+      error $message
+    }
+    set inst [$block findInst [file dirname $pin_name]]
+    set iterm [$inst findITerm [file tail $pin_name]]
+    set channel [open $build_dir/eco_fix_stop.txt w]
+    puts $channel [list $pin_name [[$iterm getNet] getName]]
+    close $channel
+    exit
+  }
+  set channel [open $build_dir/eco_fix_result.txt w]
+  puts $channel [detailed_route_num_drvs]
+  close $channel
+  write_db $build_dir/eco_fix.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_fix.spef
+  exit
+}
+
+# TIMING AFTER THE FIX
+if {[info exists ::env(FIX_REPORT)]} {
+  set corner $::env(FIX_REPORT)
+  define_corners $corner
+  foreach lib [concat $libs($corner) [list $slice_dir/dcmp_slice_$corner.lib]] {
+    read_liberty -corner $corner $lib
+  }
+  read_db $build_dir/eco_fix.odb
+  read_spef -corner $corner $build_dir/eco_fix.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/dcmp_func.sdc
+  set scene [sta::find_scene $corner]
+  set channel [open $report a]
+  puts $channel [format "%-14s %s  setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" fixed $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  close $channel
+  tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
+  tee -file $report -append -quiet {report_checks -path_delay min_max -group_path_count 3 -digits 1}
+  exit
+}
+
+# DESIGN
+define_corners SS
+foreach lib [concat $libs(SS) [list $slice_dir/dcmp_slice_SS.lib]] {
+  read_liberty -corner SS $lib
+}
+read_db $build_dir/eco.odb
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+read_spef -corner SS $build_dir/eco.spef
+set ::clock_tree_built 1
+read_sdc constraints/dcmp_func.sdc
+set_dont_use $dont_use
+
+proc report_ss {report stage} {
+  set channel [open $report a]
+  puts $channel [format "%-14s SS  setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" $stage \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $channel
+}
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+
+file delete $report
+report_ss $report "routed"
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# SETUP
+# A delay cell of the ECO that drives an endpoint short of setup comes out again. The stream port registers' cells
+# stand up to 10 um from their D pins in the full south strip and take twice their delay in the ECO's table.
+set removed {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [[$path_end vertex] pin]
+  if {[$pin is_top_level_port]} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  if {[string match eco_hold_* [get_full_name $cell]]} {
+    lappend removed [get_full_name $cell]
+  }
+}
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+set channel [open $report a]
+puts $channel "delay cells taken out: [llength $removed] ([join $removed {, }])"
+close $channel
+report_ss $report "cells out"
+
+# HOLD
+# Each endpoint below the margin at FF, in func or shift, gets HB1 cells, one for each 18 ps short, where setup
+# at SS has 60 ps a cell and 20 ps more. An HB1 that legalization puts 10 um away takes 60 to 73 ps at SS.
+set fast_slack {}
+foreach mode {func shift} {
+  exec env FIX_HOLD=$mode openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+  set channel [open $build_dir/reports/eco_fix_hold_$mode.txt]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {[lindex $lines end] ne "end"} {
+    utl::error FLW 60 "the FF hold session of $mode left no complete list"
+  }
+  foreach line [lrange $lines 0 end-1] {
+    lassign $line name slack
+    if {![dict exists $fast_slack $name] || $slack < [dict get $fast_slack $name]} {
+      dict set fast_slack $name $slack
+    }
+  }
+}
+set index 0
+set left {}
+dict for {name slack} $fast_slack {
+  set pin [sta::find_pin $name]
+  set count [expr {int(ceil(($margin - $slack) / 18.0))}]
+  if {$pin eq "NULL" || [$pin is_top_level_port] || $count > 3} {
+    lappend left [format "%s %.1f ps" $name $slack]
+    continue
+  }
+  set setup_slack [get_property $pin slack_max]
+  if {[string is double -strict $setup_slack] && $setup_slack < 60.0 * $count + 20.0} {
+    lappend left [format "%s %.1f ps" $name $slack]
+    continue
+  }
+  for {set cell 0} {$cell < $count} {incr cell} {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_fix_hold_$index \
+      -net_name eco_fix_hold_net_$index
+    incr index
+  }
+}
+set channel [open $report a]
+puts $channel "hold endpoints below $margin ps at FF: [dict size $fast_slack], delay cells added: $index"
+foreach line $left {
+  puts $channel "left without a delay cell: $line"
+}
+close $channel
+report_ss $report "hold repaired"
+
+# SLEW
+set held_inputs {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    dict set held_inputs [get_name $port] $value
+  }
+}
+dict for {name value} $held_inputs {
+  unset_case_analysis [get_ports $name]
+}
+repair_design -slew_margin 10 -cap_margin 10
+dict for {name value} $held_inputs {
+  set_case_analysis $value [get_ports $name]
+}
+report_ss $report "slew repaired"
+
+# PLACEMENT
+set padded_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] ne "CORE"} continue
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    if {$signal_pins >= 5} {
+      lappend padded_masters [$master getName]
+    }
+  }
+}
+set_placement_padding -masters $padded_masters -left 1 -right 1
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# GLOBAL ROUTE
+# The route stage's resources, as in the ECO.
+set_routing_layers -signal M2-M8 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
+set default_vias {}
+foreach name {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67} {
+  lappend default_vias [odb::dbStringProperty_create [[ord::get_db_tech] findVia $name] OR_DEFAULT 1]
+}
+global_route -start_incremental
+set rewired {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rewired [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rewired [$net getName]]} continue
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    dict set rewired [$net getName] $net
+  }
+}
+dict for {name net} $rewired {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+foreach property $default_vias {
+  odb::dbProperty_destroy $property
+}
+global_connect
+check_placement -verbose -report_file_name $build_dir/reports/eco_fix_check_placement.rpt
+write_db $build_dir/eco_fix_placed.odb
+set channel [open $report a]
+puts $channel "new or resized cells: [llength $changed], nets routed again: [dict size $rewired]"
+close $channel
+
+# DETAILED ROUTE
+set torn_nets {}
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set channel [open $build_dir/eco_fix_nets.txt w]
+  puts $channel [join $torn_nets \n]
+  close $channel
+  file delete $build_dir/eco_fix_stop.txt $build_dir/eco_fix_result.txt
+  exec env FIX_ROUTE=1 openroad -exit -no_init -threads [ord::thread_count] [info script] \
+    > $build_dir/reports/eco_fix_route_$attempt.log 2>@ stderr
+  if {![file exists $build_dir/eco_fix_stop.txt]} break
+  set channel [open $build_dir/eco_fix_stop.txt]
+  lassign [read $channel] pin_name net_name
+  close $channel
+  set channel [open $report a]
+  puts $channel "detailed route $attempt stopped on $pin_name, whose net $net_name is routed again"
+  close $channel
+  lappend torn_nets $net_name
+}
+if {![file exists $build_dir/eco_fix_result.txt]} {
+  utl::error FLW 61 "the fix's detailed route stopped on a pin without an access point in every attempt"
+}
+set channel [open $build_dir/eco_fix_result.txt]
+set violations [string trim [read $channel]]
+close $channel
+set channel [open $report a]
+puts $channel "detailed route: $violations violations"
+close $channel
+
+foreach corner {SS FF} {
+  exec env FIX_REPORT=$corner openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+}

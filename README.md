@@ -67,7 +67,7 @@ Closed:
 
 Open:
 
-- The top is not signed off. After the fourth build's second ECO two sign-off checks stay open, each from the ECO ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)): setup at two stream port registers (-14.6 ps), whose HB1 delay cells legalization put up to 10 um away in the full south strip, and FF hold at six hclk scan inputs (-12.5 ps), whose capture clock the new clock slew buffer made 31 ps later than the launch; and 7 slew pins (worst 392.2 ps). The ECO's router and the route stage's each leave one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock's double spacing. Why pins lose their access points in an ECO session is not found; the ECO routes the whole block again instead (46 minutes). The next step is a small scripted ECO on the routed database for these few endpoints. Registers between two distant places (the pixel FIFO entries) still float in placement.
+- The top is not signed off. After the fourth build's second ECO two sign-off checks stay open, each from the ECO ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)): setup at two stream port registers (-14.6 ps), whose HB1 delay cells legalization put up to 10 um away in the full south strip, and FF hold at six hclk scan inputs (-12.5 ps), whose capture clock the new clock slew buffer made 31 ps later than the launch; and 7 slew pins (worst 392.2 ps). The ECO's router and the route stage's each leave one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock's double spacing. Why pins lose their access points in an ECO session is not found; the ECO routes the whole block again instead (46 minutes). A fix stage on the ECO's routed database (`make eco-fix-top`, new in the chain before the final stage) met setup (+5.1 ps) and hold (0.0 ps at FF) on the block's own timing in a scratch run, keeping the untouched wires and routing 65 nets again without a DRT-1231 stop; four slew pins stay over (374.1 ps), and its final stage, views and sign-off have not been run. Registers between two distant places (the pixel FIFO entries) still float in placement.
 - `signoff/pending` holds the open checks of the fourth build after its second ECO (slack, electrical) and our own checks that fail on it (clock layers, flat timing, the slice's Liberty against flat timing), each with its figure. The flat clock insertion check now passes, and its row is gone.
 - Clock trunks leave their layers at both levels. A slice routed from the clock-routing stage meets the rule with no router markers through its final stage, but its setup slack at SS is 23 ps below the build's (+47.2 ps), its FF hold (+5.3 ps) is below the 6 ps kept in the slice, and the stage's new order of passes has not been run as a whole, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)). The top's clock-routing stage, run for two of its rounds, left 989 trunk shapes on 90 nets and no leaf shape, and the route from it ended with no router markers, setup +55.8 ps at SS and hold -27.3 ps at FF before the ECO. Its rounds take 16 to 41 minutes each at 6 threads, and a round that keeps its nets apart routes only 14 to 19 of them, so the top still routes from the tree ([runs/clock_layers_top.rst](runs/clock_layers_top.rst)).
 - The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
@@ -100,7 +100,7 @@ Other targets:
 | `make cases` | Rewrites `tests/cases/` from the reference model |
 | `make lint` | Verilator lint of the top's RTL |
 | `make place-slice`, `make place-top` | Synthesis, floorplan, power grid and placement of a level |
-| `make cts-top`, `make route-top`, `make eco-top`, `make final-top` | The top's later stages, each from the one before (the slice has the same targets) |
+| `make cts-top`, `make route-top`, `make eco-top`, `make eco-fix-top`, `make final-top` | The top's later stages, each from the one before (the slice has the same targets but the fix) |
 | `make views-slice`, `make views-top`, `make views` | GDS and hand-off views: LEF, Liberty for SS, TT and FF (each written in a session of its own), netlist, SPEF and SDC |
 | `make picture-slice`, `make picture-top` | The layout pictures in `runs/` |
 | `make checks` | Our own checks on the final databases: rules, outline, Vt mix, scan shift, four-state simulation, flat timing, the slice's Liberty against flat timing |
