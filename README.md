@@ -17,7 +17,7 @@ The slice is signed off. The top is not. Its first build's sign-off failures led
 - The slice was signed off again after the locked limits gained a die-area goal: `SIGNOFF PASS`, 28 checks, with `--record`, on the routed slice of commit 922085e's scripts, with the sources of commit a081ab2 ([runs/slice_signoff.rst](runs/slice_signoff.rst)).
 - The stream port now keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The change was reviewed on its own (R16 to R18 in the review table), and the bench has new checks for it.
 - The top's recorded sign-off is that of its fourth build ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)); the first build's is in [runs/top_signoff.rst](runs/top_signoff.rst). The third build reached the clock tree in several forms but no routed database ([runs/top_third_build.rst](runs/top_third_build.rst)). The fourth build holds the stream port's cells and the logic that feeds them in an exclusive region over the whole south strip, pads the clock tree's ungated registers and slice pins as groups of their own, and caps the route stage's router at 12 iterations; it met the period after placement (+86.8 ps) and after global route and repair (+16.6 ps), with 0 overflow, and its detailed route ended with 1 router violation ([runs/top_fourth_build.rst](runs/top_fourth_build.rst), scripts of commit 4efa860 and the route cap of commit cbaded5). Its ECO routes the whole block again in a session of its own, since keeping the untouched wires stopped the router on DRT-1231 at pins that the ECO had not touched.
-- Figures without a named run come from the runs named in the last column. `make ci` (through `.ci/run`) passed on a clean clone of commit f9f8bdc in 12 minutes 36 seconds, with a sign-off run sharing the machine, an empty HOME and no other variables than PATH; its function run there caught 28 of 30 mutants, and the three mutant proofs and their self-test passed.
+- Figures without a named run come from the runs named in the last column. `make ci` (through `.ci/run`) passed on a clean clone of commit d4566cf in 10 minutes 27 seconds (exit status 0), with an empty HOME and no other variables than PATH; its function run there caught 28 of 30 mutants, and the three mutant proofs and their self-test passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
