@@ -215,6 +215,74 @@ dict for {name value} $held_inputs {
 }
 report_ss $report "slew repaired"
 
+# ROUTED SLEW
+# repair_design finds a pin over the limit in the routed parasitics but places its buffers by a Steiner estimate
+# at the platform's signal wire RC (32 ohm/um). The slices' configuration read data nets run 110 to 130 um along
+# the spine on M2 and M3 (36 fF and 124 ps of wire, routed), so their register D pins read 330 to 374 ps at SS
+# while the estimate stays under the limit, and repair_design leaves them unbuffered. Each input pin still over
+# slew_routed_ps at SS gets a BUFx4f halfway between its driver and its loads over the limit, one for each net.
+set slew_routed_ps 290.0
+set_max_transition $slew_routed_ps [current_design]
+tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+set_max_transition 320 [current_design]
+set slew_nets {}
+set slew_left {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || [$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+    lappend slew_left "$name $slew ps (not a cell input)"
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    lappend slew_left "$name $slew ps (no single cell driver)"
+    continue
+  }
+  dict lappend slew_nets [get_full_name $driver] $name
+}
+proc iterm_xy {name} {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set slew_buffers 0
+dict for {driver loads} $slew_nets {
+  lassign [iterm_xy $driver] driver_x driver_y
+  set load_x 0
+  set load_y 0
+  foreach load $loads {
+    lassign [iterm_xy $load] x y
+    set load_x [expr {$load_x + $x / double([llength $loads])}]
+    set load_y [expr {$load_y + $y / double([llength $loads])}]
+  }
+  set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu}]
+  if {$distance < 30.0} {
+    lappend slew_left [format "%s (%.0f um from its driver %s)" [join $loads ", "] $distance $driver]
+    continue
+  }
+  set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $loads] -location $location \
+    -buffer_name eco_fix_slew_$slew_buffers -net_name eco_fix_slew_net_$slew_buffers
+  incr slew_buffers
+}
+set channel [open $report a]
+puts $channel "pins over $slew_routed_ps ps at SS after slew repair: [dict size $slew_nets] nets, buffers added: $slew_buffers"
+dict for {driver loads} $slew_nets {
+  puts $channel "  $driver -> [join $loads {, }]"
+}
+foreach line $slew_left {
+  puts $channel "left without a buffer: $line"
+}
+close $channel
+report_ss $report "routed slew"
+
 # PLACEMENT
 set padded_masters {}
 foreach lib [[ord::get_db] getLibs] {
