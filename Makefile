@@ -286,12 +286,19 @@ model-check:
 check-floorplan: build/slice/place.odb
 	LEVEL=slice BUILD_DIR=build/slice openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The whole sign-off builds both levels to GDS and takes hours, so it stays out of CI.
-.PHONY: signoff
-signoff: views
-	signoff run signoff/dcmp_slice.toml -j $(THREADS) --record
+# The whole sign-off builds both levels to GDS and takes hours, so it stays out of CI. The slice's sign-off run
+# goes beside the top's build (SIGNOFF_JOBS beside the flow's THREADS), and the own checks beside the top's run.
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	$(MAKE) views-slice
+	$(MAKE) -j 2 signoff-slice views-top
+	$(MAKE) -k -j 2 signoff-top checks
+
+signoff-slice: views-slice
+	signoff run signoff/dcmp_slice.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-top: views
 	signoff run signoff/dcmp.toml -j $(THREADS) --record
-	$(MAKE) -k checks
 
 # OWN CHECKS
 # Checks of our own on the final databases, netlists and parasitics of both levels, for the targets that the
