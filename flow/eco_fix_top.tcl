@@ -154,6 +154,8 @@ report_ss $report "cells out"
 # HOLD
 # Each endpoint below the margin at FF, in func or shift, gets HB1 cells, one for each 18 ps short, where setup
 # at SS has 60 ps a cell and 20 ps more. An HB1 that legalization puts 10 um away takes 60 to 73 ps at SS.
+# Where that setup is missing and one cell would do, a BUFx2 goes in if setup has 40 ps. It gives about the same
+# 14 ps at FF and 25 ps at SS on a short wire (Liberty, 4 fF), but its drive keeps a 10 um wire to a few ps more.
 set fast_slack {}
 foreach mode {func shift} {
   exec env FIX_HOLD=$mode openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
@@ -171,6 +173,7 @@ foreach mode {func shift} {
   }
 }
 set index 0
+set strong 0
 set left {}
 dict for {name slack} $fast_slack {
   set pin [sta::find_pin $name]
@@ -181,6 +184,13 @@ dict for {name slack} $fast_slack {
   }
   set setup_slack [get_property $pin slack_max]
   if {[string is double -strict $setup_slack] && $setup_slack < 60.0 * $count + 20.0} {
+    if {$count == 1 && $setup_slack >= 40.0} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_fix_hold_$index \
+        -net_name eco_fix_hold_net_$index
+      incr index
+      incr strong
+      continue
+    }
     lappend left [format "%s %.1f ps" $name $slack]
     continue
   }
@@ -191,7 +201,7 @@ dict for {name slack} $fast_slack {
   }
 }
 set channel [open $report a]
-puts $channel "hold endpoints below $margin ps at FF: [dict size $fast_slack], delay cells added: $index"
+puts $channel "hold endpoints below $margin ps at FF: [dict size $fast_slack], delay cells added: $index ($strong of them BUFx2)"
 foreach line $left {
   puts $channel "left without a delay cell: $line"
 }
