@@ -275,6 +275,15 @@ prove-mutants:
 prove-mutants-self-test:
 	bash scripts/prove_mutants.sh --self-test
 
+# The bench again, with checks bound inside the RTL that show why three survivors stay unseen at the ports.
+# The whole mutant list runs it too.
+.PHONY: bench-checks bench-checks-self-test
+bench-checks:
+	bash scripts/bench_checks.sh
+
+bench-checks-self-test:
+	bash scripts/bench_checks.sh --self-test
+
 # MODEL
 # The committed cases must be what the model writes, and the model must decode them back to their images.
 .PHONY: model-check

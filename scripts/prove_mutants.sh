@@ -141,4 +141,25 @@ for name in "${names[@]}"; do
   [[ $verdict == PASS* ]] || failed=1
   printf '%-6s %-10s proof %-8s %5d s  %s\n' "${verdict%% *}" "$name" "$result" "$seconds" "$OUT/$name/sby.log"
 done
+
+# BENCH WITH RTL CHECKS
+# Slice 94 and top 14 rest on checks bound inside the RTL in every bench run, and slice 22 and top 4 also
+# on the stripe-end check there, so the whole list runs them too.
+if ((${#wanted[@]} == 0)); then
+  start=$SECONDS
+  checks=(bash scripts/bench_checks.sh)
+  log=$OUT/bench_checks.log
+  if ((self_test)); then
+    checks+=(--self-test)
+    log=$OUT/bench_checks_self_test.log
+  fi
+  mkdir -p "$OUT"
+  if OUT=$OUT/bench_checks "${checks[@]}" > "$log" 2>&1; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=1
+  fi
+  printf '%-6s %-10s bench          %5d s  %s\n' "$verdict" "rtl_checks" "$((SECONDS - start))" "$log"
+fi
 exit $failed
