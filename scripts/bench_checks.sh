@@ -72,7 +72,8 @@ fi
 
 # SELF-TEST
 # Each check must fail once: the row FIFO and credit checks on a limit set below what the bench reaches,
-# the stripe-end check on an aligner whose replay words lag the words it takes.
+# the stripe-end check on an aligner whose replay words lag the words it takes, and the crossing flags on
+# a decoder that takes a code starting on a beat boundary as one in its beat.
 expect_fail() {
   local work=$1 args=$2 message=$3
   local name result
@@ -92,5 +93,7 @@ expect_fail "$OUT/limits" "+test=spacing +check_fill_mark=100" "row FIFO at"
 expect_fail "$OUT/limits" "+test=backpressure +seed=7 +check_credit_run=2" "at 2 credits with none returned"
 build "$OUT/replay" tests/cases/mutants/lane_replay_late.patch || exit 1
 expect_fail "$OUT/replay" "+test=spacing" "differs from its replay word"
+build "$OUT/crossing" tests/cases/mutants/crossing_at_boundary.patch || exit 1
+expect_fail "$OUT/crossing" "+test=spacing" "crossing flag of the popped code differs"
 echo "bench checks self-test: $((SECONDS - start)) s"
 exit $failed

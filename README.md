@@ -72,7 +72,7 @@ Open:
 - Clock trunks leave their layers at both levels. A slice routed from the clock-routing stage meets the rule with no router markers through its final stage, but its setup slack at SS is 23 ps below the build's (+47.2 ps), its FF hold (+5.3 ps) is below the 6 ps kept in the slice, and the stage's new order of passes has not been run as a whole, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)). The top's clock-routing stage, run for two of its rounds, left 989 trunk shapes on 90 nets and no leaf shape, and the route from it ended with no router markers, setup +55.8 ps at SS and hold -27.3 ps at FF before the ECO. Its rounds take 16 to 41 minutes each at 6 threads, and a round that keeps its nets apart routes only 14 to 19 of them, so the top still routes from the tree ([runs/clock_layers_top.rst](runs/clock_layers_top.rst)).
 - The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
 - After a long pixel stall, lanes 1 and 2 of each slice miss 2 to 4 cycles of output while their row refills (the interface note states the exception), which is short of one pixel a cycle.
-- Mutant survivors that no test can see at the ports ([runs/mutants.rst](runs/mutants.rst)): slice 0, 16 and 29 are proven equivalent (`make prove-mutants`), and slice 22 and 94 and top 4 and 14 are argued only. Slice 22 and top 14 move pixels by one to eight cycles in some bench runs, in cases where the interface note leaves the timing free.
+- Mutant survivors that no test can see at the ports ([runs/mutants.rst](runs/mutants.rst)): slice 0, 16 and 29 are proven equivalent (`make prove-mutants`). Slice 22 and top 4 are proven to change only the crossing flag of a code that ends in its beat, and checks bound inside the RTL in every bench run (`make bench-checks`, also run by `make prove-mutants`) show that the rewind this causes resumes on the same bits, so only the start of the next stripe moves, which the interface note leaves free; no bench run reaches a stripe end where top 4 acts. Slice 94 is not reached, since no row FIFO rises above 169 of its 253 words in any bench run, but no proof covers other inputs. Top 14 stays open: it withholds pixels only within 3 cycles of a low `pix_ready`, where the note lets a lane miss cycles.
 - The slice's worst slew is 318.7 ps at FF against 320 ps, a margin of 1.3 ps.
 - `make signoff` from a clean checkout has not been run.
 
@@ -105,7 +105,8 @@ Other targets:
 | `make picture-slice`, `make picture-top` | The layout pictures in `runs/` |
 | `make checks` | Our own checks on the final databases: rules, outline, Vt mix, scan shift, four-state simulation, flat timing, the slice's Liberty against flat timing |
 | `make checks-self-test` | Each own check on a planted fault, which it must fail |
-| `make prove-mutants` | Equivalence proofs of the mutant survivors in `tests/formal/mutants.list`; `make prove-mutants-self-test` needs a counterexample on mutants that the bench catches |
+| `make prove-mutants` | Proofs of the mutant survivors in `tests/formal/mutants.list`, then the bench with checks bound inside the RTL; `make prove-mutants-self-test` needs a counterexample on faults that the bench catches, and each bench check to fail once |
+| `make bench-checks` | The 12 bench runs with checks bound inside the RTL (row FIFO fill, crossing flags at the stripe end, credits); `make bench-checks-self-test` fails each check once |
 | `make handoff` | Both levels' views under `build/handoff`, with a manifest of sizes, checksums and the commit |
 | `make clock-route-slice`, `make clock-route-top` | Each level's clock-routing stage; `make route-slice ROUTE_FROM=clock_route` or `make route-top ROUTE_FROM=clock_route` routes the level from its database (not yet the build's route) |
 | `make signoff` | Both levels to GDS and views, the whole sign-off of each with `--record`, then `make checks` (hours) |
