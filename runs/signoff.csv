@@ -30,7 +30,7 @@ dcmp_slice,exceptions,8
 dcmp_slice,hold_slack_ns,0.007499
 dcmp_slice,max_delays_ns,1.25
 dcmp_slice,period_ns,1.25
-dcmp_slice,power_mw,31.3974
+dcmp_slice,power_mw,31.3942
 dcmp_slice,setup_slack_ns,0.070091
 dcmp_slice,synth_cells,25785
 dcmp_slice,timed_endpoints,18117
