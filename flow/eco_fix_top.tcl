@@ -54,6 +54,17 @@ if {[info exists ::env(FIX_ROUTE)]} {
     close $channel
     exit
   }
+  # UNROUTED NETS
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    lappend unrouted [$net getName]
+  }
+  if {[llength $unrouted]} {
+    utl::error FLW 62 "[llength $unrouted] nets have no wire after the fix's detailed route, e.g. [lrange $unrouted 0 4]"
+  }
   set channel [open $build_dir/eco_fix_result.txt w]
   puts $channel [detailed_route_num_drvs]
   close $channel
@@ -128,6 +139,19 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+
+# INCREMENTAL GLOBAL ROUTE
+# The route stage's resources, as in the ECO. The incremental router learns only of nets that change after it
+# starts, so it starts ahead of every change. Started after the changes, it left all 55 new nets of the delay
+# and slew cells without guides, and the detailed router left them without wires.
+set_routing_layers -signal M2-M8 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
+set default_vias {}
+foreach name {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67} {
+  lappend default_vias [odb::dbStringProperty_create [[ord::get_db_tech] findVia $name] OR_DEFAULT 1]
+}
+global_route -start_incremental
 
 # SETUP
 # A delay cell of the ECO that drives an endpoint short of setup comes out again. The stream port registers' cells
@@ -329,15 +353,6 @@ foreach inst $locked {
 }
 
 # GLOBAL ROUTE
-# The route stage's resources, as in the ECO.
-set_routing_layers -signal M2-M8 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M8 1.0
-set default_vias {}
-foreach name {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67} {
-  lappend default_vias [odb::dbStringProperty_create [[ord::get_db_tech] findVia $name] OR_DEFAULT 1]
-}
-global_route -start_incremental
 set rewired {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
