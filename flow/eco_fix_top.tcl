@@ -140,19 +140,6 @@ foreach net [$block getNets] {
   }
 }
 
-# INCREMENTAL GLOBAL ROUTE
-# The route stage's resources, as in the ECO. The incremental router learns only of nets that change after it
-# starts, so it starts ahead of every change. Started after the changes, it left all 55 new nets of the delay
-# and slew cells without guides, and the detailed router left them without wires.
-set_routing_layers -signal M2-M8 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M8 1.0
-set default_vias {}
-foreach name {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67} {
-  lappend default_vias [odb::dbStringProperty_create [[ord::get_db_tech] findVia $name] OR_DEFAULT 1]
-}
-global_route -start_incremental
-
 # SETUP
 # A delay cell of the ECO that drives an endpoint short of setup comes out again. The stream port registers' cells
 # stand up to 10 um from their D pins in the full south strip and take twice their delay in the ECO's table.
@@ -174,6 +161,33 @@ set channel [open $report a]
 puts $channel "delay cells taken out: [llength $removed] ([join $removed {, }])"
 close $channel
 report_ss $report "cells out"
+
+# INCREMENTAL GLOBAL ROUTE
+# The route stage's resources, as in the ECO. The incremental router learns only of nets that change after it
+# starts. Started after every change, it left all 55 new nets of the delay and slew cells without guides, and
+# the detailed router left them without wires. Started before the removal of delay cells, it stopped there on
+# GRT-0703, so it starts after the removal, and each net that the removal changed is disconnected from one pin
+# and connected again to mark it for routing.
+set_routing_layers -signal M2-M8 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
+set default_vias {}
+foreach name {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67} {
+  lappend default_vias [odb::dbStringProperty_create [[ord::get_db_tech] findVia $name] OR_DEFAULT 1]
+}
+global_route -start_incremental
+foreach net [$block getNets] {
+  if {[$net isSpecial] || ![dict exists $pins_before [$net getName]]} continue
+  if {[dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 
 # HOLD
 # Each endpoint below the margin at FF, in func or shift, gets HB1 cells, one for each 18 ps short, where setup
