@@ -103,8 +103,9 @@ proc wire_count {nets} {
 # CLOCK CELL SPACING
 # Pins of the clock tree cells often stand closer than their windows can be cut apart, so each cell with a trunk
 # pin is moved, where needed, to the nearest free site at which every one of its trunk pins is at least 0.3 um
-# from those of the cells already placed. A moved cell keeps one free site on each side and takes its new row's
-# orientation, so the placement stays legal and the padding rule holds.
+# from those of the cells already placed and has a landing clear of the supply straps. A moved cell keeps one
+# free site on each side and takes its new row's orientation, so the placement stays legal and the padding rule
+# holds.
 proc trunk_pin_boxes {inst trunk_set x y orient} {
   set master [$inst getMaster]
   set width [$master getWidth]
@@ -178,7 +179,74 @@ proc band_of {y edges} {
   return $band
 }
 
-proc space_clock_cells {block trunks spacing} {
+# A trunk pin under a pair of supply straps can have no landing in its window on the strap layer, and the router
+# then drops its via into the gap between the straps, within their wide-metal spacing. On each strap layer
+# every trunk pin therefore needs a wire centre line within 0.1 um of its pin shapes that keeps the straps'
+# spacing. A keep-out is {horizontal low high first last}: the centre lines barred across the layer's
+# direction, and the strap's extent along it.
+proc strap_keepouts {block layers} {
+  set keepouts {}
+  set size [ord::microns_to_dbu 1.0]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni $layers} continue
+        set layer [$box getTechLayer]
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        set width [expr {$horizontal ? [$box getDY] : [$box getDX]}]
+        set keep [expr {[$layer getSpacing $width 0] + [$layer getWidth] / 2}]
+        if {$horizontal} {
+          set keepout [list 1 [expr {[$box yMin] - $keep}] [expr {[$box yMax] + $keep}] [$box xMin] [$box xMax]]
+        } else {
+          set keepout [list 0 [expr {[$box xMin] - $keep}] [expr {[$box xMax] + $keep}] [$box yMin] [$box yMax]]
+        }
+        lassign $keepout - low high
+        for {set bin [expr {$low / $size}]} {$bin <= $high / $size} {incr bin} {
+          dict lappend keepouts [lindex $keepout 0],$bin $keepout
+        }
+      }
+    }
+  }
+  return $keepouts
+}
+
+proc clear_of_straps {boxes keepouts reach} {
+  set size [ord::microns_to_dbu 1.0]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    foreach horizontal {0 1} {
+      if {$horizontal} {
+        lassign [list [expr {$bottom - $reach}] [expr {$top + $reach}] $left $right] low high first last
+      } else {
+        lassign [list [expr {$left - $reach}] [expr {$right + $reach}] $bottom $top] low high first last
+      }
+      set barred {}
+      for {set bin [expr {$low / $size}]} {$bin <= $high / $size} {incr bin} {
+        if {![dict exists $keepouts $horizontal,$bin]} continue
+        foreach keepout [dict get $keepouts $horizontal,$bin] {
+          lassign $keepout - keep_low keep_high keep_first keep_last
+          if {$keep_first <= $last && $keep_last >= $first} {
+            lappend barred [list $keep_low $keep_high]
+          }
+        }
+      }
+      set line $low
+      foreach span [lsort -integer -index 0 $barred] {
+        lassign $span keep_low keep_high
+        if {$keep_low <= $line && $keep_high >= $line} {
+          set line [expr {$keep_high + 1}]
+        }
+      }
+      if {$line > $high} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc space_clock_cells {block trunks spacing keepouts} {
   set trunk_set {}
   set cells {}
   foreach net $trunks {
@@ -224,6 +292,7 @@ proc space_clock_cells {block trunks spacing} {
       add_placed placed [list [box_list [$bterm getBBox]]]
     }
   }
+  set reach [ord::microns_to_dbu 0.1]
   set moved 0
   set stuck 0
   foreach inst [dict keys $cells] {
@@ -263,7 +332,7 @@ proc space_clock_cells {block trunks spacing} {
         }
         if {!$free} continue
         set boxes [trunk_pin_boxes $inst $trunk_set $x $y $orient]
-        if {[clear_of $boxes $placed $spacing]} {
+        if {[clear_of $boxes $placed $spacing] && [clear_of_straps $boxes $keepouts $reach]} {
           set found [list $x $y $orient $boxes]
           break
         }
@@ -307,7 +376,7 @@ proc pin_windows {nets reach strip} {
   set pins {}
   foreach net $nets {
     foreach box [pin_boxes $net] {
-      lappend pins [list - {*}$box]
+      lappend pins [list $net {*}$box]
     }
   }
   set pins [lsort -integer -index 1 $pins]
@@ -354,7 +423,22 @@ proc pin_windows {nets reach strip} {
       lset windows $second [list $b_left $b_bottom $b_right $b_top]
     }
   }
-  return $windows
+  set tagged {}
+  foreach pin $pins window $windows {
+    lappend tagged [list [lindex $pin 0] {*}$window]
+  }
+  return $tagged
+}
+
+# Windows as {net left bottom right top}, the boxes of some nets alone.
+proc windows_of {tagged {nets ""}} {
+  set boxes {}
+  foreach window $tagged {
+    if {$nets eq "" || [dict exists $nets [lindex $window 0]]} {
+      lappend boxes [lrange $window 1 4]
+    }
+  }
+  return $boxes
 }
 
 # The die outside the windows as rectangles, by horizontal bands between window edges. A rectangle that
@@ -413,6 +497,21 @@ proc outside_windows {die windows} {
     lappend done [list [lindex $gap 0] $start [lindex $gap 1] $die_top]
   }
   return $done
+}
+
+# M2 to the layer below the trunks blocked outside the windows, and the signal access points near them kept free.
+proc block_outside {block layers windows access trunks} {
+  set die [$block getDieArea]
+  set rectangles [outside_windows [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
+  set obstructions {}
+  foreach layer $layers {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    foreach rectangle $rectangles {
+      lappend obstructions [odb::dbObstruction_create $block $tech_layer {*}$rectangle]
+    }
+  }
+  lappend obstructions {*}[reserve_access $block $access $trunks $windows]
+  return $obstructions
 }
 
 # FIXED WIRES
@@ -615,44 +714,140 @@ proc covers_access {net signal_rows row_height} {
   return 0
 }
 
-proc reserve_access {block access trunks} {
+# In a trunk round M2 is blocked outside the windows anyway, so only the boxes within 0.1 um of a window become
+# obstructions. The detailed router sets up every obstruction in each of its tiles, on the whole die.
+proc near_windows {boxes windows} {
+  set size [ord::microns_to_dbu 1.0]
+  set margin [ord::microns_to_dbu 0.1]
+  set grid {}
+  foreach window $windows {
+    lassign $window left bottom right top
+    set window [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] \
+      [expr {$top + $margin}]]
+    lassign [bucket_range $window 0] first_x first_y last_x last_y
+    for {set x $first_x} {$x <= $last_x} {incr x} {
+      for {set y $first_y} {$y <= $last_y} {incr y} {
+        dict lappend grid $x,$y $window
+      }
+    }
+  }
+  set near {}
+  foreach box $boxes {
+    lassign $box left bottom right top
+    lassign [bucket_range $box 0] first_x first_y last_x last_y
+    set found 0
+    for {set x $first_x} {$x <= $last_x && !$found} {incr x} {
+      for {set y $first_y} {$y <= $last_y && !$found} {incr y} {
+        if {![dict exists $grid $x,$y]} continue
+        foreach window [dict get $grid $x,$y] {
+          lassign $window window_left window_bottom window_right window_top
+          if {$left < $window_right && $right > $window_left && $bottom < $window_top && $top > $window_bottom} {
+            set found 1
+            break
+          }
+        }
+      }
+    }
+    if {$found} {
+      lappend near $box
+    }
+  }
+  return $near
+}
+
+proc reserve_access {block access trunks {windows {}}} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   lassign [access_reservations $access $trunks $row_height] boxes landings left_open
+  set kept [expr {[llength $boxes] - $landings}]
+  if {[llength $windows]} {
+    set boxes [near_windows $boxes $windows]
+  }
   set m2 [[ord::get_db_tech] findLayer M2]
   set obstructions {}
   foreach box $boxes {
     lappend obstructions [odb::dbObstruction_create $block $m2 {*}$box]
   }
-  utl::info FLW 61 "[llength [dict get $access signal]] signal access points: [expr {[llength $boxes] - $landings}]\
-    kept free with their track, $landings as the landing alone, $left_open left open"
+  utl::info FLW 61 "[llength [dict get $access signal]] signal access points: $kept kept free with their track,\
+    $landings as the landing alone, $left_open left open, [llength $obstructions] obstructions"
   return $obstructions
 }
 
-# ROUND NETS
-# After the first round, only nets whose pins stand clear of each other's reach are routed together, so that no
-# net finds another net's window on its way.
-proc clear_nets {nets margin} {
-  set chosen {}
-  set boxes {}
-  foreach net $nets {
-    set box [$net getTermBBox]
-    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
-      [expr {[$box yMax] + $margin}]]
-    set clear 1
-    foreach other $boxes {
-      lassign $other left bottom right top
-      lassign $area area_left area_bottom area_right area_top
-      if {$left < $area_right && $right > $area_left && $bottom < $area_top && $top > $area_bottom} {
-        set clear 0
-        break
+# ROUND MARKERS
+# A marker against the round's own obstructions goes with them and is accepted, when it names no second net and
+# lies on a layer that the round blocks. Every other marker is real, those against the reserved M7 tracks among
+# them, and is returned as the list of net names that it holds. The report spells a net's name as the database
+# does, with its brackets escaped.
+proc round_markers {block report blocked_layers} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  foreach {- sources layer} [regexp -all -inline {srcs: ([^\n]*)\n[^\n]*on Layer (\S+)} $text] {
+    set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
+    if {[string match "*obstruction*" $sources] && [llength $names] <= 1 && $layer in $blocked_layers} continue
+    foreach name $names {
+      if {[$block findNet $name] eq "NULL"} {
+        utl::error FLW 62 "a marker in $report names net $name, which the database does not hold"
       }
     }
-    if {$clear} {
-      lappend chosen $net
-      lappend boxes $area
+    lappend markers $names
+  }
+  return $markers
+}
+
+# ROUND NETS
+# A net whose global route runs over another net's window can leave its layers there, and no obstruction can
+# bar one net alone from a window. Two waiting nets therefore conflict when a guide of one overlaps a window of
+# the other, and a round routes only nets of which no two conflict, those with the most conflicts first. The
+# others lose their guides, so the detailed router leaves them to a later round.
+proc apart_nets {nets tagged} {
+  set size [ord::microns_to_dbu 1.0]
+  set grid {}
+  foreach window $tagged {
+    lassign $window - left bottom right top
+    for {set x [expr {$left / $size}]} {$x <= $right / $size} {incr x} {
+      for {set y [expr {$bottom / $size}]} {$y <= $top / $size} {incr y} {
+        dict lappend grid $x,$y $window
+      }
     }
   }
-  return $chosen
+  set conflicts {}
+  foreach net $nets {
+    dict set conflicts $net {}
+  }
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      lassign [box_list [$guide getBox]] left bottom right top
+      for {set x [expr {$left / $size}]} {$x <= $right / $size} {incr x} {
+        for {set y [expr {$bottom / $size}]} {$y <= $top / $size} {incr y} {
+          if {![dict exists $grid $x,$y]} continue
+          foreach window [dict get $grid $x,$y] {
+            lassign $window other window_left window_bottom window_right window_top
+            if {$other ne $net && $left < $window_right && $right > $window_left && $bottom < $window_top
+                && $top > $window_bottom} {
+              dict set conflicts $net $other 1
+              dict set conflicts $other $net 1
+            }
+          }
+        }
+      }
+    }
+  }
+
+  set order [lsort -integer -decreasing -index 1 [lmap net $nets {list $net [dict size [dict get $conflicts $net]]}]]
+  set chosen {}
+  set barred {}
+  set pairs 0
+  foreach entry $order {
+    set net [lindex $entry 0]
+    incr pairs [lindex $entry 1]
+    if {[dict exists $barred $net]} continue
+    dict set chosen $net 1
+    foreach other [dict keys [dict get $conflicts $net]] {
+      dict set barred $other 1
+    }
+  }
+  return [list $chosen [expr {$pairs / 2}]]
 }
 
 if {$pass eq "space"} {
@@ -660,7 +855,25 @@ if {$pass eq "space"} {
   read_db $build_dir/cts.odb
   set block [ord::get_db_block]
   set trunks [nets_of_kind [clock_nets $block] trunk]
-  lassign [space_clock_cells $block $trunks [ord::microns_to_dbu 0.3]] cells moved stuck
+
+  # The level's script may give the trunk nets that carry the clock tree's spacing rule a rule of its own. The
+  # database keeps it, so the trunk rounds and the route stage both route to it.
+  if {[llength $trunk_rule]} {
+    create_ndr -name clock_trunk_route {*}$trunk_rule
+    set tree_rule [$block findNonDefaultRule clock_trunk]
+    set route_rule [$block findNonDefaultRule clock_trunk_route]
+    set ruled 0
+    foreach net $trunks {
+      if {$tree_rule ne "NULL" && [$net getNonDefaultRule] eq $tree_rule} {
+        $net setNonDefaultRule $route_rule
+        incr ruled
+      }
+    }
+    utl::info FLW 63 "$ruled trunk nets moved from the clock tree's spacing rule to clock_trunk_route ($trunk_rule)"
+  }
+
+  set keepouts [strap_keepouts $block $strap_layers]
+  lassign [space_clock_cells $block $trunks [ord::microns_to_dbu 0.3] $keepouts] cells moved stuck
   utl::info FLW 58 "$cells clock cells, $moved moved apart, $stuck without a free site in reach"
   check_placement -verbose -report_file_name $build_dir/reports/clock_check_placement.rpt
   write_db $build_dir/clock_spaced.odb
@@ -700,10 +913,10 @@ if {$pass eq "pins"} {
 
 if {$pass eq "trunk"} {
   # TRUNK ROUNDS
-  # The first round routes every trunk net. A net left with shapes off its layers out of reach of its pins, in
-  # a marker against another net, or with M2 across a signal pin's access point, is torn up and routed again in
-  # a later round, with windows at the pins of that round's nets only and the wires of the others FIXED. A
-  # marker against the obstructions alone is left as it is, since it goes with them.
+  # Each round routes the waiting trunk nets of which no two conflict, and the last round routes every net that
+  # still waits. A net left with shapes off its layers out of reach of its pins, or with M2 across a signal pin's
+  # access point, is torn up and routed again in a later round, and so is one net of each real marker, with
+  # windows at the pins of that round's nets only and the wires of the others FIXED.
   set round $::env(CLOCK_ROUND)
   set last [expr {$round == $::env(CLOCK_ROUNDS)}]
   read_db $build_dir/[expr {$round == 1 ? "clock_spaced.odb" : "clock_trunk.odb"}]
@@ -726,27 +939,20 @@ if {$pass eq "trunk"} {
       fix_wire $net
     }
   }
-  set routed [expr {$round == 1 || $last ? $waiting : [clear_nets $waiting [ord::microns_to_dbu 2.0]]}]
 
-  set windows [pin_windows $routed [ord::microns_to_dbu 0.4] [ord::microns_to_dbu 0.03]]
-  set die [$block getDieArea]
-  set rectangles [outside_windows [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
-  set obstructions {}
-  foreach layer $below_trunks {
-    foreach rectangle $rectangles {
-      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$rectangle]
-    }
-  }
-  lappend obstructions {*}[reserve_access $block $access $trunks]
+  set tagged [pin_windows $waiting [ord::microns_to_dbu 0.4] [ord::microns_to_dbu 0.03]]
+  set obstructions [block_outside $block $below_trunks [windows_of $tagged] $access $trunks]
 
+  # The trunk nets are global routed on their own layers, with pin access below them at their own pins alone.
+  # Given M2 upwards, the router also took the capacity of other nets' windows and led trunk wires through them.
   # The level's script may keep a layer above the detailed router's range in the global router's, with no
   # capacity, and name default vias for it (flow/route_top.tcl gives the reason).
-  set_routing_layers -signal M2-$global_top -clock M2-$global_top
+  set_routing_layers -signal M2-$global_top -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
   foreach layer $empty_layers {
     set_global_routing_layer_adjustment $layer 1.0
   }
   set properties [lmap name $default_vias {odb::dbStringProperty_create [$tech findVia $name] OR_DEFAULT 1}]
-  foreach net $routed {
+  foreach net $waiting {
     grt::add_net_to_route $net
   }
   global_route -congestion_iterations 50 -verbose
@@ -754,43 +960,116 @@ if {$pass eq "trunk"} {
     odb::dbProperty_destroy $property
   }
 
-  # The obstructions count as wide metal, 0.072 um from M4 wires, so some window edges keep markers that no
-  # iteration clears. The router therefore stops after six iterations.
-  set_routing_layers -signal $route_range -clock $route_range
-  set drc_report $build_dir/reports/clock_trunk_${round}_drc.rpt
-  detailed_route -droute_end_iter 6 -output_drc $drc_report -verbose 1
-  set markers [detailed_route_num_drvs]
-
-  set marked {}
-  set real 0
-  set channel [open $drc_report]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "*srcs:*" $line] && ![string match "*obstruction*" $line]} {
-      incr real
-      # The report escapes the brackets in net names.
-      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-        dict set marked [string map {\\ ""} $name] 1
+  # The first round routes every trunk net. From the second on, nets left for a later round lose their guides and
+  # their windows close.
+  set routed $waiting
+  set pairs 0
+  set chosen {}
+  if {$round > 1 && !$last} {
+    lassign [apart_nets $waiting $tagged] chosen pairs
+    set routed {}
+    foreach net $waiting {
+      if {[dict exists $chosen $net]} {
+        lappend routed $net
+      } else {
+        $net clearGuides
       }
     }
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    set obstructions [block_outside $block $below_trunks [windows_of $tagged $chosen] $access $trunks]
   }
-  close $channel
-  set torn 0
+  utl::info FLW 64 "trunk round $round: [llength $routed] of [llength $waiting] waiting nets routed, $pairs\
+    conflicting pairs"
+
+  # The obstructions count as wide metal, 0.072 um from M4 wires, so some window edges keep markers that no
+  # iteration clears. The first and the last round stop after six iterations, the others after four. A net
+  # still in a marker then goes on to the next round, and the router's stubborn-tile iteration took 7 to 12
+  # minutes and up to 22 GB in the earlier rounds.
+  set_routing_layers -signal $route_range -clock $route_range
+  set drc_report $build_dir/reports/clock_trunk_${round}_drc.rpt
+  set iterations [expr {$round == 1 || $last ? 6 : 4}]
+  detailed_route -droute_end_iter $iterations -output_drc $drc_report -verbose 1
+  set markers [detailed_route_num_drvs]
+  set real [round_markers $block $drc_report $below_trunks]
+
+  set torn {}
   set off_count 0
   set covering 0
+  set by_name {}
+  # Off-layer shapes are listed with the net whose window holds them, if any.
+  set window_grid {}
+  foreach window $tagged {
+    lassign $window owner left bottom right top
+    if {[dict exists $chosen $owner] || $round == 1 || $last} {
+      add_placed window_grid [list [list $left $bottom $right $top $owner]]
+    }
+  }
+  set channel [open $build_dir/reports/clock_trunk_${round}_off.rpt w]
   foreach net $routed {
-    set off [llength [off_layer_shapes $net $trunk_layers [ord::microns_to_dbu 0.5]]]
+    dict set by_name [$net getName] $net
+    set shapes [off_layer_shapes $net $trunk_layers [ord::microns_to_dbu 0.5]]
+    foreach shape $shapes {
+      lassign $shape layer left bottom right top
+      set holder -
+      lassign [bucket_range [lrange $shape 1 4] 0] first_x first_y last_x last_y
+      for {set x $first_x} {$x <= $last_x} {incr x} {
+        for {set y $first_y} {$y <= $last_y} {incr y} {
+          if {![dict exists $window_grid $x,$y]} continue
+          foreach window [dict get $window_grid $x,$y] {
+            lassign $window window_left window_bottom window_right window_top owner
+            if {$owner ne $net && $left < $window_right && $right > $window_left && $bottom < $window_top
+                && $top > $window_bottom} {
+              set holder [$owner getName]
+            }
+          }
+        }
+      }
+      puts $channel [format "%s %s %.3f %.3f %.3f %.3f %s" [$net getName] $layer [ord::dbu_to_microns $left] \
+        [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $right] [ord::dbu_to_microns $top] $holder]
+    }
+    set off [llength $shapes]
     incr off_count $off
     set covers [covers_access $net $signal_rows $row_height]
     incr covering $covers
-    if {!$last && ($off || $covers || [dict exists $marked [$net getName]])} {
-      odb::dbWire_destroy [$net getWire]
-      incr torn
+    if {$off || $covers} {
+      dict set torn $net 1
     }
   }
-  set still [expr {[llength $waiting] - [llength $routed] + $torn}]
+
+  close $channel
+
+  # Of two nets of this round in one marker, the one with the smaller pin box goes.
+  foreach names $real {
+    set candidates {}
+    foreach name $names {
+      if {[dict exists $by_name $name]} {
+        set net [dict get $by_name $name]
+        set box [$net getTermBBox]
+        lappend candidates [list $net [expr {[$box dx] + [$box dy]}]]
+      }
+    }
+    set settled [expr {![llength $candidates]}]
+    foreach entry $candidates {
+      if {[dict exists $torn [lindex $entry 0]]} {
+        set settled 1
+      }
+    }
+    if {!$settled} {
+      dict set torn [lindex [lsort -integer -index 1 $candidates] 0 0] 1
+    }
+  }
+  if {!$last} {
+    foreach net [dict keys $torn] {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set torn_count [expr {$last ? 0 : [dict size $torn]}]
+  set still [expr {[llength $waiting] - [llength $routed] + $torn_count}]
   utl::info FLW 51 "trunk round $round: [llength $routed] nets routed, $off_count shapes off $trunk_text,\
-    $covering nets across signal access points, $markers markers ($real not against obstructions), $torn nets\
-    torn up, $still waiting"
+    $covering nets across signal access points, $markers markers ([llength $real] not against the round's\
+    obstructions), $torn_count nets torn up, $still waiting"
 
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
@@ -879,7 +1158,8 @@ set leaf_summary [run_pass leaf $build_dir/reports/clock_leaf.log $threads]
 lappend summaries $leaf_summary
 
 # The clock wires go on FIXED, and no later router can mend a marker between two of them.
-if {![string match "*(0 not against obstructions)*" $trunk_summary] || $leaf_summary ne "leaf pass: 0 violations"} {
+if {![string match "*(0 not against the round's obstructions)*" $trunk_summary]
+    || $leaf_summary ne "leaf pass: 0 violations"} {
   utl::error FLW 59 "the clock wires end with markers: [join $summaries {; }]"
 }
 unset ::env(CLOCK_PASS)

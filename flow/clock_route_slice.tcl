@@ -13,5 +13,7 @@ set default_vias {}
 set leaf_iterations 64
 set trunk_rounds 4
 set fill_before_route 1
+set trunk_rule {}
+set strap_layers {}
 
 source flow/clock_route.tcl

@@ -17,4 +17,11 @@ set leaf_iterations 12
 set trunk_rounds 6
 set fill_before_route 0
 
+# Every free M7 track lies 0.046 um from a reserved track's obstruction, and one of each pair runs 0.032 um from
+# the supply stacks' M7 pieces, so the tree's double spacing cannot hold on M7. The trunk nets keep it on M6 and
+# take the layer's own spacing on M7.
+set trunk_rule {-spacing {M6 0.064 M7 0.032} -width {M6 0.032 M7 0.032}}
+
+set strap_layers {M5 M6}
+
 source flow/clock_route.tcl
