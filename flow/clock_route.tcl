@@ -103,9 +103,11 @@ proc wire_count {nets} {
 # CLOCK CELL SPACING
 # Pins of the clock tree cells often stand closer than their windows can be cut apart, so each cell with a trunk
 # pin is moved, where needed, to the nearest free site at which every one of its trunk pins is at least 0.3 um
-# from those of the cells already placed and has a landing clear of the supply straps. A moved cell keeps one
-# free site on each side and takes its new row's orientation, so the placement stays legal and the padding rule
-# holds.
+# from those of the cells already placed and has a landing clear of the supply straps. A cell with no such
+# site within 60 sites and 6 rows is searched for again within 240 sites and 16 rows, if its pins have no
+# landing where it stands. A moved cell keeps one free site on each side and takes its new row's orientation, so
+# the placement stays legal and the padding rule holds. A cell that stays keeps its orientation, and its pins are
+# checked as they stand.
 proc trunk_pin_boxes {inst trunk_set x y orient} {
   set master [$inst getMaster]
   set width [$master getWidth]
@@ -295,6 +297,7 @@ proc space_clock_cells {block trunks spacing keepouts} {
   set reach [ord::microns_to_dbu 0.1]
   set moved 0
   set stuck 0
+  set far 0
   foreach inst [dict keys $cells] {
     set box [$inst getBBox]
     set x0 [$box xMin]
@@ -302,40 +305,50 @@ proc space_clock_cells {block trunks spacing keepouts} {
     set width [expr {[$box xMax] - $x0}]
     set band [band_of $y0 $edges]
     set found ""
-    for {set step 0} {$step <= 60 && $found eq ""} {incr step} {
-      set candidates {}
-      for {set row_step -6} {$row_step <= 6} {incr row_step} {
-        set y [expr {$y0 + $row_step * $row_height}]
-        if {![dict exists $rows $y] || [band_of $y $edges] != $band} continue
-        foreach offset [lsort -unique [list $step [expr {-$step}]]] {
-          lappend candidates [list [expr {$step * $site + abs($row_step) * $row_height}] \
-            [expr {$x0 + $offset * $site}] $y]
-        }
-      }
-      foreach candidate [lsort -integer -index 0 $candidates] {
-        lassign $candidate - x y
-        set orient ""
-        foreach segment [dict get $rows $y] {
-          lassign $segment left right row_orient
-          if {$x >= $left && $x + $width <= $right} {
-            set orient $row_orient
+    set own [trunk_pin_boxes $inst $trunk_set $x0 $y0 [$inst getOrient]]
+    foreach {steps rows_away} {60 6 240 16} {
+      if {$found ne "" || ($steps > 60 && [clear_of_straps $own $keepouts $reach])} break
+      for {set step 0} {$step <= $steps && $found eq ""} {incr step} {
+        set candidates {}
+        for {set row_step -$rows_away} {$row_step <= $rows_away} {incr row_step} {
+          set y [expr {$y0 + $row_step * $row_height}]
+          if {![dict exists $rows $y] || [band_of $y $edges] != $band} continue
+          foreach offset [lsort -unique [list $step [expr {-$step}]]] {
+            lappend candidates [list [expr {$step * $site + abs($row_step) * $row_height}] \
+              [expr {$x0 + $offset * $site}] $y]
           }
         }
-        if {$orient eq ""} continue
-        set free 1
-        foreach other [dict get $taken $y] {
-          lassign $other left right other_inst
-          if {$other_inst ne $inst && $x < $right + $site && $x + $width > $left - $site} {
-            set free 0
+        foreach candidate [lsort -integer -index 0 $candidates] {
+          lassign $candidate - x y
+          set orient ""
+          foreach segment [dict get $rows $y] {
+            lassign $segment left right row_orient
+            if {$x >= $left && $x + $width <= $right} {
+              set orient $row_orient
+            }
+          }
+          if {$orient eq ""} continue
+          if {$x == $x0 && $y == $y0} {
+            set orient [$inst getOrient]
+          }
+          set free 1
+          foreach other [dict get $taken $y] {
+            lassign $other left right other_inst
+            if {$other_inst ne $inst && $x < $right + $site && $x + $width > $left - $site} {
+              set free 0
+              break
+            }
+          }
+          if {!$free} continue
+          set boxes [trunk_pin_boxes $inst $trunk_set $x $y $orient]
+          if {[clear_of $boxes $placed $spacing] && [clear_of_straps $boxes $keepouts $reach]} {
+            set found [list $x $y $orient $boxes]
             break
           }
         }
-        if {!$free} continue
-        set boxes [trunk_pin_boxes $inst $trunk_set $x $y $orient]
-        if {[clear_of $boxes $placed $spacing] && [clear_of_straps $boxes $keepouts $reach]} {
-          set found [list $x $y $orient $boxes]
-          break
-        }
+      }
+      if {$found ne "" && $steps > 60} {
+        incr far
       }
     }
     if {$found eq ""} {
@@ -353,7 +366,7 @@ proc space_clock_cells {block trunks spacing keepouts} {
     }
     add_placed placed $boxes
   }
-  return [list [dict size $cells] $moved $stuck]
+  return [list [dict size $cells] $moved $stuck $far]
 }
 
 # PIN WINDOWS
@@ -798,8 +811,9 @@ proc round_markers {block report blocked_layers} {
 # ROUND NETS
 # A net whose global route runs over another net's window can leave its layers there, and no obstruction can
 # bar one net alone from a window. Two waiting nets therefore conflict when a guide of one overlaps a window of
-# the other, and a round routes only nets of which no two conflict, those with the most conflicts first. The
-# others lose their guides, so the detailed router leaves them to a later round.
+# the other, and a round routes only nets of which no two conflict, those with the fewest conflicts first, which
+# puts the most nets into the round. The others lose their guides, so the detailed router leaves them to a later
+# round.
 proc apart_nets {nets tagged} {
   set size [ord::microns_to_dbu 1.0]
   set grid {}
@@ -834,7 +848,7 @@ proc apart_nets {nets tagged} {
     }
   }
 
-  set order [lsort -integer -decreasing -index 1 [lmap net $nets {list $net [dict size [dict get $conflicts $net]]}]]
+  set order [lsort -integer -increasing -index 1 [lmap net $nets {list $net [dict size [dict get $conflicts $net]]}]]
   set chosen {}
   set barred {}
   set pairs 0
@@ -873,8 +887,9 @@ if {$pass eq "space"} {
   }
 
   set keepouts [strap_keepouts $block $strap_layers]
-  lassign [space_clock_cells $block $trunks [ord::microns_to_dbu 0.3] $keepouts] cells moved stuck
-  utl::info FLW 58 "$cells clock cells, $moved moved apart, $stuck without a free site in reach"
+  lassign [space_clock_cells $block $trunks [ord::microns_to_dbu 0.3] $keepouts] cells moved stuck far
+  utl::info FLW 58 "$cells clock cells, $moved moved apart, $stuck without a free site in reach, $far moved up to\
+    240 sites and 16 rows for a landing clear of the straps"
   check_placement -verbose -report_file_name $build_dir/reports/clock_check_placement.rpt
   write_db $build_dir/clock_spaced.odb
   exit

@@ -14,7 +14,7 @@ set global_top M8
 set empty_layers {M8}
 set default_vias {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67}
 set leaf_iterations 12
-set trunk_rounds 6
+set trunk_rounds 8
 set fill_before_route 0
 
 # Every free M7 track lies 0.046 um from a reserved track's obstruction, and one of each pair runs 0.032 um from
