@@ -183,64 +183,103 @@ proc band_of {y edges} {
 
 # A trunk pin under a pair of supply straps can have no landing in its window on the strap layer, and the router
 # then drops its via into the gap between the straps, within their wide-metal spacing. On each strap layer
-# every trunk pin therefore needs a wire centre line within 0.1 um of its pin shapes that keeps the straps'
-# spacing. A keep-out is {horizontal low high first last}: the centre lines barred across the layer's
+# every trunk pin therefore needs a track within 0.1 um of its pin shapes that stands more than the straps'
+# spacing from them. In the first top run the router left a via in the gap beside a track at exactly that
+# spacing. For each layer the keep-outs hold {low high first last}: the centre lines barred across the layer's
 # direction, and the strap's extent along it.
 proc strap_keepouts {block layers} {
   set keepouts {}
   set size [ord::microns_to_dbu 1.0]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ni $layers} continue
-        set layer [$box getTechLayer]
-        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-        set width [expr {$horizontal ? [$box getDY] : [$box getDX]}]
-        set keep [expr {[$layer getSpacing $width 0] + [$layer getWidth] / 2}]
-        if {$horizontal} {
-          set keepout [list 1 [expr {[$box yMin] - $keep}] [expr {[$box yMax] + $keep}] [$box xMin] [$box xMax]]
-        } else {
-          set keepout [list 0 [expr {[$box xMin] - $keep}] [expr {[$box xMax] + $keep}] [$box yMin] [$box yMax]]
-        }
-        lassign $keepout - low high
-        for {set bin [expr {$low / $size}]} {$bin <= $high / $size} {incr bin} {
-          dict lappend keepouts [lindex $keepout 0],$bin $keepout
+  foreach name $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set grid [$block findTrackGrid $layer]
+    set tracks [lsort -integer -unique [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]]
+    set bins {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+          set width [expr {$horizontal ? [$box getDY] : [$box getDX]}]
+          set keep [expr {[$layer getSpacing $width 0] + [$layer getWidth] / 2}]
+          if {$horizontal} {
+            set keepout [list [expr {[$box yMin] - $keep}] [expr {[$box yMax] + $keep}] [$box xMin] [$box xMax]]
+          } else {
+            set keepout [list [expr {[$box xMin] - $keep}] [expr {[$box xMax] + $keep}] [$box yMin] [$box yMax]]
+          }
+          lassign $keepout low high
+          for {set bin [expr {$low / $size}]} {$bin <= $high / $size} {incr bin} {
+            dict lappend bins $bin $keepout
+          }
         }
       }
     }
+    dict set keepouts $name [list $horizontal $tracks $bins]
   }
   return $keepouts
 }
 
-proc clear_of_straps {boxes keepouts reach} {
+# The windows of two trunk pins of one cell are cut back between them, as the trunk rounds cut them, so a
+# landing on the far side of the cut does not count.
+proc clear_of_straps {boxes keepouts reach window strip} {
   set size [ord::microns_to_dbu 1.0]
   foreach box $boxes {
     lassign $box left bottom right top
-    foreach horizontal {0 1} {
-      if {$horizontal} {
-        lassign [list [expr {$bottom - $reach}] [expr {$top + $reach}] $left $right] low high first last
+    lassign [list [expr {$left - $window}] [expr {$bottom - $window}] [expr {$right + $window}] \
+      [expr {$top + $window}]] limit_left limit_bottom limit_right limit_top
+    foreach other $boxes {
+      lassign $other other_left other_bottom other_right other_top
+      set dx [expr {max($other_left - $right, $left - $other_right)}]
+      set dy [expr {max($other_bottom - $top, $bottom - $other_top)}]
+      if {max($dx, $dy) <= $strip || max($dx, $dy) >= 2 * $window + $strip} continue
+      if {$dx >= $dy && $right < $other_left} {
+        set limit_right [expr {min($limit_right, ($right + $other_left) / 2 - $strip / 2)}]
+      } elseif {$dx >= $dy} {
+        set limit_left [expr {max($limit_left, ($other_right + $left) / 2 + $strip / 2)}]
+      } elseif {$top < $other_bottom} {
+        set limit_top [expr {min($limit_top, ($top + $other_bottom) / 2 - $strip / 2)}]
       } else {
-        lassign [list [expr {$left - $reach}] [expr {$right + $reach}] $bottom $top] low high first last
+        set limit_bottom [expr {max($limit_bottom, ($other_top + $bottom) / 2 + $strip / 2)}]
+      }
+    }
+    dict for {name keepout} $keepouts {
+      lassign $keepout horizontal tracks bins
+      set half [expr {[[[ord::get_db_tech] findLayer $name] getWidth] / 2}]
+      if {$horizontal} {
+        set low [expr {max($bottom - $reach, $limit_bottom + $half)}]
+        set high [expr {min($top + $reach, $limit_top - $half)}]
+        lassign [list $left $right] first last
+      } else {
+        set low [expr {max($left - $reach, $limit_left + $half)}]
+        set high [expr {min($right + $reach, $limit_right - $half)}]
+        lassign [list $bottom $top] first last
       }
       set barred {}
       for {set bin [expr {$low / $size}]} {$bin <= $high / $size} {incr bin} {
-        if {![dict exists $keepouts $horizontal,$bin]} continue
-        foreach keepout [dict get $keepouts $horizontal,$bin] {
-          lassign $keepout - keep_low keep_high keep_first keep_last
+        if {![dict exists $bins $bin]} continue
+        foreach strap [dict get $bins $bin] {
+          lassign $strap keep_low keep_high keep_first keep_last
           if {$keep_first <= $last && $keep_last >= $first} {
             lappend barred [list $keep_low $keep_high]
           }
         }
       }
-      set line $low
-      foreach span [lsort -integer -index 0 $barred] {
-        lassign $span keep_low keep_high
-        if {$keep_low <= $line && $keep_high >= $line} {
-          set line [expr {$keep_high + 1}]
+      set index [expr {max(0, [lsearch -sorted -integer -bisect $tracks $low])}]
+      set landing 0
+      for {} {$index < [llength $tracks] && [lindex $tracks $index] <= $high} {incr index} {
+        set line [lindex $tracks $index]
+        if {$line < $low} continue
+        set landing 1
+        foreach span $barred {
+          if {$line >= [lindex $span 0] && $line <= [lindex $span 1]} {
+            set landing 0
+            break
+          }
         }
+        if {$landing} break
       }
-      if {$line > $high} {
+      if {!$landing} {
         return 0
       }
     }
@@ -295,6 +334,8 @@ proc space_clock_cells {block trunks spacing keepouts} {
     }
   }
   set reach [ord::microns_to_dbu 0.1]
+  set window [ord::microns_to_dbu 0.4]
+  set strip [ord::microns_to_dbu 0.03]
   set moved 0
   set stuck 0
   set far 0
@@ -307,7 +348,7 @@ proc space_clock_cells {block trunks spacing keepouts} {
     set found ""
     set own [trunk_pin_boxes $inst $trunk_set $x0 $y0 [$inst getOrient]]
     foreach {steps rows_away} {60 6 240 16} {
-      if {$found ne "" || ($steps > 60 && [clear_of_straps $own $keepouts $reach])} break
+      if {$found ne "" || ($steps > 60 && [clear_of_straps $own $keepouts $reach $window $strip])} break
       for {set step 0} {$step <= $steps && $found eq ""} {incr step} {
         set candidates {}
         for {set row_step -$rows_away} {$row_step <= $rows_away} {incr row_step} {
@@ -341,7 +382,7 @@ proc space_clock_cells {block trunks spacing keepouts} {
           }
           if {!$free} continue
           set boxes [trunk_pin_boxes $inst $trunk_set $x $y $orient]
-          if {[clear_of $boxes $placed $spacing] && [clear_of_straps $boxes $keepouts $reach]} {
+          if {[clear_of $boxes $placed $spacing] && [clear_of_straps $boxes $keepouts $reach $window $strip]} {
             set found [list $x $y $orient $boxes]
             break
           }
