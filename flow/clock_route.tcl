@@ -221,8 +221,10 @@ proc strap_keepouts {block layers} {
 }
 
 # The windows of two trunk pins of one cell are cut back between them, as the trunk rounds cut them, so a
-# landing on the far side of the cut does not count.
-proc clear_of_straps {boxes keepouts reach window strip} {
+# landing on the far side of the cut does not count. A landing also keeps the clearance from every window edge,
+# since the obstruction outside counts as wide metal (0.072 um on M5) and the VIA56 landing on M5 reaches
+# 0.027 um along the track.
+proc clear_of_straps {boxes keepouts reach window strip clearance} {
   set size [ord::microns_to_dbu 1.0]
   foreach box $boxes {
     lassign $box left bottom right top
@@ -245,14 +247,13 @@ proc clear_of_straps {boxes keepouts reach window strip} {
     }
     dict for {name keepout} $keepouts {
       lassign $keepout horizontal tracks bins
-      set half [expr {[[[ord::get_db_tech] findLayer $name] getWidth] / 2}]
       if {$horizontal} {
-        set low [expr {max($bottom - $reach, $limit_bottom + $half)}]
-        set high [expr {min($top + $reach, $limit_top - $half)}]
+        set low [expr {max($bottom - $reach, $limit_bottom + $clearance)}]
+        set high [expr {min($top + $reach, $limit_top - $clearance)}]
         lassign [list $left $right] first last
       } else {
-        set low [expr {max($left - $reach, $limit_left + $half)}]
-        set high [expr {min($right + $reach, $limit_right - $half)}]
+        set low [expr {max($left - $reach, $limit_left + $clearance)}]
+        set high [expr {min($right + $reach, $limit_right - $clearance)}]
         lassign [list $bottom $top] first last
       }
       set barred {}
@@ -336,6 +337,7 @@ proc space_clock_cells {block trunks spacing keepouts} {
   set reach [ord::microns_to_dbu 0.1]
   set window [ord::microns_to_dbu 0.4]
   set strip [ord::microns_to_dbu 0.03]
+  set clearance [ord::microns_to_dbu 0.1]
   set moved 0
   set stuck 0
   set far 0
@@ -348,7 +350,7 @@ proc space_clock_cells {block trunks spacing keepouts} {
     set found ""
     set own [trunk_pin_boxes $inst $trunk_set $x0 $y0 [$inst getOrient]]
     foreach {steps rows_away} {60 6 240 16} {
-      if {$found ne "" || ($steps > 60 && [clear_of_straps $own $keepouts $reach $window $strip])} break
+      if {$found ne "" || ($steps > 60 && [clear_of_straps $own $keepouts $reach $window $strip $clearance])} break
       for {set step 0} {$step <= $steps && $found eq ""} {incr step} {
         set candidates {}
         for {set row_step -$rows_away} {$row_step <= $rows_away} {incr row_step} {
@@ -382,7 +384,7 @@ proc space_clock_cells {block trunks spacing keepouts} {
           }
           if {!$free} continue
           set boxes [trunk_pin_boxes $inst $trunk_set $x $y $orient]
-          if {[clear_of $boxes $placed $spacing] && [clear_of_straps $boxes $keepouts $reach $window $strip]} {
+          if {[clear_of $boxes $placed $spacing] && [clear_of_straps $boxes $keepouts $reach $window $strip $clearance]} {
             set found [list $x $y $orient $boxes]
             break
           }
