@@ -253,10 +253,62 @@ All four shorts were at the A pin of an XNOR2x2 placed R180 or MX, for example::
 
 The signal's V1 is at (102.933, 65.691) um, and the mirrored point (102.861, 65.799) um lies outside the pin. With the extra mirror, 40,249 of the 71,334 preferred points of mirrored cells fell outside their pin's bounding box, and none does without it.
 
+Whole stage
+-----------
+
+The stage's script was later run as a whole for the first time, by hand in our own build folder at 4 threads, from ``build/slice/cts.odb`` of the build of commit 2a39cb3, with the scripts of commit 1d0d57d. The machine ran the top's clock-routing stage and another build beside it. By then the shared body had the top's changes (``runs/clock_layers_top.rst``, section ``Method``): the trunk rounds' global router routes the trunk nets on M5 and M6 alone, the first round routes every trunk net, later rounds route together only nets whose guides cross no other waiting net's window, and one net of each marker between two nets is torn up. The landing check between supply straps that came after that commit applies only to a level that names strap layers, and the slice names none, so it leaves the slice's passes as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Nets routed
+     - Shapes off their layers after it
+     - Router markers at its end
+     - Run time (min)
+   * - Spacing pass
+     - none
+     - none
+     - none
+     - 0.1
+   * - Pins pass
+     - none
+     - none
+     - none
+     - 1.1
+   * - Trunk round 1
+     - 160
+     - 53 trunk shapes on 14 nets (50 on M4, 3 on M3), 15 nets torn up
+     - 12, 1 of them not against obstructions (M5 spacing of a replay clock net to VDD)
+     - 16.2
+   * - Trunk round 2
+     - 10 of the 15
+     - 0
+     - 0
+     - 9.5
+   * - Trunk round 3
+     - 5
+     - 0
+     - 0
+     - 9.8
+   * - Leaf pass
+     - 375
+     - 0 trunk and 0 leaf shapes
+     - 0
+     - 15.1
+
+The whole stage took 51.7 minutes. Every one of the 53 shapes of the first round lies in a window of another trunk net, and none of the 15 nets routed apart in the later rounds left its layers. ``scripts/check_rules.tcl`` on the stage's ``clock_route.odb``::
+
+    clock trunks (M5-M6)   ok    160 routed and 0 guided of 160 nets, 0 shapes off their layers
+    clock leaves (M2-M4)   ok    375 routed and 0 guided of 375 nets, 0 shapes off their layers
+    padding                ok    9098 padded cells, 0 pairs closer than their padding
+
+An earlier run with the scripts of commit eaf06a3, all but the list of off-layer shapes, before the spacing pass kept the orientation of cells that stay (303 cells moved, 13 without a site), gave the same rounds, shapes and tear-ups (16 markers after the first round) in 40.3 minutes on a less loaded machine. The route stage, ECO and final stage were not run on either database.
+
 Open points
 -----------
 
-- The stage was not run as one ``make clock-route-slice``. The new order of passes (spacing, pins, trunk rounds, leaf) and the orchestration that runs it were not run, and neither was a whole stage from ``cts.odb`` with the obstructions in all four trunk rounds, whose rounds will differ from those above. The stamps and the pinned 8 threads are untried.
+- The stage was not run through ``make clock-route-slice``. Its script ran as a whole by hand (``Whole stage`` above), so the stamps and the pinned 8 threads are untried, and the route stage was not run on that database.
 - The route stage from ``cts.odb``, which the build uses, was not run again. Its commands change only when the database holds routed nets, and it reads no other input.
 - The timing loss at the route stage (setup and FF hold) is not explained, and no trial was made to recover it.
 - Only the preferred access point of each signal pin is kept free. Four points were left open beside clock pins' landings, and the router found other points for them. A signal pin whose every point is covered would again end in a short that no iteration clears.
