@@ -184,9 +184,9 @@ proc band_of {y edges} {
 # A trunk pin under a pair of supply straps can have no landing in its window on the strap layer, and the router
 # then drops its via into the gap between the straps, within their wide-metal spacing. On each strap layer
 # every trunk pin therefore needs a track within 0.1 um of its pin shapes that stands more than the straps'
-# spacing from them. In the first top run the router left a via in the gap beside a track at exactly that
-# spacing. For each layer the keep-outs hold {low high first last}: the centre lines barred across the layer's
-# direction, and the strap's extent along it.
+# spacing from them. A track at exactly that spacing does not count, because the router was seen to leave its
+# via in the gap beside one. For each layer the keep-outs hold {low high first last}: the centre lines barred
+# across the layer's direction, and the strap's extent along it.
 proc strap_keepouts {block layers} {
   set keepouts {}
   set size [ord::microns_to_dbu 1.0]

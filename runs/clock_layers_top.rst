@@ -1,14 +1,20 @@
 Clock layers at the top: trunks on M6 and M7
 ============================================
 
-At the top the yield rule puts every clock net above the last buffer level (889 trunk nets on the present tree, from ``clk_core`` and ``hclk``) on M6 and M7, and every leaf net (672) on M2 to M4. The nets into the slices' clock pins are trunk nets, and so are the nets into clock gates. The top now has a clock-routing stage of its own, ``make clock-route-top``, between the clock tree and the route stage, and ``make route-top ROUTE_FROM=clock_route`` routes the signals around its wires. Both levels run one script body, ``flow/clock_route.tcl``, and ``flow/clock_route_slice.tcl`` and ``flow/clock_route_top.tcl`` hold only each level's settings. The build still routes the top from the clock tree.
+At the top the yield rule puts every clock net above the last buffer level (889 trunk nets on the present tree, from ``clk_core`` and ``hclk``) on M6 and M7, and every leaf net (672) on M2 to M4. The nets into the slices' clock pins are trunk nets, and so are the nets into clock gates. The top has a clock-routing stage of its own, ``make clock-route-top``, between the clock tree and the route stage, and ``make route-top ROUTE_FROM=clock_route`` routes the signals around its wires. Both levels run one script body, ``flow/clock_route.tcl``, and ``flow/clock_route_slice.tcl`` and ``flow/clock_route_top.tcl`` hold only each level's settings. The build still routes the top from the clock tree.
 
-With two trunk rounds the stage leaves 989 trunk shapes off M6 and M7, on 90 nets, and no leaf shape off M2 to M4. The route stage on its database kept every clock wire, ended with no router markers, and gave more setup slack than the build's route but worse hold.
+The stage's present revision (commit 2bc72f8), run whole from the tree of the build of commit 2a39cb3 at 6 threads, leaves 0 trunk and 0 leaf shapes off their layers after eight trunk rounds and the leaf pass, with no marker against the reserved M7 tracks or the power grid. It stopped with FLW-59 on one M6 short between two trunk nets in its last round, and it took 117.1 minutes. The route stage from its database kept every clock wire, ended with no router markers, and gave setup +41.3 ps at SS and hold -9.9 ps at FF before the ECO. The slice's stage, run whole with the same body, still ends with 0 and 0 and no markers (the slice's record, section ``Whole stage``).
 
 Cause
 -----
 
-On the top's first build the rule found 3,404 trunk shapes and 103 leaf shapes off their layers, and the route stage's own count on the present build's guides is 115 trunk nets off M6 and M7 and 7 leaf nets off M2 to M4. The causes are those of the slice (the slice's record, ``Clock layers in the slice: trunks on M5 and M6``, section ``Cause``). The detailed router has one layer range for all nets, so a short jog on M5 or a via stack beside a pin costs it less than a detour on M6 and M7.
+On the build's route from the tree (commit 2a39cb3, 8 threads) the rule finds 3,730 trunk shapes and 112 leaf shapes off their layers. The causes are those of the slice (the slice's record, ``Clock layers in the slice: trunks on M5 and M6``, section ``Cause``). The detailed router has one layer range for all nets, so a short jog on M5 or a via stack beside a pin costs it less than a detour on M6 and M7.
+
+The stage's first revision (section ``First revision`` below) left three faults of its own in its trunk wires:
+
+- Jogs through other nets' windows. Its trunk rounds gave the global router M2 upwards for the trunk nets, and the router used the capacity that the windows leave on M2 to M5. On the slice's spaced placement it put 89 guides of 43 trunk nets below M5 away from their own windows, and none when the trunk nets had M5 and M6 alone. The detailed router follows its guides down into the windows.
+- M7 spacing to the reserved tracks. The clock tree's double-spacing rule asks for 0.064 um on M7, and a wire on any free M7 track stands 0.046 um from a reserved track's obstruction (587 markers after the first round).
+- Trunk wires in the gap between a VSS and a VDD strap. The M5 straps of the top's rows come in pairs 0.072 um apart and the M6 straps in pairs 0.096 um apart, and a wire needs 0.072 um from a strap (wide metal). A trunk pin whose window has no legal track beside such a pair gets its via stack in the gap (153 markers against VDD and VSS after the second round).
 
 Method
 ------
@@ -20,15 +26,290 @@ The stage runs the slice's passes in child sessions: spacing, pins, trunk rounds
 - The trunk rounds' global router keeps M8 in its range with no capacity and VIA12 to VIA67 as its default vias, as the route stage does. Without that it would take M7 away over the slices, where M7 is the only trunk layer left (the slice abstract obstructs M1 to M6).
 - The spacing pass keeps every cell on its side of each slice's lower and upper edge. The stream port's exclusive region is gone from the database after placement, and this keeps the port's cells in the south strip and every other cell out of it. The slices' clock pins and the ports count as trunk pins already placed.
 - Fill goes in only after routing at the top, so the pins pass finds the access points without it.
-- The leaf pass stops after 12 router iterations.
+- The trunk rounds are at most 8, and the leaf pass stops after 12 router iterations.
 - The route stage fixes every cell on a clock net in place and bars the flops from resizing during its repair, legalizes only the new cells, and stops with FLW-41 when the clock wires change, as the slice's route stage does.
 
 The reserved M7 tracks stay obstructed from the floorplan through every pass.
 
-Run
----
+Against the three faults the stage now works as follows, at both levels unless a level is named:
 
-The passes were run by hand in our own build folder at 6 threads, one session at a time, from the present build's ``cts.odb``, with the machine shared with other runs (load 12 to 21 on 15 cores). The second trunk round was made the last round, so it routed all 213 nets that the first round had torn up at once and tore up none. The stage's own loop would then have stopped with FLW-59, because the last round leaves markers between nets, so we took the leaf pass's database as the stage's database (``clock_route.odb``) by hand.
+- The trunk rounds' global router routes the trunk nets on their own layers (``set_routing_layers -clock M6-M7``, M5-M6 in the slice) and adds pin access below them at their own pins only.
+- The first round routes every trunk net. Each later round routes only waiting nets of which no two conflict, where two nets conflict when a guide of one overlaps a window of the other. The nets with the fewest conflicts are taken first, the others lose their guides, so the detailed router leaves them alone, and their windows stay shut. The last round routes every net that still waits.
+- A round tears up a net that leaves its layers beyond pin access or lies with M2 across a signal landing, and one net of each marker that is not against the round's own obstructions, the one with the smaller pin box. Markers against the reserved tracks or the power grid are therefore real. The marker report spells net names with escaped brackets as the database does (``gen_lane\[5\]``), and a round stops with FLW-62 on a name that the database does not hold. Fed a one-marker report on the slice's tree with the escapes taken out, the check stopped with FLW-62 on ``u_code_tables.gen_limit[12].limit_clk``, and with the escapes kept it returned the marker.
+
+- At the top the spacing pass moves the 82 trunk nets that carry the tree's ``clock_trunk`` rule to a rule of the stage, ``clock_trunk_route``: width 0.032 um on M6 and M7, double spacing (0.064 um) on M6 and the layer's own 0.032 um on M7. The database keeps it for the route stage.
+- The spacing pass also requires a landing for every trunk pin on each strap layer (M5 and M6 at the top, none in the slice): a track of that layer within 0.1 um of the pin that is more than the straps' spacing plus half a wire away from every strap beside the pin, on the pin's own side of the cut between two trunk pins of the cell, and at least 0.1 um inside the pin's window, since the obstruction outside counts as wide metal (0.072 um on M5) and the VIA56 landing on M5 reaches 0.027 um along the track. A cell with no such site within 60 sites and 6 rows is searched for again within 240 sites and 16 rows. A cell that stays keeps its orientation, and its pins are checked as they stand.
+- In the trunk rounds only the signal access obstructions within 0.1 um of a window are made (18,175 instead of 95,013 at the top), since M2 is blocked elsewhere anyway. The leaf pass keeps all of them.
+
+Every change was judged on the first round of a run from the tree (``Runs`` below), and each run after the first was started from the tree again.
+
+Runs
+----
+
+Every run was made by hand in our own build folder at 6 threads, with the stage's script run as a whole (``openroad -threads 6 flow/clock_route_top.tcl``, not through make), from ``build/top/cts.odb`` of the build of commit 2a39cb3. The machine ran the build and, until 13:51 UTC, the slice's stage beside it. Runs 1 to 3 were stopped in a later round once their first round had shown the next fault. Each round writes its markers to ``reports/clock_trunk_N_drc.rpt`` and its off-layer shapes, each with the net whose window holds it, to ``reports/clock_trunk_N_off.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, scripts
+     - Cells moved, left in place, moved far
+     - Round 1 shapes off M6 and M7
+     - Round 1 markers, not against obstructions
+     - Of these, against VDD or VSS
+     - Round 1 nets torn up, run time (min)
+   * - 1, commit eaf06a3
+     - 1,100, 31, not searched
+     - 376 on 95 nets
+     - 300, 72
+     - 64 (49 on M5, 11 on M6)
+     - 136, 16.9
+   * - 2, commit 1d0d57d
+     - 1,114, 25, 6
+     - 364 on 84 nets
+     - 222, 57
+     - 53 (49 on M5, 4 on M6)
+     - 121, 20.0
+   * - 3, commit 76f4b43
+     - 1,124, 29, 9
+     - 302 on 72 nets
+     - 141, 13
+     - 13 (all on M5)
+     - 85, 24.1
+   * - 4, commit 2bc72f8
+     - 1,131, 28, 11
+     - 295 on 71 nets
+     - 94, 1
+     - 1 (M5)
+     - 72, 17.4
+
+No first round had a marker on M7 (587 in the first revision). Every off-layer shape of every first round lies inside a window of another trunk net, so jogs are the one cause of off-layer shapes left in the first round, with 295 to 376 shapes against the first revision's 1,822.
+
+The power markers of runs 1 to 3 were all at pins of their own nets and none in a jog. Each run showed why the landing check of the one before had passed those pins:
+
+- Run 1. The check took a cell that stays with its row's orientation while the cell kept a mirrored one, so 17 cells were left with trunk pins that had no landing beside a strap pair, among them the clock gates of ``u_gatherer.gen_lane[7].gen_entry[3]`` and ``[7]``, whose nets kept M6 markers in the gap in rounds 1 and 2.
+- Run 2. The check counted lines off the track grid, tracks at exactly the straps' spacing, and tracks on the far side of the cut between a cell's input and output windows. At ``clkdelay7077`` the only clean track of output Y was at x = 355.548 um, in the input's window, while Y's window began at 355.606 um.
+- Run 3. The check counted tracks 0.01 um or less from the window's edge. At the input of ``clkbuf_0_u_gatherer.gen_lane[5].gen_entry[0].entry_clk`` the clean track at x = 148.764 um left 0.009 um to the window's edge, and the router put its M5 at 148.668 um, 0.024 um from VDD::
+
+    violation type: Metal Spacing
+    	srcs: net:u_gatherer.gen_lane\[5\].gen_entry\[0\].entry_clk net:VDD
+    	bbox = (148.6320, 129.1190) - (148.6560, 129.2030) on Layer M5
+
+Run 1 also took the nets with the most conflicts first in its second round, which routed 36 of 136 waiting nets. On its first round's database the fewest-conflicts order takes 62, so the stage takes the fewest first in every later run, and in run 1 from its third round on (its script was changed between rounds). The seven M2 shorts between two clock nets of run 1's first round were torn up with one net each and did not come back.
+
+Run 4, whole stage
+------------------
+
+Run 4 is the stage of commit 2bc72f8 from the tree to the leaf pass. Later commits change only comments and records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Nets routed
+     - Shapes off M6 and M7 after it
+     - Router markers at its end, not against obstructions
+     - Nets torn up, nets waiting
+     - Run time (min)
+   * - Spacing pass
+     - none
+     - none
+     - none
+     - none
+     - 0.9
+   * - Pins pass
+     - none
+     - none
+     - none
+     - none
+     - 0.7
+   * - Trunk round 1
+     - 889
+     - 295 on 71 nets (270 on M5, 25 on M4)
+     - 94, 1 (M5 spacing to VSS)
+     - 72, 72
+     - 17.4
+   * - Trunk round 2
+     - 35 of 72 (109 conflicting pairs)
+     - 0
+     - 0, 0
+     - 0, 37
+     - 11.6
+   * - Trunk round 3
+     - 20 of 37 (41 pairs)
+     - 0
+     - 0, 0
+     - 0, 17
+     - 11.6
+   * - Trunk round 4
+     - 11 of 17 (14 pairs)
+     - 0
+     - 0, 0
+     - 0, 6
+     - 12.5
+   * - Trunk round 5
+     - 4 of 6 (4 pairs)
+     - 0
+     - 2, 2 (M6 spacing between clock nets)
+     - 1, 3
+     - 12.7
+   * - Trunk round 6
+     - 2 of 3 (1 pair)
+     - 0
+     - 2, 2 (the same)
+     - 1, 2
+     - 12.8
+   * - Trunk round 7
+     - 1 of 2 (1 pair)
+     - 0
+     - 2, 2 (the same)
+     - 1, 2
+     - 12.4
+   * - Trunk round 8, the last
+     - 2
+     - 0
+     - 1, 1 (M6 short between clock nets)
+     - none, 0
+     - 12.1
+   * - Leaf pass
+     - 672
+     - 0 trunk and 0 leaf shapes
+     - 0 after 3 iterations
+     - none
+     - 12.4
+
+From the logs::
+
+    [INFO FLW-0063] 82 trunk nets moved from the clock tree's spacing rule to clock_trunk_route (-spacing {M6 0.064 M7 0.032} -width {M6 0.032 M7 0.032})
+    [INFO FLW-0058] 1587 clock cells, 1131 moved apart, 28 without a free site in reach, 11 moved up to 240 sites and 16 rows for a landing clear of the straps
+    [INFO FLW-0061] 95013 signal access points: 94970 kept free with their track, 43 as the landing alone, 0 left open, 18175 obstructions
+    [INFO FLW-0051] trunk round 1: 889 nets routed, 295 shapes off M6 and M7, 0 nets across signal access points, 94 markers (1 not against the round's obstructions), 72 nets torn up, 72 waiting
+    [INFO FLW-0064] trunk round 2: 35 of 72 waiting nets routed, 109 conflicting pairs
+    [INFO FLW-0051] trunk round 8: 2 nets routed, 0 shapes off M6 and M7, 0 nets across signal access points, 1 markers (1 not against the round's obstructions), 0 nets torn up, 0 waiting
+    [INFO FLW-0054] leaf pass: 0 violations
+
+The rounds from the second on routed 73 nets with no shape off their layers, so keeping apart the nets whose guides cross each other's windows removed the jogs, and it let half of the waiting nets into each round. The first round still leaves its jogs (295 shapes), and they tear up 71 of its 72 nets.
+
+Rounds 5 to 8 turned on one net, ``clknet_delay6987``, which carries the trunk rule. In rounds 5, 6 and 7 it came out each time with the same two M6 spacing markers, 0.032 um from the FIXED M6 wires of ``clknet_0_u_gatherer.gen_lane[0].gen_entry[6].entry_clk`` and ``u_gatherer.gen_lane[0].gen_entry[3].entry_clk`` at (88.31, 128.93) um. That meets the layer's spacing but not the rule's 0.064 um, and the tear-up rule can only tear up the net of the round, never the FIXED neighbour. The last round routed it once more and ended with a short::
+
+    violation type: Short
+    	srcs: net:clknet_0_u_gatherer.gen_lane\[0\].gen_entry\[6\].entry_clk net:clknet_delay6987
+    	bbox = (88.5010, 129.0240) - (88.5700, 129.0560) on Layer M6
+
+The stage therefore stopped with FLW-59 after the leaf pass, and we took the leaf pass's database as ``clock_route.odb`` by hand, as for the first revision.
+
+A round after the first takes 11.6 to 12.8 minutes even for one net, because the detailed router's first two iterations run over every tile of the die. The whole stage took 117.1 minutes at 6 threads, against about 90 that we aimed at, and the four rounds for the last six nets took 50 of them.
+
+Results
+-------
+
+``scripts/check_rules.tcl`` on the stage's database (``clock_leaf.odb``, copied to ``clock_route.odb``)::
+
+    clock trunks (M6-M7)   ok    889 routed and 0 guided of 889 nets, 0 shapes off their layers
+    clock leaves (M2-M4)   ok    672 routed and 0 guided of 672 nets, 0 shapes off their layers
+    padding                ok    10740 padded cells, 0 pairs closer than their padding
+    reserved M7 tracks     ok    2556 reserved tracks, 0 without their obstruction, 74653 M7 shapes, 0 on reserved tracks
+    PASS  rules (top): clock trunks (M6-M7), clock leaves (M2-M4), padding, reserved M7 tracks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First revision, after 2 rounds
+     - Run 4, whole stage
+   * - Trunk shapes off M6 and M7 (rule check)
+     - 989 on 90 nets
+     - 0
+   * - Leaf shapes off M2 to M4 (rule check)
+     - 0
+     - 0
+   * - Markers left in the FIXED clock wires
+     - 248: 153 against VDD and VSS, 89 between clock nets, 6 against a slice
+     - 1 M6 short between two clock nets
+   * - Markers against the reserved M7 tracks, first round
+     - 587
+     - 0
+   * - Trunk rounds, nets in the rounds after the first
+     - 2, 213 at once
+     - 8, 35, 20, 11, 4, 2, 1 and 2
+   * - Stage run time at 6 threads
+     - 96.9 min for spacing, pins, 2 rounds and leaf
+     - 117.1 min
+
+Route stage
+-----------
+
+The route stage ran at 6 threads as ``ROUTE_FROM=clock_route`` on run 4's database, by hand in our own build folder beside the build's ECO, in 55.2 minutes. Its global route skipped the 1,561 routed clock nets and ended without overflow after 3 extra rounds. The repair at global route ran with the 10,102 cells on clock nets fixed in place, buffered 3 slew nets and 45 hold endpoints, and its legalization placed the new cells only. The detailed router ended with no markers after its seventh iteration (16,091, 1,370, 752, 20, 2, 2 and 0), and the clock wires came out as they went in. From ``route.rpt``::
+
+    clock nets routed: 1561, cells fixed for the repair: 10102
+    global route   SS  setup WNS     4.6 TNS       0.0  hold WNS   -10.7 TNS     -38.9 ps
+    global route   FF  setup WNS   235.4 TNS       0.0  hold WNS   -27.1 TNS    -201.4 ps
+    repaired       SS  setup WNS     4.6 TNS       0.0  hold WNS     1.4 TNS       0.0 ps
+    repaired       FF  setup WNS   235.4 TNS       0.0  hold WNS     0.2 TNS       0.0 ps
+    clock layers: 0 trunk nets off M6 and M7, 0 leaf nets off M2 to M4
+    detailed route: 0 violations
+    clock wires before global routing: M2 11614 M3 14511 M4 2911 M5 2608 M6 2983 M7 1642 via 47392
+    clock wires after detailed routing: M2 11614 M3 14511 M4 2911 M5 2608 M6 2983 M7 1642 via 47392
+    detailed route SS  setup WNS    41.3 TNS       0.0  hold WNS   -29.0 TNS    -141.7 ps
+    detailed route FF  setup WNS   267.0 TNS       0.0  hold WNS    -9.9 TNS   -1033.5 ps
+
+``scripts/check_rules.tcl`` on its ``route.odb`` gives the same PASS as on the stage's database (0 trunk and 0 leaf shapes off, padding and reserved tracks clear, 77,599 M7 shapes). The router reported no marker although the M6 short of the last trunk round is still in the FIXED wires, as the first revision's route did not report the markers of its FIXED wires either.
+
+The reference is the build's route of the same tree (commit 2a39cb3, from ``cts.odb`` at 8 threads), with its rule counts from ``scripts/check_rules.tcl`` on its ``route.odb`` and its timing from its own ``route.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build (route from ``cts.odb``)
+     - First revision (2 rounds)
+     - Route from run 4's ``clock_route.odb``
+   * - Trunk shapes off M6 and M7
+     - 3,730
+     - 989 (90 nets)
+     - 0
+   * - Leaf shapes off M2 to M4
+     - 112
+     - 0
+     - 0
+   * - Global route, before repair, SS setup / FF hold (ps)
+     - -75.0 / -80.4
+     - +4.7 / -27.1
+     - +4.6 / -27.1
+   * - Repair at global route: slew nets, hold buffers
+     - 80, 367
+     - 3, 45
+     - 3, 45
+   * - Global route, after repair, SS setup / FF hold (ps)
+     - +16.6 / 0.0
+     - +4.7 / +0.2
+     - +4.6 / +0.2
+   * - Detailed-route markers
+     - 1 after 12 iterations
+     - 0 after 7 iterations
+     - 0 after 7 iterations
+   * - Extracted, SS setup WNS (ps)
+     - +19.9
+     - +55.8
+     - +41.3
+   * - Extracted, hold WNS SS / FF (ps)
+     - -28.7 / -17.8 (FF TNS -778.4)
+     - -51.2 / -27.3 (FF TNS -1,484.0)
+     - -29.0 / -9.9 (FF TNS -1,033.5)
+   * - Wire length after detailed routing (um)
+     - 494,914
+     - 477,111
+     - 476,572
+   * - Run time
+     - about 82 min at 8 threads
+     - 53.2 min at 6 threads
+     - 55.2 min at 6 threads
+
+The first revision's column is from the fourth build's tree, which gave the same build figures as the present one. Hold after routing is the ECO's to repair, and the ECO was not run. The slew and capacitance of the routed database were not checked.
+
+First revision
+--------------
+
+The stage's first revision was run by hand, one session at a time at 6 threads, from the fourth build's ``cts.odb`` on a machine at load 12 to 21. Its global router had M2 upwards for the trunk nets, the tree's double spacing held on M7, and its later rounds routed together only nets whose pin boxes, grown by 2 um, did not overlap.
 
 .. list-table::
    :header-rows: 1
@@ -38,22 +319,12 @@ The passes were run by hand in our own build folder at 6 threads, one session at
      - Shapes off their layers after it
      - Router markers at its end
      - Run time (min)
-   * - Spacing pass
-     - none
-     - none
-     - none
-     - 0.4
-   * - Pins pass
-     - none
-     - none
-     - none
-     - 0.5
    * - Trunk round 1
      - 889
      - 1,822 trunk shapes, 213 nets torn up
      - 1,359, 308 of them not against obstructions
      - 41.4
-   * - Trunk round 2, the last
+   * - Trunk round 2, made the last
      - 213
      - 951 trunk shapes on 90 nets
      - 1,069, 248 of them not against obstructions
@@ -63,158 +334,24 @@ The passes were run by hand in our own build folder at 6 threads, one session at
      - 0 leaf shapes
      - 0 after 3 iterations
      - 14.9
-
-From the logs::
-
-    [INFO FLW-0058] 1587 clock cells, 1047 moved apart, 17 without a free site in reach
-    [INFO FLW-0060] pins pass: 95013 signal and 11661 clock access points on M1
-    [INFO FLW-0061] 95013 signal access points: 94978 kept free with their track, 35 as the landing alone, 0 left open
-    [INFO FLW-0051] trunk round 1: 889 nets routed, 1822 shapes off M6 and M7, 0 nets across signal access points, 1359 markers (308 not against obstructions), 213 nets torn up, 213 waiting
-    [INFO FLW-0051] trunk round 2: 213 nets routed, 951 shapes off M6 and M7, 0 nets across signal access points, 1069 markers (248 not against obstructions), 0 nets torn up, 0 waiting
-    [INFO FLW-0054] leaf pass: 0 violations
-
-Both trunk rounds ran seven router iterations, and the markers fell slowly (3,423, 1,973, 1,894, 1,655, 1,513, 1,412 and 1,359 in the first round). A round takes about 40 minutes at 6 threads on the shared machine, even for 213 nets, since every iteration runs over the whole die.
-
-Trunk markers
--------------
-
-Most markers of both rounds are M7 spacing between a trunk wire and the reserved tracks' obstructions (587 in the first round, 589 in the second). Every one of them that we looked up (45 nets) is on a net with the clock tree's double-spacing rule, which asks for 0.064 um on M7. Every free M7 track lies beside a reserved one, and a wire there stands 0.046 um from the reservation, which is more than the layer's 0.032 um but less than the rule's 0.064 um. A net with the rule therefore cannot use M7 without such a marker. The stage accepts them, as it accepts every marker against obstructions, but they do not go away with the stage's own obstructions as the others do.
-
-Of the 248 markers between nets at the end of the second round, 153 are between a trunk wire and VDD or VSS (116 on M6, 22 on M7, 13 on M5 and 2 on M4), 89 between two clock nets and 6 against a slice's abstract on M6, for example::
-
-    violation type: Metal Spacing
-    	srcs: net:VDD net:clknet_leaf_16_clknet_root_regs
-    	bbox = (317.6050, 144.4160) - (317.6750, 144.4480) on Layer M6
-
-They stay in the FIXED wires. The route stage's router reported none of them (0 markers at its end), so they would first show up in sign-off DRC.
-
-Off-layer shapes
-----------------
-
-After the second round 90 nets have shapes off M6 and M7: 846 on M5, 90 on M4, 8 on M3 and 7 on M2. Half of them are 0.054 um or shorter (via landings), and one in ten is longer than 0.47 um. The ones we looked at lie in the spine, far from their own nets' pins, for example ``hclk`` on M5 at (75.312, 131.844) um, 13 um and more from each of its pins. We take them for jogs through other nets' windows, as in the slice's first round, but did not check them shape by shape. Such a jog cannot be blocked per net, and the slice's cure is to route the torn-up nets in later rounds, each with only nets whose pin boxes, grown by 2 um, do not overlap. The rounds below try it.
-
-Later rounds
-------------
-
-After the route stage we went on from the second round's trunk database. A session of its own applied the stage's tear-up rule to it, as a second round that is not the last would have done, and tore up 126 nets: 90 with shapes off their layers and 64 named in markers against other nets (28 have both). Writing that session, we found that a round compared the net names of the marker report, which escapes brackets (``gen_lane\[5\]``), with the database's names, so it never tore up a net with brackets in its name for a marker alone. The rounds now drop the escapes, and the first two rounds ran without that fix.
-
-The rounds from the third on route only nets whose pin boxes, grown by 2 um, do not overlap (the slice's method):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Session
-     - Nets routed
-     - Shapes off their layers after it
-     - Router markers at its end
-     - Nets torn up, nets waiting
-     - Run time (min)
-   * - Trunk round 3
-     - 19
+   * - Trunk rounds 3 to 5, from round 2's database with its tear-up applied, nets kept apart
+     - 19, 17 and 14
      - 0
-     - 56, 12 of them not against obstructions
-     - 5, 112
-     - 16.7
-   * - Trunk round 4
-     - 17
-     - 0
-     - 64, 14 of them not against obstructions
-     - 5, 100
-     - 15.7
-   * - Trunk round 5
-     - 14
-     - 0
-     - 70, 8 of them not against obstructions
-     - 5, 91
-     - 22.5
+     - 56, 64 and 70 (12, 14 and 8 not against obstructions)
+     - 16.7, 15.7 and 22.5
 
-::
+Most markers of the first two rounds were M7 spacing to the reserved tracks' obstructions (587 and 589). Of the 248 markers between nets after the second round, 153 were against VDD or VSS (116 on M6, 22 on M7, 13 on M5 and 2 on M4), 89 between two clock nets and 6 against a slice's abstract on M6. The 951 off-layer shapes were 846 on M5, 90 on M4, 8 on M3 and 7 on M2, and the ones we looked at lay in the spine far from their own nets' pins. Rounds 3 to 5 routed so few nets because most trunk nets run along the spine, where the grown pin boxes overlap, and 91 nets still waited after them.
 
-    [INFO FLW-0051] trunk round 3: 19 nets routed, 0 shapes off M6 and M7, 0 nets across signal access points, 56 markers (12 not against obstructions), 5 nets torn up, 112 waiting
-    [INFO FLW-0051] trunk round 4: 17 nets routed, 0 shapes off M6 and M7, 0 nets across signal access points, 64 markers (14 not against obstructions), 5 nets torn up, 100 waiting
-    [INFO FLW-0051] trunk round 5: 14 nets routed, 0 shapes off M6 and M7, 0 nets across signal access points, 70 markers (8 not against obstructions), 5 nets torn up, 91 waiting
-
-None of the 50 nets routed apart left its layers, which supports the cause given under ``Off-layer shapes``. The markers that tear nets up in these rounds are M6 spacing and shorts between two clock nets and M7 spacing to the power grid. A round routes so few nets because the 2 um margin is taken around each net's whole pin box, and most trunk nets run along the spine. At 14 to 19 nets and 16 to 23 minutes a round, the 91 nets left would need about six more rounds, and then the leaf pass and the route stage again. These rounds' databases were not routed further.
-
-Results
--------
-
-``scripts/check_rules.tcl`` on ``clock_route.odb``::
-
-    clock trunks (M6-M7)   miss  889 routed and 0 guided of 889 nets, 989 shapes off their layers (hclk on M5 at (75.312, 131.844); hclk on M5 at (75.312, 132.533); hclk on M5 at (75.312, 131.829))
-    clock leaves (M2-M4)   ok    672 routed and 0 guided of 672 nets, 0 shapes off their layers
-    padding                ok    10740 padded cells, 0 pairs closer than their padding
-    reserved M7 tracks     ok    2556 reserved tracks, 0 without their obstruction, 75212 M7 shapes, 0 on reserved tracks
-
-The rule check counts 989 trunk shapes where the stage counted 951, because it also counts the router's patches.
-
-Route stage
------------
-
-The route stage ran at 6 threads as ``ROUTE_FROM=clock_route`` on that database, in 53.2 minutes. Its global route skipped the 1,561 routed clock nets and ended without overflow after 2 extra rounds. The repair at global route ran with the 10,102 cells on clock nets fixed in place, found 3 slew violations and 45 hold endpoints, and its legalization placed the new cells only. The detailed router ended with no markers after its seventh iteration (16,402, 1,495, 735, 24, 1, 1 and 0). From ``route.rpt``::
-
-    clock nets routed: 1561, cells fixed for the repair: 10102
-    repaired       SS  setup WNS     4.7 TNS       0.0  hold WNS     1.8 TNS       0.0 ps
-    repaired       FF  setup WNS   235.6 TNS       0.0  hold WNS     0.2 TNS       0.0 ps
-    detailed route: 0 violations
-    clock wires before global routing: M2 11853 M3 14616 M4 3011 M5 3063 M6 3526 M7 1885 via 48858
-    clock wires after detailed routing: M2 11853 M3 14616 M4 3011 M5 3063 M6 3526 M7 1885 via 48858
-    detailed route SS  setup WNS    55.8 TNS       0.0  hold WNS   -51.2 TNS    -209.2 ps
-    detailed route FF  setup WNS   259.3 TNS       0.0  hold WNS   -27.3 TNS   -1484.0 ps
-
-The rule check gives the same counts on the routed database as on the stage's (989 trunk shapes, 0 leaf shapes, padding and reserved tracks clear).
-
-The reference is the present build's route, from ``cts.odb`` at 8 threads. Its rule counts are from ``scripts/check_rules.tcl`` on its ``route.odb``, and its timing from its own ``route.rpt``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Build (route from ``cts.odb``)
-     - Route from ``clock_route.odb``
-   * - Trunk shapes off M6 and M7
-     - 3,730
-     - 989 (90 nets)
-   * - Leaf shapes off M2 to M4
-     - 112
-     - 0
-   * - Global route overflow, extra rounds
-     - 0, 16
-     - 0, 2
-   * - Global route, before repair, SS setup / FF hold (ps)
-     - -75.0 / -80.4
-     - +4.7 / -27.1
-   * - Repair at global route: slew nets, hold buffers
-     - 80, 367
-     - 3, 45
-   * - Global route, after repair, SS setup / FF hold (ps)
-     - +16.6 / 0.0
-     - +4.7 / +0.2
-   * - Detailed-route markers
-     - 1 after 12 iterations
-     - 0 after 7 iterations
-   * - Extracted, SS setup WNS (ps)
-     - +19.9
-     - +55.8
-   * - Extracted, hold WNS SS / FF (ps)
-     - -28.7 / -17.8 (FF TNS -778.4)
-     - -51.2 / -27.3 (FF TNS -1,484.0)
-   * - Wire length after detailed routing (um)
-     - 494,914
-     - 477,111
-   * - Run time
-     - about 70 min at 8 threads
-     - 53.2 min at 6 threads
-
-The worst hold path at SS is a scan input into a gatherer entry, with the capture clock at 645.5 ps against 535.4 ps for the port's reference, so it comes from the spread of the register clocks and not from the data path. Hold after routing is the ECO's to repair, and the ECO was not run. The repair at global route found far fewer slew violations than the build's, and we have not looked into why the estimates differ this much. The slew and capacitance of the routed database were not checked.
+We took the leaf pass's database after round 2 as ``clock_route.odb`` by hand, since the stage's own loop would have stopped with FLW-59 on the markers between nets. ``scripts/check_rules.tcl`` counted 989 trunk shapes on it and on the route from it (the check also counts the router's patches), 0 leaf shapes, and the padding and reserved tracks clear. The route stage (``ROUTE_FROM=clock_route``, 6 threads, 53.2 min) kept every clock wire, ended with no markers after seven iterations, and gave setup +55.8 ps at SS and hold -51.2 ps at SS and -27.3 ps at FF after extraction. The 153 markers against the power grid stayed in its FIXED wires, and the route stage's router did not report them.
 
 What failed or was not run
 --------------------------
 
-- The trunk rule is not met on the routed database: 989 shapes on 90 nets after two rounds. Rounds 3 to 5 with nets kept apart left no shape off, but 91 nets still wait, and the rounds after them, the leaf pass and the route stage on their result were not run for lack of time.
-- The stage was not run as one ``make clock-route-top``. Run by the script's own loop, it would stop with FLW-59 after the rounds, since the last round keeps markers between nets.
-- The 248 markers between nets after the last round, 153 of them against the power grid, are left in the FIXED wires of the stage's database. Sign-off DRC was not run to see them.
-- The clock tree's double-spacing rule cannot be met on M7 beside the reserved tracks. Whether the rule should leave M7 out has not been decided.
-- The spacing pass moved 1,047 of the 1,587 clock cells, by up to 60 sites and 6 rows, and the clock tree was not balanced again after the moves.
-- The slice settings of the shared script were not run again. For the slice the body now also opens a window at the clock port, counts the port as a placed trunk pin in the spacing pass, and tears up nets with brackets in their names for markers, and otherwise its passes are those of the slice's record.
-- ECO, final and sign-off were not run on this route.
+- The stage was not run through ``make clock-route-top``. Its script ran as a whole by hand, so the stamps and the Makefile's pinned 8 threads are untried, and the route stage too was run by hand.
+- The stage took 117.1 minutes at 6 threads, not the 90 that we aimed at. A round after the first costs about 12 minutes whatever its nets, so the eight rounds cost 100 of them. The first round leaves 71 nets to later rounds, all for jogs through other nets' windows, and the rounds from the fifth on were spent on one net.
+- The stage stops with FLW-59 on the M6 short between ``clknet_delay6987`` and ``clknet_0_u_gatherer.gen_lane[0].gen_entry[6].entry_clk``, and ``clock_route.odb`` was copied from the leaf pass by hand. A round tears up only nets of its own, so a net with the trunk rule that finds no way past FIXED wires of earlier rounds goes on failing until the last round. Tearing up the FIXED neighbour as well, or routing the nets with the rule first, has not been tried.
+- The clock tree was not balanced again after the spacing pass, which moved 1,131 of the 1,587 clock cells, 11 of them up to 240 sites and 16 rows. 28 cells found no site and stayed, each with a landing where it stands.
+- The landing check's margins (0.1 um of reach and of clearance from the window's edge) and the conflict rule of the later rounds are single trials, each judged on one first round. The order of the later rounds was judged on run 1's database only.
+- The trunk rule leaves the tree's double spacing off M7, where it cannot hold beside the reserved tracks. Whether the clock nets need more than the layer's spacing there has not been decided.
+- The M6 short between ``clknet_delay6987`` and its FIXED neighbour is still in the routed database. The route stage's router does not report markers between FIXED wires, and no sign-off DRC or LVS has been run to see it.
+- ECO, final stage and sign-off were not run on this route, so no sign-off DRC has seen the FIXED clock wires.

@@ -246,6 +246,14 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 0
      - 112,265, 84%
      - passes and route stage (``ROUTE_FROM=clock_route``) by hand at 6 threads; 989 trunk shapes off M6 and M7, 0 leaf shapes; the build still routes from the tree, ``runs/clock_layers_top.rst``
+   * - Top, tree of commit 2a39cb3, whole clock-routing stage (eight trunk rounds), then detailed route, extracted (both corners in one session)
+     - +41.3
+     - 0
+     - -9.9
+     - 0
+     - 0
+     - 112,265, 84%
+     - stage (commit 2bc72f8) and route stage (``ROUTE_FROM=clock_route``) by hand at 6 threads; 0 trunk and 0 leaf shapes off; the stage stopped with FLW-59 on one M6 short between two clock nets, left in the FIXED wires; the build still routes from the tree, ``runs/clock_layers_top.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 

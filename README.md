@@ -41,7 +41,7 @@ The slice is signed off. The top is not. Its first build's sign-off failures led
 | Top IR drop | at most 2% | passes on the fourth build (sign-off's `ir`, static, at the bumps); 2.21% VDD, 2.80% VSS on the first build | top whole sign-off run on commit 498bb25 |
 | Top setup after placement, the tree and global route, fourth build | WNS about 0 | +86.8 ps after placement, +7.1 ps (hold -3.1 ps) after the tree, +16.6 ps (hold 0.0 ps at FF) after global route and repair, 0 overflow; the third build's placement gave +9.7 ps and its global route did not converge | `make views-top`, [runs/top_fourth_build.rst](runs/top_fourth_build.rst) |
 | Top power, workload at TT | none | 257.1 mW (slices at 31.4 mW each), fourth build | top whole sign-off run on commit 498bb25 |
-| Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | slice: 244 trunk and 10 leaf shapes off on the build's routed slice; 0 and 0 on a slice routed from the clock-routing stage (`ROUTE_FROM=clock_route`), through ECO and final, with setup +47.2 ps and FF hold +5.3 ps; top: 3,601 and 69 on the fourth build after its second ECO, 3,404 and 103 on the first build, 989 and 0 on a route from the top's clock-routing stage after two of its rounds | `make checks` (`check-rules`), [runs/clock_layers.rst](runs/clock_layers.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst) |
+| Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | slice: 244 trunk and 10 leaf shapes off on the build's routed slice; 0 and 0 on a slice routed from the clock-routing stage (`ROUTE_FROM=clock_route`), through ECO and final, with setup +47.2 ps and FF hold +5.3 ps; top: 3,601 and 69 on the fourth build after its second ECO, 3,404 and 103 on the first build, 0 and 0 on the top's clock-routing stage run whole from the tree of commit 2a39cb3 and on the route from it (`ROUTE_FROM=clock_route`), with setup +41.3 ps at SS and FF hold -9.9 ps before the ECO | `make checks` (`check-rules`), [runs/clock_layers.rst](runs/clock_layers.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst) |
 | Padding of cells with 5 or more signal pins | none closer | 0 at both levels (10,740 padded cells at the top), fourth build after its second ECO | `make checks`, `signoff` placement |
 | Reserved M7 tracks at the top | no wire, landing or power shape on them | 0 of 2,556 tracks used, fourth build after its second ECO | `make checks` |
 | SLVT share | at most 32% | slice 0.3%, top 0.5%, all levels 0.3%, fourth build after its second ECO | `make checks` (`check-vt`) |
@@ -69,7 +69,7 @@ Open:
 
 - The top is not signed off. After the fourth build's second ECO two sign-off checks stay open, each from the ECO ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)): setup at two stream port registers (-14.6 ps), whose HB1 delay cells legalization put up to 10 um away in the full south strip, and FF hold at six hclk scan inputs (-12.5 ps), whose capture clock the new clock slew buffer made 31 ps later than the launch; and 7 slew pins (worst 392.2 ps). The ECO's router and the route stage's each leave one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock's double spacing. Why pins lose their access points in an ECO session is not found; the ECO routes the whole block again instead (46 minutes). A fix stage on the ECO's routed database (`make eco-fix-top`, new in the chain before the final stage) met setup (+5.1 ps) and hold (0.0 ps at FF) on the block's own timing in a scratch run, keeping the untouched wires and routing 65 nets again without a DRT-1231 stop; four slew pins stay over (374.1 ps), and its final stage, views and sign-off have not been run. Registers between two distant places (the pixel FIFO entries) still float in placement.
 - `signoff/pending` holds the open checks of the fourth build after its second ECO (slack, electrical) and our own checks that fail on it (clock layers, flat timing, the slice's Liberty against flat timing), each with its figure. The flat clock insertion check now passes, and its row is gone.
-- Clock trunks leave their layers at both levels. A slice routed from the clock-routing stage meets the rule with no router markers through its final stage, but its setup slack at SS is 23 ps below the build's (+47.2 ps), its FF hold (+5.3 ps) is below the 6 ps kept in the slice, and the stage's new order of passes has not been run as a whole, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)). The top's clock-routing stage, run for two of its rounds, left 989 trunk shapes on 90 nets and no leaf shape, and the route from it ended with no router markers, setup +55.8 ps at SS and hold -27.3 ps at FF before the ECO. Its rounds take 16 to 41 minutes each at 6 threads, and a round that keeps its nets apart routes only 14 to 19 of them, so the top still routes from the tree ([runs/clock_layers_top.rst](runs/clock_layers_top.rst)).
+- Clock trunks leave their layers at both levels. A slice routed from the clock-routing stage meets the rule with no router markers through its final stage, but its setup slack at SS is 23 ps below the build's (+47.2 ps) and its FF hold (+5.3 ps) is below the 6 ps kept in the slice, so the build does not use it yet. The stage has since been run as a whole from the tree and ended with no shape off and no markers ([runs/clock_layers.rst](runs/clock_layers.rst)). The top's clock-routing stage, run whole by hand from the tree of commit 2a39cb3, meets the rule with 0 trunk and 0 leaf shapes off and no marker against the reserved M7 tracks or the power grid, and the route from it ended with no router markers, setup +41.3 ps at SS and hold -9.9 ps at FF before the ECO. The stage still stops with FLW-59 on one M6 short between two trunk nets in its last round, which stays in the FIXED wires, and it takes 117 minutes at 6 threads, so the top still routes from the tree ([runs/clock_layers_top.rst](runs/clock_layers_top.rst)).
 - The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
 - After a long pixel stall, lanes 1 and 2 of each slice miss 2 to 4 cycles of output while their row refills (the interface note states the exception), which is short of one pixel a cycle.
 - Mutant survivors that no test can see at the ports ([runs/mutants.rst](runs/mutants.rst)): slice 0, 16 and 29 are proven equivalent (`make prove-mutants`), and slice 22 and 94 and top 4 and 14 are argued only. Slice 22 and top 14 move pixels by one to eight cycles in some bench runs, in cases where the interface note leaves the timing free.
