@@ -87,4 +87,21 @@ if {[string trim $setup_messages] ne ""} {
   utl::error FLW 2 "check_setup is not clean"
 }
 
-write_timing_model -library_name dcmp_slice_$corner -cell_name dcmp_slice $build_dir/dcmp_slice_$corner.lib
+# INPUT CHECKS BY SLEW
+# write_timing_model gives each input check as one value, taken at the slew that the constraints give the input,
+# while the top's spine nets bring 30 to 330 ps to the slice pins. The view is therefore written once at each
+# slew below on every input but the clock, and the checks of those views are merged into tables on the input's
+# transition. Every other line of the views must be the same at all slews, or the merge stops.
+# The clock pin keeps the ideal edge. The top drives it from an end buffer beside the pin (about 18 ps at SS),
+# which would move the checks by 5.5 ps at most.
+set input_slews {10 25 50 100 175 275 400}
+set views {}
+file mkdir $build_dir/abstract
+foreach slew $input_slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  set view $build_dir/abstract/dcmp_slice_${corner}_$slew.lib
+  write_timing_model -library_name dcmp_slice_$corner -cell_name dcmp_slice $view
+  lappend views $slew=$view
+}
+exec python3 flow/merge_check_tables.py --library-name dcmp_slice_$corner --out $build_dir/dcmp_slice_$corner.lib \
+  {*}$views >@ stdout 2>@ stderr
