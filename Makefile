@@ -305,8 +305,9 @@ signoff-top: views
 # sign-off command does not measure. Each writes only under build/checks and fails when it cannot run.
 FINAL_DATABASES := build/slice/final.odb build/top/final.odb
 
-.PHONY: checks check-rules check-outline check-vt scan-shift sim-four-state flat-timing clock-insertion check-liberty
-checks: check-rules check-outline check-vt scan-shift sim-four-state flat-timing check-liberty
+.PHONY: checks check-rules check-outline check-vt scan-shift sim-four-state flat-timing clock-insertion check-liberty \
+  check-slice-tables
+checks: check-rules check-outline check-vt scan-shift sim-four-state flat-timing check-slice-tables check-liberty
 
 check-rules: $(FINAL_DATABASES)
 	LEVEL=slice DATABASE=build/slice/final.odb openroad -exit -no_init scripts/check_rules.tcl
@@ -342,6 +343,11 @@ clock-insertion: $(FINAL_DATABASES)
 check-liberty: $(FINAL_DATABASES) $(SLICE_VIEWS)
 	$(PYTHON) scripts/check_liberty.py --jobs 2
 
+# The input check tables of the slice's views at SS and FF against flat timing of the slice alone, at slews on and
+# between the table points, two sta sessions a corner of one thread each, two at a time.
+check-slice-tables: build/slice/final.odb $(SLICE_VIEWS)
+	$(PYTHON) scripts/check_slice_tables.py --jobs 2
+
 # Each check must fail on a planted fault: in memory for the databases, in a copy for the netlists, the RTL and
 # the slice's Liberty view, and through wrong limits for flat timing.
 .PHONY: checks-self-test
@@ -357,6 +363,7 @@ checks-self-test: $(FINAL_DATABASES)
 	bash scripts/sim_four_state.sh --self-test
 	bash scripts/flat_timing.sh --self-test
 	$(PYTHON) scripts/check_liberty.py --self-test
+	$(PYTHON) scripts/check_slice_tables.py --self-test
 
 # CI
 # The checks of the sources, the slice flow and the top's synthesis are independent, so they run side by side,

@@ -65,23 +65,60 @@ def groups(group, kind):
             yield from groups(child, kind)
 
 
+def numbers(text, what, path):
+    try:
+        return [float(number) for number in (text or "").strip('"').split(",")]
+    except ValueError:
+        raise CannotRun(f"{path}: {what} has values '{text}'")
+
+
 def scalar(group, table, path):
     for child in group["groups"]:
         if child["type"] == table:
-            numbers = child["attributes"].get("values", "").strip('"').split(",")
-            try:
-                values = [float(number) for number in numbers]
-            except ValueError:
-                raise CannotRun(f"{path}: {table} has values '{child['attributes'].get('values')}'")
+            values = numbers(child["attributes"].get("values"), table, path)
             if len(values) != 1:
                 raise CannotRun(f"{path}: {table} is a table of {len(values)} values, expected one")
             return values[0]
     return None
 
 
+def check_table(group, table, templates, path):
+    """The points (slew, value) of a check, a scalar or a table on the constrained pin's transition alone."""
+    for child in group["groups"]:
+        if child["type"] != table:
+            continue
+        values = numbers(child["attributes"].get("values"), table, path)
+        if child["name"] == "scalar":
+            if len(values) != 1:
+                raise CannotRun(f"{path}: {table} is a table of {len(values)} values, expected one")
+            return [(0.0, values[0])]
+        template = templates.get(child["name"])
+        if template is None:
+            raise CannotRun(f"{path}: {table} names the unknown template {child['name']}")
+        axes = {name: value for name, value in template.items() if name.startswith("variable_")}
+        if axes != {"variable_1": "constrained_pin_transition"}:
+            raise CannotRun(f"{path}: {table} has the axes {axes}, expected constrained_pin_transition alone")
+        index = numbers(child["attributes"].get("index_1", template.get("index_1")), f"{table} index", path)
+        if len(index) != len(values) or len(index) < 2 or index != sorted(set(index)):
+            raise CannotRun(f"{path}: {table} has {len(values)} values on an index of {len(index)} slews")
+        return list(zip(index, values))
+    return None
+
+
+def look_up(points, slew):
+    """Linear between the points and beyond the ends, as OpenSTA reads a table."""
+    if len(points) == 1:
+        return points[0][1]
+    below = max([number for number in range(len(points) - 1) if points[number][0] <= slew], default=0)
+    (x0, y0), (x1, y1) = points[below], points[below + 1]
+    return y0 + (y1 - y0) * (slew - x0) / (x1 - x0)
+
+
 def liberty_view(path):
     """Clock-tree paths, input checks and clocked outputs of the slice cell."""
-    cells = [cell for cell in groups(read_liberty(path), "cell") if cell["name"] == "dcmp_slice"]
+    root = read_liberty(path)
+    templates = {group["name"]: group["attributes"] for group in groups(root, "lu_table_template")}
+    cells = [cell for cell in groups(root, "cell") if cell["name"] == "dcmp_slice"]
     if len(cells) != 1:
         raise CannotRun(f"{path}: found {len(cells)} cells named dcmp_slice")
     view = {"tree": {}, "checks": {}, "outputs": set()}
@@ -95,7 +132,7 @@ def liberty_view(path):
                 if timing["attributes"].get("related_pin") != "clk_core":
                     raise CannotRun(f"{path}: {name} has a {kind} arc to {timing['attributes'].get('related_pin')}")
                 for transition in ("rise", "fall"):
-                    value = scalar(timing, f"{transition}_constraint", path)
+                    value = check_table(timing, f"{transition}_constraint", templates, path)
                     if value is not None:
                         view["checks"][(name, kind.split("_")[0], transition)] = value
             elif kind == "rising_edge":
@@ -185,7 +222,7 @@ def compare(view, timed, flat, corner):
         results["clock-tree path, max"].append(
             (register_late - pin_late - view["tree"]["max"], slice_name, "clk_core", view["tree"]["max"], None))
 
-    for (slice_name, port), (direction, _, slacks, _) in sorted(timed["ports"].items()):
+    for (slice_name, port), (direction, _, slacks, pin_slew) in sorted(timed["ports"].items()):
         if (slice_name, port) not in flat["ports"]:
             problems.append(f"{slice_name}/{port} is missing from the flat session")
             continue
@@ -202,9 +239,11 @@ def compare(view, timed, flat, corner):
         else:
             continue
         for kind, check, transition, index, sign in items:
-            arc = view["checks"].get((port, check, transition)) if check else None
-            if check and arc is None:
+            points = view["checks"].get((port, check, transition)) if check else None
+            if check and points is None:
                 continue
+            # A check table is read at the slew that the view's session gives the slice pin, as STA reads it.
+            arc = look_up(points, pin_slew) if check else None
             with_view, without = slacks[index], flat_slacks[index]
             if with_view is None and without is None:
                 continue
@@ -240,7 +279,8 @@ def judge(corner, results, problems, tolerance):
 
 
 # SELF-TEST
-# The copy carries 100 ps more on the slice's latest clock-tree path and on the rising setup of out_credit[0].
+# The copy carries 100 ps more on the slice's latest clock-tree path and in every point of the rising setup of
+# out_credit[0].
 def plant_faults(source, target):
     lines = Path(source).read_text().splitlines()
     planted = set()
@@ -254,13 +294,26 @@ def plant_faults(source, target):
             kind = match.group(1)
         wanted = ((pin == "clk_core" and kind == "max_clock_tree_path" and "cell_rise" not in planted)
                   or (pin == "out_credit[0]" and kind == "setup_rising" and "setup" not in planted))
-        match = re.match(r'(\s*values\(")([-\d.]+)("\);)$', line)
-        if wanted and match and re.match(r"\s*(cell_rise|rise_constraint)\(scalar\)", lines[number - 1]):
-            lines[number] = f"{match.group(1)}{float(match.group(2)) + SELF_TEST_SHIFT_PS:.5f}{match.group(3)}"
+        match = re.match(r'(\s*values\(")([-\d., ]+)("\);)$', line)
+        if wanted and match and re.match(r"\s*(cell_rise\(scalar\)|rise_constraint\()", lines[number - 1]):
+            values = [float(value) + SELF_TEST_SHIFT_PS for value in match.group(2).split(",")]
+            lines[number] = match.group(1) + ", ".join(f"{value:.5f}" for value in values) + match.group(3)
             planted.add("cell_rise" if kind == "max_clock_tree_path" else "setup")
     if planted != {"cell_rise", "setup"}:
         raise CannotRun(f"self-test: could not plant both faults in {source}")
     Path(target).write_text("\n".join(lines) + "\n")
+
+
+# A second copy loses the last point of its first check table, which the reader must refuse.
+def plant_short_table(source, target):
+    lines = Path(source).read_text().splitlines()
+    for number, line in enumerate(lines):
+        match = re.match(r'(\s*values\(")([^"]+),[^,"]+("\);)$', line)
+        if match and re.match(r"\s*(rise|fall)_constraint\(", lines[number - 1]):
+            lines[number] = match.group(1) + match.group(2) + match.group(3)
+            Path(target).write_text("\n".join(lines) + "\n")
+            return
+    raise CannotRun(f"self-test: {source} has no check table to shorten")
 
 
 def main():
@@ -293,6 +346,12 @@ def main():
             clean_view = liberty_view(clean_library)
             libraries["SS"] = work / "dcmp_slice_SS.lib"
             plant_faults(clean_library, libraries["SS"])
+            plant_short_table(clean_library, work / "dcmp_slice_SS_short.lib")
+            try:
+                liberty_view(work / "dcmp_slice_SS_short.lib")
+                short_refused = None
+            except CannotRun as reason:
+                short_refused = str(reason)
         views = {corner: liberty_view(libraries[corner]) for corner in corners}
 
         # The flat sessions take minutes and the view's seconds, so the flat ones start first.
@@ -333,9 +392,11 @@ def main():
             print(f"  planted {slice_name} {where}: {difference:+.1f} ps, {unplanted[(slice_name, where)]:+.1f} ps "
                   "in the clean view")
         print(f"{'FAIL' if failed else 'PASS'}  liberty check (copy with planted faults): {'; '.join(failed)}")
-        if caught:
+        print(f"{'FAIL' if short_refused else 'PASS'}  liberty check (copy with a short check table): "
+              f"{short_refused or 'read without complaint'}")
+        if caught and short_refused:
             print(f"SELF-TEST PASS: the {SELF_TEST_SHIFT_PS:g} ps added to the clock-tree path and to the setup of "
-                  "out_credit[0] were refused in every slice")
+                  "out_credit[0] were refused in every slice, and the short table was refused")
             return 0
         print("SELF-TEST FAIL: a planted fault was not refused")
         return 1
