@@ -262,11 +262,11 @@ Views
 Note the following about the views:
 
 - The kit has one set of extraction rules, so the three SPEF files of a level are one extraction.
-- Each Liberty view is written by OpenSTA's timing model from that level's final database in a session of its own corner, without derates. It has one clock-to-output arc per output, taken from the late path, and scalar input checks taken with a sharp edge at the pin.
+- Each Liberty view is written by OpenSTA's timing model from that level's final database in a session of its own corner, without derates. It has one clock-to-output arc per output, taken from the late path. In the slice's views every input setup and hold check is a table on the input's transition, with points from 10 to 400 ps, taken with a sharp edge at the clock pin. The block's views have scalar input checks taken with a sharp edge at the pin.
 - The SRAMs have only a typical Liberty view, so the SS and FF timing of paths through them is an estimate.
 - The slices' GDS has no layout inside the SRAMs, which stay empty cells.
 
-``make check-liberty`` compares the slice's Liberty views with flat timing of the same build (see Known misses). The routed databases and the run records in ``runs/`` go with the views.
+``make check-slice-tables`` compares the slice views' check tables with flat timing of the slice alone at slews on and between the table points, and ``make check-liberty`` compares the slice's Liberty views with flat timing of the same build (see Known misses). The routed databases and the run records in ``runs/`` go with the views.
 
 Known misses
 ------------

@@ -63,7 +63,7 @@ Closed:
 - The slice is signed off: `SIGNOFF PASS` on its whole run with `--record`, die-area goal included.
 - The top grid's V8 overlaps are gone from the grid's database, and its straps serve the slices' centres (scratch drop 1.31% and 1.34%).
 - Every port of the top gets a buffer, and the ECO judges hold with the fast corner alone.
-- Coverage and mutants run in CI. Our own checks (rules, outline, Vt mix, scan shift, four-state simulation, flat timing, clock insertion, Liberty against flat timing) are make targets, each with a self-test on a planted fault.
+- Coverage and mutants run in CI. Our own checks (rules, outline, Vt mix, scan shift, four-state simulation, flat timing, clock insertion, the slice's check tables, Liberty against flat timing) are make targets, each with a self-test on a planted fault.
 
 Open:
 
@@ -101,9 +101,9 @@ Other targets:
 | `make lint` | Verilator lint of the top's RTL |
 | `make place-slice`, `make place-top` | Synthesis, floorplan, power grid and placement of a level |
 | `make cts-top`, `make route-top`, `make eco-top`, `make eco-fix-top`, `make final-top` | The top's later stages, each from the one before (the slice has the same targets but the fix) |
-| `make views-slice`, `make views-top`, `make views` | GDS and hand-off views: LEF, Liberty for SS, TT and FF (each written in a session of its own), netlist, SPEF and SDC |
+| `make views-slice`, `make views-top`, `make views` | GDS and hand-off views: LEF, Liberty for SS, TT and FF (each written in a session of its own, the slice's with input checks on the input's slew), netlist, SPEF and SDC |
 | `make picture-slice`, `make picture-top` | The layout pictures in `runs/` |
-| `make checks` | Our own checks on the final databases: rules, outline, Vt mix, scan shift, four-state simulation, flat timing, the slice's Liberty against flat timing |
+| `make checks` | Our own checks on the final databases: rules, outline, Vt mix, scan shift, four-state simulation, flat timing, the slice views' check tables against flat timing of the slice, the slice's Liberty against flat timing |
 | `make checks-self-test` | Each own check on a planted fault, which it must fail |
 | `make prove-mutants` | Equivalence proofs of the mutant survivors in `tests/formal/mutants.list`; `make prove-mutants-self-test` needs a counterexample on mutants that the bench catches |
 | `make handoff` | Both levels' views under `build/handoff`, with a manifest of sizes, checksums and the commit |
