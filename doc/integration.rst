@@ -347,4 +347,6 @@ The block is not signed off. Each figure below is taken from the run named besid
 
 The largest Liberty differences come from that slew. The views' input checks assume a sharp edge at the pin, and the top delivers more than 200 ps to 2,239 of the 2,504 inputs. Inputs with an edge under 50 ps differ from flat timing by -27 to +21 ps at SS and by -17 to +12 ps at FF. The clock-tree paths are 20.3 to 23.7 ps late at SS in slices 1, 3, 5 and 7 and within 8.4 ps in the others. The early clock-to-output misses because a view has one arc per output, taken from the late path, so the top's hold checks at the slices' outputs read up to 32.8 ps optimistic at SS.
 
+The slice's views now give their input checks as tables on the input's slew. On the ECO database of a later build the input differences fall from +99.6 and -92.2 ps to -16.2 and +11.6 ps at SS with them, and FF inputs lie within 10 ps (run record "Slice Liberty: input checks on the input's slew", Against flat timing at the top).
+
 The slice's worst slew of 318.7 ps at FF leaves 1.3 ps to the 320 ps limit and is worth watching (Slice sign-off run, Worth watching).

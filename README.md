@@ -49,7 +49,8 @@ The slice is signed off. The top is not. Its first build's sign-off failures led
 | Four-state simulation after reset | no unknown control output | none (3 resets, 1,875 clk_core samples) | `make sim-four-state`, commit d42e6f8, also in CI |
 | Flat timing across the levels | slack at least 0 | func setup -0.8 ps at SS and hold -12.5 ps at FF, shift hold -1.3 ps at SS and -12.5 ps at FF, fourth build after its second ECO (first build: -30.3 and -32.6 ps) | `make checks` (`flat-timing`) on commit d3d95e6's build |
 | Clock insertion, flat, SS | 545 to 645 ps at every register and SRAM clock pin | all 42,166 pins inside, fourth build after its second ECO (first build: 1,333 of 41,380 outside) | `make checks` (`flat-timing`) on commit d3d95e6's build |
-| Slice Liberty against flat timing | within 10 ps | input setup up to +99.6 ps and hold -92.2 ps apart at SS, early clock-to-output arc 36.7 ps optimistic, fourth build after its second ECO (first build: 305.9 and -288.9 ps) | `make check-liberty` on commit d3d95e6's build |
+| Slice check tables against flat timing of the slice | within 2 ps | 1.0 ps at SS and 1.2 ps at FF, 440 checks each (the scalar views: up to 128.1 ps) | `scripts/check_slice_tables.py` on the slice of commit 2a39cb3's build, [runs/slice_liberty.rst](runs/slice_liberty.rst) |
+| Slice Liberty against flat timing | within 10 ps | with the check tables: input setup -16.2 ps and hold +11.6 ps apart at SS on scan, credit and slow data inputs (FF inputs within 10 ps), late clock-to-output -13.8 ps, early clock-to-output arc 36.7 ps optimistic, on the ECO database of commit 2a39cb3's build; the scalar views gave +99.6 and -92.2 ps there, as on the fourth build after its second ECO (first build: 305.9 and -288.9 ps) | `scripts/check_liberty.py`, [runs/slice_liberty.rst](runs/slice_liberty.rst); `make check-liberty` on commit d3d95e6's build |
 
 Closed and open
 ---------------
@@ -70,7 +71,7 @@ Open:
 - The top is not signed off. After the fourth build's second ECO two sign-off checks stay open, each from the ECO ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)): setup at two stream port registers (-14.6 ps), whose HB1 delay cells legalization put up to 10 um away in the full south strip, and FF hold at six hclk scan inputs (-12.5 ps), whose capture clock the new clock slew buffer made 31 ps later than the launch; and 7 slew pins (worst 392.2 ps). The ECO's router and the route stage's each leave one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock's double spacing. Why pins lose their access points in an ECO session is not found; the ECO routes the whole block again instead (46 minutes). A fix stage on the ECO's routed database (`make eco-fix-top`, new in the chain before the final stage) met setup (+5.1 ps) and hold (0.0 ps at FF) on the block's own timing in a scratch run, keeping the untouched wires and routing 65 nets again without a DRT-1231 stop; four slew pins stay over (374.1 ps), and its final stage, views and sign-off have not been run. Registers between two distant places (the pixel FIFO entries) still float in placement.
 - `signoff/pending` holds the open checks of the fourth build after its second ECO (slack, electrical) and our own checks that fail on it (clock layers, flat timing, the slice's Liberty against flat timing), each with its figure. The flat clock insertion check now passes, and its row is gone.
 - Clock trunks leave their layers at both levels. A slice routed from the clock-routing stage meets the rule with no router markers through its final stage, but its setup slack at SS is 23 ps below the build's (+47.2 ps), its FF hold (+5.3 ps) is below the 6 ps kept in the slice, and the stage's new order of passes has not been run as a whole, so the build does not use it yet ([runs/clock_layers.rst](runs/clock_layers.rst)). The top's clock-routing stage, run for two of its rounds, left 989 trunk shapes on 90 nets and no leaf shape, and the route from it ended with no router markers, setup +55.8 ps at SS and hold -27.3 ps at FF before the ECO. Its rounds take 16 to 41 minutes each at 6 threads, and a round that keeps its nets apart routes only 14 to 19 of them, so the top still routes from the tree ([runs/clock_layers_top.rst](runs/clock_layers_top.rst)).
-- The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
+- The slice's Liberty views give their input checks as tables on the input's slew, which agree with flat timing of the slice within 1.2 ps ([runs/slice_liberty.rst](runs/slice_liberty.rst)). Against flat timing at the top they still differ by -16.2 ps in input setup at SS on the scan and credit inputs, where the check's two sides launch from different reference registers or disagree in a way not yet explained, their late clock-to-output arc by -13.8 ps, and their early clock-to-output arc is the late one (the ECO counts 20 ps for it). The top has not been built with the new views.
 - After a long pixel stall, lanes 1 and 2 of each slice miss 2 to 4 cycles of output while their row refills (the interface note states the exception), which is short of one pixel a cycle.
 - Mutant survivors that no test can see at the ports ([runs/mutants.rst](runs/mutants.rst)): slice 0, 16 and 29 are proven equivalent (`make prove-mutants`), and slice 22 and 94 and top 4 and 14 are argued only. Slice 22 and top 14 move pixels by one to eight cycles in some bench runs, in cases where the interface note leaves the timing free.
 - The slice's worst slew is 318.7 ps at FF against 320 ps, a margin of 1.3 ps.
