@@ -269,9 +269,9 @@ We therefore ran it on the ECO's routed database, ahead of the fix stage, with a
 
 The old views' largest differences were at gen_slice[0].u_slice/in_data[125] (325 ps). With the new views the setup differences no longer follow the slew (median -3.4 to -2.9 ps at SS in every band of pin slew from 0 to 325 ps). Hold still drifts a little with it, from a median of +5.5 ps below 50 ps to +10.2 ps above 300 ps at SS, which we did not explain. FF passes for inputs. What is left over 10 ps at SS lies on three groups of pins:
 
-- scan_in (64 setup checks, -11.7 to -16.2 ps, and 8 hold checks). These paths start at the top's scan input ports, whose input delay ``at_mean_arrival`` ties to the register nearest the mean clock arrival. The flat session picks a register inside slice 5 (590.70 ps at SS on the routed database) and the session with the views, which sees no slice register, one in the gatherer (602.52 ps), so the launch moves by 11.8 ps between the two sides.
-- out_credit (39 setup checks, down to -14.7 ps). At gen_slice[0].u_slice/out_credit[0] the flat side's pin slacks (952.69 ps rising, 939.04 ps falling, on the routed database) were 11.0 ps above the worst paths that ``report_checks`` gives through the same pin (941.68 and 928.03 ps, from ``slice_out_credit[0]_reg``), while the view's side agreed with its paths. We did not find why.
-- Hold of in_data, cfg_wdata and cfg_addr (27 checks, +10.0 to +11.6 ps), mostly on slow pins, which is the median offset and the drift above.
+- scan_in (64 setup checks, -14.3 to -16.2 ps, and 8 hold checks, +10.2 to +11.6 ps). These paths start at the top's scan input ports, whose input delay ``at_mean_arrival`` ties to the register nearest the mean clock arrival. The flat session picks a register inside slice 5 (590.70 ps at SS on the routed database) and the session with the views, which sees no slice register, one in the gatherer (602.52 ps), so the launch moves by 11.8 ps between the two sides.
+- out_credit (39 setup checks, -11.7 to -14.7 ps). At gen_slice[0].u_slice/out_credit[0] the flat side's pin slacks (952.69 ps rising, 939.04 ps falling, on the routed database) were 11.0 ps above the worst paths that ``report_checks`` gives through the same pin (941.68 and 928.03 ps, from ``slice_out_credit[0]_reg``), while the view's side agreed with its paths. We did not find why.
+- Hold of in_data, cfg_wdata and cfg_addr (27 checks, +10.0 to +10.6 ps), mostly on slow pins, which is the median offset and the drift above.
 
 The clock-to-output arcs are the same in both sets of views, so their figures do not move. The late arc misses at both corners and the early one is still the late arc. On the routed database ahead of the ECO the same runs gave +120.2 and -112.8 ps (old views) and -15.4 and +10.8 ps (new views) at SS. The check's self-test passed there on the new views, with the short table refused::
 
