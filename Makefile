@@ -164,12 +164,16 @@ gds-slice: build/slice/final.gds
 # The abstract's LEF and the Liberty of each corner come from one script, which writes them all from the
 # checkpoint named here. From the final database it also writes the hand-off netlist, SPEF and SDC.
 ABSTRACT_FROM := final
+# With CHECK_TABLES=1 the views' input checks are tables on the input's slew (runs/slice_liberty.rst). The top has
+# not yet been built on them, so the build keeps the single view at the ideal slew.
+CHECK_TABLES := 0
+export CHECK_TABLES
 SLICE_HANDOFF := $(if $(filter final,$(ABSTRACT_FROM)),build/slice/dcmp_slice.v \
   $(foreach corner,SS TT FF,build/slice/dcmp_slice_$(corner).spef) $(foreach mode,func shift,build/slice/dcmp_slice_$(mode).sdc))
 
 build/slice/abstract.sha256: build/slice/$(ABSTRACT_FROM).odb FORCE
 	$(call stamp,flow/abstract_slice.tcl $(call named_by,flow/abstract_slice.tcl) build/slice/$(ABSTRACT_FROM).odb \
-	  $(if $(filter final,$(ABSTRACT_FROM)),build/slice/final.spef),threads $(THREADS) from $(ABSTRACT_FROM))
+	  $(if $(filter final,$(ABSTRACT_FROM)),build/slice/final.spef),threads $(THREADS) from $(ABSTRACT_FROM) tables $(CHECK_TABLES))
 
 $(SLICE_VIEWS) $(SLICE_HANDOFF) &: build/slice/abstract.sha256
 	LEVEL=slice BUILD_DIR=build/slice ABSTRACT_FROM=$(ABSTRACT_FROM) openroad -exit -no_init -threads $(THREADS) \
@@ -314,8 +318,10 @@ signoff-top: views
 # sign-off command does not measure. Each writes only under build/checks and fails when it cannot run.
 FINAL_DATABASES := build/slice/final.odb build/top/final.odb
 
-.PHONY: checks check-rules check-outline check-vt scan-shift sim-four-state flat-timing clock-insertion check-liberty
-checks: check-rules check-outline check-vt scan-shift sim-four-state flat-timing check-liberty
+.PHONY: checks check-rules check-outline check-vt scan-shift sim-four-state flat-timing clock-insertion check-liberty \
+  check-slice-tables
+checks: check-rules check-outline check-vt scan-shift sim-four-state flat-timing $(if $(filter 1,$(CHECK_TABLES)),check-slice-tables) \
+  check-liberty
 
 check-rules: $(FINAL_DATABASES)
 	LEVEL=slice DATABASE=build/slice/final.odb openroad -exit -no_init scripts/check_rules.tcl
@@ -351,6 +357,11 @@ clock-insertion: $(FINAL_DATABASES)
 check-liberty: $(FINAL_DATABASES) $(SLICE_VIEWS)
 	$(PYTHON) scripts/check_liberty.py --jobs 2
 
+# The input check tables of the slice's views at SS and FF against flat timing of the slice alone, at slews on and
+# between the table points, two sta sessions a corner of one thread each, two at a time.
+check-slice-tables: build/slice/final.odb $(SLICE_VIEWS)
+	$(PYTHON) scripts/check_slice_tables.py --jobs 2
+
 # Each check must fail on a planted fault: in memory for the databases, in a copy for the netlists, the RTL and
 # the slice's Liberty view, and through wrong limits for flat timing.
 .PHONY: checks-self-test
@@ -366,6 +377,7 @@ checks-self-test: $(FINAL_DATABASES)
 	bash scripts/sim_four_state.sh --self-test
 	bash scripts/flat_timing.sh --self-test
 	$(PYTHON) scripts/check_liberty.py --self-test
+	$(if $(filter 1,$(CHECK_TABLES)),$(PYTHON) scripts/check_slice_tables.py --self-test)
 
 # CI
 # The checks of the sources, the slice flow and the top's synthesis are independent, so they run side by side,

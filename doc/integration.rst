@@ -262,11 +262,11 @@ Views
 Note the following about the views:
 
 - The kit has one set of extraction rules, so the three SPEF files of a level are one extraction.
-- Each Liberty view is written by OpenSTA's timing model from that level's final database in a session of its own corner, without derates. It has one clock-to-output arc per output, taken from the late path, and scalar input checks taken with a sharp edge at the pin.
+- Each Liberty view is written by OpenSTA's timing model from that level's final database in a session of its own corner, without derates. It has one clock-to-output arc per output, taken from the late path. In the slice's views every input setup and hold check is a table on the input's transition, with points from 10 to 400 ps, taken with a sharp edge at the clock pin. The block's views have scalar input checks taken with a sharp edge at the pin.
 - The SRAMs have only a typical Liberty view, so the SS and FF timing of paths through them is an estimate.
 - The slices' GDS has no layout inside the SRAMs, which stay empty cells.
 
-``make check-liberty`` compares the slice's Liberty views with flat timing of the same build (see Known misses). The routed databases and the run records in ``runs/`` go with the views.
+``make check-slice-tables`` compares the slice views' check tables with flat timing of the slice alone at slews on and between the table points, and ``make check-liberty`` compares the slice's Liberty views with flat timing of the same build (see Known misses). The routed databases and the run records in ``runs/`` go with the views.
 
 Known misses
 ------------
@@ -346,5 +346,7 @@ The block is not signed off. Each figure below is taken from the run named besid
      - Same
 
 The largest Liberty differences come from that slew. The views' input checks assume a sharp edge at the pin, and the top delivers more than 200 ps to 2,239 of the 2,504 inputs. Inputs with an edge under 50 ps differ from flat timing by -27 to +21 ps at SS and by -17 to +12 ps at FF. The clock-tree paths are 20.3 to 23.7 ps late at SS in slices 1, 3, 5 and 7 and within 8.4 ps in the others. The early clock-to-output misses because a view has one arc per output, taken from the late path, so the top's hold checks at the slices' outputs read up to 32.8 ps optimistic at SS.
+
+The slice's views now give their input checks as tables on the input's slew. On the ECO database of a later build the input differences fall from +99.6 and -92.2 ps to -16.2 and +11.6 ps at SS with them, and FF inputs lie within 10 ps (run record "Slice Liberty: input checks on the input's slew", Against flat timing at the top).
 
 The slice's worst slew of 318.7 ps at FF leaves 1.3 ps to the 320 ps limit and is worth watching (Slice sign-off run, Worth watching).

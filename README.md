@@ -49,7 +49,8 @@ The slice is signed off. The top is not. Its first build's sign-off failures led
 | Four-state simulation after reset | no unknown control output | none (3 resets, 1,875 clk_core samples) | `make sim-four-state`, commit d42e6f8, also in CI |
 | Flat timing across the levels | slack at least 0 | func setup -0.8 ps at SS and hold -12.5 ps at FF, shift hold -1.3 ps at SS and -12.5 ps at FF, fourth build after its second ECO (first build: -30.3 and -32.6 ps) | `make checks` (`flat-timing`) on commit d3d95e6's build |
 | Clock insertion, flat, SS | 545 to 645 ps at every register and SRAM clock pin | all 42,166 pins inside, fourth build after its second ECO (first build: 1,333 of 41,380 outside) | `make checks` (`flat-timing`) on commit d3d95e6's build |
-| Slice Liberty against flat timing | within 10 ps | input setup up to +99.6 ps and hold -92.2 ps apart at SS, early clock-to-output arc 36.7 ps optimistic, fourth build after its second ECO (first build: 305.9 and -288.9 ps) | `make check-liberty` on commit d3d95e6's build |
+| Slice check tables against flat timing of the slice | within 2 ps | 1.0 ps at SS and 1.2 ps at FF, 440 checks each (the scalar views: up to 128.1 ps) | `scripts/check_slice_tables.py` on the slice of commit 2a39cb3's build, [runs/slice_liberty.rst](runs/slice_liberty.rst) |
+| Slice Liberty against flat timing | within 10 ps | with the check tables: input setup -16.2 ps and hold +11.6 ps apart at SS on scan, credit and slow data inputs (FF inputs within 10 ps), late clock-to-output -13.8 ps, early clock-to-output arc 36.7 ps optimistic, on the ECO database of commit 2a39cb3's build; the scalar views gave +99.6 and -92.2 ps there, as on the fourth build after its second ECO (first build: 305.9 and -288.9 ps) | `scripts/check_liberty.py`, [runs/slice_liberty.rst](runs/slice_liberty.rst); `make check-liberty` on commit d3d95e6's build |
 
 Closed and open
 ---------------
@@ -63,14 +64,14 @@ Closed:
 - The slice is signed off: `SIGNOFF PASS` on its whole run with `--record`, die-area goal included.
 - The top grid's V8 overlaps are gone from the grid's database, and its straps serve the slices' centres (scratch drop 1.31% and 1.34%).
 - Every port of the top gets a buffer, and the ECO judges hold with the fast corner alone.
-- Coverage and mutants run in CI. Our own checks (rules, outline, Vt mix, scan shift, four-state simulation, flat timing, clock insertion, Liberty against flat timing) are make targets, each with a self-test on a planted fault.
+- Coverage and mutants run in CI. Our own checks (rules, outline, Vt mix, scan shift, four-state simulation, flat timing, clock insertion, the slice's check tables, Liberty against flat timing) are make targets, each with a self-test on a planted fault.
 
 Open:
 
 - The top is not signed off. After the fourth build's second ECO two sign-off checks stay open, each from the ECO ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)): setup at two stream port registers (-14.6 ps), whose HB1 delay cells legalization put up to 10 um away in the full south strip, and FF hold at six hclk scan inputs (-12.5 ps), whose capture clock the new clock slew buffer made 31 ps later than the launch; and 7 slew pins (worst 392.2 ps). The ECO's router and the route stage's each leave one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock's double spacing. Why pins lose their access points in an ECO session is not found; the ECO routes the whole block again instead (46 minutes). A fix stage on the ECO's routed database (`make eco-fix-top`, new in the chain before the final stage) met setup (+5.1 ps) and hold (0.0 ps at FF) on the block's own timing in a scratch run, keeping the untouched wires and routing 65 nets again without a DRT-1231 stop; four slew pins stay over (374.1 ps), and its final stage, views and sign-off have not been run. Registers between two distant places (the pixel FIFO entries) still float in placement.
 - `signoff/pending` holds the open checks of the fourth build after its second ECO (slack, electrical) and our own checks that fail on it (clock layers, flat timing, the slice's Liberty against flat timing), each with its figure. The flat clock insertion check now passes, and its row is gone.
 - Clock trunks leave their layers at both levels. A slice routed from the clock-routing stage meets the rule with no router markers through its final stage, but its setup slack at SS is 23 ps below the build's (+47.2 ps) and its FF hold (+5.3 ps) is below the 6 ps kept in the slice, so the build does not use it yet. The stage has since been run as a whole from the tree and ended with no shape off and no markers ([runs/clock_layers.rst](runs/clock_layers.rst)). The top's clock-routing stage, run whole by hand from the tree of commit 2a39cb3, meets the rule with 0 trunk and 0 leaf shapes off and no marker against the reserved M7 tracks or the power grid, and the route from it ended with no router markers, setup +41.3 ps at SS and hold -9.9 ps at FF before the ECO. The stage still stops with FLW-59 on one M6 short between two trunk nets in its last round, which stays in the FIXED wires, and it takes 117 minutes at 6 threads, so the top still routes from the tree ([runs/clock_layers_top.rst](runs/clock_layers_top.rst)).
-- The slice's Liberty views disagree with flat timing at the slice inputs by hundreds of ps, from the slew there (fixed by the slew limit in the third build, not yet measured), and their early clock-to-output arc is the late one (the ECO counts 20 ps for it).
+- The slice's Liberty views give their input checks as tables on the input's slew, which agree with flat timing of the slice within 1.2 ps ([runs/slice_liberty.rst](runs/slice_liberty.rst)). Against flat timing at the top they still differ by -16.2 ps in input setup at SS on the scan and credit inputs, where the check's two sides launch from different reference registers or disagree in a way not yet explained, their late clock-to-output arc by -13.8 ps, and their early clock-to-output arc is the late one (the ECO counts 20 ps for it). The top has not been built with the new views.
 - After a long pixel stall, lanes 1 and 2 of each slice miss 2 to 4 cycles of output while their row refills (the interface note states the exception), which is short of one pixel a cycle.
 - Mutant survivors that no test can see at the ports ([runs/mutants.rst](runs/mutants.rst)): slice 0, 16 and 29 are proven equivalent (`make prove-mutants`). Slice 22 and top 4 are proven to change only the crossing flag of a code that ends in its beat, and checks bound inside the RTL in every bench run (`make bench-checks`, also run by `make prove-mutants`) show that the rewind this causes resumes on the same bits, so only the start of the next stripe moves, which the interface note leaves free; no bench run reaches a stripe end where top 4 acts. Slice 94 is not reached, since no row FIFO rises above 169 of its 253 words in any bench run, but no proof covers other inputs. Top 14 stays open: it withholds pixels only within 3 cycles of a low `pix_ready`, where the note lets a lane miss cycles.
 - The slice's worst slew is 318.7 ps at FF against 320 ps, a margin of 1.3 ps.
@@ -101,9 +102,9 @@ Other targets:
 | `make lint` | Verilator lint of the top's RTL |
 | `make place-slice`, `make place-top` | Synthesis, floorplan, power grid and placement of a level |
 | `make cts-top`, `make route-top`, `make eco-top`, `make eco-fix-top`, `make final-top` | The top's later stages, each from the one before (the slice has the same targets but the fix) |
-| `make views-slice`, `make views-top`, `make views` | GDS and hand-off views: LEF, Liberty for SS, TT and FF (each written in a session of its own), netlist, SPEF and SDC |
+| `make views-slice`, `make views-top`, `make views` | GDS and hand-off views: LEF, Liberty for SS, TT and FF (each written in a session of its own, the slice's with input checks on the input's slew), netlist, SPEF and SDC |
 | `make picture-slice`, `make picture-top` | The layout pictures in `runs/` |
-| `make checks` | Our own checks on the final databases: rules, outline, Vt mix, scan shift, four-state simulation, flat timing, the slice's Liberty against flat timing |
+| `make checks` | Our own checks on the final databases: rules, outline, Vt mix, scan shift, four-state simulation, flat timing, the slice views' check tables against flat timing of the slice, the slice's Liberty against flat timing |
 | `make checks-self-test` | Each own check on a planted fault, which it must fail |
 | `make prove-mutants` | Proofs of the mutant survivors in `tests/formal/mutants.list`, then the bench with checks bound inside the RTL; `make prove-mutants-self-test` needs a counterexample on faults that the bench catches, and each bench check to fail once |
 | `make bench-checks` | The 12 bench runs with checks bound inside the RTL (row FIFO fill, crossing flags at the stripe end, credits); `make bench-checks-self-test` fails each check once |
