@@ -237,7 +237,31 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - -
      - 1
      - -
-     - ``flow/eco_fix_top.tcl`` by hand at 8 threads in a scratch folder (scripts of this commit); 2 delay cells out, 16 in, 4 slew pins left; final stage and sign-off not run, ``runs/top_fourth_build.rst``
+     - ``flow/eco_fix_top.tcl`` by hand at 8 threads in a scratch folder (scripts of commit d4566cf); 2 delay cells out, 16 in, 4 slew pins left; final stage and sign-off not run, ``runs/top_fourth_build.rst``. Void: the stage left its new nets without wires, so they were timed as ideal (``runs/clean_signoff.rst``)
+   * - Slice, ``make signoff`` from an empty build folder (sign-off)
+     - +70.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 13,329 die
+     - ``make signoff``, commit 2a39cb3: SIGNOFF PASS, 28 checks, every figure as before, ``runs/clean_signoff.rst``
+   * - Top, ``make signoff`` build, fix stage after its mend (one corner a session, every net routed)
+     - +4.5
+     - 0
+     - +2.0
+     - -
+     - 1
+     - -
+     - ``make views-top`` with the fix stage of commit 88757b4 on the ECO database of commit 2a39cb3's build; 48 delay cells (32 BUFx2), 7 slew buffers, 143 nets routed again, ``runs/clean_signoff.rst``
+   * - Top, same build, sign-off
+     - +4.5
+     - -
+     - +2.0
+     - -
+     - 0 judged
+     - 135,153 die
+     - ``signoff run signoff/dcmp.toml --record``: SIGNOFF PASS, 29 checks, IR drop 1.35%, 257.1 mW, ``runs/clean_signoff.rst``
    * - Top, fourth build's tree, clock-routing stage of two trunk rounds, then detailed route, extracted (both corners in one session)
      - +55.8
      - 0
