@@ -172,3 +172,5 @@ What failed or went unchecked
 - The first fix stage left 70 nets without wires; the sign-off run on its database was stopped after its first checks. The top's sign-off therefore comes from a rerun of the fix, final and views stages, not from one uninterrupted ``make signoff``.
 - The final stage's timing sessions read the constraints before the parasitics, unlike sign-off and our other sessions, and their figures differ: on the first fix's final database, shift hold at FF read -0.1 ps at slice 0's scan input there and +13.6 ps in a session that reads the parasitics first on the fix stage's database. The final stage's reports are therefore not sign-off's figures.
 - The clock-layer rule fails at both levels, as before, since neither level routes from its clock-routing stage.
+- ``make handoff`` was not run on this build.
+- The slice views' check tables came in after this build (commit 9a9dd0d, off by default). That commit changed ``scripts/check_liberty.py``, which ``flow/eco_top.tcl`` names in a comment and make therefore counts as an input of the top's ECO, so at the present head make reruns the top from its ECO stage. The flow repeats exactly at its thread count, so the same result is expected, but that rerun has not been made. The slice's views were rewritten with the tables off and are byte for byte those of the build.

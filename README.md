@@ -18,7 +18,7 @@ Both levels give `SIGNOFF PASS`. `make signoff` ran from an empty build folder o
 - The stream port keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The change was reviewed on its own (R16 to R18 in the review table).
 - The top holds the stream port's cells in an exclusive region over the south strip, pads the clock tree's ungated registers and slice pins as groups of their own, caps the route stage's router at 12 iterations, routes the whole block again in its ECO, and mends the ECO's last setup, FF hold and slew misses in a fix stage on the routed database. Earlier builds are recorded in [runs/top_signoff.rst](runs/top_signoff.rst), [runs/top_third_build.rst](runs/top_third_build.rst) and [runs/top_fourth_build.rst](runs/top_fourth_build.rst).
 - The clock-routing stages meet the clock-layer rule at both levels when run whole by hand, but the top's stops on one M6 short and neither build routes from them yet. The slice's views can carry input checks as tables on the input's slew (`CHECK_TABLES=1`), which the build does not use yet either.
-- Figures without a named run come from the runs named in the last column. `make ci` (through `.ci/run`) passed on a clean clone of commit CI_COMMIT in CI_TIME, with an empty HOME and no other variables than PATH.
+- Figures without a named run come from the runs named in the last column. `make ci` (through `.ci/run`) passed on a clean clone of commit 15696a3 in 10 minutes 58 seconds (exit status 0), with an empty HOME and no other variables than PATH; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
