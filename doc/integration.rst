@@ -1,11 +1,13 @@
 Shaanxi-DCMP integration notes
 ==============================
 
-Shaanxi-DCMP is a hard block of 490.752 x 275.400 um (135,153 um\ :sup:`2`) that serves one quadrant of the aperture array, so the data chip carries four copies. Each copy takes the compressed stream from the link receiver on its south edge, drives the blanker drivers from its north edge, and is loaded and controlled over AHB-Lite from the fabric on its west edge. The ports, registers and formats are defined in the interface note. These notes give what the chip must provide around each copy and what the present build delivers.
+Shaanxi-DCMP is a hard block of 490.752 x 275.400 um (135,153 um\ :sup:`2`) that serves one quadrant of the aperture array, so the data chip carries four copies. Each copy takes the compressed stream from the link receiver on its south edge, drives the blanker drivers from its north edge, and is loaded and controlled over AHB-Lite from the fabric on its west edge. The ports, registers and formats are defined in the interface note. These notes give what the chip must provide around each copy and what the last build delivers.
+
+The last build is ``make signoff`` from an empty build folder at commit 2a39cb3, with the top's fix, final and views stages run again at commit 88757b4 on the same ECO database (run record "Whole sign-off from an empty build folder"). Both levels gave ``SIGNOFF PASS`` with ``--record``, the slice in that ``make signoff`` and the top after the rerun. A figure below without a run of its own comes from that build.
 
 .. image:: ../runs/top_layout.png
 
-Inside the block, eight hardened slices stand in two rows of four around the spine. The lower row is mirrored (MX) and the upper row is not (R0), so both face the spine. The pixel FIFOs fill the north strip, and the AHB slave and the bridge sit in the west region.
+Inside the block, eight hardened slices stand in two rows of four around the spine. The lower row is mirrored (MX) and the upper row is not (R0), so both face the spine. The stream port's registers stand in the south strip under the stream pins, the pixel FIFO heads along the north strip, and the AHB slave and the bridge in the west region.
 
 Placement on the chip
 ---------------------
@@ -22,7 +24,7 @@ An MX copy has its stream port on the north edge and its pixel port on the south
 Pins
 ----
 
-The pins are placed by ``flow/floorplan_top.tcl``. The stream and pixel pins are held to the span of the slice rows on their edges, and everything else is on the west edge. ``clk_core`` is placed level with the spine, where its trunk runs, and ``pix_ready`` at the middle of the north strip, because it reaches every lane's pixel FIFO. The rest are placed by the pin placer, at least two tracks apart, and their order along each edge is given by the LEF. Positions are from the block's origin in R0.
+The pins are placed by ``flow/floorplan_top.tcl``. The stream pins are held to the stream window at the middle of the south edge, the pixel pins to the span of the slice rows on the north edge, and everything else is on the west edge. ``clk_core`` is placed level with the spine, where its trunk runs, and ``pix_ready`` at the middle of the north strip, because it reaches every lane's pixel FIFO. The rest are placed by the pin placer, at least two tracks apart, and their order along each edge is given by the LEF. The spans below are pin centres in the last build's LEF (``dcmp.lef``), from the block's origin in R0.
 
 .. list-table::
    :header-rows: 1
@@ -36,12 +38,12 @@ The pins are placed by ``flow/floorplan_top.tcl``. The stream and pixel pins are
      - M5
      - ``pix_valid``, ``pix_dose``, ``pix_row``, ``pix_ready``
      - 24, 240, 288, 1 (553)
-     - x 41.34 to 480.54, ``pix_ready`` at x 253.164
+     - x 45.95 to 475.07, ``pix_ready`` at x 253.164
    * - South
      - M5
      - ``strm_valid``, ``strm_ready``, ``strm_data``, ``strm_first``
      - 1, 1, 256, 1 (259)
-     - x 235.26 to 300.64
+     - x 196.09 to 314.46, inside the stream window of x 191.376 to 314.496
    * - West
      - M4
      - ``clk_core``, ``hclk``, ``rst_core_n``, ``hresetn``, ``frame_sync``
@@ -51,12 +53,12 @@ The pins are placed by ``flow/floorplan_top.tcl``. The stream and pixel pins are
      - M4
      - ``ahb_*``
      - 63 in, 34 out
-     - y 131.48 to 147.42, and the unread ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` at y 273.9 to 274.6
+     - y 134.65 to 147.04, and the unread ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` at y 273.95 to 274.62
    * - West
      - M4
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 1, 1, 40, 40
-     - y 118.04 to 273.85
+     - y 118.04 to 273.85, with ``scan_in[0]`` to ``scan_in[7]`` at y 273.18 to 273.85
 
 The block has 996 signal pins besides ``VDD`` and ``VSS``, whose pins are the M9 straps of the mesh. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are not read, since bursts are served as single transfers. Each slice's ``cfg_fault`` flag is internal and feeds the slice error bits of the global ``STATUS`` register, so errors are read over AHB-Lite.
 
@@ -108,16 +110,36 @@ Clocks
 
 Inside the block, clk_core is built to reach every register and SRAM clock pin 595 ps after the ``clk_core`` pin, with at most 100 ps of skew (545 to 645 ps at SS, measured flat across the levels). The chip's clock tree must balance to this. The link receiver's and the blanker drivers' port registers should see their clock 595 ps after the block's ``clk_core`` pin sees it, since the port budgets assume that match. hclk has no insertion target and stays in the block's west region.
 
-The block's Liberty view gives a clock-tree path of 289.2 to 653.2 ps for ``clk_core`` at SS. The view takes these figures over every pin that clocks a check, clock gates and the slices' clock pins included, which lie ahead of the registers they feed. They are therefore not the register insertion, and the chip should balance to 595 ps.
+.. list-table::
+   :header-rows: 1
 
-The flat insertion of the present layout misses the window in places (see Known misses).
+   * - Clock pins, SS
+     - Limit
+     - Measured
+     - Run
+   * - Every clk_core register and SRAM clock pin, flat
+     - 545 to 645 ps
+     - all 42,166 inside, registers 547.2 to 622.7 ps (mean 580.9 ps), SRAMs 562.6 to 598.6 ps
+     - Clock insertion check of ``make checks`` on the last build
+   * - clk_core port registers (947)
+     - skew at most 62.5 ps
+     - 33.5 ps, mean arrival 589.2 ps
+     - Top's whole sign-off run (``clocks``), fix stage of 88757b4
+   * - hclk port registers (94)
+     - skew at most 250 ps
+     - 45.3 ps, mean arrival 181.5 ps
+     - Same run
+
+The block's Liberty view (``dcmp_SS.lib`` of the last build) gives ``clk_core`` a clock-tree path of 327.6 to 621.6 ps on the rising edge at SS. The view takes these figures over every pin that clocks a check, clock gates and the slices' clock pins included, which lie ahead of the registers they feed. They are therefore not the register insertion, and the chip should balance to 595 ps.
 
 Chip routing over the block
 ---------------------------
 
 M8 and M9 over the block carry its power mesh only. Every third M7 track over the whole footprint is kept free of signal, clock and power shapes for chip-level buses. M7 runs vertically at a 0.064 um pitch from 0.016 um, and the free tracks lie at x = 0.144 um plus a multiple of 0.192 um from the block's origin, 2,556 of them across its width. With the origin rule under Placement on the chip, the free tracks of every copy fall on the same phase of the chip's grid. The block's other M7 tracks carry its own buses, the stream and pixel crossings over the slice rows, its clock trunk and minimum-width power landings.
 
-The layout keeps the free tracks empty, with no wire, landing or power shape on any of the 2,556 (``make checks`` on the first top build). The block's LEF does not yet show them open, because it obstructs all of M7 over the footprint (see Known misses).
+The layout keeps the free tracks empty. In the last build none of the 2,556 carries a wire, landing or power shape (the top's rule check, run by hand beside ``make checks``, as the README's table gives it). The block's LEF does not yet show them open. ``flow/abstract_top.tcl`` writes it with ``write_abstract_lef -bloat_occupied_layers``, which obstructs every layer from M1 to M9, M7 included, over the whole footprint, so a chip router that reads the LEF finds no free track over the block (see Known misses).
+
+One wire of the block stands closer to a free track than its own rule asks. The clock root net ``clknet_1_0_1_clknet_root_regs`` runs on M7 at x 186.14 to 186.19 um, y 5.24 to 120.56 um, beside a free track's obstruction, at the LEF's spacing of 0.032 um but not at the double spacing of the clock's non-default rule. A chip wire on that track therefore stands at the normal spacing from the block's clock root.
 
 Power
 -----
@@ -142,7 +164,7 @@ The block has one supply, ``VDD`` and ``VSS``, with no power gating. Its own mes
 
 Each bump has a 16 um pad and must be connected to the strap over its whole footprint, not at one point. Sign-off feeds each at 8 points 2 um apart along the strap (672 on ``VDD``, 576 on ``VSS``).
 
-The static IR budget is 3% per rail, counted from the bumps. A cell in a slice sees the top's drop and its slice's drop in series, so the slice holds 1% and the top 2%. Any drop above the bumps is outside the budget. For IR analysis the SRAMs are taken at 1.5 mW (256x64), 1.0 mW (256x32) and 0.9 mW (128x64), or 67.2 mW for the 56 macros.
+The static IR budget is 3% per rail, counted from the bumps. A cell in a slice sees the top's drop and its slice's drop in series, so the slice holds 1% and the top 2%. Any drop above the bumps is outside the budget. For IR analysis the SRAMs are taken at 1.5 mW (256x64), 1.0 mW (256x32) and 0.9 mW (128x64), or 67.2 mW for the 56 macros. The SRAMs' power rests on their one typical Liberty view and on these figures, so every drop and power figure below is an estimate. The last build's worst rail stays within 1.35 + 0.39 = 1.74% of the 3%.
 
 .. list-table::
    :header-rows: 1
@@ -154,21 +176,21 @@ The static IR budget is 3% per rail, counted from the bumps. A cell in a slice s
      - Run
    * - Slice
      - 1%
-     - 0.39% on ``VSS`` (2.76 mV), 0.30% on ``VDD`` (2.09 mV)
+     - 0.39% on ``VSS`` (2.76 mV), 0.30% on ``VDD`` (2.09 mV), both at the word buffer
      - 31.4 mW, 26.5 mW of it in the SRAMs
-     - Slice sign-off run, Figures
+     - Slice's whole sign-off run in ``make signoff``, commit 2a39cb3
    * - Top
      - 2%
-     - 2.80% on ``VSS``, 2.21% on ``VDD``, worst at slice 0's centre, on the first build's grid; the present grid gave 1.34% and 1.31% for the slices' share in a scratch analysis of its power-grid database (Third top build: stream port at the pins, Power grid)
+     - 1.35% on ``VSS`` (9.43 mV, at slice 2), 1.21% on ``VDD`` (8.47 mV, at slice 1)
      - 257.1 mW for the block with each slice at 31.4 mW, so the top's own cells take 5.9 mW
-     - Top level: first build by make and whole sign-off run, Verdict
+     - Top's whole sign-off run, fix stage of 88757b4
 
 Scan
 ----
 
 In ``shift`` both clocks run at 100 MHz (10 ns), and ``scan_en`` and ``test_mode`` are held high. ``scan_en`` is also the test enable of every clock gate, so the gated banks shift with the rest, and ``test_mode`` passes ``rst_core_n`` around its synchronizers. The tester must hold ``rst_core_n`` released during shift, because a reset would clear the shifted state. ``func`` and ``shift`` are the only timed modes.
 
-The block has 40 chains with 41,423 scan flops. Chain ``c`` enters at ``scan_in[c]`` and leaves at ``scan_out[c]``. Chains 0 to 7 are the top's own, and chain ``8 + 4s + c`` is chain ``c`` of slice ``s``. Some chains leave inverted, because a flop's ``QN`` feeds the next ``SI``. The lengths below are those of the present build's stitching reports.
+The block has 40 chains with 42,209 scan flops. Chain ``c`` enters at ``scan_in[c]`` and leaves at ``scan_out[c]``. Chains 0 to 7 are the top's own, and chain ``8 + 4s + c`` is chain ``c`` of slice ``s``. Some chains leave inverted, because a flop's ``QN`` feeds the next ``SI``. The lengths below are those of the last build's stitching reports (``scan_chains.txt`` of both levels).
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +201,8 @@ The block has 40 chains with 41,423 scan flops. Chain ``c`` enters at ``scan_in[
      - Inverted at ``scan_out``
    * - 0 to 6
      - clk_core
-     - 1,057, 1,023, 1,064, 1,064, 1,064, 1,065, 1,065
-     - 0, 1, 5, 6
+     - 1,169, 1,169, 1,170, 1,170, 1,170, 1,170, 1,170
+     - 0 and 1
    * - 7
      - hclk
      - 117
@@ -190,7 +212,7 @@ The block has 40 chains with 41,423 scan flops. Chain ``c`` enters at ``scan_in[
      - 1,059, 1,059, 1,060, 1,060
      - ``8 + 4s`` and ``9 + 4s``
 
-Every chain of the routed netlists of both levels was flushed with zeros and ones and shifted 256 pattern bits without a miss (``make checks``, scan shift, on the first top build).
+Every chain of the routed netlists of both levels was flushed with zeros and ones and shifted 256 pattern bits without a miss (scan shift check of ``make checks`` on the last build, 19 of the 40 chains inverting). The chains are stitched in placement order, so their lengths and inversions can change with every build, and the tester's patterns must be made from the stitching reports of the build that is handed off.
 
 Resets
 ------
@@ -227,12 +249,12 @@ The producer need not restart its stream after a clk_core reset. The block takes
 Pixel port
 ----------
 
-Each of the 24 lanes has its own ``pix_valid``, and ``pix_ready`` is common to all. A pixel moves when both are high, and a lane holds its pixel until it moves. The consumer counts columns, and ``pix_row`` gives the row inside the stripe. ``pix_ready`` may be low for any length of time and no pixel is lost. The block registers ``pix_ready`` at its north edge and holds the pixels in flight in a FIFO per lane, so the consumer needs no slack of its own. While ``pix_ready`` is high, every lane moves one pixel a cycle as long as the stream keeps up.
+Each of the 24 lanes has its own ``pix_valid``, and ``pix_ready`` is common to all. A pixel moves when both are high, and a lane holds its pixel until it moves. The consumer counts columns, and ``pix_row`` gives the row inside the stripe. ``pix_ready`` may be low for any length of time and no pixel is lost. The block registers ``pix_ready`` at its north edge and holds the pixels in flight in a FIFO per lane, so the consumer needs no slack of its own. While ``pix_ready`` is high, every lane moves one pixel a cycle as long as the stream keeps up. After a stall, a lane whose row above is still being decoded can miss cycles while that row refills (see Known misses).
 
 Views
 -----
 
-``make views`` builds the views of both levels under ``build/top/`` (the block) and ``build/slice/``, and ``make handoff`` gathers them under ``build/handoff/top/`` and ``build/handoff/slice/`` with a manifest (``build/handoff/MANIFEST``) of each file's size and sha256 and the commit it was built from. ``build/`` is never committed.
+``make views`` builds the views of both levels under ``build/top/`` (the block) and ``build/slice/``, and ``make handoff`` gathers them under ``build/handoff/top/`` and ``build/handoff/slice/`` with a manifest (``build/handoff/MANIFEST``) of each file's size and sha256 and the commit it was built from. ``build/`` is never committed. ``make handoff`` was not run on the last build.
 
 .. list-table::
    :header-rows: 1
@@ -262,16 +284,16 @@ Views
 Note the following about the views:
 
 - The kit has one set of extraction rules, so the three SPEF files of a level are one extraction.
-- Each Liberty view is written by OpenSTA's timing model from that level's final database in a session of its own corner, without derates. It has one clock-to-output arc per output, taken from the late path. In the slice's views every input setup and hold check is a table on the input's transition, with points from 10 to 400 ps, taken with a sharp edge at the clock pin. The block's views have scalar input checks taken with a sharp edge at the pin.
+- Each Liberty view is written by OpenSTA's timing model from that level's final database in a session of its own corner, without derates. It has one clock-to-output arc per output, taken from the late path. The views of the last build have scalar input checks taken with a sharp edge at the pin, at both levels. With ``CHECK_TABLES=1`` the slice's views give every input setup and hold check as a table on the input's transition, with points from 10 to 400 ps, but the build does not use them yet (run record "Slice Liberty: input checks on the input's slew").
 - The SRAMs have only a typical Liberty view, so the SS and FF timing of paths through them is an estimate.
 - The slices' GDS has no layout inside the SRAMs, which stay empty cells.
 
-``make check-slice-tables`` compares the slice views' check tables with flat timing of the slice alone at slews on and between the table points, and ``make check-liberty`` compares the slice's Liberty views with flat timing of the same build (see Known misses). The routed databases and the run records in ``runs/`` go with the views.
+``make check-slice-tables`` compares the slice views' check tables with flat timing of the slice alone at slews on and between the table points, and ``make check-liberty`` compares the slice's Liberty views with flat timing of the same build (see Known misses). The top's sign-off times the slices by their views, so flat timing across the levels (``make checks``) is the check of the block's timing as a whole. The routed databases and the run records in ``runs/`` go with the views.
 
 Known misses
 ------------
 
-The block is not signed off. Each figure below is taken from the run named beside it. The first top build is the one of ``make views-top`` on the scripts of commit 6759a9b, with its whole sign-off run. The second was built with the scripts of commit 446fa7b, and the hand-off views and the Liberty check come from it.
+Both levels pass their whole sign-off runs, but the design is not yet signed off as a whole. Three of our own checks fail on the last build and stand in ``signoff/pending`` with their figures, and the items below them are open as well.
 
 .. list-table::
    :header-rows: 1
@@ -280,73 +302,37 @@ The block is not signed off. Each figure below is taken from the run named besid
      - Limit
      - Measured
      - Run
-   * - Top sign-off
-     - ``SIGNOFF PASS``
-     - ``SIGNOFF FAIL`` with slack, clocks, electrical, IR and DRC open
-     - First top build, whole sign-off (Top level: first build by make and whole sign-off run, Verdict)
-   * - Setup, extracted, SS
-     - at least 0
-     - -38.3 ps (first build, on ``strm_valid``), +52.3 ps (second build)
-     - Same, and Top level: closing setup after the clock tree (After the first whole sign-off run)
-   * - Hold, extracted, FF
-     - at least 0
-     - -32.6 ps on 183 endpoints (first build), -48.3 ps on 442 endpoints from ``strm_data`` (second build, which also misses by 8.1 ps at SS and 20.1 ps at TT)
-     - Same two runs, the second by ``signoff run --only slack,clocks,electrical,corners``
-   * - clk_core port-register skew
-     - at most 62.5 ps
-     - 106 ps at SS (first build), and 76.6 ps at SS, 85.7 ps at TT and 90.0 ps at FF (second build), all at the stream port
-     - Same two runs
-   * - Clock slew at TT
-     - at most 60 ps
-     - 93.8 ps on 23 pins (first build), 97.1 ps on 26 pins (second build)
-     - Same two runs
-   * - Signal slew at SS
-     - at most 320 ps
-     - 143 pins over with the worst at 557.5 ps (first build), 140 pins over (second build)
-     - Same two runs
-   * - Port buffers
-     - a buffer between every port and its logic
-     - 31 ports without one
-     - Same two runs
-   * - Static IR drop of the top
-     - at most 2% (3% with the slice)
-     - 2.80% on ``VSS`` and 2.21% on ``VDD``, which with the slice's 0.39% makes 3.19% on ``VSS``
-     - First top build, whole sign-off
-   * - DRC
-     - no marker
-     - 800 markers in the mesh's M8 to M9 via arrays (424 V8.S.1-2, 376 V8.W.1)
-     - First top build, whole sign-off
-   * - Router violations after the top's ECO
-     - 0
-     - 177 (first build), 2,265 (second build)
-     - README (Status), and Top level: closing setup after the clock tree
-   * - Flat clock insertion at SS
-     - 545 to 645 ps at every clk_core register and SRAM clock pin
-     - 535.0 to 681.3 ps, with 1,333 of 41,380 pins outside, 1,264 of them in slices 0 and 4 (535.0 to 571.4 ps) and the rest at the stream port
-     - ``make checks`` (flat timing) on the first top build
-   * - Flat timing across the levels
+   * - Clock trunk and leaf layers (pending)
+     - trunks on M5 and M6 in the slice and on M6 and M7 at the top, leaves on M2 to M4
+     - 244 trunk and 10 leaf shapes off their layers in the slice, 3,607 and 69 at the top
+     - ``make checks`` (``check-rules``) on the last build
+   * - Flat timing across the levels (pending)
      - slack at least 0
-     - setup -30.3 ps at SS and hold -32.6 ps at FF in ``func``, setup +559.3 ps and hold -32.6 ps at FF in ``shift``, with the worst paths at the stream port
-     - Same
-   * - Clock trunk and leaf layers
-     - trunks on M5 and M6 (slice) and on M6 and M7 (top), leaves on M2 to M4
-     - 244 trunk and 10 leaf shapes off their layers in the slice, 3,404 and 103 at the top
-     - Same, and Clock layers in the slice: why trunks leave M5 and M6
-   * - Reserved M7 tracks in the block's LEF
-     - the free tracks open to the chip's router
-     - M7 obstructed over the whole footprint, as on every layer from M1 to M9
-     - The block's LEF as ``make views-top`` writes it (second build)
-   * - Slice Liberty views against flat timing
+     - hold at SS -1.0 ps (``func``) and -1.5 ps (``shift``), both from ``scan_in[4]`` to ``u_gatherer.gen_lane[2].entry[160]_reg/SI``. Setup +13.5 ps at SS and hold +2.0 ps at FF in both modes are met
+     - ``make checks`` (``flat-timing``) on the last build
+   * - Slice Liberty views against flat timing (pending)
      - within 10 ps
-     - largest differences at SS of +305.9 ps (input setup), -288.9 ps (input hold), +23.7 ps (clock-tree path), +29.9 ps (late clock-to-output) and -32.8 ps (early clock-to-output), and at FF of +195.5, -182.1, +13.2, +17.4 and -17.8 ps
-     - ``make check-liberty`` on the second build
-   * - Slew at the slice inputs
+     - input setup +89.6 ps and hold -84.0 ps at SS (+65.1 and -60.9 ps at FF), clock-to-output late -13.8 ps and early -36.7 ps at SS
+     - ``make checks`` (``check-liberty``) on the last build
+   * - Router violations at the top
+     - 0
+     - 1, the clock root wire on M7 beside a free track's obstruction (see Chip routing over the block)
+     - Detailed route of the top's fix stage, commit 88757b4
+   * - Free M7 tracks in the block's LEF
+     - open to the chip's router
+     - M7 obstructed over the whole footprint, as every layer from M1 to M9
+     - ``dcmp.lef`` of the last build, written by ``flow/abstract_top.tcl``
+   * - Slew in the slice
      - at most 320 ps
-     - 1,484 of the 2,504 timed slice input pins over at SS, up to 1,131 ps, on the top's broadcast nets into the slices (``in_data``, ``cfg_wdata``, ``cfg_addr``). The slice views set no limit on their inputs, so the top's sign-off does not see it
-     - Same
+     - 318.7 ps at FF, 1.3 ps of margin
+     - Slice's whole sign-off run in ``make signoff``, commit 2a39cb3
+   * - Pixel rate after a long stall
+     - one pixel a cycle per lane while ``pix_ready`` is high
+     - A lane on a stripe's first row keeps the rate from the first cycle after ``pix_ready`` rises. A lane whose row above is still being decoded can miss cycles while that row refills, and the bench requires every lane back at one pixel a cycle from the 32nd cycle. After a 600-cycle stall, the 8 lanes on row 0 kept the rate from the first cycle and all 24 from the 32nd
+     - ``+test=backpressure`` in the bench check of the whole sign-off runs, commit 2a39cb3
 
-The largest Liberty differences come from that slew. The views' input checks assume a sharp edge at the pin, and the top delivers more than 200 ps to 2,239 of the 2,504 inputs. Inputs with an edge under 50 ps differ from flat timing by -27 to +21 ps at SS and by -17 to +12 ps at FF. The clock-tree paths are 20.3 to 23.7 ps late at SS in slices 1, 3, 5 and 7 and within 8.4 ps in the others. The early clock-to-output misses because a view has one arc per output, taken from the late path, so the top's hold checks at the slices' outputs read up to 32.8 ps optimistic at SS.
+The flat hold miss lies at a top scan input. Its input delay counts from a clock arrival of 537.6 ps in the flat design, while the capture register sits at 642.3 ps, near the end of the insertion window. Sign-off, which times the top with the slice views, passes hold there. The Liberty differences come from the slew that the top's nets bring to the slice inputs, since the scalar views assume a sharp edge. The check tables bring the input differences to -16.2 and +11.6 ps at SS on the ECO database of the last build, and FF inputs within 10 ps (run record "Slice Liberty: input checks on the input's slew", Against flat timing at the top). The early clock-to-output misses because a view has one arc per output, taken from the late path, so the top's hold checks at the slices' outputs read up to 36.7 ps optimistic at SS.
 
-The slice's views now give their input checks as tables on the input's slew. On the ECO database of a later build the input differences fall from +99.6 and -92.2 ps to -16.2 and +11.6 ps at SS with them, and FF inputs lie within 10 ps (run record "Slice Liberty: input checks on the input's slew", Against flat timing at the top).
+The top's sign-off came from a rerun of its fix, final and views stages on the build's ECO database, not from one uninterrupted ``make signoff``, because the first fix stage left 70 nets without wires (run record "Whole sign-off from an empty build folder", Top: the fix stage left its new nets without wires).
 
-The slice's worst slew of 318.7 ps at FF leaves 1.3 ps to the 320 ps limit and is worth watching (Slice sign-off run, Worth watching).
+Earlier top builds missed slack, clock skew and slew, electrical limits, IR drop and DRC. The first build read setup -38.3 ps, FF hold -32.6 ps, 106 ps of port-register skew, 2.80% IR drop on ``VSS`` and 800 DRC markers in the M8 to M9 via arrays (run record "Top level: first build by make and whole sign-off run", Verdict). The fourth, after its second ECO, still missed setup by 14.6 ps and FF hold by 12.5 ps, with 7 pins over the slew limit (run record "Fourth top build: the south strip held for the stream port", Second ECO). The last build's top sign-off passes all of them, with setup +4.5 ps at SS, hold +2.0 ps at FF, no pin over 320 ps (worst 291.4 ps at SS), port-register skew of 33.5 ps, clock slew of 56.2 ps at TT, IR drop of 1.35% and no DRC marker.

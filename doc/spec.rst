@@ -3,7 +3,7 @@ Shaanxi-DCMP specification
 
 Shaanxi-DCMP decompresses the layout bitmap for one quadrant of the aperture array of the blanker data chip, which carries four of these blocks. A 256-bit compressed stream enters on the south edge, eight hardened slices decode one stripe each with three lanes apiece, and 24 pixel lanes leave on the north edge with one 10-bit dose per lane per cycle. Code tables and control are loaded over AHB-Lite on the fabric clock. The block is built in ASAP7 for 800 MHz at SS, 0.63 V, 100 C, with our own Yosys and OpenROAD Tcl flow driven by make.
 
-This note is the plan of the block as the RTL and the flow scripts build it, for ``LANES`` = 3. Ports, registers, the stream format and the behaviour at the ports are defined in the interface note, and what the chip must provide around the block is in the integration notes. A figure taken from a run names its run record. The top's layout records were made before the credit-based stream port, the stream window and the present top mesh went in, and this is said where their figures are used.
+This note is the plan of the block as the RTL and the flow scripts build it, for ``LANES`` = 3. Ports, registers, the stream format and the behaviour at the ports are defined in the interface note, and what the chip must provide around the block is in the integration notes. A figure taken from a run names its run record. Layout figures are from the last build unless another run is named. That build is ``make signoff`` from an empty build folder at commit 2a39cb3, with the top's fix, final and views stages run again at commit 88757b4, and both levels gave ``SIGNOFF PASS`` in their whole sign-off runs (run record "Whole sign-off from an empty build folder").
 
 The SRAM macros ship one typical Liberty view, which every corner uses with 10% derates. Every figure below that rests on it (SRAM timing at SS and FF, SRAM power and the power and IR drop that include it) is marked as an estimate.
 
@@ -21,7 +21,7 @@ Units and pipeline
    * - Top
      - ``dcmp``
      - once
-     - 26,388 of its own
+     - 27,340 of its own
      - none
    * - Slice (hardened)
      - ``dcmp_slice``
@@ -31,10 +31,10 @@ Units and pipeline
    * - Block
      -
      -
-     - 8 x 25,785 + 26,388 = 232,668
+     - 8 x 25,785 + 27,340 = 233,620
      - 56
 
-The counts are from synthesis of the frozen RTL, with the stream port change for the top (run record "RTL freeze"). After the tree, repair and hold cells a slice holds 27,883 placed cells with taps and ties (run record "Slice sign-off run", Figures).
+The counts are from the last build's synthesis (``synth_cells`` in the whole sign-off runs of both levels). At RTL freeze, with the stream port change, the top's own count was 26,388 (run record "RTL freeze"). After the tree, repair and hold cells the last build has 27,883 placed cells in a slice and 36,261 in the top's own logic, ties included and taps and fill left out (``placed_cells`` of the whole sign-off runs). Over all levels that is 8 x 27,883 + 36,261 = 259,325 placed cells. The size check of the same runs counts 213,107 logic cells over all levels, buffers and ties aside (``all_levels_cells`` of the top's whole sign-off run).
 
 ``LANES`` in ``dcmp_pkg`` sets the lanes per slice, and every level reads it from the package, since the slice is never instantiated with a parameter override. It sets the macro count, 8 x (1 + 2 x ``LANES``) = 56, and the throughput, 8 x ``LANES`` = 24 pixels a cycle. Three lanes were chosen once, on the trial synthesis (280,001 cells at three lanes and 353,021 at four, against a plan of 215,000), and five are excluded by the link (see Budgets, Link). A later rework of the stage-A shift took the slice from 32,159 to 25,785 cells (run record "Trial synthesis and the lane count").
 
@@ -81,7 +81,7 @@ Top units
      - west strip
      - Four-phase request and acknowledge between hclk and clk_core, with held data
 
-The place is the strip that the floorplan sizes for the unit's cells. Only the stream window is a placement region, and the placer puts every other cell by its connections.
+The place is the strip that the floorplan sizes for the unit's cells. The south strip is the only placement region. It is exclusive and holds the stream port's cells, whose pins keep them at the stream window, and the placer puts every other cell by its connections (run record "Fourth top build: the south strip held for the stream port", Stream port region).
 
 Slice units
 ~~~~~~~~~~~
@@ -169,7 +169,7 @@ Two loops must close in one cycle for a lane to take one code word and give one 
 - The code-length and bit-pointer loop is stage A alone. The limit table and the escape registers are static flops, so no SRAM read lies in the loop. The escape length comes from the escape register, never from the symbol, which arrives two stages later. Only the code length feeds back to the pointer.
 - The reconstruct loop is stage E alone. Only ``a``, the dose just made, is fed back. ``b`` and ``c`` come from the row FIFO and are registered ahead of the stage with the residual, so the loop is two adders and two compares on ``a``.
 
-No placement constraint is put on either loop. The slice's worst path at placement and at sign-off is the stage-A loop of lane 2 (+112.7 ps placed, run record "Physical runs", Slice placement, and +70.1 ps signed off, run record "Slice sign-off run").
+No placement constraint is put on either loop. The slice's worst path at placement and at sign-off is the stage-A loop of lane 2 (+112.7 ps placed, run record "Physical runs", Slice placement, and +70.1 ps signed off in the slice's whole sign-off run of the last build).
 
 Each lane's code stream for a frame holds the code words of its rows in row order with no padding between rows, because the encoder ends every run at its row's end. Stage A therefore never needs the row end, and stages D and E find it by counting pixels. Lane ``k`` decodes rows ``k``, ``k + 3``, ``k + 6`` and so on and writes each row into the row FIFO of lane ``k + 1``, the last lane into that of lane 0. The lane that decodes a stripe's last row does not write it, so that the next stripe's first row is never predicted from a stale row.
 
@@ -250,7 +250,7 @@ The slices route signals on M2 to M6 and the top on M2 to M7. M8 and M9 carry po
 
 Two more rules hold at both levels, and ``scripts/check_rules.tcl`` checks them on the final databases:
 
-- Every third M7 track over the whole footprint stays free of signal, clock and power shapes for chip-level buses. These are the tracks at x = 0.144 um plus a multiple of 0.192 um, 2,556 across the die, each under a 4 nm obstruction the height of the die. None was used in the first top build (run record "Top level: first build by make and whole sign-off run", Own checks).
+- Every third M7 track over the whole footprint stays free of signal, clock and power shapes for chip-level buses. These are the tracks at x = 0.144 um plus a multiple of 0.192 um, 2,556 across the die, each under a 4 nm obstruction the height of the die. None carries a shape in the last build (0 of 2,556 in the top's rule check, run by hand beside ``make checks``, as the README's table gives it).
 - Every cell with five or more signal pins, every scan flop included, gets one site of padding on each side in every placement and legalization step.
 
 Inside a slice the six lane SRAMs stand along the outer edge in lane order. In each lane the symbol table (MY) and the row FIFO (R0) face their pin edges across the lane's logic channel, and neighbouring lanes abut back to back. The register file is centred along the spine edge, 10.8 um inside the core, above the strip of input registers where the beats arrive.
@@ -286,7 +286,7 @@ Slice tree
 
 The slice's tree is built from its clock pin for the registers alone, with BUFx4 to BUFx12 buffers and sink clusters of 20 within 40 um. The SRAM clock pins are taken off ``clk_core`` first, and each is hung on the register tree afterwards through a BUFx12 of its own beside the macro, on the net above the nearest leaf buffer, so that it arrives with the leaves. The branches behind clock gates are brought to the mean of the ungated registers with BUFx4 delay buffers.
 
-The insertion behind the slice's pin at SS is 231.0 to 267.3 ps with a mean of 247.6 ps at the registers, and 246.3 to 253.2 ps at the SRAM clock pins (estimate). At TT the register mean is 180.9 ps and at FF 143.3 ps (run record "Slice layout: placed database to GDS", Clock tree). The top's scripts carry 247.8 ps for this mean.
+The insertion behind the slice's pin at SS is 231.0 to 267.3 ps with a mean of 247.6 ps at the registers, and 246.3 to 253.2 ps at the SRAM clock pins (estimate). At TT the register mean is 180.9 ps and at FF 143.3 ps (run record "Slice layout: placed database to GDS", Clock tree, and the same in the last build's final clock report). The top's scripts carry 247.8 ps for this mean.
 
 Top tree
 ~~~~~~~~
@@ -301,23 +301,23 @@ The top's tree is built in this order by the clock-tree stage:
 
 Trunk nets longer than 20 um get double spacing on M6 and M7. After routing, the ECO gives a clock gate whose registers arrive more than 30 ps after the mean a stronger gate and buffers, puts a delay buffer in front of a leaf net that arrives before 550 ps, and puts one BUFx4 for each 20 ps short, three at most, ahead of a slice pin whose registers would arrive before 560 ps flat.
 
-Clock trunks, meaning every clock net above the last buffer level, nets into clock gates and slice clock pins included, run on M5 and M6 in the slice and on M6 and M7 at the top. Leaf nets run on M2 to M4 at both levels. The rule is still open. The signed-off slice has 244 trunk and 10 leaf shapes off their layers, mostly the detailed router's short cuts (run record "Clock layers in the slice: why trunks leave M5 and M6"), and the first top build 3,404 and 103 (run record "Top level: first build by make and whole sign-off run", Own checks).
+Clock trunks, meaning every clock net above the last buffer level, nets into clock gates and slice clock pins included, run on M5 and M6 in the slice and on M6 and M7 at the top. Leaf nets run on M2 to M4 at both levels. The rule is still open, and the clock-layer rule is in ``signoff/pending``. The last build routes both levels from the tree and has 244 trunk and 10 leaf shapes off their layers in the slice, mostly the detailed router's short cuts, and 3,607 and 69 at the top (``make checks``, run record "Whole sign-off from an empty build folder", Our own checks). The clock-routing stages, run whole by hand from that build's trees, leave none off at either level, but the top's stage stops on one M6 short and neither build routes from them yet (run records "Clock layers in the slice: trunks on M5 and M6" and "Clock layers at the top: trunks on M6 and M7").
 
 .. list-table::
    :header-rows: 1
 
    * - Clock pins at SS
      - Insertion
-     - Run record
+     - Run
    * - Top registers after the tree
-     - 559.4 to 633.7 ps
-     - "Top level: closing setup after the clock tree", After the first whole sign-off run (scripts of commit 446fa7b, old stream port)
+     - 561.3 to 625.3 ps, mean 579.9 ps
+     - Clock-tree stage of the last build (commit 2a39cb3)
    * - Slice clock pins after the tree
-     - 339.6 to 341.3 ps against 347.2 ps
+     - 326.5 to 326.9 ps against 347.2 ps (574.3 to 574.7 ps flat)
      - Same run
    * - Every register and SRAM clock pin, flat, final databases
-     - 535.0 to 681.3 ps, 1,333 of 41,380 pins outside the window (slices 0 and 4 early, the old stream registers late)
-     - "Top level: first build by make and whole sign-off run", Own checks
+     - 547.2 to 622.7 ps at the registers and 562.6 to 598.6 ps at the SRAMs, all 42,166 pins inside the window
+     - Clock insertion check of ``make checks`` on the last build ("Whole sign-off from an empty build folder", Our own checks)
 
 Power grid
 ----------
@@ -331,7 +331,7 @@ Slice grid
 - M5 straps of 0.12 um and M6 straps of 0.288 um, a ``VDD`` and ``VSS`` pair every 4.32 um. The M5 straps cross the SRAMs' M4 supply bars and take vias to them.
 - The M6 straps are the slice's supply pins, on which the top's via stacks land.
 
-The slice's static drop is 0.39% on ``VSS`` and 0.30% on ``VDD`` against its 1% share, both at the word buffer, with 31.4 mW of workload power at TT, 26.5 mW of it in the SRAMs (all estimates, run record "Slice sign-off run", Figures).
+The slice's static drop is 0.39% on ``VSS`` and 0.30% on ``VDD`` against its 1% share, both at the word buffer, with 31.4 mW of workload power at TT, 26.5 mW of it in the SRAMs (all estimates, the slice's whole sign-off run of the last build, the same as in run record "Slice sign-off run", Figures).
 
 Top grid
 ~~~~~~~~
@@ -341,7 +341,7 @@ Top grid
 - Via stacks from M6 to M9. Wherever an M9 strap crosses an M6 strap or a slice supply pin of its own net, single-cut stacks stand on every third M7 track (x = 0.016 um plus a multiple of 0.192 um), the first track of each pair that is not reserved. Each lands on a minimum-width M7 piece 72 nm long. M7 allows widths of 0.032 um and then 0.16 um, and a 0.16 um wire always covers a reserved track, so M7 carries no power straps. The stacks of one crossing share an M8 bar at least 0.2 um long, and inside a same-net M8 strap they end on the strap without a V8 cut of their own, which would overlap the mesh's V8 arrays. A crossing whose bar would come within 0.2 um of another M8 strap is skipped. A 2.0 um strap less 27 nm at each side spans 1.946 um, which holds ten or eleven stacks at 0.192 um.
 - Bumps. The chip's flip-chip bumps feed the mesh. Each net's bumps stand in rows 40 um apart, the ``VSS`` rows 20 um above the ``VDD`` rows, and on every other M9 strap of their net, 2 x 19.944 = 39.888 um apart, with the columns centred on the die. Each bump has a 16 um pad and is fed over its whole footprint, at eight points 2 um apart along the strap under it. The points are written to ``build/top/reports/bumps.toml`` for the sign-off configuration.
 
-The static drop is split as 1% in the slice and 2% at the top, because a cell in a slice sees both in series. The first top build, with an earlier mesh, read a drop of 2.21% on ``VDD`` and 2.80% on ``VSS`` (estimates), worst inside slice 0, and 800 DRC markers in its M8 to M9 via arrays (run record "Top level: first build by make and whole sign-off run", Verdict). The present mesh and stacks were drawn against both misses, and no recorded run has judged them yet.
+The static drop is split as 1% in the slice and 2% at the top, because a cell in a slice sees both in series. The top's whole sign-off run of the last build reads 1.21% on ``VDD`` (8.47 mV, at slice 1) and 1.35% on ``VSS`` (9.43 mV, at slice 2), both estimates, fed at the 672 and 576 points of ``bumps.toml``. With the slice's share the worst rail stays within 1.35 + 0.39 = 1.74%. The same run's DRC deck, on 280 of the die's 1,400 windows, left no marker apart from 114,410 in 20 rules that stock blocks break too, which it does not judge. The first top build, with an earlier mesh, read 2.21% and 2.80% and had 800 DRC markers in its M8 to M9 via arrays (run record "Top level: first build by make and whole sign-off run", Verdict), and the present mesh and stacks were drawn against both misses.
 
 Budgets
 -------
@@ -355,7 +355,7 @@ A lane that moves one pixel a cycle at ``b`` bits a pixel (headers included) use
 
     8 x ``LANES`` x ``b`` / 256
 
-of the cycles. At three lanes this is 0.70 at 7.5 bits a pixel and 0.75 at 8 bits, which leaves 1/0.75 - 1 = 33% of the link for stalls even at 8 bits. The workload runs at 7.7 bits a pixel (run record "Slice sign-off run", Figures). A header beat has 42 entries of 6 bits and serves 42 payload beats, so headers take 1/43 = 2.3% of the link beats.
+of the cycles. At three lanes this is 0.70 at 7.5 bits a pixel and 0.75 at 8 bits, which leaves 1/0.75 - 1 = 33% of the link for stalls even at 8 bits. The workload runs at 7.7 bits a pixel (bench check of the whole sign-off runs of the last build, ``stream_bits_per_kpixel`` 7,700). A header beat has 42 entries of 6 bits and serves 42 payload beats, so headers take 1/43 = 2.3% of the link beats.
 
 The link must carry 8 x ``LANES`` x 7.5 bits a cycle at the workload's lowest rate, so ``LANES`` is at most 256 / 60 = 4.3. Five lanes would need 300 bits against 256 and reach only 853 pixels per lane per kcycle, so ``LANES`` is 3 or 4 while the link is 256 bits wide.
 
@@ -466,14 +466,14 @@ M7 has 1 / 0.064 = 15.6 tracks per um, of which every third is reserved. Under e
 for signals over the slices.
 
 - Pixel gather. The north row carries 24 x (10 + 12 + 1) = 552 bits north and 24 credits south, 576 wires against 474.336 x 9.4 = 4,460 tracks, or 13%.
-- Stream crossing. The beat buffer takes 258 wires north (``port_valid``, 256 data bits and ``port_first``) and returns one credit, and the eight slice ready flags come back to the window. The stream's 259 pins need 259 x 1.5 x 0.064 = 24.9 um of M7 with every third track reserved, and the window is made at least twice that, 49.7 um, or wider where the port registers need more row at 50% utilization. Over 49.7 um, 9.4 tracks per um give 467 tracks for about 270 wires, 58%.
+- Stream crossing. The beat buffer takes 258 wires north (``port_valid``, 256 data bits and ``port_first``) and returns one credit, and the eight slice ready flags come back to the window. The stream's 259 pins need 259 x 1.5 x 0.064 = 24.9 um of M7 with every third track reserved. The global router, however, counts only 27% of M7's tracks over the slice row (its derated resources), and a 58 um window sized at two tracks in three left 23,000 overflow over the lower slices (run record "Third top build: stream port at the pins"). The window is therefore made twice the router's need, 2 x 259 x 0.064 / 0.27 = 122.8 um, which rounds up on the 0.432 um grid to 123.12 um (191.376 to 314.496 um in the last build's floorplan report). Over 123.12 um, 9.4 tracks per um give 1,157 tracks for about 270 wires, 23%.
 
 Both crossings leave room for the clock trunk, the register tree and the power landings on the same layer.
 
 Power
 ~~~~~
 
-For the IR analysis the SRAMs are taken at 1.5 mW (256x64), 1.0 mW (256x32) and 0.9 mW (128x64), all estimates. A slice's SRAMs then draw 3 x 1.5 + 3 x 1.0 + 0.9 = 8.4 mW and the block's 8 x 8.4 = 67.2 mW. The six lane SRAMs put 7.5 mW into a row of 75.24 by 42 um, the densest load in the block. The top's drop is checked with each slice at the power of its own sign-off run, 31.4 mW (estimate), which gave the first top build 257.1 mW at TT (estimate, run record "Top level: first build by make and whole sign-off run").
+For the IR analysis the SRAMs are taken at 1.5 mW (256x64), 1.0 mW (256x32) and 0.9 mW (128x64), all estimates. A slice's SRAMs then draw 3 x 1.5 + 3 x 1.0 + 0.9 = 8.4 mW and the block's 8 x 8.4 = 67.2 mW. The six lane SRAMs put 7.5 mW into a row of 75.24 by 42 um, the densest load in the block. The top's drop is checked with each slice at the power of its own sign-off run, 31.4 mW (estimate). In the top's whole sign-off run of the last build the block draws 257.1 mW at TT in the workload (estimate), 251.2 mW of it in the eight slices and 5.9 mW in the top's own cells.
 
 Targets
 -------
