@@ -14,8 +14,10 @@ if {[info exists ::env(FINAL_CORNER)]} {
   }
   read_db $build_dir/final.odb
   set ::clock_tree_built 1
-  read_sdc [dict get $mode_sdcs $mode]
+  # The parasitics come first, as in sign-off, because the port budgets take their reference register from the
+  # clock arrival that the constraints see when they are read.
   read_spef $build_dir/final.spef
+  read_sdc [dict get $mode_sdcs $mode]
   set channel [open $build_dir/reports/final_timing.rpt a]
   puts $channel [format "%-5s %s  setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" $mode $corner \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
