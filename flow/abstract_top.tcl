@@ -11,6 +11,28 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
   read_db $build_dir/final.odb
   write_abstract_lef -bloat_occupied_layers $build_dir/dcmp.lef
 
+  # OPEN RESERVED TRACKS
+  # write_abstract_lef obstructs all of M7, which hides the reserved tracks from the chip's router. The M7
+  # obstruction is written again as strips between the tracks, from the block's own M7 shapes and the
+  # floorplan's reservation markers.
+  source flow/m7_shapes.tcl
+  set block [ord::get_db_block]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set shapes_file $build_dir/reports/m7_shapes.txt
+  set shapes_out [open $shapes_file w]
+  puts $shapes_out "dbu [$block getDbUnitsPerMicron]"
+  set die [$block getDieArea]
+  puts $shapes_out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+  foreach centre [reservation_markers $block $m7] {
+    puts $shapes_out "track $centre"
+  }
+  foreach shape [m7_shapes $block $m7] {
+    puts $shapes_out "shape $shape"
+  }
+  close $shapes_out
+  exec python3 flow/open_m7_tracks.py --lef $build_dir/dcmp.lef --tech-lef $tech_lef --shapes $shapes_file \
+    >@ stdout 2>@ stderr
+
   # write_timing_model counts the clock port's driving cell into every arc, so the views come from a copy of the
   # func SDC without set_driving_cell.
   set sdc [open constraints/dcmp_func.sdc]
