@@ -319,9 +319,9 @@ signoff-top: views
 FINAL_DATABASES := build/slice/final.odb build/top/final.odb
 
 .PHONY: checks check-rules check-outline check-vt scan-shift sim-four-state flat-timing clock-insertion check-liberty \
-  check-slice-tables
+  check-slice-tables check-lef-tracks
 checks: check-rules check-outline check-vt scan-shift sim-four-state flat-timing $(if $(filter 1,$(CHECK_TABLES)),check-slice-tables) \
-  check-liberty
+  check-liberty check-lef-tracks
 
 check-rules: $(FINAL_DATABASES)
 	LEVEL=slice DATABASE=build/slice/final.odb openroad -exit -no_init scripts/check_rules.tcl
@@ -362,10 +362,15 @@ check-liberty: $(FINAL_DATABASES) $(SLICE_VIEWS)
 check-slice-tables: build/slice/final.odb $(SLICE_VIEWS)
 	$(PYTHON) scripts/check_slice_tables.py --jobs 2
 
+# The top's LEF against its final database: the reserved M7 tracks open to the chip's router, and every M7 shape
+# of the block inside the obstruction with its spacing.
+check-lef-tracks: build/top/final.odb build/top/dcmp.lef
+	openroad -exit -no_init scripts/check_lef_tracks.tcl
+
 # Each check must fail on a planted fault: in memory for the databases, in a copy for the netlists, the RTL and
-# the slice's Liberty view, and through wrong limits for flat timing.
+# the slice's Liberty view and the top's LEF, and through wrong limits for flat timing.
 .PHONY: checks-self-test
-checks-self-test: $(FINAL_DATABASES)
+checks-self-test: $(FINAL_DATABASES) build/top/dcmp.lef
 	LEVEL=slice SELF_TEST=1 openroad -exit -no_init scripts/check_rules.tcl
 	LEVEL=top SELF_TEST=1 openroad -exit -no_init scripts/check_rules.tcl
 	LEVEL=slice SELF_TEST=1 openroad -exit -no_init scripts/check_outline.tcl
@@ -377,6 +382,7 @@ checks-self-test: $(FINAL_DATABASES)
 	bash scripts/sim_four_state.sh --self-test
 	bash scripts/flat_timing.sh --self-test
 	$(PYTHON) scripts/check_liberty.py --self-test
+	SELF_TEST=1 openroad -exit -no_init scripts/check_lef_tracks.tcl
 	$(if $(filter 1,$(CHECK_TABLES)),$(PYTHON) scripts/check_slice_tables.py --self-test)
 
 # CI
