@@ -137,9 +137,31 @@ Chip routing over the block
 
 M8 and M9 over the block carry its power mesh only. Every third M7 track over the whole footprint is kept free of signal, clock and power shapes for chip-level buses. M7 runs vertically at a 0.064 um pitch from 0.016 um, and the free tracks lie at x = 0.144 um plus a multiple of 0.192 um from the block's origin, 2,556 of them across its width. With the origin rule under Placement on the chip, the free tracks of every copy fall on the same phase of the chip's grid. The block's other M7 tracks carry its own buses, the stream and pixel crossings over the slice rows, its clock trunk and minimum-width power landings.
 
-The layout keeps the free tracks empty. In the last build none of the 2,556 carries a wire, landing or power shape (the top's rule check, run by hand beside ``make checks``, as the README's table gives it). The block's LEF does not yet show them open. ``flow/abstract_top.tcl`` writes it with ``write_abstract_lef -bloat_occupied_layers``, which obstructs every layer from M1 to M9, M7 included, over the whole footprint, so a chip router that reads the LEF finds no free track over the block (see Known misses).
+The layout keeps the free tracks empty. In the last build none of the 2,556 carries a wire, landing or power shape (the top's rule check, run by hand beside ``make checks``, as the README's table gives it).
 
-One wire of the block stands closer to a free track than its own rule asks. The clock root net ``clknet_1_0_1_clknet_root_regs`` runs on M7 at x 186.14 to 186.19 um, y 5.24 to 120.56 um, beside a free track's obstruction, at the LEF's spacing of 0.032 um but not at the double spacing of the clock's non-default rule. A chip wire on that track therefore stands at the normal spacing from the block's clock root.
+The block's LEF shows the free tracks open. ``flow/abstract_top.tcl`` writes it with ``write_abstract_lef -bloat_occupied_layers``, which obstructs every layer from M1 to M9 over the whole footprint, and ``flow/open_m7_tracks.py`` then writes the M7 obstruction again as strips between the free tracks. A strip ends 0.048 um from a free track's centre line, at the edge of the block's own wires on the tracks beside it, so a chip wire of minimum width (0.032 um) on the free track keeps the minimum spacing of 0.032 um from the block. The strips are 0.096 um wide, and the kit's M7 asks 0.072 um of spacing from metal wider than 0.033 um, which would close every free track. The strips therefore carry ``DESIGNRULEWIDTH 0.032``, and a chip router keeps only the minimum spacing from them. Every other layer stays obstructed over the whole footprint, so a chip wire crosses the block on a free M7 track from edge to edge and cannot drop a via onto it.
+
+The strips are checked against the layout, not only the track rule. Every M7 shape of the block's final database (signal and clock wires with their vias and patches, power landings, pins and obstructions) must lie inside the obstruction, grown by whatever spacing it needs beyond the minimum, which is the wide-metal spacing or its net's non-default rule. Where a grown shape reaches a free track, the LEF keeps that stretch of the track obstructed. One wire needs this. The clock root net ``clknet_1_0_1_clknet_root_regs`` runs on M7 at x 186.112 to 186.144 um, y 5.237 to 120.555 um, on the track beside the free track at x 186.192 um. It is 0.032 um from a chip wire on that track, which meets the LEF's spacing but not the 0.064 um of the clock's non-default rule. The LEF keeps that free track obstructed from y 5.205 to 120.587 um, so the other 2,555 free tracks are open over the whole height and this one over 160.0 um of its 275.4 um.
+
+``make check-lef-tracks`` (part of ``make checks``) reads the LEF with OpenROAD's LEF reader and the final database, and fails when a block shape is not covered with its spacing or when a free track is obstructed where the layout does not need it. Its self-test (``make checks-self-test``) must fail on three bad copies of the LEF: a free track obstructed over the whole height, the strip under a signal wire removed, and the strips without their design rule width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Free tracks open over the whole height
+     - 2,555 of 2,556, one open over 160.0 um (115.382 um closed beside the clock root)
+     - ``flow/abstract_top.tcl`` of commit eb5b2e2 with the Makefile's command line at 2 threads, on a copy of the last build's final database
+   * - Block M7 shapes inside the obstruction with their spacing
+     - 72,567 of 72,567
+     - ``scripts/check_lef_tracks.tcl`` of commit 0381064 on that LEF and database
+   * - Chip router crossing the block
+     - a net between two M7 pins on the chip's south and north edges crossed the whole block on the free track at x 168.912 um and avoided the partly closed one, with 0 violations after detailed routing
+     - a scratch OpenROAD session, not kept in the repository: a chip of 500 x 290 um with the block at (4.992, 7.008) um, read from the kit's technology LEF and the LEF above alone, and three such nets routed by ``global_route`` and ``detailed_route`` at 2 threads
+
+The scratch chip's other two nets, on an open free track and on a block track, went around the block's west edge rather than over it, so the test shows that a chip router may use a free track, not that it prefers one.
 
 Power
 -----
@@ -320,8 +342,8 @@ Both levels pass their whole sign-off runs, but the design is not yet signed off
      - Detailed route of the top's fix stage, commit 88757b4
    * - Free M7 tracks in the block's LEF
      - open to the chip's router
-     - M7 obstructed over the whole footprint, as every layer from M1 to M9
-     - ``dcmp.lef`` of the last build, written by ``flow/abstract_top.tcl``
+     - The last build's ``dcmp.lef`` obstructs all of M7, since it was written before the strips. The views stage of this flow gives 2,555 of 2,556 open over the whole height and one in part (see Chip routing over the block), and the build's own LEF changes when ``make views-top`` next runs
+     - ``flow/abstract_top.tcl`` of commit eb5b2e2 at 2 threads on a copy of the last build's final database
    * - Slew in the slice
      - at most 320 ps
      - 318.7 ps at FF, 1.3 ps of margin
