@@ -116,7 +116,9 @@ export ROUTE_FROM
 $(foreach level,slice top,$(eval $(call physical,$(level),clock_route,cts.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),route,$(ROUTE_FROM).odb)))
 # The top takes a slew and hold ECO on its routed database, then a small fix of the last misses on the ECO's routed
-# database, and its final stage merges the slice GDS.
+# database, which also times the input ports' hold paths flat with the slice's final netlist and parasitics. These
+# change only with the slice's views, which every top stage from the floorplan on reads. The final stage merges the
+# slice GDS.
 $(eval $(call physical,top,eco,route.odb))
 $(eval $(call physical,top,eco_fix,eco.odb))
 $(eval $(call physical,top,final,eco_fix.odb,build/slice/final.gds))

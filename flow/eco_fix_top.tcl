@@ -3,26 +3,81 @@ set build_dir $::env(BUILD_DIR)
 set slice_dir [file join [file dirname $build_dir] slice]
 set report $build_dir/reports/eco_fix.rpt
 
-# HOLD AT FF
-# One mode a session with the fast corner alone, on the ECO's routed database and its extraction.
+# HOLD SESSIONS
+# One mode and one corner a session, on the ECO's routed database and its extraction. Each list starts with the
+# register that the mode's clk_core port budgets count from, and its early clock arrival.
 set margin 2.0
-if {[info exists ::env(FIX_HOLD)]} {
-  set mode $::env(FIX_HOLD)
-  define_corners FF
-  foreach lib [concat $libs(FF) [list $slice_dir/dcmp_slice_FF.lib]] {
-    read_liberty -corner FF $lib
+proc clock_arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set midway [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $midway clk_core]} {
+    return {}
   }
-  read_db $build_dir/eco.odb
-  read_spef -corner FF $build_dir/eco.spef
-  set ::clock_tree_built 1
-  read_sdc constraints/dcmp_$mode.sdc
-  set channel [open $build_dir/reports/eco_fix_hold_$mode.txt w]
-  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
-      -endpoint_path_count 1] {
-    puts $channel [list [get_full_name [[$path_end vertex] pin]] [sta::time_sta_ui [$path_end slack]]]
+  set early [dict filter [::clock_arrival::edges $vertex rise min] script {key time} {expr {[lindex $key 0] eq "clk_core"}}]
+  return [list [sta::time_sta_ui [lindex [dict values [dict get $midway clk_core]] 0]] \
+    [sta::time_sta_ui [tcl::mathfunc::min {*}[dict values $early]]]]
+}
+
+proc write_hold_list {file paths reference early {port_offset 0.0}} {
+  set channel [open $file w]
+  puts $channel [list reference [get_full_name $reference] $early [expr {$early - $port_offset}]]
+  foreach path_end $paths {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set clock [get_property $path_end startpoint_clock]
+    if {$clock ne "" && $clock ne "NULL" && [get_full_name $clock] eq "clk_core"} {
+      set slack [expr {$slack - $port_offset}]
+    }
+    if {$slack > $::margin} continue
+    puts $channel [list [get_full_name [[$path_end vertex] pin]] $slack]
   }
   puts $channel end
   close $channel
+}
+
+if {[info exists ::env(FIX_HOLD)]} {
+  lassign [split $::env(FIX_HOLD) :] mode corner
+  define_corners $corner
+  foreach lib [concat $libs($corner) [list $slice_dir/dcmp_slice_$corner.lib]] {
+    read_liberty -corner $corner $lib
+  }
+  read_db $build_dir/eco.odb
+  read_spef -corner $corner $build_dir/eco.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/dcmp_$mode.sdc
+  set reference [lindex [array get ::clock_arrival::chosen clk_core,*] 1]
+  write_hold_list $build_dir/reports/eco_fix_hold_${mode}_$corner.txt [find_timing_paths -path_delay min \
+    -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] $reference \
+    [lindex [clock_arrivals $reference] 1]
+  exit
+}
+
+# FLAT INPUT HOLD
+# The port budgets count from the register nearest the mean clock arrival of all registers in the session. With
+# the slices read as netlists their registers count too, and on the build of commit 2a39cb3 that register's early
+# clock arrived 7.7 ps (func) and 10.5 ps (shift) before the top's own at SS. The paths from input ports are
+# therefore timed flat as well, as the flat timing check loads the design, and each keeps the lesser slack of the
+# two views.
+# Registers within 0.1 ps of the mean differ by up to 8 ps in early arrival at SS (4 ps at FF), and the mean moved
+# 0.12 ps from the ECO's database to the final one, enough to change the pick from a register at 542.8 ps to one at
+# 537.6 ps. The clk_core port paths are therefore judged against the earliest early arrival among the registers
+# within 0.5 ps of the reference's midway arrival.
+if {[info exists ::env(FIX_FLAT)]} {
+  set check_name "fix stage, flat input hold"
+  source scripts/flat_design.tcl
+  set registers [dict keys [lindex [::clock_arrival::measure clk_core] 1]]
+  set reference [lindex [array get ::clock_arrival::chosen clk_core,*] 1]
+  lassign [clock_arrivals $reference] center early
+  set earliest $early
+  foreach pin $registers {
+    set arrivals [clock_arrivals $pin]
+    if {[llength $arrivals] && abs([lindex $arrivals 0] - $center) <= 0.5} {
+      set earliest [expr {min($earliest, [lindex $arrivals 1])}]
+    }
+  }
+  set port_offset [expr {$early - $earliest}]
+  write_hold_list $build_dir/reports/eco_fix_flat_${mode}_$corner.txt [find_timing_paths -from [all_inputs -no_clocks] \
+    -path_delay min -slack_max [expr {$margin + $port_offset}] -group_path_count 10000 -endpoint_path_count 1] \
+    $reference $early $port_offset
   exit
 }
 
@@ -105,6 +160,7 @@ foreach lib [concat $libs(SS) [list $slice_dir/dcmp_slice_SS.lib]] {
 }
 read_db $build_dir/eco.odb
 set block [ord::get_db_block]
+write_verilog $build_dir/eco_fix_flat.v
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
@@ -190,34 +246,76 @@ foreach net [$block getNets] {
 }
 
 # HOLD
-# Each endpoint below the margin at FF, in func or shift, gets HB1 cells, one for each 18 ps short, where setup
-# at SS has 60 ps a cell and 20 ps more. An HB1 that legalization puts 10 um away takes 60 to 73 ps at SS.
-# Where that setup is missing and one cell would do, a BUFx2 goes in if setup has 40 ps. It gives about the same
-# 14 ps at FF and 25 ps at SS on a short wire (Liberty, 4 fF), but its drive keeps a 10 um wire to a few ps more.
-set fast_slack {}
-foreach mode {func shift} {
-  exec env FIX_HOLD=$mode openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
-  set channel [open $build_dir/reports/eco_fix_hold_$mode.txt]
+# Each endpoint below the margin in func or shift, at FF or at SS, gets HB1 cells, one for each 18 ps short at FF
+# or 25 ps short at SS, where setup at SS has 60 ps a cell and 20 ps more. An HB1 that legalization puts 10 um away
+# takes 60 to 73 ps at SS. Where that setup is missing and one cell would do, a BUFx2 goes in if setup has 40 ps.
+# It gives about the same 14 ps at FF and 25 ps at SS on a short wire (Liberty, 4 fF), but its drive keeps a 10 um
+# wire to a few ps more.
+proc read_hold_list {file} {
+  set channel [open $file]
   set lines [split [string trim [read $channel]] \n]
   close $channel
-  if {[lindex $lines end] ne "end"} {
-    utl::error FLW 60 "the FF hold session of $mode left no complete list"
+  if {[lindex $lines 0 0] ne "reference" || [lindex $lines end] ne "end"} {
+    utl::error FLW 60 "$file is not a complete hold list"
   }
-  foreach line [lrange $lines 0 end-1] {
-    lassign $line name slack
-    if {![dict exists $fast_slack $name] || $slack < [dict get $fast_slack $name]} {
-      dict set fast_slack $name $slack
-    }
+  return [lrange $lines 0 end-1]
+}
+
+set flat_sessions {}
+foreach mode {func shift} {
+  foreach corner {FF SS} {
+    lappend flat_sessions $mode:$corner [open |[list env FIX_FLAT=1 MODE=$mode CORNER=$corner \
+      TOP_NETLIST=$build_dir/eco_fix_flat.v TOP_SPEF=$build_dir/eco.spef SLICE_NETLIST=$slice_dir/final.v \
+      SLICE_SPEF=$slice_dir/final.spef sta -no_init -no_splash -threads 1 -exit [info script] \
+      >& $build_dir/reports/eco_fix_flat_${mode}_$corner.log] w]
   }
 }
+dict for {session pipe} $flat_sessions {
+  if {[catch {close $pipe}]} {
+    utl::error FLW 63 "the flat session of $session failed, see reports/eco_fix_flat_[string map {: _} $session].log"
+  }
+}
+
+set hold_slack {}
+set channel [open $report a]
+foreach mode {func shift} {
+  foreach corner {FF SS} {
+    exec env FIX_HOLD=$mode:$corner openroad -exit -no_init -threads [ord::thread_count] [info script] \
+      >@ stdout 2>@ stderr
+    set references {}
+    foreach view {hold flat} {
+      set lines [read_hold_list $build_dir/reports/eco_fix_${view}_${mode}_$corner.txt]
+      lappend references {*}[lrange [lindex $lines 0] 1 3]
+      foreach line [lrange $lines 1 end] {
+        lassign $line name slack
+        if {![dict exists $hold_slack $name $corner] || $slack < [dict get $hold_slack $name $corner]} {
+          dict set hold_slack $name $corner $slack
+        }
+      }
+    }
+    lassign $references top_pin top_early - flat_pin flat_early flat_earliest
+    puts $channel [format "port reference %s %s: %s at %.1f ps, flat %s at %.1f ps (%+.1f ps), judged at %.1f ps" \
+      $mode $corner $top_pin $top_early $flat_pin $flat_early [expr {$flat_early - $top_early}] $flat_earliest]
+  }
+}
+close $channel
+
+set cell_delay {FF 18.0 SS 25.0}
 set index 0
 set strong 0
+set added {}
 set left {}
-dict for {name slack} $fast_slack {
+dict for {name slacks} $hold_slack {
   set pin [sta::find_pin $name]
-  set count [expr {int(ceil(($margin - $slack) / 18.0))}]
+  set count 0
+  set figures {}
+  dict for {corner slack} $slacks {
+    set count [expr {max($count, int(ceil(($margin - $slack) / [dict get $cell_delay $corner])))}]
+    lappend figures [format "%s %.1f ps" $corner $slack]
+  }
+  set figures [join $figures ", "]
   if {$pin eq "NULL" || [$pin is_top_level_port] || $count > 3} {
-    lappend left [format "%s %.1f ps" $name $slack]
+    lappend left "$name $figures"
     continue
   }
   set setup_slack [get_property $pin slack_max]
@@ -227,9 +325,10 @@ dict for {name slack} $fast_slack {
         -net_name eco_fix_hold_net_$index
       incr index
       incr strong
+      lappend added "$name $figures, 1 BUFx2"
       continue
     }
-    lappend left [format "%s %.1f ps" $name $slack]
+    lappend left "$name $figures"
     continue
   }
   for {set cell 0} {$cell < $count} {incr cell} {
@@ -237,9 +336,13 @@ dict for {name slack} $fast_slack {
       -net_name eco_fix_hold_net_$index
     incr index
   }
+  lappend added "$name $figures, $count HB1"
 }
 set channel [open $report a]
-puts $channel "hold endpoints below $margin ps at FF: [dict size $fast_slack], delay cells added: $index ($strong of them BUFx2)"
+puts $channel "hold endpoints below $margin ps at FF or SS: [dict size $hold_slack], delay cells added: $index ($strong of them BUFx2)"
+foreach line $added {
+  puts $channel "  $line"
+}
 foreach line $left {
   puts $channel "left without a delay cell: $line"
 }
