@@ -278,6 +278,14 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 0
      - 112,265, 84%
      - stage (commit 2bc72f8) and route stage (``ROUTE_FROM=clock_route``) by hand at 6 threads; 0 trunk and 0 leaf shapes off; the stage stopped with FLW-59 on one M6 short between two clock nets, left in the FIXED wires; the build still routes from the tree, ``runs/clock_layers_top.rst``
+   * - Top, fix stage with hold at SS and input-port hold judged flat (one corner a session), then final stage (scratch)
+     - +4.5
+     - 0
+     - +2.0
+     - -
+     - 1
+     - -
+     - ``flow/eco_fix_top.tcl``, final and views stages by hand at 4 threads on a copy of the ECO database of commit 2a39cb3's build; 49 delay cells (32 BUFx2), one HB1 more at ``u_gatherer.gen_lane[2].entry[160]_reg/SI``; flat timing passes with SS hold +3.9 ps in both modes, sign-off's slack, clocks and electrical pass, ``runs/flat_hold.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 
