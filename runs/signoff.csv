@@ -4,7 +4,7 @@ dcmp,bench_link_beats_per_kcycle,1000
 dcmp,bench_steady_end_ns,18313.1
 dcmp,bench_steady_start_ns,13224.4
 dcmp,bench_stream_bits_per_kpixel,7700
-dcmp,cell_area_um2,5768.77
+dcmp,cell_area_um2,5768.82
 dcmp,core_area_um2,134386
 dcmp,die_area_um2,135153
 dcmp,excepted_endpoints,429
