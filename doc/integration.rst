@@ -1,9 +1,9 @@
 Shaanxi-DCMP integration notes
 ==============================
 
-Shaanxi-DCMP is a hard block of 490.752 x 275.400 um (135,153 um\ :sup:`2`) that serves one quadrant of the aperture array, so the data chip carries four copies. Each copy takes the compressed stream from the link receiver on its south edge, drives the blanker drivers from its north edge, and is loaded and controlled over AHB-Lite from the fabric on its west edge. The ports, registers and formats are defined in the interface note. These notes give what the chip must provide around each copy and what the last build delivers.
+Shaanxi-DCMP is a hard block of 490.752 x 275.400 um (135,153 um\ :sup:`2`) that serves one quadrant of the aperture array, so the data chip carries four copies. Each copy takes the compressed stream from the link receiver on its south edge, drives the blanker drivers from its north edge, and is loaded and controlled over AHB-Lite from the fabric on its west edge. The ports, registers and formats are defined in the interface note. These notes give what the chip must provide around each copy and what the release build delivers.
 
-The last build is ``make signoff`` from an empty build folder at commit 2a39cb3, with the top's fix, final and views stages run again at commit 88757b4 on the same ECO database (run record "Whole sign-off from an empty build folder"). Both levels gave ``SIGNOFF PASS`` with ``--record``, the slice in that ``make signoff`` and the top after the rerun. A figure below without a run of its own comes from that build.
+The release build is ``make signoff`` from an empty build folder in a clean clone, with the RTL, constraints and scripts of commit 35248da (run record "Release build"). Both levels gave ``SIGNOFF PASS`` with ``--record`` in that run, and again with ``signoff run --release``. A figure below without a run of its own comes from that build. Its databases up to the top's ECO are equal to the byte to those of the build before it (commit 2a39cb3), so the figures that name that build hold for the release build too.
 
 .. image:: ../runs/top_layout.png
 
@@ -24,7 +24,7 @@ An MX copy has its stream port on the north edge and its pixel port on the south
 Pins
 ----
 
-The pins are placed by ``flow/floorplan_top.tcl``. The stream pins are held to the stream window at the middle of the south edge, the pixel pins to the span of the slice rows on the north edge, and everything else is on the west edge. ``clk_core`` is placed level with the spine, where its trunk runs, and ``pix_ready`` at the middle of the north strip, because it reaches every lane's pixel FIFO. The rest are placed by the pin placer, at least two tracks apart, and their order along each edge is given by the LEF. The spans below are pin centres in the last build's LEF (``dcmp.lef``), from the block's origin in R0.
+The pins are placed by ``flow/floorplan_top.tcl``. The stream pins are held to the stream window at the middle of the south edge, the pixel pins to the span of the slice rows on the north edge, and everything else is on the west edge. ``clk_core`` is placed level with the spine, where its trunk runs, and ``pix_ready`` at the middle of the north strip, because it reaches every lane's pixel FIFO. The rest are placed by the pin placer, at least two tracks apart, and their order along each edge is given by the LEF. The spans below are pin centres in the release build's LEF (``dcmp.lef``), from the block's origin in R0.
 
 .. list-table::
    :header-rows: 1
@@ -120,24 +120,24 @@ Inside the block, clk_core is built to reach every register and SRAM clock pin 5
    * - Every clk_core register and SRAM clock pin, flat
      - 545 to 645 ps
      - all 42,166 inside, registers 547.2 to 622.7 ps (mean 580.9 ps), SRAMs 562.6 to 598.6 ps
-     - Clock insertion check of ``make checks`` on the last build
+     - Clock insertion check of ``make checks`` on the release build
    * - clk_core port registers (947)
      - skew at most 62.5 ps
      - 33.5 ps, mean arrival 589.2 ps
-     - Top's whole sign-off run (``clocks``), fix stage of 88757b4
+     - Top's whole sign-off run (``clocks``) in the release build
    * - hclk port registers (94)
      - skew at most 250 ps
      - 45.3 ps, mean arrival 181.5 ps
      - Same run
 
-The block's Liberty view (``dcmp_SS.lib`` of the last build) gives ``clk_core`` a clock-tree path of 327.6 to 621.6 ps on the rising edge at SS. The view takes these figures over every pin that clocks a check, clock gates and the slices' clock pins included, which lie ahead of the registers they feed. They are therefore not the register insertion, and the chip should balance to 595 ps.
+The block's Liberty view (``dcmp_SS.lib`` of the release build) gives ``clk_core`` a clock-tree path of 327.6 to 621.6 ps on the rising edge at SS. The view takes these figures over every pin that clocks a check, clock gates and the slices' clock pins included, which lie ahead of the registers they feed. They are therefore not the register insertion, and the chip should balance to 595 ps.
 
 Chip routing over the block
 ---------------------------
 
 M8 and M9 over the block carry its power mesh only. Every third M7 track over the whole footprint is kept free of signal, clock and power shapes for chip-level buses. M7 runs vertically at a 0.064 um pitch from 0.016 um, and the free tracks lie at x = 0.144 um plus a multiple of 0.192 um from the block's origin, 2,556 of them across its width. With the origin rule under Placement on the chip, the free tracks of every copy fall on the same phase of the chip's grid. The block's other M7 tracks carry its own buses, the stream and pixel crossings over the slice rows, its clock trunk and minimum-width power landings.
 
-The layout keeps the free tracks empty. In the last build none of the 2,556 carries a wire, landing or power shape (the top's rule check, run by hand beside ``make checks``, as the README's table gives it).
+The layout keeps the free tracks empty. In the release build none of the 2,556 carries a wire, landing or power shape (the top's rule check, run by hand beside ``make checks`` on the release build).
 
 The block's LEF shows the free tracks open. ``flow/abstract_top.tcl`` writes it with ``write_abstract_lef -bloat_occupied_layers``, which obstructs every layer from M1 to M9 over the whole footprint, and ``flow/open_m7_tracks.py`` then writes the M7 obstruction again as strips between the free tracks. A strip ends 0.048 um from a free track's centre line, at the edge of the block's own wires on the tracks beside it, so a chip wire of minimum width (0.032 um) on the free track keeps the minimum spacing of 0.032 um from the block. The strips are 0.096 um wide, and the kit's M7 asks 0.072 um of spacing from metal wider than 0.033 um, which would close every free track. The strips therefore carry ``DESIGNRULEWIDTH 0.032``, and a chip router keeps only the minimum spacing from them. Every other layer stays obstructed over the whole footprint, so a chip wire crosses the block on a free M7 track from edge to edge and cannot drop a via onto it.
 
@@ -153,10 +153,10 @@ The strips are checked against the layout, not only the track rule. Every M7 sha
      - Run
    * - Free tracks open over the whole height
      - 2,555 of 2,556, one open over 160.0 um (115.382 um closed beside the clock root)
-     - ``flow/abstract_top.tcl`` of commit eb5b2e2 with the Makefile's command line at 2 threads, on a copy of the last build's final database
+     - views stage of the release build, and ``make checks`` (``check-lef-tracks``) on it; the same LEF, to the byte, came from a scratch run of ``flow/abstract_top.tcl`` on the database of the build before
    * - Block M7 shapes inside the obstruction with their spacing
      - 72,567 of 72,567
-     - ``scripts/check_lef_tracks.tcl`` of commit 0381064 on that LEF and database
+     - ``make checks`` (``check-lef-tracks``) on the release build
    * - Chip router crossing the block
      - a net between two M7 pins on the chip's south and north edges crossed the whole block on the free track at x 168.912 um and avoided the partly closed one, with 0 violations after detailed routing
      - a scratch OpenROAD session, not kept in the repository: a chip of 500 x 290 um with the block at (4.992, 7.008) um, read from the kit's technology LEF and the LEF above alone, and three such nets routed by ``global_route`` and ``detailed_route`` at 2 threads
@@ -186,7 +186,7 @@ The block has one supply, ``VDD`` and ``VSS``, with no power gating. Its own mes
 
 Each bump has a 16 um pad and must be connected to the strap over its whole footprint, not at one point. Sign-off feeds each at 8 points 2 um apart along the strap (672 on ``VDD``, 576 on ``VSS``).
 
-The static IR budget is 3% per rail, counted from the bumps. A cell in a slice sees the top's drop and its slice's drop in series, so the slice holds 1% and the top 2%. Any drop above the bumps is outside the budget. For IR analysis the SRAMs are taken at 1.5 mW (256x64), 1.0 mW (256x32) and 0.9 mW (128x64), or 67.2 mW for the 56 macros. The SRAMs' power rests on their one typical Liberty view and on these figures, so every drop and power figure below is an estimate. The last build's worst rail stays within 1.35 + 0.39 = 1.74% of the 3%.
+The static IR budget is 3% per rail, counted from the bumps. A cell in a slice sees the top's drop and its slice's drop in series, so the slice holds 1% and the top 2%. Any drop above the bumps is outside the budget. For IR analysis the SRAMs are taken at 1.5 mW (256x64), 1.0 mW (256x32) and 0.9 mW (128x64), or 67.2 mW for the 56 macros. The SRAMs' power rests on their one typical Liberty view and on these figures, so every drop and power figure below is an estimate. The release build's worst rail stays within 1.35 + 0.39 = 1.74% of the 3%.
 
 .. list-table::
    :header-rows: 1
@@ -200,19 +200,19 @@ The static IR budget is 3% per rail, counted from the bumps. A cell in a slice s
      - 1%
      - 0.39% on ``VSS`` (2.76 mV), 0.30% on ``VDD`` (2.09 mV), both at the word buffer
      - 31.4 mW, 26.5 mW of it in the SRAMs
-     - Slice's whole sign-off run in ``make signoff``, commit 2a39cb3
+     - Slice's whole sign-off run in the release build
    * - Top
      - 2%
      - 1.35% on ``VSS`` (9.43 mV, at slice 2), 1.21% on ``VDD`` (8.47 mV, at slice 1)
      - 257.1 mW for the block with each slice at 31.4 mW, so the top's own cells take 5.9 mW
-     - Top's whole sign-off run, fix stage of 88757b4
+     - Top's whole sign-off run in the release build
 
 Scan
 ----
 
 In ``shift`` both clocks run at 100 MHz (10 ns), and ``scan_en`` and ``test_mode`` are held high. ``scan_en`` is also the test enable of every clock gate, so the gated banks shift with the rest, and ``test_mode`` passes ``rst_core_n`` around its synchronizers. The tester must hold ``rst_core_n`` released during shift, because a reset would clear the shifted state. ``func`` and ``shift`` are the only timed modes.
 
-The block has 40 chains with 42,209 scan flops. Chain ``c`` enters at ``scan_in[c]`` and leaves at ``scan_out[c]``. Chains 0 to 7 are the top's own, and chain ``8 + 4s + c`` is chain ``c`` of slice ``s``. Some chains leave inverted, because a flop's ``QN`` feeds the next ``SI``. The lengths below are those of the last build's stitching reports (``scan_chains.txt`` of both levels).
+The block has 40 chains with 42,209 scan flops. Chain ``c`` enters at ``scan_in[c]`` and leaves at ``scan_out[c]``. Chains 0 to 7 are the top's own, and chain ``8 + 4s + c`` is chain ``c`` of slice ``s``. Some chains leave inverted, because a flop's ``QN`` feeds the next ``SI``. The lengths below are those of the release build's stitching reports (``scan_chains.txt`` of both levels).
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,7 @@ The block has 40 chains with 42,209 scan flops. Chain ``c`` enters at ``scan_in[
      - 1,059, 1,059, 1,060, 1,060
      - ``8 + 4s`` and ``9 + 4s``
 
-Every chain of the routed netlists of both levels was flushed with zeros and ones and shifted 256 pattern bits without a miss (scan shift check of ``make checks`` on the last build, 19 of the 40 chains inverting). The chains are stitched in placement order, so their lengths and inversions can change with every build, and the tester's patterns must be made from the stitching reports of the build that is handed off.
+Every chain of the routed netlists of both levels was flushed with zeros and ones and shifted 256 pattern bits without a miss (scan shift check of ``make checks`` on the release build, 19 of the 40 chains inverting). The chains are stitched in placement order, so their lengths and inversions can change with every build, and the tester's patterns must be made from the stitching reports of the build that is handed off.
 
 Resets
 ------
@@ -276,7 +276,7 @@ Each of the 24 lanes has its own ``pix_valid``, and ``pix_ready`` is common to a
 Views
 -----
 
-``make views`` builds the views of both levels under ``build/top/`` (the block) and ``build/slice/``, and ``make handoff`` gathers them under ``build/handoff/top/`` and ``build/handoff/slice/`` with a manifest (``build/handoff/MANIFEST``) of each file's size and sha256 and the commit it was built from. ``build/`` is never committed. ``make handoff`` was not run on the last build.
+``make views`` builds the views of both levels under ``build/top/`` (the block) and ``build/slice/``, and ``make handoff`` gathers them under ``build/handoff/top/`` and ``build/handoff/slice/`` with a manifest (``build/handoff/MANIFEST``) of each file's size and sha256 and the commit it was built from. ``build/`` is never committed. ``make handoff`` was not run on the release build.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +306,7 @@ Views
 Note the following about the views:
 
 - The kit has one set of extraction rules, so the three SPEF files of a level are one extraction.
-- Each Liberty view is written by OpenSTA's timing model from that level's final database in a session of its own corner, without derates. It has one clock-to-output arc per output, taken from the late path. The views of the last build have scalar input checks taken with a sharp edge at the pin, at both levels. With ``CHECK_TABLES=1`` the slice's views give every input setup and hold check as a table on the input's transition, with points from 10 to 400 ps, but the build does not use them yet (run record "Slice Liberty: input checks on the input's slew").
+- Each Liberty view is written by OpenSTA's timing model from that level's final database in a session of its own corner, without derates. It has one clock-to-output arc per output, taken from the late path. The views of the release build have scalar input checks taken with a sharp edge at the pin, at both levels. With ``CHECK_TABLES=1`` the slice's views give every input setup and hold check as a table on the input's transition, with points from 10 to 400 ps, but the build does not use them yet (run record "Slice Liberty: input checks on the input's slew").
 - The SRAMs have only a typical Liberty view, so the SS and FF timing of paths through them is an estimate.
 - The slices' GDS has no layout inside the SRAMs, which stay empty cells.
 
@@ -315,7 +315,7 @@ Note the following about the views:
 Known misses
 ------------
 
-Both levels pass their whole sign-off runs, but the design is not yet signed off as a whole. Three of our own checks fail on the last build and stand in ``signoff/pending`` with their figures, and the items below them are open as well.
+Both levels pass their whole sign-off runs, but the design is not yet signed off against every rule of its own. Two of our own checks fail on the release build and stand in ``signoff/pending`` with their figures, and the items below them are open as well.
 
 .. list-table::
    :header-rows: 1
@@ -327,34 +327,30 @@ Both levels pass their whole sign-off runs, but the design is not yet signed off
    * - Clock trunk and leaf layers (pending)
      - trunks on M5 and M6 in the slice and on M6 and M7 at the top, leaves on M2 to M4
      - 244 trunk and 10 leaf shapes off their layers in the slice, 3,607 and 69 at the top
-     - ``make checks`` (``check-rules``) on the last build
-   * - Flat timing across the levels (pending)
-     - slack at least 0
-     - hold at SS -1.0 ps (``func``) and -1.5 ps (``shift``), both from ``scan_in[4]`` to ``u_gatherer.gen_lane[2].entry[160]_reg/SI``. Setup +13.5 ps at SS and hold +2.0 ps at FF in both modes are met
-     - ``make checks`` (``flat-timing``) on the last build
+     - ``make checks`` (``check-rules``) on the release build
    * - Slice Liberty views against flat timing (pending)
      - within 10 ps
      - input setup +89.6 ps and hold -84.0 ps at SS (+65.1 and -60.9 ps at FF), clock-to-output late -13.8 ps and early -36.7 ps at SS
-     - ``make checks`` (``check-liberty``) on the last build
+     - ``make checks`` (``check-liberty``) on the release build
    * - Router violations at the top
      - 0
      - 1, the clock root wire on M7 beside a free track's obstruction (see Chip routing over the block)
-     - Detailed route of the top's fix stage, commit 88757b4
+     - Detailed route of the top's fix stage in the release build
    * - Free M7 tracks in the block's LEF
-     - open to the chip's router
-     - The last build's ``dcmp.lef`` obstructs all of M7, since it was written before the strips. The views stage of this flow gives 2,555 of 2,556 open over the whole height and one in part (see Chip routing over the block), and the build's own LEF changes when ``make views-top`` next runs
-     - ``flow/abstract_top.tcl`` of commit eb5b2e2 at 2 threads on a copy of the last build's final database
+     - open to the chip's router over their whole length
+     - 2,555 of 2,556, and the one beside the clock root wire closed for 115.4 um of its 275.4 um (see Chip routing over the block)
+     - ``make checks`` (``check-lef-tracks``) on the release build
    * - Slew in the slice
      - at most 320 ps
      - 318.7 ps at FF, 1.3 ps of margin
-     - Slice's whole sign-off run in ``make signoff``, commit 2a39cb3
+     - Slice's whole sign-off run in the release build
    * - Pixel rate after a long stall
      - one pixel a cycle per lane while ``pix_ready`` is high
      - A lane on a stripe's first row keeps the rate from the first cycle after ``pix_ready`` rises. A lane whose row above is still being decoded can miss cycles while that row refills, and the bench requires every lane back at one pixel a cycle from the 32nd cycle. After a 600-cycle stall, the 8 lanes on row 0 kept the rate from the first cycle and all 24 from the 32nd
-     - ``+test=backpressure`` in the bench check of the whole sign-off runs, commit 2a39cb3
+     - ``+test=backpressure`` in the bench check of the release build's whole sign-off runs
 
-The flat hold miss lies at a top scan input. Its input delay counts from a clock arrival of 537.6 ps in the flat design, while the capture register sits at 642.3 ps, near the end of the insertion window. Sign-off, which times the top with the slice views, passes hold there. The Liberty differences come from the slew that the top's nets bring to the slice inputs, since the scalar views assume a sharp edge. The check tables bring the input differences to -16.2 and +11.6 ps at SS on the ECO database of the last build, and FF inputs within 10 ps (run record "Slice Liberty: input checks on the input's slew", Against flat timing at the top). The early clock-to-output misses because a view has one arc per output, taken from the late path, so the top's hold checks at the slices' outputs read up to 36.7 ps optimistic at SS.
+The Liberty differences come from the slew that the top's nets bring to the slice inputs, since the scalar views assume a sharp edge. The check tables bring the input differences to -16.2 and +11.6 ps at SS on the ECO database of the release build, and FF inputs within 10 ps (run record "Slice Liberty: input checks on the input's slew", Against flat timing at the top). The early clock-to-output misses because a view has one arc per output, taken from the late path, so the top's hold checks at the slices' outputs read up to 36.7 ps optimistic at SS.
 
-The top's sign-off came from a rerun of its fix, final and views stages on the build's ECO database, not from one uninterrupted ``make signoff``, because the first fix stage left 70 nets without wires (run record "Whole sign-off from an empty build folder", Top: the fix stage left its new nets without wires).
+Flat timing across the levels passes in the release build in both modes, setup at SS (+13.5 ps) and hold at SS (+3.9 ps) and at FF (+2.0 ps). The build before it missed hold at SS by 1.0 ps at one top scan input, because the port budgets' reference register lies 7.7 ps earlier when the slices' registers count, and the fix stage now times the input ports' hold paths flat as well (run record "Flat hold at SS at a top scan input").
 
-Earlier top builds missed slack, clock skew and slew, electrical limits, IR drop and DRC. The first build read setup -38.3 ps, FF hold -32.6 ps, 106 ps of port-register skew, 2.80% IR drop on ``VSS`` and 800 DRC markers in the M8 to M9 via arrays (run record "Top level: first build by make and whole sign-off run", Verdict). The fourth, after its second ECO, still missed setup by 14.6 ps and FF hold by 12.5 ps, with 7 pins over the slew limit (run record "Fourth top build: the south strip held for the stream port", Second ECO). The last build's top sign-off passes all of them, with setup +4.5 ps at SS, hold +2.0 ps at FF, no pin over 320 ps (worst 291.4 ps at SS), port-register skew of 33.5 ps, clock slew of 56.2 ps at TT, IR drop of 1.35% and no DRC marker.
+Earlier top builds missed slack, clock skew and slew, electrical limits, IR drop and DRC. The first build read setup -38.3 ps, FF hold -32.6 ps, 106 ps of port-register skew, 2.80% IR drop on ``VSS`` and 800 DRC markers in the M8 to M9 via arrays (run record "Top level: first build by make and whole sign-off run", Verdict). The fourth, after its second ECO, still missed setup by 14.6 ps and FF hold by 12.5 ps, with 7 pins over the slew limit (run record "Fourth top build: the south strip held for the stream port", Second ECO). The release build's top sign-off passes all of them, with setup +4.5 ps at SS, hold +2.0 ps at FF, no pin over 320 ps (worst 291.4 ps at SS), port-register skew of 33.5 ps, clock slew of 56.2 ps at TT, IR drop of 1.35% and no DRC marker.

@@ -286,6 +286,22 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 1
      - -
      - ``flow/eco_fix_top.tcl``, final and views stages by hand at 4 threads on a copy of the ECO database of commit 2a39cb3's build; 49 delay cells (32 BUFx2), one HB1 more at ``u_gatherer.gen_lane[2].entry[160]_reg/SI``; flat timing passes with SS hold +3.9 ps in both modes, sign-off's slack, clocks and electrical pass, ``runs/flat_hold.rst``
+   * - Slice, release build (sign-off)
+     - +70.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 13,329 die
+     - ``make signoff`` from an empty build folder, scripts of commit 35248da: SIGNOFF PASS, 28 checks with ``--record``, 29 with ``--release``; final database equal to the byte to that of commit 2a39cb3's build, ``runs/release_build.rst``
+   * - Top, release build, fix stage and sign-off
+     - +4.5
+     - 0
+     - +2.0
+     - -
+     - 1 routed, 0 judged
+     - 135,153 die
+     - same ``make signoff``: 49 delay cells (32 BUFx2), SIGNOFF PASS, 29 checks with ``--record``; flat timing passes (SS hold +3.9 ps), ``runs/release_build.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 

@@ -5,20 +5,21 @@ Shaanxi-DCMP is the layout bitmap decompressor of a multi-beam blanker data chip
 
 ![Top layout](runs/top_layout.png)
 
-The picture shows the top's final database from the whole sign-off run below (commit 2a39cb3 with the fix stage of commit 88757b4), with the stream port's registers along the south strip under the stream pins, the beat buffer and distributor in the spine, and the gatherer spread along the spine.
+The picture shows the top's final database from the release build, with the stream port's registers along the south strip under the stream pins, the beat buffer and distributor in the spine, and the gatherer spread along the spine.
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), what the chip must provide around it in [doc/integration.rst](doc/integration.rst), and the review findings with the test or run covering each in [doc/design_review.rst](doc/design_review.rst). Every run that decided something has a record in [runs/](runs/), and [runs/runs.rst](runs/runs.rst) holds the table of physical runs.
 
 Status
 ------
 
-Both levels give `SIGNOFF PASS`. `make signoff` ran from an empty build folder on a new machine with the RTL and scripts of commit 2a39cb3 ([runs/clean_signoff.rst](runs/clean_signoff.rst)). The slice gave `SIGNOFF PASS` (28 checks, `--record`). The top's new fix stage left the new nets of its delay and slew cells without wires, which our flat timing check found, so its sign-off run was stopped. After the fix of commit 88757b4, `make views-top` reran the fix, final and views stages on the same ECO database, and `signoff run signoff/dcmp.toml --record` gave `SIGNOFF PASS` with 29 checks (setup +4.5 ps, hold +2.0 ps, IR drop 1.35%). Our own checks fail on the clock-layer rule at both levels, on flat timing (hold -1.5 ps at SS at one top scan input) and on the slice's Liberty against flat timing; these are open and listed in `signoff/pending`, so the design is not yet signed off as a whole.
+Release 1.0 is commit 063fed7 (tag `v1.0`). Its build is `make signoff` from an empty build folder in a clean clone, whose RTL, constraints and scripts are those of commit 35248da, the same as 063fed7's ([runs/release_build.rst](runs/release_build.rst)). The release runs ran at 063fed7 on that build, and the hand-off manifest names it. All figures below come from that build unless their run is named.
 
-- The build repeats exactly at its pinned 8 threads: every figure up to the top's ECO equals that of the fourth build ([runs/top_fourth_build.rst](runs/top_fourth_build.rst)). The slice took 34 minutes, the top's build 3 hours 50 minutes, and the top's fix stage again 33 minutes.
-- The stream port keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The change was reviewed on its own (R16 to R18 in the review table).
-- The top holds the stream port's cells in an exclusive region over the south strip, pads the clock tree's ungated registers and slice pins as groups of their own, caps the route stage's router at 12 iterations, routes the whole block again in its ECO, and mends the ECO's last setup, FF hold and slew misses in a fix stage on the routed database. Earlier builds are recorded in [runs/top_signoff.rst](runs/top_signoff.rst), [runs/top_third_build.rst](runs/top_third_build.rst) and [runs/top_fourth_build.rst](runs/top_fourth_build.rst).
-- The clock-routing stages meet the clock-layer rule at both levels when run whole by hand, but the top's stops on one M6 short and neither build routes from them yet. The slice's views can carry input checks as tables on the input's slew (`CHECK_TABLES=1`), which the build does not use yet either.
-- Figures without a named run come from the runs named in the last column. `make ci` (through `.ci/run`) passed on a clean clone of commit 15696a3 in 10 minutes 58 seconds (exit status 0), with an empty HOME and no other variables than PATH; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there.
+- Both levels give `SIGNOFF PASS` with `--record` in that `make signoff`, and again with `signoff run --release` on the same build: the slice with 28 checks (29 in the release run, which adds the record comparison), the top with 29 checks (30 in the release run). The top has setup +4.5 ps at SS, hold +2.0 ps at FF, no pin over the slew limit, port skew 33.5 ps, clock slew 56.2 ps at TT and IR drop 1.35%.
+- Our own checks pass on outline, Vt mix, scan shift at both levels, four-state simulation, clock insertion, flat timing (now with hold at SS, +3.9 ps) and the top LEF's reserved tracks. Two fail and stand in `signoff/pending` with their figures: the clock-layer rule at both levels and the slice's Liberty views against flat timing. So the design is signed off by `signoff` at both levels, but not yet against every rule of its own.
+- The build repeats exactly at its pinned 8 threads: the slice's final database and the top's ECO database are equal to the byte to those of the build before it. The slice took 41 minutes, the top's build 3 hours 8 minutes and its sign-off run 27 minutes; `make signoff` as a whole took 4 hours 22 minutes.
+- `make handoff` gathers both levels' views of the release build under `build/handoff` with a manifest of sizes, checksums and the commit. The top's LEF opens 2,555 of the 2,556 reserved M7 tracks to the chip's router over their whole length, and the last one over 160 um of its 275.4 um beside the clock root wire ([doc/integration.rst](doc/integration.rst)).
+- The stream port keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+- `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,10 +28,10 @@ Both levels give `SIGNOFF PASS`. `make signoff` ran from an empty build folder o
 | Workload stream rate, headers counted | 7,500 to 8,000 bits per kpixel | 7,700 | `signoff` bench, commit 52b18cb |
 | Stream port rate | one beat a cycle | 1,000 beats per kcycle over 320 cycles | `+test=core_reset`, commit 52b18cb |
 | Mutants caught, top draw | at least 85% | 93.3% (28 of 30), control 20 of 20 | `signoff run signoff/dcmp.toml --only lock,design,bench,coverage,mutants`, commit 52b18cb |
-| Mutants caught, slice draw | at least 85% | 86.7% (26 of 30), control 19 of 20 | slice whole sign-off run |
+| Mutants caught, slice draw | at least 85% | 86.7% (26 of 30), control 19 of 20 | slice whole sign-off run of the release build |
 | Coverage by the bench, top | 90% of lines and branches | 99.5% lines, 98.5% branches | the top's function run, commit 52b18cb |
 | Coverage by the bench, slice | 90% of lines and branches | 100% lines, 99.0% branches | slice whole sign-off run |
-| Slice whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, figures in `runs/signoff.csv` | `make signoff` from an empty build folder, commit 2a39cb3, [runs/clean_signoff.rst](runs/clean_signoff.rst) |
+| Slice whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed with `--record`, 29 with `--release`, figures in `runs/signoff.csv` | release build: `make signoff` from an empty build folder, scripts of commit 35248da, [runs/release_build.rst](runs/release_build.rst) |
 | Slice setup and hold, routed, all modes and corners | slack at least 0 (6 ps of hold kept in the slice) | setup +70.1 ps (func, SS), hold +7.5 ps (FF) | slice whole sign-off run |
 | Slice DRC, LVS, routing | clean | 0 DRC markers, LVS clean, 0 router violations | slice whole sign-off run |
 | Slice IR drop | at most 1% | 0.39% (VSS), 0.30% (VDD) | slice whole sign-off run |
@@ -38,45 +39,45 @@ Both levels give `SIGNOFF PASS`. `make signoff` ran from an empty build folder o
 | Slice power, workload at TT | none | 31.4 mW, 26.5 mW of it in the SRAMs | slice whole sign-off run |
 | Slice outline | die 13,300 to 13,340 um2 (goal) | 115.344 x 115.560 um, 13,329 um2, from 52% utilization at RTL freeze | slice whole sign-off run (`goals`) |
 | Top outline | die at most 135,200 um2 (goal), about 2:1 | 490.752 x 275.400 um (135,153 um2), aspect 1.78, held by `flow/floorplan_top.tcl` since RTL freeze | third build's floorplan report |
-| Top whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, figures in `runs/signoff.csv`: setup +4.5 ps, hold +2.0 ps, 0 pins over the slew limit (worst 291.4 ps), port skew 33.5 ps at SS, clock slew 56.2 ps at TT, DRC passes. The fourth build after its second ECO failed slack (-14.6 ps, -12.5 ps) and electrical (7 pins) | `make signoff` from an empty build folder (commit 2a39cb3), then `make views-top` and `signoff run signoff/dcmp.toml --record` with the fix stage of commit 88757b4, [runs/clean_signoff.rst](runs/clean_signoff.rst) |
-| Top IR drop | at most 2% | 1.21% (VDD), 1.35% (VSS), static, at the bumps; 2.21% and 2.80% on the first build | top whole sign-off run of commit 88757b4 |
-| Top setup after placement, the tree and global route | WNS about 0 | +86.8 ps after placement, +7.1 ps (hold -3.1 ps) after the tree, +16.6 ps (hold 0.0 ps at FF) after global route and repair, 0 overflow; after the ECO -14.6 ps and FF hold -12.5 ps, after the fix stage +4.5 ps and +2.0 ps (the same figures on the fourth build and on this one) | `make signoff`, commit 2a39cb3, [runs/clean_signoff.rst](runs/clean_signoff.rst) |
-| Top power, workload at TT | none | 257.1 mW (slices at 31.4 mW each) | top whole sign-off run of commit 88757b4 |
-| Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | the build (routes from the tree): slice 244 trunk and 10 leaf shapes off, top 3,607 and 69; the clock-routing stages run whole by hand from this build's trees: slice 0 and 0 with 0 router markers, top 0 and 0 but the stage stops with FLW-59 on one M6 short, and the route from it ends with 0 router markers | `make checks` (`check-rules`) on the build of `make signoff`, [runs/clock_layers.rst](runs/clock_layers.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst) |
-| Padding of cells with 5 or more signal pins | none closer | 0 at both levels (10,740 padded cells at the top), build of `make signoff` | `make checks`, `signoff` placement |
-| Reserved M7 tracks at the top | no wire, landing or power shape on them | 0 of 2,556 tracks used, build of `make signoff` | `make checks` |
-| SLVT share | at most 32% | slice 0.3%, top 0.5%, all levels 0.3%, build of `make signoff` | `make checks` (`check-vt`) |
-| Scan | at most 2,000 flops a chain, shift through every chain | top: 40 chains of 117 to 1,170 flops, slice: 4 chains of 1,059 to 1,060 flops, every chain flushed and shifted in the routed netlists of both levels, build of `make signoff` | `make checks` (`scan-shift`) |
+| Top whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed with `--record`, 30 with `--release`, figures in `runs/signoff.csv`: setup +4.5 ps, hold +2.0 ps (+3.9 ps at SS), 0 pins over the slew limit (worst 291.4 ps), port skew 33.5 ps at SS, clock slew 56.2 ps at TT, DRC and LVS pass | release build, [runs/release_build.rst](runs/release_build.rst) |
+| Top IR drop | at most 2% | 1.21% (VDD), 1.35% (VSS), static, at the bumps; 2.21% and 2.80% on the first build | top whole sign-off run of the release build |
+| Top setup after placement, the tree and global route | WNS about 0 | +86.8 ps after placement, +7.1 ps (hold -3.1 ps) after the tree, +16.6 ps (hold 0.0 ps at FF) after global route and repair, 0 overflow; after the ECO -14.6 ps and FF hold -12.5 ps, after the fix stage +4.5 ps and +2.0 ps (the same figures on the fourth build, on the build of commit 2a39cb3 and on the release build) | release build, [runs/release_build.rst](runs/release_build.rst) |
+| Top power, workload at TT | none | 257.1 mW (slices at 31.4 mW each) | top whole sign-off run of the release build |
+| Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | the release build (routes from the tree): slice 244 trunk and 10 leaf shapes off, top 3,607 and 69; the clock-routing stages run whole by hand from the trees of the build of commit 2a39cb3 (the same trees): slice 0 and 0 with 0 router markers, top 0 and 0 but the stage stops with FLW-59 on one M6 short, and the route from it ends with 0 router markers | `make checks` (`check-rules`) on the release build, [runs/clock_layers.rst](runs/clock_layers.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst) |
+| Padding of cells with 5 or more signal pins | none closer | 0 at both levels (10,740 padded cells at the top), release build | `make checks`, `signoff` placement |
+| Reserved M7 tracks at the top | no wire, landing or power shape on them | 0 of 2,556 tracks used, release build | `make checks` (`check-rules`, the top's run by hand) |
+| Reserved M7 tracks in the top's LEF | open to the chip's router, every block M7 shape covered with its spacing | 2,555 of 2,556 open over the whole height, one closed for 115.4 um beside the clock root wire; 72,567 of 72,567 shapes covered | `make checks` (`check-lef-tracks`) on the release build |
+| SLVT share | at most 32% | slice 0.3%, top 0.5%, all levels 0.3%, release build | `make checks` (`check-vt`) |
+| Scan | at most 2,000 flops a chain, shift through every chain | top: 40 chains of 117 to 1,170 flops, slice: 4 chains of 1,059 to 1,060 flops, every chain flushed and shifted in the routed netlists of both levels, release build | `make checks` (`scan-shift`) |
 | Four-state simulation after reset | no unknown control output | none (3 resets, 1,875 clk_core samples) | `make sim-four-state`, commit d42e6f8, also in CI |
-| Flat timing across the levels | slack at least 0 | setup +13.5 ps at SS, FF hold +2.0 ps in both modes; hold at SS -1.0 ps (func) and -1.5 ps (shift) at one top scan input (fourth build after its second ECO: -0.8 ps setup, -12.5 ps FF hold) | `make checks` (`flat-timing`) on the build of `make signoff` |
-| Clock insertion, flat, SS | 545 to 645 ps at every register and SRAM clock pin | all 42,166 pins inside | `make checks` (`flat-timing`) on the build of `make signoff` |
+| Flat timing across the levels | slack at least 0 | setup +13.5 ps at SS, hold +3.9 ps at SS and +2.0 ps at FF, in both modes (the build of commit 2a39cb3: hold -1.0 ps and -1.5 ps at SS at one top scan input) | `make checks` (`flat-timing`) on the release build, [runs/flat_hold.rst](runs/flat_hold.rst) |
+| Clock insertion, flat, SS | 545 to 645 ps at every register and SRAM clock pin | all 42,166 pins inside, 547.2 to 622.7 ps at the registers | `make checks` (`flat-timing`) on the release build |
 | Slice check tables against flat timing of the slice | within 2 ps | 1.0 ps at SS and 1.2 ps at FF, 440 checks each (the scalar views: up to 128.1 ps) | `scripts/check_slice_tables.py` on the slice of commit 2a39cb3's build, [runs/slice_liberty.rst](runs/slice_liberty.rst) |
-| Slice Liberty against flat timing | within 10 ps | the build's scalar views: input setup +89.6 ps and hold -84.0 ps apart at SS (+65.1 and -60.9 ps at FF), clock-to-output late -13.8 ps and early 36.7 ps optimistic at SS; with the check tables (`CHECK_TABLES=1`, not yet the build's) input setup -16.2 ps and hold +11.6 ps at SS on the ECO database, FF inputs within 10 ps | `make checks` (`check-liberty`) on the build of `make signoff`; tables [runs/slice_liberty.rst](runs/slice_liberty.rst) |
+| Slice Liberty against flat timing | within 10 ps | the build's scalar views: input setup +89.6 ps and hold -84.0 ps apart at SS (+65.1 and -60.9 ps at FF), clock-to-output late -13.8 ps and early 36.7 ps optimistic at SS; with the check tables (`CHECK_TABLES=1`, not yet the build's) input setup -16.2 ps and hold +11.6 ps at SS on the ECO database, FF inputs within 10 ps | `make checks` (`check-liberty`) on the release build; tables [runs/slice_liberty.rst](runs/slice_liberty.rst) |
 
 Closed and open
 ---------------
 
 Closed:
 
-- Both levels give `SIGNOFF PASS` with `--record` on a build that make rebuilt from an empty folder: the slice in one `make signoff`, the top after its fix stage was mended and rerun on the same ECO database ([runs/clean_signoff.rst](runs/clean_signoff.rst)). Slack, slew, clocks, IR drop (1.35%), DRC, LVS and routing all pass at the top.
-- The specification as built ([doc/spec.rst](doc/spec.rst)), the interface note with every case where requests meet settled from the RTL after a verifier's reading, the integration notes, and the review table (R1 to R18). The reference model, its generated cases and the self-checking testbench with 12 runs that all pass.
+- Release 1.0: both levels give `SIGNOFF PASS` with `--record` in one `make signoff` from an empty build folder, and again with `signoff run --release` on the same build ([runs/release_build.rst](runs/release_build.rst)). Slack, slew, clocks, IR drop (1.35%), DRC, LVS and routing all pass at the top.
+- Flat timing across the levels, with hold at SS now met (+3.9 ps): the fix stage times the input ports' hold paths flat too, since the port budgets' reference register lies up to 10.5 ps earlier when the slices' registers count ([runs/flat_hold.rst](runs/flat_hold.rst)).
+- The hand-off views of both levels, gathered by `make handoff` with a manifest. The top's LEF opens the reserved M7 tracks to the chip's router, and `make checks` holds it to the layout (`check-lef-tracks`).
+- The final stage's timing reports read the parasitics before the constraints, as sign-off does.
+- The specification as built ([doc/spec.rst](doc/spec.rst)), the interface note with every case where requests meet settled from the RTL after a verifier's reading, the integration notes, and the review table (R1 to R18) with the test or run that covers each row. The reference model, its generated cases and the self-checking testbench with 12 runs that all pass.
 - The credit-based stream port, reviewed and tested at the ports; the link moves one beat a cycle.
 - Constraints by mode for both levels, with a 320 ps slew limit on the top's whole design, since the slices' Liberty views give their inputs none.
-- Synthesis with clock gates and scan flops, floorplans, power grids, placement, clock trees, routing, ECO, fill, GDS and hand-off views of both levels, built by make from an empty build folder; `make handoff` gathers the views with a manifest.
-- The top grid's V8 overlaps are gone from the grid's database, and its straps serve the slices' centres (scratch drop 1.31% and 1.34%).
-- Every port of the top gets a buffer, and the ECO judges hold with the fast corner alone.
-- Coverage and mutants run in CI. Our own checks (rules, outline, Vt mix, scan shift, four-state simulation, flat timing, clock insertion, the slice's check tables, Liberty against flat timing) are make targets, each with a self-test on a planted fault.
+- Synthesis with clock gates and scan flops, floorplans, power grids, placement, clock trees, routing, ECO, fill, GDS and hand-off views of both levels, built by make from an empty build folder.
+- Coverage and mutants run in CI. Our own checks (rules, outline, Vt mix, scan shift, four-state simulation, flat timing, clock insertion, the slice's check tables, Liberty against flat timing, the LEF's reserved tracks) are make targets, each with a self-test on a planted fault (the Liberty check's needs views with check tables, see Open).
 
 Open:
 
-- The design is not yet signed off as a whole, since three of our own checks fail on the build, and the top's sign-off came from a rerun of its last stages, not from one uninterrupted `make signoff`. The next such run must repeat it.
-- `signoff/pending` holds those three checks with their figures: the clock-layer rule, flat timing and the slice's Liberty against flat timing.
-- Clock trunks leave their layers at both levels in the build (slice 244, top 3,607 shapes). Both clock-routing stages, run whole by hand from this build's trees, leave 0 trunk and 0 leaf shapes off, but the top's stops with FLW-59 on one M6 short between two trunk nets after 117 minutes, its tree was not balanced again after 1,131 clock cells moved, and neither route from it went through ECO and sign-off. A slice routed from its stage earlier kept setup +47.2 ps and FF hold +5.3 ps, below the 6 ps kept in the slice ([runs/clock_layers.rst](runs/clock_layers.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst)).
-- Flat timing misses hold at SS by 1.0 ps (func) and 1.5 ps (shift) at one top scan input, `scan_in[4]` to a gatherer entry, whose capture register sits near the end of the insertion window.
+- The design is signed off by `signoff` at both levels but not against every rule of its own: two of our own checks fail on the release build and stand in `signoff/pending` with their figures, the clock-layer rule and the slice's Liberty against flat timing.
+- Clock trunks leave their layers at both levels in the release build (slice 244, top 3,607 shapes). Both clock-routing stages, run whole by hand, leave 0 trunk and 0 leaf shapes off, but the top's stops with FLW-59 on one M6 short between two trunk nets after 117 minutes, and its tree was not balanced again after 1,131 clock cells moved ([runs/clock_layers.rst](runs/clock_layers.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst)).
 - The slice's views disagree with flat timing at the top by up to +89.6 ps in input setup at SS, from the input slew. Views with input checks as tables on the slew (`CHECK_TABLES=1`) bring this to -16.2 ps, and the rest is traced to the scan ports' reference register and the clock pin's ideal edge; the early clock-to-output arc is the late one (36.7 ps optimistic). The top has not been built on the tables, and whether `signoff` reads them is not known ([runs/slice_liberty.rst](runs/slice_liberty.rst)).
-- The final stage's timing reports read the constraints before the parasitics, unlike sign-off, and differ from it by a few ps (shift FF hold -0.1 ps there on the first fix, where a session that reads the parasitics first gives +13.6 ps).
-- The top's router leaves one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock rule's (not in the GDS; sign-off's routing check holds non-default nets to the LEF spacing).
-- After a long pixel stall, lanes 1 and 2 of each slice miss 2 to 4 cycles of output while their row refills (the interface note states the exception), which is short of one pixel a cycle.
+- The Liberty check's self-test plants a shortened check table, which the build's scalar views do not have, so `make checks-self-test` stops there without a verdict on the release build; every other own check failed on its planted fault ([runs/release_build.rst](runs/release_build.rst)).
+- The top's router leaves one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock rule's (not in the GDS; sign-off's routing check holds non-default nets to the LEF spacing). The LEF keeps that reserved track closed along the wire.
+- After a long pixel stall, a lane whose row above is still being decoded can miss cycles while that row refills (the interface note states the exception); the bench requires every lane back at one pixel a cycle from the 32nd cycle after `pix_ready` rises, and `+test=backpressure` holds it.
 - Mutant survivors that no test can see at the ports ([runs/mutants.rst](runs/mutants.rst)): slice 0, 16 and 29 are proven equivalent (`make prove-mutants`). Slice 22 and top 4 are proven to change only the crossing flag of a code that ends in its beat, and checks bound inside the RTL in every bench run (`make bench-checks`, also run by `make prove-mutants`) show that the rewind this causes resumes on the same bits, so only the start of the next stripe moves, which the interface note leaves free; no bench run reaches a stripe end where top 4 acts. Slice 94 is not reached, since no row FIFO rises above 169 of its 253 words in any bench run, but no proof covers other inputs. Top 14 stays open: it withholds pixels only within 3 cycles of a low `pix_ready`, where the note lets a lane miss cycles.
 - The slice's worst slew is 318.7 ps at FF against 320 ps, a margin of 1.3 ps, and registers between two distant places (the pixel FIFO entries) still float in the top's placement.
 
@@ -107,12 +108,12 @@ Other targets:
 | `make cts-top`, `make route-top`, `make eco-top`, `make eco-fix-top`, `make final-top` | The top's later stages, each from the one before (the slice has the same targets but the fix) |
 | `make views-slice`, `make views-top`, `make views` | GDS and hand-off views: LEF, Liberty for SS, TT and FF (each written in a session of its own, the slice's with input checks on the input's slew), netlist, SPEF and SDC |
 | `make picture-slice`, `make picture-top` | The layout pictures in `runs/` |
-| `make checks` | Our own checks on the final databases: rules, outline, Vt mix, scan shift, four-state simulation, flat timing, the slice views' check tables against flat timing of the slice, the slice's Liberty against flat timing |
+| `make checks` | Our own checks on the final databases: rules, outline, Vt mix, scan shift, four-state simulation, flat timing, the slice views' check tables against flat timing of the slice (with `CHECK_TABLES=1`), the slice's Liberty against flat timing, the top LEF's reserved tracks |
 | `make checks-self-test` | Each own check on a planted fault, which it must fail |
 | `make prove-mutants` | Proofs of the mutant survivors in `tests/formal/mutants.list`, then the bench with checks bound inside the RTL; `make prove-mutants-self-test` needs a counterexample on faults that the bench catches, and each bench check to fail once |
 | `make bench-checks` | The 12 bench runs with checks bound inside the RTL (row FIFO fill, crossing flags at the stripe end, credits); `make bench-checks-self-test` fails each check once |
 | `make handoff` | Both levels' views under `build/handoff`, with a manifest of sizes, checksums and the commit |
 | `make clock-route-slice`, `make clock-route-top` | Each level's clock-routing stage; `make route-slice ROUTE_FROM=clock_route` or `make route-top ROUTE_FROM=clock_route` routes the level from its database (not yet the build's route) |
-| `make signoff` | Both levels to GDS and views, the whole sign-off of each with `--record` (the slice's beside the top's build), then `make checks` beside the top's run (about 5 hours) |
+| `make signoff` | Both levels to GDS and views, the whole sign-off of each with `--record` (the slice's beside the top's build), then `make checks` beside the top's run (4 hours 22 minutes for the release build); it exits with status 2 while own checks fail |
 
 Build results go to `build/`, which is never committed (we keep it as a link to a folder outside the checkout). A stage is rerun when the content of its inputs changes, and the thread count is pinned at 8 in the Makefile because placement and routing repeat exactly only at a fixed count.
