@@ -1,6 +1,11 @@
 source flow/platform.tcl
 set build_dir $::env(BUILD_DIR)
 
+# PASS
+# The first pass starts from the routed database, and each later pass from the ECO's own.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set source [expr {$pass == 1 ? "route" : "eco"}]
+
 # DESIGN
 define_corners SS FF
 foreach corner {SS FF} {
@@ -8,13 +13,13 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/route.odb
+read_db $build_dir/$source.odb
 set block [ord::get_db_block]
 
 # PARASITICS AND CONSTRAINTS
 # Read in the order that sign-off reads them, so that the port budgets count from the same register.
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $build_dir/$source.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/dcmp_slice_func.sdc
@@ -35,8 +40,10 @@ proc report_corners {report stage} {
 }
 
 set report $build_dir/reports/eco.rpt
-file delete $report
-report_corners $report "routed"
+if {$pass == 1} {
+  file delete $report
+}
+report_corners $report [expr {$pass == 1 ? "routed" : "pass $pass"}]
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
 
 # HOLD BUFFERS
@@ -173,5 +180,19 @@ write_spef $build_dir/eco.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/eco.spef
 }
-report_corners $report "eco"
+report_corners $report [expr {$pass == 1 ? "eco" : "eco pass $pass"}]
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
+
+# NEXT PASS
+# A delay cell takes its endpoint's pin off the launch net, so the other loads of that net arrive earlier. On the
+# clock-routing stage's database this took an endpoint from 9.1 ps before the ECO to 5.2 ps after it. The ECO
+# therefore runs again on its own extracted database while endpoints below the margin remain, up to three passes,
+# each in a session of its own like the first.
+set below [llength [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
+set channel [open $report a]
+puts $channel "pass $pass: endpoints below $margin ps after extraction: $below"
+close $channel
+if {$below && [llength $added] && $pass < 3} {
+  exec env ECO_PASS=[expr {$pass + 1}] openroad -exit -no_init -threads [ord::thread_count] [info script] \
+    >@ stdout 2>@ stderr
+}
