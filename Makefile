@@ -108,13 +108,19 @@ $(foreach level,slice top,$(eval $(call physical,$(level),pdn,floorplan.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),global_place,pdn.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),place,global_place.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),cts,place.odb)))
-# Each level's route stage reads the clock tree's database. With ROUTE_FROM=clock_route it reads the database of
-# the clock-routing stage instead, whose clock nets arrive routed on their own layers. That route is not yet the
-# build's at either level (runs/clock_layers.rst, runs/clock_layers_top.rst).
-ROUTE_FROM := cts
-export ROUTE_FROM
+# The slice's route stage reads the database of the clock-routing stage, whose clock nets arrive routed on their
+# own layers (runs/clock_layers.rst). The top's still reads the clock tree's, because its clock-routing stage ends
+# on one M6 short (runs/clock_layers_top.rst). ROUTE_FROM=cts or ROUTE_FROM=clock_route sets both levels.
+ROUTE_FROM_slice := clock_route
+ROUTE_FROM_top := cts
+ifneq ($(origin ROUTE_FROM),undefined)
+ROUTE_FROM_slice := $(ROUTE_FROM)
+ROUTE_FROM_top := $(ROUTE_FROM)
+endif
 $(foreach level,slice top,$(eval $(call physical,$(level),clock_route,cts.odb)))
-$(foreach level,slice top,$(eval $(call physical,$(level),route,$(ROUTE_FROM).odb)))
+$(foreach level,slice top,$(eval $(call physical,$(level),route,$(ROUTE_FROM_$(level)).odb)))
+build/slice/route.odb: export ROUTE_FROM = $(ROUTE_FROM_slice)
+build/top/route.odb: export ROUTE_FROM = $(ROUTE_FROM_top)
 # The top takes a slew and hold ECO on its routed database, then a small fix of the last misses on the ECO's routed
 # database, and its final stage merges the slice GDS.
 $(eval $(call physical,top,eco,route.odb))

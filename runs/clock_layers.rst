@@ -3,7 +3,7 @@ Clock layers in the slice: trunks on M5 and M6
 
 The slice's yield rule puts every clock net above the last buffer level (trunk nets, 160 in the slice) on M5 and M6 and every leaf net (375) on M2 to M4. ``scripts/check_rules.tcl`` counts the wire shapes of each clock net that lie off its layers. A shape off its layers still passes as pin access when the whole shape, a segment widened by half the layer's width on each side and at each end or the metal of a via, lies inside the bounding box of a pin of the same net grown by 0.5 um on every side. A guide cell of a net that is not yet routed passes when it touches a pin of the net.
 
-On the routed database of ``make route-slice`` the rule failed with 244 trunk shapes on 78 nets and 10 leaf shapes on two nets. The clock nets are now routed in a stage of their own, ``flow/clock_route_slice.tcl`` (``make clock-route-slice``), between the clock tree and the route stage, and the route stage reads its database and routes the signals around them. With the fix below, the route stage on its database ends with no markers and both rules hold on the routed slice. The slice's build still routes from the clock tree's database, because the timing of that route is worse than the build's and the new order of the clock-routing stage's passes has not been run as a whole. ``make route-slice ROUTE_FROM=clock_route`` routes from the clock-routing stage's database instead.
+On the routed database of ``make route-slice`` the rule failed with 244 trunk shapes on 78 nets and 10 leaf shapes on two nets. The clock nets are now routed in a stage of their own, ``flow/clock_route_slice.tcl`` (``make clock-route-slice``), between the clock tree and the route stage, and the route stage reads its database and routes the signals around them. With the fix below, the route stage on its database ends with no markers and both rules hold on the routed slice. The slice's build now routes from the clock-routing stage's database, after the ECO was made to run in passes and the route stage to mirror its new cells to their rows (section ``Slice build from the clock-routing stage``). ``make route-slice ROUTE_FROM=cts`` routes from the clock tree's database as before.
 
 Cause
 -----
@@ -305,16 +305,163 @@ The whole stage took 51.7 minutes. Every one of the 53 shapes of the first round
 
 An earlier run with the scripts of commit eaf06a3, all but the list of off-layer shapes, before the spacing pass kept the orientation of cells that stay (303 cells moved, 13 without a site), gave the same rounds, shapes and tear-ups (16 markers after the first round) in 40.3 minutes on a less loaded machine. The route stage, ECO and final stage were not run on either database.
 
+Slice build from the clock-routing stage
+----------------------------------------
+
+The slice's build now routes from the clock-routing stage's database (``ROUTE_FROM_slice`` in the Makefile), and the top's still from its tree. The slice was built through make from an empty build folder at 4 threads (``make THREADS=4 ROUTE_FROM=clock_route`` up to the ECO, then ``make THREADS=4 views-slice`` with the new default), on a machine that ran two other builds beside it. Synthesis to the clock tree gave the same reports as the build of commit 2a39cb3 at 8 threads. The clock-routing stage took 43.7 minutes through ``make clock-route-slice`` and gave the rounds, shapes and markers of ``Whole stage`` above, and the route stage took 34.0 minutes and ended with no markers and the clock wires unchanged::
+
+    clock wires before global routing: M2 5096 M3 5937 M4 845 M5 903 M6 486 via 18037
+    clock wires after detailed routing: M2 5096 M3 5937 M4 845 M5 903 M6 486 via 18037
+    detailed route SS  setup WNS    63.3 TNS       0.0  hold WNS     3.0 TNS       0.0 ps
+    detailed route FF  setup WNS   400.7 TNS       0.0  hold WNS    -9.0 TNS     -20.1 ps
+
+Two faults stood between this database and a signed-off slice: FF hold below the 6 ps that the slice keeps after the ECO, and five delay cells of the route stage that face the wrong way.
+
+Hold at FF
+~~~~~~~~~~
+
+The ECO of the first run put a delay cell in front of each of the 547 endpoints below 8 ps at FF (403 in the build) and still ended at +5.2 ps::
+
+    eco            FF  setup WNS   405.0 TNS       0.0  hold WNS     5.2 TNS       0.0 ps
+
+Three endpoints were below the margin after the ECO, one of them within 0.1 ps of it. The other two, ``gen_lane[0].u_lane.pix_row[3]_reg/D`` (+5.2 ps) and ``pix_row[8]_reg/D`` (+7.4 ps), had +9.1 and +8.5 ps on the routed database and so got no cell. The launch register of the first, ``u_predict.e_row_q[3]``, also drives the scan input of lane 2's ``code_escape_reg``, which got a delay cell. With the scan pin and its wire replaced by the delay cell's input, the QN net fell from 6.2 to 5.1 fF, the clock-to-output delay at FF from 43.0 to 40.6 ps and the inverter after it from 12.6 to 11.2 ps, so the path lost 3.9 ps that the ECO never saw. The second lost 1.1 ps with no change to its own nets, and we did not trace it further.
+
+The larger number of endpoints comes from the clock tree, whose arrival times moved when its nets were routed on their own layers. At FF on the extracted route databases (scratch OpenSTA sessions, late arrival at each register clock pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Build, route from ``cts.odb`` (ps)
+     - Route from ``clock_route.odb`` (ps)
+   * - All 4,240, min / mean / max
+     - 141.9 / 153.3 / 168.8
+     - 144.2 / 153.8 / 170.7
+   * - 1,613 on the ungated tree, mean
+     - 153.4
+     - 151.7
+   * - 2,627 behind clock gates, mean
+     - 153.2
+     - 155.1
+   * - Leaf nets, mean shift of each net's registers
+     - -
+     - -8.5 to +6.1 over 374 nets
+   * - Worst clock pin slew (lane 1's ``hold_clk`` leaf)
+     - 47.6
+     - 57.3
+
+The tree stage balanced the gated branches to the ungated registers on its estimate with M5's wire. With trunks on M5 and M6 and every leaf on M2 to M4, the ungated leaves came out up to 8.5 ps earlier and the branches behind the replay, hold and unpack gates up to 6.1 ps later, which eats into the hold of every path from an ungated register into a gated one. The cell moves of the spacing pass account for little of it: on placement estimates with the same wire, the 306 moved cells shift the register arrivals by -2.0 to +6.5 ps (median +1.0). The worst leaf, the ``hold_clk`` branch of lane 1, spans 18 um from its BUFx12 at one end, and the spacing pass moved that buffer 1.7 um further away (8.9 to 11.3 fF of wire). The route stage's repair at global route works on estimates and reads +6.0 ps at FF, where extraction of the routed database gives -9.0 ps.
+
+The fix is in the ECO. After its extraction it counts the endpoints still below the margin and, if it added cells and some remain, runs again from its own database in a new session, up to three passes. The second pass gave three endpoints a cell and ended with none below 8 ps::
+
+    pass 1: endpoints below 8.0 ps after extraction: 3
+    endpoints below 8.0 ps: 3, delay cells added: 3, nets routed again: 6
+    detailed route: 0 violations
+    eco pass 2     FF  setup WNS   405.0 TNS       0.0  hold WNS     8.0 TNS       0.0 ps
+    pass 2: endpoints below 8.0 ps after extraction: 0
+
+Delay cells against their rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off on that first build failed ``grid`` and ``lvs``, and we stopped the run after five minutes::
+
+    FAIL  grid         5 of 7 items passed, 49 s
+            fail connected/VDD: 10 pins and shapes are cut off: hold3902/VDD, hold3904/VDD, hold3914/VDD, hold3903/VDD, hold3909/VDD and 5 more
+    FAIL  lvs          5 of 7 items passed, 113 s
+            fail shorts: 2 shorts: VDD to VSS, VDD to VSS
+
+The five cells are HB4xp67 delay cells of the route stage's hold repair, left in R0 on rows whose orientation is MX, so their VDD pin lies on the VSS rail and their VSS pin on the VDD rail. The route stage legalizes only the new cells below routed clock nets (``detailed_placement -incremental``), and that leaves a cell that needs no move in the resizer's R0. ``check_placement`` does not check orientation. The route stage now mirrors every movable core cell whose orientation does not fit its row in place, before the incremental global route ends, and reports the count. The ECO's own cells are placed by a plain ``detailed_placement`` and were all in their rows' orientation. The top's route stage has the same incremental legalization, and its route from the clock-routing stage (``runs/clock_layers_top.rst``) holds three HB4xp67 cells in R0 on MX rows.
+
+Results
+~~~~~~~
+
+The second build reran the route stage with the mirror step, then the ECO in passes, the final stage and the views, through ``make THREADS=4 views-slice``. The route stage mirrored the five cells (``cells mirrored to fit their rows: 5``) and otherwise gave the figures of the first build, and the ECO again took 547 delay cells in its first pass and 3 in its second. The route stage took 28.6 minutes, the ECO's two passes 17.8 minutes, and the final stage and views 8.3 minutes. ``scripts/check_rules.tcl`` on ``final.odb``, as ``make check-rules`` runs it for the slice::
+
+    clock trunks (M5-M6)   ok    160 routed and 0 guided of 160 nets, 0 shapes off their layers
+    clock leaves (M2-M4)   ok    375 routed and 0 guided of 375 nets, 0 shapes off their layers
+    padding                ok    9098 padded cells, 0 pairs closer than their padding
+    PASS  rules (slice): clock trunks (M5-M6), clock leaves (M2-M4), padding
+
+Timing is from the final stage's own sessions (``final_timing.rpt``, one mode and corner each), slews from scratch sessions on ``final.odb`` and ``final.spef`` in the same order, and the clock pin slew from ``final_clock.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build of commit 2a39cb3 (route from ``cts.odb``, 8 threads)
+     - This build (route from ``clock_route.odb``, 4 threads)
+   * - Trunk shapes off M5 and M6, leaf shapes off M2 to M4
+     - 244 and 10
+     - 0 and 0
+   * - Route stage, extracted, SS setup / FF hold (ps)
+     - +70.2 / -6.1
+     - +63.3 / -9.0
+   * - Endpoints below 8 ps at FF before the ECO, delay cells
+     - 403, 403
+     - 547, 550 (547 and 3)
+   * - ECO, FF hold after the first pass / the last (ps)
+     - +7.5 / one pass
+     - +5.2 / +8.0
+   * - func SS, setup / hold (ps)
+     - +70.1 / +15.1
+     - +63.4 / +14.9
+   * - func TT
+     - +321.7 / +10.7
+     - +330.0 / +10.5
+   * - func FF
+     - +398.4 / +7.5
+     - +406.2 / +8.0
+   * - shift SS
+     - +1139.7 / +26.6
+     - +1139.9 / +26.6
+   * - shift TT
+     - +1176.0 / +15.2
+     - +1176.1 / +15.2
+   * - shift FF
+     - +1194.3 / +8.2
+     - +1194.3 / +8.0
+   * - Worst slew (ps, limit 320), at FF on ``_38793_/B1``
+     - 318.7
+     - 290.6, no pin over 300 in either mode at any corner
+   * - Clock pin slew at TT (ps, limit 60)
+     - 48.0
+     - 57.6
+   * - Register clock arrival at SS, min / mean / max (ps)
+     - 231.0 / 247.6 / 267.3
+     - 232.4 / 249.0 / 270.9
+   * - Design area
+     - 7,435 um2, 57.2%
+     - 7,497 um2, 57%
+   * - Sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF FAIL on ``record`` alone, 28 checks passed
+
+``signoff run signoff/dcmp_slice.toml -j 4 --out build/signoff_clk2``, without ``--record``, passed 28 checks and failed one::
+
+    FAIL  record       19 of 20 items passed, 0 s
+            fail wire_length_um: 1.6387e+05, recorded as 1.6785e+05 (within 3.36e+03)
+    SIGNOFF FAIL dcmp_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check holds the run's figures to those of the last recorded run in ``runs/signoff.csv``, the build of commit 2a39cb3 routed from the tree. The wire length fell by 2.4% where the check allows 2%, since the signals are now routed around clock wires on their own layers. Every other recorded figure stayed within its tolerance. The slice is therefore not signed off until a run with ``--record`` writes this build's figures. Among the checks that passed: setup +63.4 ps (func, SS), hold +8.0 ps (FF, both modes), IR drop 0.39%, port skew 16.2 ps, clock slew 57.6 ps at TT, 0 DRC markers in the judged rules, LVS and routing clean, 31.4 mW, and 26 of 30 mutants caught (86.7%).
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The build ran at 4 threads. The Makefile pins 8, and a build at 8 threads routes differently, so ``make signoff`` will not give exactly these figures, and it was not run. No run with ``--record`` was made.
+- The top was not built on these views, so flat timing across the levels, the clock insertion window and the Liberty check were not run on this slice.
+- The clock pin slew of the ``hold_clk`` leaf of lane 1 keeps 2.4 ps to sign-off's 60 ps at TT. Splitting that leaf needs the tree stage and the clock-routing stage run again, and was not tried.
+- The route stage's repair at global route works on estimates, which on this database read FF hold 15 ps better than extraction. The ECO mends the difference, and the estimate was not improved.
+- The ECO stops after three passes or after a pass that adds no cell, and the endpoints that it leaves are listed in ``eco.rpt``. Only two passes have run.
+
 Open points
 -----------
 
-- The stage was not run through ``make clock-route-slice``. Its script ran as a whole by hand (``Whole stage`` above), so the stamps and the pinned 8 threads are untried, and the route stage was not run on that database.
+- The stage ran through ``make clock-route-slice`` at 4 threads only (``Slice build from the clock-routing stage``), so the pinned 8 threads are untried.
 - The route stage from ``cts.odb``, which the build uses, was not run again. Its commands change only when the database holds routed nets, and it reads no other input.
-- The timing loss at the route stage (setup and FF hold) is not explained, and no trial was made to recover it.
+- The FF hold lost at the route stage comes from the clock arrivals of the routed tree (``Slice build from the clock-routing stage``). The setup loss (+63.3 ps against +70.2 ps after extraction) was not traced.
 - Only the preferred access point of each signal pin is kept free. Four points were left open beside clock pins' landings, and the router found other points for them. A signal pin whose every point is covered would again end in a short that no iteration clears.
 - The obstructions use the kit's VIA12 landing and the M2 end-of-line spacing as fixed numbers. The windows, the 0.3 um spacing and the 2 um clearance between the nets of a round are single trials. 13 clock cells found no free site within reach and kept their places.
 - The route stage's new cells and the ECO's delay cells are placed after the clock wires, and nothing keeps their pins clear of them. In this run the routers found a way to all of them.
-- The route stage still writes a congestion report into the working folder under the name ``-placement -global_routing``, with the one overflow at (98.6, 10.3) um on two clock nets' usage. We removed it after every run, and the cause was not looked into.
-- Sign-off was not run.
+- The route stage of the earlier runs wrote a congestion report into the working folder under the name ``-placement -global_routing``, with the one overflow at (98.6, 10.3) um on two clock nets' usage. We removed it after every run. The builds through make wrote none, and the cause was not looked into.
 
 The top needs the same stage with M2 to M5 blocked in the trunk rounds (trunks on M6 and M7), a window at each slice's clock pin on M5, and the reserved M7 tracks kept as obstructions throughout. The top has 894 trunk nets, many of them short nets between delay buffers and into clock gates and slice pins, so the rounds there would be many more and each takes about 8 minutes of router set-up and iteration even for one net. Whether the double spacing on M6 and M7 converges beside the reserved tracks is not known.

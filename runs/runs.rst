@@ -278,6 +278,14 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 0
      - 112,265, 84%
      - stage (commit 2bc72f8) and route stage (``ROUTE_FROM=clock_route``) by hand at 6 threads; 0 trunk and 0 leaf shapes off; the stage stopped with FLW-59 on one M6 short between two clock nets, left in the FIXED wires; the build still routes from the tree, ``runs/clock_layers_top.rst``
+   * - Slice, routed from the clock-routing stage, ECO in two passes (sign-off)
+     - +63.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,497, 57%
+     - ``make THREADS=4 views-slice`` from an empty build folder with the slice's route from ``clock_route.odb``, then ``signoff run signoff/dcmp_slice.toml -j 4``: 28 checks passed, SIGNOFF FAIL on ``record`` alone (wire length 2.4% below the recorded tree-routed build, 2% allowed); 0 trunk and 0 leaf shapes off, worst slew 290.6 ps, ``runs/clock_layers.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 
