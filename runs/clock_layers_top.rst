@@ -199,6 +199,18 @@ The stage therefore stopped with FLW-59 after the leaf pass, and we took the lea
 
 A round after the first takes 11.6 to 12.8 minutes even for one net, because the detailed router's first two iterations run over every tile of the die. The whole stage took 117.1 minutes at 6 threads, against about 90 that we aimed at, and the four rounds for the last six nets took 50 of them.
 
+Cause of the M6 short
+~~~~~~~~~~~~~~~~~~~~~
+
+We read the geometry from run 4's ``clock_route.odb`` and its round reports, without a new run. ``clknet_delay6987`` drives the CLK pins of 20 clock gates, among them ``u_gatherer.gen_lane[0].gen_entry[3].u_gate.u_icg`` (ICGx1, MX, pin box 87.925 to 88.461 um by 128.864 to 128.944 um). Two FIXED M6 wires of round 1 cross that pin's window:
+
+- ``u_gatherer.gen_lane[0].gen_entry[3].entry_clk``, the gate's own output, on the M6 track at y = 128.912 um from x = 85.82 to 88.68 um.
+- ``clknet_0_u_gatherer.gen_lane[0].gen_entry[6].entry_clk`` on the track at y = 129.040 um from x = 84.33 to 90.34 um.
+
+Neither carries the trunk rule. The only track between them stands 0.032 um from both, which the layer allows and the rule's 0.064 um does not, and that is where rounds 5 to 7 put the net's M6 landing (the two spacing markers). Round 8 put the landing on the track at y = 129.040 um, which is the short. ``clknet_delay6987`` had been torn up in round 1 for three M5 shapes in the window of ``clknet_delay6986`` near (91.36, 138.2) um, far from this pin, while both neighbours were fixed as round 1 had left them. The windows block only M2 to M5, so nothing keeps a trunk net's M6 and M7 off another net's landing.
+
+Our proposed fix, not yet run, is to tear up with a net every FIXED trunk net that has M6 or M7 inside one of its pin windows, and route the net with the trunk rule in the round before them, so that the neighbours, which need only the layer's spacing, route around its landing.
+
 Results
 -------
 
@@ -349,9 +361,10 @@ What failed or was not run
 
 - The stage was not run through ``make clock-route-top``. Its script ran as a whole by hand, so the stamps and the Makefile's pinned 8 threads are untried, and the route stage too was run by hand.
 - The stage took 117.1 minutes at 6 threads, not the 90 that we aimed at. A round after the first costs about 12 minutes whatever its nets, so the eight rounds cost 100 of them. The first round leaves 71 nets to later rounds, all for jogs through other nets' windows, and the rounds from the fifth on were spent on one net.
-- The stage stops with FLW-59 on the M6 short between ``clknet_delay6987`` and ``clknet_0_u_gatherer.gen_lane[0].gen_entry[6].entry_clk``, and ``clock_route.odb`` was copied from the leaf pass by hand. A round tears up only nets of its own, so a net with the trunk rule that finds no way past FIXED wires of earlier rounds goes on failing until the last round. Tearing up the FIXED neighbour as well, or routing the nets with the rule first, has not been tried.
+- The stage stops with FLW-59 on the M6 short between ``clknet_delay6987`` and ``clknet_0_u_gatherer.gen_lane[0].gen_entry[6].entry_clk``, and ``clock_route.odb`` was copied from the leaf pass by hand. A round tears up only nets of its own, so a net with the trunk rule that finds no way past FIXED wires of earlier rounds goes on failing until the last round. Tearing up the FIXED neighbour as well, or routing the nets with the rule first, has not been tried (``Cause of the M6 short`` above).
 - The clock tree was not balanced again after the spacing pass, which moved 1,131 of the 1,587 clock cells, 11 of them up to 240 sites and 16 rows. 28 cells found no site and stayed, each with a landing where it stands.
 - The landing check's margins (0.1 um of reach and of clearance from the window's edge) and the conflict rule of the later rounds are single trials, each judged on one first round. The order of the later rounds was judged on run 1's database only.
 - The trunk rule leaves the tree's double spacing off M7, where it cannot hold beside the reserved tracks. Whether the clock nets need more than the layer's spacing there has not been decided.
 - The M6 short between ``clknet_delay6987`` and its FIXED neighbour is still in the routed database. The route stage's router does not report markers between FIXED wires, and no sign-off DRC or LVS has been run to see it.
 - ECO, final stage and sign-off were not run on this route, so no sign-off DRC has seen the FIXED clock wires.
+- The route stage's incremental legalization left three HB4xp67 delay cells of its hold repair (``hold9809``, ``hold9828`` and ``hold9832``) in R0 on rows whose orientation is MX, with their supply pins on the wrong rails. The slice's route stage now mirrors such cells (``runs/clock_layers.rst``, section ``Delay cells against their rows``), and the top's does not yet.
