@@ -88,7 +88,7 @@ if {![info exists ::env(ECO_HOLD)] && ![info exists ::env(ECO_REPORT)] && ![info
 # clock and slew repair, estimates every net and then takes the routed parasitics for the nets that have them, and
 # lists each endpoint below the margin with its slack. A path that starts at a slice's output counts slice_early
 # less, since the slice's Liberty view has only the late clock-to-output arc, which read up to 17.8 ps early at FF
-# against flat timing of the first build (scripts/check_liberty.py).
+# against flat timing of the first build (the Liberty check of make checks).
 set slice_early 20.0
 if {[info exists ::env(ECO_HOLD)]} {
   define_corners FF

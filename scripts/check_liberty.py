@@ -346,12 +346,15 @@ def main():
             clean_view = liberty_view(clean_library)
             libraries["SS"] = work / "dcmp_slice_SS.lib"
             plant_faults(clean_library, libraries["SS"])
-            plant_short_table(clean_library, work / "dcmp_slice_SS_short.lib")
-            try:
-                liberty_view(work / "dcmp_slice_SS_short.lib")
-                short_refused = None
-            except CannotRun as reason:
-                short_refused = str(reason)
+            # Scalar views (CHECK_TABLES=0) have no check table to shorten, so that fault needs views with tables.
+            has_tables = re.search(r"^\s*(rise|fall)_constraint\((?!scalar)", clean_library.read_text(), re.M)
+            short_refused = None
+            if has_tables:
+                plant_short_table(clean_library, work / "dcmp_slice_SS_short.lib")
+                try:
+                    liberty_view(work / "dcmp_slice_SS_short.lib")
+                except CannotRun as reason:
+                    short_refused = str(reason)
         views = {corner: liberty_view(libraries[corner]) for corner in corners}
 
         # The flat sessions take minutes and the view's seconds, so the flat ones start first.
@@ -392,11 +395,15 @@ def main():
             print(f"  planted {slice_name} {where}: {difference:+.1f} ps, {unplanted[(slice_name, where)]:+.1f} ps "
                   "in the clean view")
         print(f"{'FAIL' if failed else 'PASS'}  liberty check (copy with planted faults): {'; '.join(failed)}")
-        print(f"{'FAIL' if short_refused else 'PASS'}  liberty check (copy with a short check table): "
-              f"{short_refused or 'read without complaint'}")
-        if caught and short_refused:
+        if has_tables:
+            print(f"{'FAIL' if short_refused else 'PASS'}  liberty check (copy with a short check table): "
+                  f"{short_refused or 'read without complaint'}")
+        else:
+            print("N/A   liberty check (copy with a short check table): not planted, the views have scalar checks")
+        if caught and (short_refused or not has_tables):
             print(f"SELF-TEST PASS: the {SELF_TEST_SHIFT_PS:g} ps added to the clock-tree path and to the setup of "
-                  "out_credit[0] were refused in every slice, and the short table was refused")
+                  "out_credit[0] were refused in every slice"
+                  + (", and the short table was refused" if has_tables else ""))
             return 0
         print("SELF-TEST FAIL: a planted fault was not refused")
         return 1

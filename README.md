@@ -21,6 +21,8 @@ Release 1.0 is commit 063fed7 (tag `v1.0`). Its build is `make signoff` from an 
 - The stream port keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 - `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there.
 
+Main after release 1.0 goes on with the clock-layer rule. The slice now routes from its clock-routing stage by default (the top still from its tree): built through make at 4 threads from an empty folder, it leaves 0 trunk and 0 leaf shapes off their layers, keeps hold +8.0 ps and setup +63.4 ps, and its whole sign-off run passes every check but the comparison with the recorded figures (wire length 2.4% lower), since no run with `--record` has been made on it ([runs/clock_layers.rst](runs/clock_layers.rst)). No top has been built on this slice yet, so the figures below are those of release 1.0, not of main's head. The Liberty check's self-test now runs on scalar views too: by hand on the release build it refused the planted 100 ps in every slice and reports the short-table fault as not planted, since scalar views have no table.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bench runs on RTL | 12 runs pass, under 40 s | 12 of 12 pass, 28 to 34 s of runs on a loaded machine | `make bench`, commit 52b18cb |
@@ -113,7 +115,7 @@ Other targets:
 | `make prove-mutants` | Proofs of the mutant survivors in `tests/formal/mutants.list`, then the bench with checks bound inside the RTL; `make prove-mutants-self-test` needs a counterexample on faults that the bench catches, and each bench check to fail once |
 | `make bench-checks` | The 12 bench runs with checks bound inside the RTL (row FIFO fill, crossing flags at the stripe end, credits); `make bench-checks-self-test` fails each check once |
 | `make handoff` | Both levels' views under `build/handoff`, with a manifest of sizes, checksums and the commit |
-| `make clock-route-slice`, `make clock-route-top` | Each level's clock-routing stage; `make route-slice ROUTE_FROM=clock_route` or `make route-top ROUTE_FROM=clock_route` routes the level from its database (not yet the build's route) |
+| `make clock-route-slice`, `make clock-route-top` | Each level's clock-routing stage; the slice's route stage reads its database by default since release 1.0, and `make route-top ROUTE_FROM=clock_route` routes the top from its own (not yet the build's route; `ROUTE_FROM` on the command line sets both levels) |
 | `make signoff` | Both levels to GDS and views, the whole sign-off of each with `--record` (the slice's beside the top's build), then `make checks` beside the top's run (4 hours 22 minutes for the release build); it exits with status 2 while own checks fail |
 
 Build results go to `build/`, which is never committed (we keep it as a link to a folder outside the checkout). A stage is rerun when the content of its inputs changes, and the thread count is pinned at 8 in the Makefile because placement and routing repeat exactly only at a fixed count.
