@@ -70,14 +70,14 @@ Closed:
 - The credit-based stream port, reviewed and tested at the ports; the link moves one beat a cycle.
 - Constraints by mode for both levels, with a 320 ps slew limit on the top's whole design, since the slices' Liberty views give their inputs none.
 - Synthesis with clock gates and scan flops, floorplans, power grids, placement, clock trees, routing, ECO, fill, GDS and hand-off views of both levels, built by make from an empty build folder.
-- Coverage and mutants run in CI. Our own checks (rules, outline, Vt mix, scan shift, four-state simulation, flat timing, clock insertion, the slice's check tables, Liberty against flat timing, the LEF's reserved tracks) are make targets, each with a self-test on a planted fault (the Liberty check's needs views with check tables, see Open).
+- Coverage and mutants run in CI. Our own checks (rules, outline, Vt mix, scan shift, four-state simulation, flat timing, clock insertion, the slice's check tables, Liberty against flat timing, the LEF's reserved tracks) are make targets, each with a self-test on a planted fault.
 
 Open:
 
 - The design is signed off by `signoff` at both levels but not against every rule of its own: two of our own checks fail on the release build and stand in `signoff/pending` with their figures, the clock-layer rule and the slice's Liberty against flat timing.
 - Clock trunks leave their layers at both levels in the release build (slice 244, top 3,607 shapes). Both clock-routing stages, run whole by hand, leave 0 trunk and 0 leaf shapes off, but the top's stops with FLW-59 on one M6 short between two trunk nets after 117 minutes, and its tree was not balanced again after 1,131 clock cells moved ([runs/clock_layers.rst](runs/clock_layers.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst)).
 - The slice's views disagree with flat timing at the top by up to +89.6 ps in input setup at SS, from the input slew. Views with input checks as tables on the slew (`CHECK_TABLES=1`) bring this to -16.2 ps, and the rest is traced to the scan ports' reference register and the clock pin's ideal edge; the early clock-to-output arc is the late one (36.7 ps optimistic). The top has not been built on the tables, and whether `signoff` reads them is not known ([runs/slice_liberty.rst](runs/slice_liberty.rst)).
-- The Liberty check's self-test plants a shortened check table, which the build's scalar views do not have, so `make checks-self-test` stops there without a verdict on the release build; every other own check failed on its planted fault ([runs/release_build.rst](runs/release_build.rst)).
+- On the release build `make checks-self-test` stopped at the Liberty check's self-test, which planted a shortened check table that the scalar views do not have; every other own check failed on its planted fault ([runs/release_build.rst](runs/release_build.rst)). The self-test is mended after the release and passed by hand, but `make checks-self-test` has not run whole since.
 - The top's router leaves one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock rule's (not in the GDS; sign-off's routing check holds non-default nets to the LEF spacing). The LEF keeps that reserved track closed along the wire.
 - After a long pixel stall, a lane whose row above is still being decoded can miss cycles while that row refills (the interface note states the exception); the bench requires every lane back at one pixel a cycle from the 32nd cycle after `pix_ready` rises, and `+test=backpressure` holds it.
 - Mutant survivors that no test can see at the ports ([runs/mutants.rst](runs/mutants.rst)): slice 0, 16 and 29 are proven equivalent (`make prove-mutants`). Slice 22 and top 4 are proven to change only the crossing flag of a code that ends in its beat, and checks bound inside the RTL in every bench run (`make bench-checks`, also run by `make prove-mutants`) show that the rewind this causes resumes on the same bits, so only the start of the next stripe moves, which the interface note leaves free; no bench run reaches a stripe end where top 4 acts. Slice 94 is not reached, since no row FIFO rises above 169 of its 253 words in any bench run, but no proof covers other inputs. Top 14 stays open: it withholds pixels only within 3 cycles of a low `pix_ready`, where the note lets a lane miss cycles.
