@@ -19,7 +19,7 @@ Release 1.0 is commit 063fed7 (tag `v1.0`). Its build is `make signoff` from an 
 - The build repeats exactly at its pinned 8 threads: the slice's final database and the top's ECO database are equal to the byte to those of the build before it. The slice took 41 minutes, the top's build 3 hours 8 minutes and its sign-off run 27 minutes; `make signoff` as a whole took 4 hours 22 minutes.
 - `make handoff` gathers both levels' views of the release build under `build/handoff` with a manifest of sizes, checksums and the commit. The top's LEF opens 2,555 of the 2,556 reserved M7 tracks to the chip's router over their whole length, and the last one over 160 um of its 275.4 um beside the clock root wire ([doc/integration.rst](doc/integration.rst)).
 - The stream port keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-- `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there.
+- `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there. It passed again on a clean clone of commit a02426e, main after the release, in 8 minutes 40 seconds.
 
 Main after release 1.0 goes on with the clock-layer rule. The slice now routes from its clock-routing stage by default (the top still from its tree): built through make at 4 threads from an empty folder, it leaves 0 trunk and 0 leaf shapes off their layers, keeps hold +8.0 ps and setup +63.4 ps, and its whole sign-off run passes every check but the comparison with the recorded figures (wire length 2.4% lower), since no run with `--record` has been made on it ([runs/clock_layers.rst](runs/clock_layers.rst)). No top has been built on this slice yet, so the figures below are those of release 1.0, not of main's head. The Liberty check's self-test now runs on scalar views too: by hand on the release build it refused the planted 100 ps in every slice and reports the short-table fault as not planted, since scalar views have no table.
 
