@@ -998,6 +998,26 @@ if {$pass eq "trunk"} {
     }
   }
 
+  # A FIXED net torn up for another net's marker waits, until the last round, for that net to have its wire, so
+  # that the other net, which may carry the wider spacing rule, lands first and the FIXED one routes around it.
+  set deferred {}
+  foreach net $waiting {
+    set property [odb::dbStringProperty_find $net clock_route_after]
+    if {$property eq "NULL"} continue
+    set pending 0
+    foreach name [$property getValue] {
+      set cause [$block findNet $name]
+      if {$cause ne "NULL" && [$cause getWire] eq "NULL"} {
+        set pending 1
+      }
+    }
+    if {$pending && !$last} {
+      dict set deferred $net 1
+    } else {
+      odb::dbProperty_destroy $property
+    }
+  }
+
   set tagged [pin_windows $waiting [ord::microns_to_dbu 0.4] [ord::microns_to_dbu 0.03]]
   set obstructions [block_outside $block $below_trunks [windows_of $tagged] $access $trunks]
 
@@ -1024,7 +1044,13 @@ if {$pass eq "trunk"} {
   set pairs 0
   set chosen {}
   if {$round > 1 && !$last} {
-    lassign [apart_nets $waiting $tagged] chosen pairs
+    set free {}
+    foreach net $waiting {
+      if {![dict exists $deferred $net]} {
+        lappend free $net
+      }
+    }
+    lassign [apart_nets $free $tagged] chosen pairs
     set routed {}
     foreach net $waiting {
       if {[dict exists $chosen $net]} {
@@ -1039,7 +1065,7 @@ if {$pass eq "trunk"} {
     set obstructions [block_outside $block $below_trunks [windows_of $tagged $chosen] $access $trunks]
   }
   utl::info FLW 64 "trunk round $round: [llength $routed] of [llength $waiting] waiting nets routed, $pairs\
-    conflicting pairs"
+    conflicting pairs, [dict size $deferred] nets waiting for a net that they were torn up for"
 
   # The obstructions count as wide metal, 0.072 um from M4 wires, so some window edges keep markers that no
   # iteration clears. The first and the last round stop after six iterations, the others after four. A net
@@ -1053,6 +1079,11 @@ if {$pass eq "trunk"} {
   set real [round_markers $block $drc_report $below_trunks]
 
   set torn {}
+  set partners {}
+  set trunk_set {}
+  foreach net $trunks {
+    dict set trunk_set $net 1
+  }
   set off_count 0
   set covering 0
   set by_name {}
@@ -1117,10 +1148,28 @@ if {$pass eq "trunk"} {
     if {!$settled} {
       dict set torn [lindex [lsort -integer -index 1 $candidates] 0 0] 1
     }
+    # A marker against the FIXED wire of a trunk net of an earlier round can come back in every round, since a
+    # round tears up only its own nets: a net with the trunk rule found the one track beside a pin between two
+    # FIXED M6 wires at the layer's spacing, not the rule's, four rounds running. The FIXED net is torn up as well
+    # and waits for this round's nets of the marker.
+    if {[llength $candidates]} {
+      set causes [lmap entry $candidates {[lindex $entry 0] getName}]
+      foreach name $names {
+        if {[dict exists $by_name $name]} continue
+        set other [$block findNet $name]
+        if {![dict exists $trunk_set $other] || [$other getWire] eq "NULL"} continue
+        dict lappend partners $other {*}$causes
+      }
+    }
   }
   if {!$last} {
     foreach net [dict keys $torn] {
       odb::dbWire_destroy [$net getWire]
+    }
+    dict for {net causes} $partners {
+      odb::dbWire_destroy [$net getWire]
+      odb::dbStringProperty_create $net clock_route_after [lsort -unique $causes]
+      dict set torn $net 1
     }
   }
   set torn_count [expr {$last ? 0 : [dict size $torn]}]

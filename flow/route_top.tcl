@@ -227,6 +227,28 @@ global_route -start_incremental
 # stand where the clock-routing stage kept their access free. Below routed clock nets only the new cells are
 # placed.
 detailed_placement {*}[expr {[llength $clock_wires] ? "-incremental" : ""}]
+
+# Incremental legalization leaves a new cell that needs no move in the resizer's R0, also on a flipped row, where
+# its rails face the wrong way. A route from the clock-routing stage's database left three delay cells so. Each
+# such cell is mirrored to fit its row in place, as in the slice's route stage.
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set turned 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+  lassign [$inst getLocation] x y
+  if {![dict exists $row_orients $y]} continue
+  set orient [$inst getOrient]
+  if {[dict get $row_orients $y] eq "R0" ? $orient in {R0 MY} : $orient in {MX R180}} continue
+  $inst setOrient [dict get {R0 MX MX R0 MY R180 R180 MY} $orient]
+  $inst setLocation $x $y
+  incr turned
+}
+set channel [open $report a]
+puts $channel "cells mirrored to fit their rows: $turned"
+close $channel
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 check_placement -verbose -report_file_name $build_dir/reports/route_check_placement.rpt
 foreach inst $clock_cells {
