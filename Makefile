@@ -108,11 +108,11 @@ $(foreach level,slice top,$(eval $(call physical,$(level),pdn,floorplan.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),global_place,pdn.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),place,global_place.odb)))
 $(foreach level,slice top,$(eval $(call physical,$(level),cts,place.odb)))
-# The slice's route stage reads the database of the clock-routing stage, whose clock nets arrive routed on their
-# own layers (runs/clock_layers.rst). The top's still reads the clock tree's, because its clock-routing stage ends
-# on one M6 short (runs/clock_layers_top.rst). ROUTE_FROM=cts or ROUTE_FROM=clock_route sets both levels.
+# Both levels' route stages read the database of the clock-routing stage, whose clock nets arrive routed on their
+# own layers (runs/clock_layers.rst, runs/clock_layers_top.rst). ROUTE_FROM=cts routes both from the clock tree
+# instead.
 ROUTE_FROM_slice := clock_route
-ROUTE_FROM_top := cts
+ROUTE_FROM_top := clock_route
 ifneq ($(origin ROUTE_FROM),undefined)
 ROUTE_FROM_slice := $(ROUTE_FROM)
 ROUTE_FROM_top := $(ROUTE_FROM)
