@@ -209,7 +209,21 @@ We read the geometry from run 4's ``clock_route.odb`` and its round reports, wit
 
 Neither carries the trunk rule. The only track between them stands 0.032 um from both, which the layer allows and the rule's 0.064 um does not, and that is where rounds 5 to 7 put the net's M6 landing (the two spacing markers). Round 8 put the landing on the track at y = 129.040 um, which is the short. ``clknet_delay6987`` had been torn up in round 1 for three M5 shapes in the window of ``clknet_delay6986`` near (91.36, 138.2) um, far from this pin, while both neighbours were fixed as round 1 had left them. The windows block only M2 to M5, so nothing keeps a trunk net's M6 and M7 off another net's landing.
 
-Our proposed fix, not yet run, is to tear up with a net every FIXED trunk net that has M6 or M7 inside one of its pin windows, and route the net with the trunk rule in the round before them, so that the neighbours, which need only the layer's spacing, route around its landing.
+Fixed neighbours torn up
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A round now tears up, besides one of its own nets, every trunk net with a FIXED wire of an earlier round that a real marker names together with a net of the round. Such a net gets the names of the round's nets of the marker as a property (``clock_route_after``), and later rounds leave it waiting, out of the conflict count, until each of those nets has its wire again. The last round routes every waiting net, these too. A wider rule that tears up every FIXED trunk net with M6 or M7 inside a torn net's pin windows was not tried, because on the spine it would tear up many nets for each one.
+
+We tried the change on the case itself before a whole run. From run 4's ``clock_trunk.odb`` (after its eighth round, at commit 2bc72f8) we took the wire of ``clknet_delay6987`` away and ran the trunk pass of commit 8927563 by hand as rounds 2, 3 and 4 of 8, at 5 threads beside the two builds::
+
+    [INFO FLW-0051] trunk round 2: 1 nets routed, 0 shapes off M6 and M7, 0 nets across signal access points, 1 markers (1 not against the round's obstructions), 2 nets torn up, 2 waiting
+    [INFO FLW-0064] trunk round 3: 1 of 2 waiting nets routed, 0 conflicting pairs, 1 nets waiting for a net that they were torn up for
+    [INFO FLW-0051] trunk round 3: 1 nets routed, 0 shapes off M6 and M7, 0 nets across signal access points, 0 markers (0 not against the round's obstructions), 0 nets torn up, 1 waiting
+    [INFO FLW-0051] trunk round 4: 1 nets routed, 0 shapes off M6 and M7, 0 nets across signal access points, 0 markers (0 not against the round's obstructions), 0 nets torn up, 0 waiting
+
+Round 2 put the net's landing on a third FIXED M6 wire, ``clknet_0_u_gatherer.gen_lane[0].gen_entry[0].entry_clk`` (a short at (88.31, 129.15) um), and tore that net up with it. Round 3 routed ``clknet_delay6987`` alone, clean, and round 4 routed the neighbour around it, clean. The rounds took 9.5, 11.1 and 6.6 minutes of detailed routing.
+
+On the slice the change alters nothing: no round of the slice's stage after the first has a marker, and in the first every trunk net is in the round. The slice's ``clock_route.odb`` of the build at commit 516c551 is byte-identical to that of the build at 1eda776 (both at 8 threads).
 
 Results
 -------
