@@ -7,7 +7,23 @@ set out_file $::env(OUT)
 # Liberty cell, with the top's own parasitics only.
 if {$view eq "flat"} {
   set ::env(MODE) func
+  # The port budgets count from the register nearest the mean clock arrival (at_mean_arrival). The session with
+  # the views sees only the top's registers, and the flat one would count the slices' too and pick another
+  # register (8.5 ps earlier at SS on the release build), which moves every path between a slice and a top port.
+  # So the helper is shown only the top's registers while the constraints are read.
+  rename ::sta::all_registers ::sta::all_registers_flat
+  proc ::sta::all_registers {args} {
+    set top {}
+    foreach pin [::sta::all_registers_flat {*}$args] {
+      if {![string match gen_slice* [get_full_name $pin]]} {
+        lappend top $pin
+      }
+    }
+    return $top
+  }
   source scripts/flat_design.tcl
+  rename ::sta::all_registers {}
+  rename ::sta::all_registers_flat ::sta::all_registers
 } elseif {$view eq "liberty"} {
   source flow/platform.tcl
   proc setting {name default} {
@@ -67,6 +83,13 @@ if {$view eq "flat"} {
 # without them. The top's derates act on the view's delay arcs but not on its check arcs, which is a matter of
 # the top's constraints and not of the view.
 unset_timing_derate
+
+# CRPR
+# A pin's slack takes the reconvergence credit of the worst path at its endpoint, which may start elsewhere. Inside
+# a flat slice a path from a slice register shares more of the clock than one from the top, so the slack of a
+# slice input read 11.0 ps above its worst path on out_credit[0]. Both sessions are compared without the credit,
+# which is the same on both sides for every path that crosses the slice's pins.
+sta::set_crpr_enabled 0
 set_cmd_units -time ps
 
 set slices [lsort [lmap cell [get_cells -filter "ref_name == dcmp_slice" *] {get_full_name $cell}]]
