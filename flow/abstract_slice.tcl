@@ -10,12 +10,14 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
   read_db $build_dir/$source.odb
   write_abstract_lef -bloat_occupied_layers $build_dir/dcmp_slice.lef
 
-  # write_timing_model counts the clock port's driving cell into every arc, so the views come from a copy of
-  # the func SDC without set_driving_cell.
+  # write_timing_model counts the clock port's driving cell into every arc. It also keeps the output load of the
+  # constraints (10 fF) in the base delay of each clock-to-output table, to which the top then adds its own load
+  # (17.5 ps too late at SS on out_row[22]). So the views come from a copy of the func SDC without
+  # set_driving_cell and set_load.
   set sdc [open constraints/dcmp_slice_func.sdc]
   set copy [open $build_dir/abstract.sdc w]
   foreach line [split [read $sdc] \n] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
+    if {![regexp {^\s*(set_driving_cell|set_load)\M} $line]} {
       puts $copy $line
     }
   }
@@ -87,27 +89,53 @@ if {[string trim $setup_messages] ne ""} {
   utl::error FLW 2 "check_setup is not clean"
 }
 
+# CLOCK EDGE
+# The top drives each slice clock pin from its own BUFx16f end buffer beside the pin, which gives the pin the slews
+# below on the release build (17.0 to 17.4 ps at SS, 12.5 to 12.8 ps at TT, 10.4 to 10.6 ps at FF). Every arc of
+# the view is taken at that edge, since an ideal one put the slice's registers 3.4 ps early at SS.
+array set clock_slew {SS 17.2 TT 12.6 FF 10.5}
+set_input_transition $clock_slew($corner) [get_ports clk_core]
+
 # INPUT CHECKS BY SLEW
 # write_timing_model gives each input check as one value, taken at the slew that the constraints give the input,
 # while the top's spine nets bring 30 to 330 ps to the slice pins. The view is therefore written once at each
 # slew below on every input but the clock, and the checks of those views are merged into tables on the input's
 # transition. Every other line of the views must be the same at all slews, or the merge stops.
-# The clock pin keeps the ideal edge. The top drives it from an end buffer beside the pin (about 18 ps at SS),
-# which would move the checks by 5.5 ps at most.
 # The signed-off build used the single view at the ideal input slew, so the tables come only with CHECK_TABLES=1
 # until a build of the top has been closed on them.
-if {!([info exists ::env(CHECK_TABLES)] && $::env(CHECK_TABLES))} {
-  write_timing_model -library_name dcmp_slice_$corner -cell_name dcmp_slice $build_dir/dcmp_slice_$corner.lib
-  exit
-}
-set input_slews {10 25 50 100 175 275 400}
-set views {}
 file mkdir $build_dir/abstract
-foreach slew $input_slews {
-  set_input_transition $slew [all_inputs -no_clocks]
-  set view $build_dir/abstract/dcmp_slice_${corner}_$slew.lib
-  write_timing_model -library_name dcmp_slice_$corner -cell_name dcmp_slice $view
-  lappend views $slew=$view
+set model $build_dir/abstract/dcmp_slice_${corner}_late.lib
+if {!([info exists ::env(CHECK_TABLES)] && $::env(CHECK_TABLES))} {
+  write_timing_model -library_name dcmp_slice_$corner -cell_name dcmp_slice $model
+} else {
+  set input_slews {10 25 50 100 175 275 400}
+  set views {}
+  foreach slew $input_slews {
+    set_input_transition $slew [all_inputs -no_clocks]
+    set view $build_dir/abstract/dcmp_slice_${corner}_$slew.lib
+    write_timing_model -library_name dcmp_slice_$corner -cell_name dcmp_slice $view
+    lappend views $slew=$view
+  }
+  exec python3 flow/merge_check_tables.py --library-name dcmp_slice_$corner --out $model {*}$views \
+    >@ stdout 2>@ stderr
 }
-exec python3 flow/merge_check_tables.py --library-name dcmp_slice_$corner --out $build_dir/dcmp_slice_$corner.lib \
-  {*}$views >@ stdout 2>@ stderr
+
+# EARLY CLOCK-TO-OUTPUT
+# write_timing_model gives each output one clock-to-output arc, from its latest path, and the top takes that arc
+# for hold too (36.7 ps late at SS on out_dose[2]). Each output's latest and earliest arrivals are therefore read
+# here as the model sees them, without derates or output load, and flow/early_arcs.py adds a second arc that is
+# earlier by their difference. The top takes the later arc for setup and the earlier one for hold.
+unset_timing_derate
+set arrivals_file $build_dir/abstract/dcmp_slice_${corner}_arrivals.txt
+set arrivals [open $arrivals_file w]
+foreach port [all_outputs] {
+  set pin [sta::get_port_pin $port]
+  set times {}
+  foreach property {arrival_max_rise arrival_min_rise arrival_max_fall arrival_min_fall} {
+    lappend times [format %.5f [get_property $pin $property]]
+  }
+  puts $arrivals "[get_full_name $port] [join $times]"
+}
+close $arrivals
+exec python3 flow/early_arcs.py --arrivals $arrivals_file --out $build_dir/dcmp_slice_$corner.lib $model \
+  >@ stdout 2>@ stderr

@@ -1,0 +1,164 @@
+Slice Liberty: output load, early arcs and clock edge
+=====================================================
+
+The slice's Liberty views are written by ``flow/abstract_slice.tcl`` from OpenSTA's ``write_timing_model``, one view a corner, with the input checks as tables on the input's slew when ``CHECK_TABLES=1`` (runs/slice_liberty.rst). ``scripts/check_liberty.py`` compares them with flat timing of the top, the slices read as their netlists and extraction, and allows 10 ps. We traced what was left over 10 ps on the release build to three faults in the views and two in the check, and fixed all five. The views with tables now come within 10 ps everywhere but one clock-to-output pin at FF (10.1 ps).
+
+Every figure below comes from the release build's slice final database, netlist and extraction and the top's final database, netlist and extraction (make signoff, commit 35248da), copied into a build folder of their own. The views were written by hand with the command of the ``views-slice`` recipe at 2 threads, and the check was run by hand with 2 jobs. Differences are flat less view, in ps, as the check prints them.
+
+Cause
+-----
+
+**Output load in the clock-to-output base.** The view's constraints are the slice's func SDC without ``set_driving_cell``, which still holds ``set_load 10 [all_outputs]``. ``write_timing_model`` takes the latest arrival at each output with that 10 fF on the pin, but takes the load that it later subtracts from its load table without it, so the table starts 10 fF too heavy and the top then adds its own load. On out_row[22] at SS the view gives 399.6 ps at 2.88 fF, and the same model written without ``set_load`` gives 382.1 ps. Slice 7's path at the top shows the effect (late, rising)::
+
+    view   346.54 ^ gen_slice[7].u_slice/clk_core (dcmp_slice)
+           745.31 ^ gen_slice[7].u_slice/out_row[22] (dcmp_slice)       arc 398.77
+    flat   344.29 ^ clkbuf_slices_10/Y (BUFx16f_ASAP7_75t_L)
+           730.61 ^ gen_slice[7].u_slice/output2255/Y (BUFx4_ASAP7_75t_L)
+    slice alone, 10 fF on the pin:  11.46 fF on output2255/Y, 397.19 ^ out_row[22] (out)
+
+The late arc was 11.3 ps late at the median at SS (-13.8 ps worst) and 6.4 ps at FF.
+
+**No early clock-to-output arc.** ``write_timing_model`` writes one ``rising_edge`` arc an output, from the latest path, and the top uses it for hold as well. The earliest path of out_row[22] reaches the pin 16.7 ps before the latest at SS (379.66 and 362.97 ps rising in the slice alone), and across the outputs the early arc was 28.6 ps late at the median (-36.7 ps worst, out_dose[2]). A second arc written beside the first is no help as it stands: OpenSTA reads every arc with the same pins, role and conditions from the first one in the file, and with a second ``rising_edge`` arc both edges at the top still carried the late tables (``report_edges`` gave 386.31 and 378.87 ps for both). Given an ``sdf_cond`` of its own, the second arc is kept apart, and the same report gave 369.62 and 362.18 ps for it, with the min path taking it and the max path the late one.
+
+**Ideal clock edge.** The views took ``clk_core`` as an ideal edge, while the top drives each slice clock pin from a BUFx16f end buffer beside it, at 17.0 to 17.4 ps at SS, 12.5 to 12.8 ps at TT and 10.4 to 10.6 ps at FF on the release top. This put the slice's registers 3.4 ps early in the view at SS, and most of the median of the input checks (-3.2 ps setup, +6.9 ps hold at SS) comes from it. At the top's slew the view puts them 1.8 ps late.
+
+**Check: port budgets from another register.** The top's port budgets count from the register nearest the mean clock arrival (``at_mean_arrival``). The session with the views picks ``u_beat_buffer.entry_data[138]_reg`` (602.88 ps late, 573.64 ps early at SS). The flat session also counts the slices' registers and picks ``u_gatherer.gen_lane[18].entry[7]_reg`` (594.38 and 565.93 ps), so every path from a top scan input into a slice, and from a slice to a top scan output, moved by 8.5 ps between the two sides. This was all of the scan_in excess (setup -11.4 ps and hold +12.3 ps at the median at SS) and part of scan_out's.
+
+**Check: pin slack with another path's CRPR.** The check reads a pin's slack. At ``gen_slice[0].u_slice/hold3360/A``, the load of out_credit[0], flat timing gave 938.79 ps falling, while the worst path through the pin has 927.79 ps::
+
+    gen_slice[0].u_slice/hold3360/A     slack_max_fall 938.79
+    slice_out_credit[0]_reg -> out_credit_q[0]_reg/D    clock reconvergence pessimism   4.61   slack 927.79
+    gen_lane[0].u_lane.rst_reg -> out_credit_q[0]_reg/D clock reconvergence pessimism  15.60   slack 896.15
+
+OpenSTA carries the required time back from the endpoint with the credit of the endpoint's worst path, which starts inside the slice and shares 15.6 ps of clock with the capture, against 4.6 ps for the path from the top. The 11.0 ps was most of out_credit's excess in setup (-14.7 ps worst), and the same effect gave in_valid of slice 2 its -14.6 ps in hold.
+
+Fix
+---
+
+- ``flow/abstract_slice.tcl`` leaves ``set_load`` out of the view's SDC copy along with ``set_driving_cell``.
+- It sets the clock pin's transition to the top's slew of the corner (17.2, 12.6 and 10.5 ps at SS, TT and FF) before the models are written, so every arc of the view is taken at that edge.
+- After the models it reads each output's latest and earliest arrival, rising and falling, without derates or output load, and ``flow/early_arcs.py`` adds a second ``rising_edge`` arc to each output with the delay tables moved earlier by the difference and ``sdf_cond : "early"``. The transition tables are kept. The script stops if an output has no arrivals, an early arrival is later than the late one, or an arc has no delay table, and it did on three copies of the inputs with such faults.
+- ``scripts/check_liberty.tcl`` shows the port budget helper only the top's registers while the flat session reads its constraints, so that both sessions count from the same register, and compares both sessions without CRPR. Paths that cross the slice's pins share their clock only in the top's tree, so the credit is the same on both sides.
+
+The check's tolerance and comparison are unchanged. Its self-test on the new views refused the 100 ps planted on the clock-tree path and on out_credit[0] in every slice and the short check table::
+
+    FAIL  liberty check (copy with planted faults): SS clock-tree path, max -101.9 ps; SS input setup -98.4 ps
+    SELF-TEST PASS: the 100 ps added to the clock-tree path and to the setup of out_credit[0] were refused in every slice, and the short table was refused
+
+Results
+-------
+
+Worst difference of each kind, in ps, with the pin. "Release" is the check as committed before this change and "new" the check with both fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release views, release check
+     - Release scripts with tables, release check
+     - New views with tables, release check
+     - Release scripts with tables, new check
+     - New views with tables, new check
+     - New views without tables, new check
+   * - SS input setup
+     - +89.6 (in_data[69])
+     - -14.7 (out_credit[0])
+     - -9.5
+     - -4.9
+     - +3.6
+     - +94.8
+   * - SS input hold
+     - -84.0 (in_data[196])
+     - +16.6 (scan_in[0])
+     - -14.6 (in_valid)
+     - +10.6 (cfg_wdata[13])
+     - +5.3
+     - -89.2
+   * - SS clock to output, late
+     - -13.8 (out_row[22])
+     - -13.8
+     - +18.1 (scan_out[3])
+     - -13.8
+     - +9.5 (scan_out[3])
+     - +9.5
+   * - SS clock to output, early
+     - -36.7 (out_dose[2])
+     - -36.7
+     - +16.9 (scan_out[3])
+     - -36.7
+     - +8.8 (scan_out[3])
+     - +8.8
+   * - SS clock-tree path
+     - +3.5
+     - +3.5
+     - -1.9
+     - +3.5
+     - -1.9
+     - -1.9
+   * - FF input setup
+     - +65.1 (in_data[69])
+     - -9.6
+     - +11.5 (scan_in[1])
+     - -2.5
+     - +2.6
+     - +67.3
+   * - FF input hold
+     - -60.9 (in_data[196])
+     - -9.1
+     - -11.1 (scan_in[1])
+     - +6.2
+     - +4.2
+     - -62.9
+   * - FF clock to output, late
+     - -15.4 (scan_out[0])
+     - -15.4
+     - -9.5
+     - -7.8
+     - +10.1 (scan_out[3])
+     - +10.1
+   * - FF clock to output, early
+     - -23.7 (scan_out[3])
+     - -23.7
+     - -10.4 (scan_out[0])
+     - -18.4 (out_dose[2])
+     - +10.1 (scan_out[3])
+     - +10.1
+   * - FF clock-tree path
+     - +1.4
+     - +1.4
+     - -1.3
+     - +1.4
+     - -1.3
+     - -1.3
+
+With the new views and the new check the medians are +2.0 ps (setup) and +1.6 ps (hold) at SS and -1.4 ps (late) and -1.8 ps (early) for the outputs. The check's verdict on them::
+
+    FAIL  liberty check: FF clock to output, late +10.1 ps; FF clock to output, early +10.1 ps
+
+The one pin left is scan_out[3] of slice 3, falling. Its top net carries 31.8 fF to ``place5622``, 272.9 ps of slew at FF in flat timing. Flat timing drives the slice's own wire and the top's as one network from ``output2283`` (85.79 ps of wire delay), while the view drives the top's net alone from the pin and counts the slice's wire as pin capacitance (75.76 ps). The view's tables have no term for the slice wire's resistance against the top's load, so they are optimistic by that much on a long top net. At SS the same pin reads +9.5 ps.
+
+Without tables the inputs still miss by up to 94.8 ps, as before, so the new views need ``CHECK_TABLES=1`` to pass.
+
+Commands
+--------
+
+Views, from the worktree with ``build`` on the copied release build::
+
+    CHECK_TABLES=1 LEVEL=slice BUILD_DIR=build/slice ABSTRACT_FROM=final openroad -exit -no_init -threads 2 flow/abstract_slice.tcl
+    CHECK_TABLES=0 LEVEL=slice BUILD_DIR=build/slice ABSTRACT_FROM=final openroad -exit -no_init -threads 2 flow/abstract_slice.tcl
+
+The first took 2 min 33 s with the scripts of the release and 2 min 29 s with the new ones, the second 1 min 51 s. A second run of the first with the committed scripts wrote the three views again equal to the byte. Check, once for each set of views, and its self-test::
+
+    python3 scripts/check_liberty.py --jobs 2 --slice-dir VIEWS --work WORK
+    python3 scripts/check_liberty.py --self-test --jobs 2 --slice-dir VIEWS --work WORK
+
+A run of the check took 2 min 50 s to 3 min 25 s. The release check's figures on the release views repeat those of the release build's ``make checks`` to the tenth of a ps.
+
+What failed or went unchecked
+-----------------------------
+
+- The check still fails on the new views by 0.1 ps at FF, at scan_out[3] of slice 3 (late and early), for the reason above. We did not model the slice wire's resistance in the views.
+- No top has been built or signed off on the new views. On out_row[22] at SS and 2.88 fF the late arc is 12.3 ps earlier than in the release views (387.3 against 399.6 ps) and the early arc 29.0 ps earlier, and every arc moves with the clock edge, so the top's setup and hold at the slice outputs will change. Whether ``signoff`` reads the early arcs as OpenSTA does is not known.
+- ``make views-slice``, ``make check-liberty`` and ``make checks-self-test`` were not run. The views and the check were run by hand at 2 threads on copies of the release build.
+- The clock pin's slews are constants of the script, taken from the release top. A top with another end buffer or another slice clock pin load needs new values.
+- The early arc's shift is taken at the model's own load and clock edge, and the same shift is applied at every load of the table. TT views were written but not compared, since the check runs SS and FF only.

@@ -76,7 +76,7 @@ Open:
 
 - The design is signed off by `signoff` at both levels but not against every rule of its own: two of our own checks fail on the release build and stand in `signoff/pending` with their figures, the clock-layer rule and the slice's Liberty against flat timing.
 - Clock trunks leave their layers at both levels in the release build (slice 244, top 3,607 shapes). Both clock-routing stages, run whole by hand, leave 0 trunk and 0 leaf shapes off, but the top's stops with FLW-59 on one M6 short between two trunk nets after 117 minutes, and its tree was not balanced again after 1,131 clock cells moved ([runs/clock_layers.rst](runs/clock_layers.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst)).
-- The slice's views disagree with flat timing at the top by up to +89.6 ps in input setup at SS, from the input slew. Views with input checks as tables on the slew (`CHECK_TABLES=1`) bring this to -16.2 ps, and the rest is traced to the scan ports' reference register and the clock pin's ideal edge; the early clock-to-output arc is the late one (36.7 ps optimistic). The top has not been built on the tables, and whether `signoff` reads them is not known ([runs/slice_liberty.rst](runs/slice_liberty.rst)).
+- The slice's views disagree with flat timing at the top by up to +89.6 ps in input setup at SS, from the input slew. Views with input checks as tables on the slew (`CHECK_TABLES=1`) bring this to -16.2 ps, and the rest is traced to the scan ports' reference register and the clock pin's ideal edge; the early clock-to-output arc is the late one (36.7 ps optimistic). The top has not been built on the tables, and whether `signoff` reads them is not known ([runs/slice_liberty.rst](runs/slice_liberty.rst)). After the release the views leave the output load out of their clock-to-output tables, give every output an early arc and take the clock pin at the top's slew, and the check counts the port budgets of both sessions from the same register and compares them without CRPR. On the release build's databases the views with tables then come within 10 ps of flat timing everywhere but one clock-to-output pin at FF (+10.1 ps), with no top built on them ([runs/slice_liberty_tables.rst](runs/slice_liberty_tables.rst)).
 - On the release build `make checks-self-test` stopped at the Liberty check's self-test, which planted a shortened check table that the scalar views do not have; every other own check failed on its planted fault ([runs/release_build.rst](runs/release_build.rst)). The self-test is mended after the release and passed by hand, but `make checks-self-test` has not run whole since.
 - The top's router leaves one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock rule's (not in the GDS; sign-off's routing check holds non-default nets to the LEF spacing). The LEF keeps that reserved track closed along the wire.
 - After a long pixel stall, a lane whose row above is still being decoded can miss cycles while that row refills (the interface note states the exception); the bench requires every lane back at one pixel a cycle from the 32nd cycle after `pix_ready` rises, and `+test=backpressure` holds it.
