@@ -172,8 +172,10 @@ gds-slice: build/slice/final.gds
 # The abstract's LEF and the Liberty of each corner come from one script, which writes them all from the
 # checkpoint named here. From the final database it also writes the hand-off netlist, SPEF and SDC.
 ABSTRACT_FROM := final
-# With CHECK_TABLES=1 the views' input checks are tables on the input's slew (runs/slice_liberty.rst). The top has
-# not yet been built on them, so the build keeps the single view at the ideal slew.
+# With CHECK_TABLES=1 the views' input checks are tables on the input's slew, their clock-to-output arcs leave out
+# the constraints' output load and come in a late and an early arc, and the clock pin has the top's slew
+# (runs/slice_liberty.rst, runs/slice_liberty_tables.rst). The top has not yet been built on them, so the build
+# keeps the single view at the ideal slew.
 CHECK_TABLES := 0
 export CHECK_TABLES
 SLICE_HANDOFF := $(if $(filter final,$(ABSTRACT_FROM)),build/slice/dcmp_slice.v \

@@ -2,6 +2,9 @@ source flow/platform.tcl
 set build_dir $::env(BUILD_DIR)
 set source $::env(ABSTRACT_FROM)
 set routed [expr {$source eq "final"}]
+# The signed-off builds used the single view at the ideal input slew and clock edge, with no early arcs, so the
+# views for the check come only with CHECK_TABLES=1 until a build of the top has been closed on them.
+set check_tables [expr {[info exists ::env(CHECK_TABLES)] && $::env(CHECK_TABLES)}]
 
 # LAYOUT VIEW AND SESSIONS
 # With several corners loaded, every timing view gets the slow corner's clock-to-output, which hides hold at
@@ -13,11 +16,12 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
   # write_timing_model counts the clock port's driving cell into every arc. It also keeps the output load of the
   # constraints (10 fF) in the base delay of each clock-to-output table, to which the top then adds its own load
   # (17.5 ps too late at SS on out_row[22]). So the views come from a copy of the func SDC without
-  # set_driving_cell and set_load.
+  # set_driving_cell, and the views with check tables also without set_load.
+  set dropped [expr {$check_tables ? {set_driving_cell|set_load} : {set_driving_cell}}]
   set sdc [open constraints/dcmp_slice_func.sdc]
   set copy [open $build_dir/abstract.sdc w]
   foreach line [split [read $sdc] \n] {
-    if {![regexp {^\s*(set_driving_cell|set_load)\M} $line]} {
+    if {![regexp "^\\s*($dropped)\\M" $line]} {
       puts $copy $line
     }
   }
@@ -89,6 +93,11 @@ if {[string trim $setup_messages] ne ""} {
   utl::error FLW 2 "check_setup is not clean"
 }
 
+if {!$check_tables} {
+  write_timing_model -library_name dcmp_slice_$corner -cell_name dcmp_slice $build_dir/dcmp_slice_$corner.lib
+  exit
+}
+
 # CLOCK EDGE
 # The top drives each slice clock pin from its own BUFx16f end buffer beside the pin, which gives the pin the slews
 # below on the release build (17.0 to 17.4 ps at SS, 12.5 to 12.8 ps at TT, 10.4 to 10.6 ps at FF). Every arc of
@@ -101,24 +110,18 @@ set_input_transition $clock_slew($corner) [get_ports clk_core]
 # while the top's spine nets bring 30 to 330 ps to the slice pins. The view is therefore written once at each
 # slew below on every input but the clock, and the checks of those views are merged into tables on the input's
 # transition. Every other line of the views must be the same at all slews, or the merge stops.
-# The signed-off build used the single view at the ideal input slew, so the tables come only with CHECK_TABLES=1
-# until a build of the top has been closed on them.
 file mkdir $build_dir/abstract
 set model $build_dir/abstract/dcmp_slice_${corner}_late.lib
-if {!([info exists ::env(CHECK_TABLES)] && $::env(CHECK_TABLES))} {
-  write_timing_model -library_name dcmp_slice_$corner -cell_name dcmp_slice $model
-} else {
-  set input_slews {10 25 50 100 175 275 400}
-  set views {}
-  foreach slew $input_slews {
-    set_input_transition $slew [all_inputs -no_clocks]
-    set view $build_dir/abstract/dcmp_slice_${corner}_$slew.lib
-    write_timing_model -library_name dcmp_slice_$corner -cell_name dcmp_slice $view
-    lappend views $slew=$view
-  }
-  exec python3 flow/merge_check_tables.py --library-name dcmp_slice_$corner --out $model {*}$views \
-    >@ stdout 2>@ stderr
+set input_slews {10 25 50 100 175 275 400}
+set views {}
+foreach slew $input_slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  set view $build_dir/abstract/dcmp_slice_${corner}_$slew.lib
+  write_timing_model -library_name dcmp_slice_$corner -cell_name dcmp_slice $view
+  lappend views $slew=$view
 }
+exec python3 flow/merge_check_tables.py --library-name dcmp_slice_$corner --out $model {*}$views \
+  >@ stdout 2>@ stderr
 
 # EARLY CLOCK-TO-OUTPUT
 # write_timing_model gives each output one clock-to-output arc, from its latest path, and the top takes that arc

@@ -139,6 +139,8 @@ The one pin left is scan_out[3] of slice 3, falling. Its top net carries 31.8 fF
 
 Without tables the inputs still miss by up to 94.8 ps, as before, so the new views need ``CHECK_TABLES=1`` to pass.
 
+The build's views stay as signed off until a top is closed on the new ones, so the three changes to the views come only with ``CHECK_TABLES=1``, as the tables do. Without it ``flow/abstract_slice.tcl`` writes the views as before: written by hand from the slice's final database of the build at commit 1eda776 (8 threads), its three Liberty views, the LEF and the view's SDC came out equal to the byte to those of that build's ``make views-slice``. With ``CHECK_TABLES=1`` the gated script wrote the three views of the release build's slice equal to the byte to those of the new views above.
+
 Commands
 --------
 
