@@ -32,16 +32,72 @@ if {[info exists ::env(ECO_PREPARE)]} {
 # had not touched, in the second build and twice in the fourth, the second time after the first pin's net had been
 # routed again in a new session. The route stage's router was down to its last violation after the 6th iteration.
 set route_iterations 8
+# The clock-routing stage's wires begin with a FIXED path, and they stay. Without that the router had no guides
+# for the clock nets and left 1,526 of them without wire. Leaf nets that the ECO's clock balance and slew work
+# changed got their guides on M6 and M7 in the incremental route, and are routed globally again on M2 to M4.
+proc fixed_wire {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH} {
+      return [expr {[$decoder getWireType] eq "FIXED"}]
+    }
+  }
+  return 0
+}
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|HB)} [$master getName]]
+        || ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} continue
+    return 1
+  }
+  return 0
+}
 if {[info exists ::env(ECO_ROUTE)]} {
   read_db $build_dir/eco_placed.odb
   set block [ord::get_db_block]
   set unrouted 0
+  set kept 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[fixed_wire $net]} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+  set leaves {}
+  if {$kept} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] eq "NULL" && [is_leaf $net]} {
+        lappend leaves $net
+      }
     }
   }
+  if {[llength $leaves]} {
+    set others {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" && ![$net isSpecial]} {
+        lappend others $net
+      }
+    }
+    set guides_before [lmap net $others {llength [$net getGuides]}]
+    set_routing_layers -signal M2-M4 -clock M2-M4
+    foreach net $leaves {
+      $net clearGuides
+      grt::add_net_to_route $net
+    }
+    global_route -congestion_iterations 50 -verbose
+    if {[lmap net $others {llength [$net getGuides]}] ne $guides_before} {
+      utl::error FLW 66 "the leaf clock route changed the guides of signal nets"
+    }
+  }
+  set channel [open $build_dir/reports/eco.rpt a]
+  puts $channel "route session: $kept FIXED clock wires kept, [llength $leaves] changed leaf clock nets routed on M2 to M4"
+  close $channel
   set_routing_layers -signal M2-M7 -clock M6-M7
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations
   set channel [open $build_dir/eco_route_result.txt w]
