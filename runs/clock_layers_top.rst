@@ -1,9 +1,9 @@
 Clock layers at the top: trunks on M6 and M7
 ============================================
 
-At the top the yield rule puts every clock net above the last buffer level (889 trunk nets on the present tree, from ``clk_core`` and ``hclk``) on M6 and M7, and every leaf net (672) on M2 to M4. The nets into the slices' clock pins are trunk nets, and so are the nets into clock gates. The top has a clock-routing stage of its own, ``make clock-route-top``, between the clock tree and the route stage, and ``make route-top ROUTE_FROM=clock_route`` routes the signals around its wires. Both levels run one script body, ``flow/clock_route.tcl``, and ``flow/clock_route_slice.tcl`` and ``flow/clock_route_top.tcl`` hold only each level's settings. The build still routes the top from the clock tree.
+At the top the yield rule puts every clock net above the last buffer level (889 trunk nets on the tree of the build of commit 2a39cb3, from ``clk_core`` and ``hclk``) on M6 and M7, and every leaf net (672) on M2 to M4. The nets into the slices' clock pins are trunk nets, and so are the nets into clock gates. The top has a clock-routing stage of its own, ``make clock-route-top``, between the clock tree and the route stage, and the route stage routes the signals around its wires. Both levels run one script body, ``flow/clock_route.tcl``, and ``flow/clock_route_slice.tcl`` and ``flow/clock_route_top.tcl`` hold only each level's settings. Since commit 516c551 the build routes the top from this stage, as it does the slice.
 
-The stage's present revision (commit 2bc72f8), run whole from the tree of the build of commit 2a39cb3 at 6 threads, leaves 0 trunk and 0 leaf shapes off their layers after eight trunk rounds and the leaf pass, with no marker against the reserved M7 tracks or the power grid. It stopped with FLW-59 on one M6 short between two trunk nets in its last round, and it took 117.1 minutes. The route stage from its database kept every clock wire, ended with no router markers, and gave setup +41.3 ps at SS and hold -9.9 ps at FF before the ECO. The slice's stage, run whole with the same body, still ends with 0 and 0 and no markers (the slice's record, section ``Whole stage``).
+Built through make at 8 threads (commit 516c551, ``runs/clock_route_build.rst``), the stage routed all 889 trunk nets in seven rounds and the 673 leaf nets in the leaf pass, ended with no marker, and took 66.8 minutes. The route from it kept every clock wire and ended with 0 router violations, 0 trunk and 0 leaf shapes off their layers, setup +39.6 ps at SS and hold -14.0 ps at FF before the ECO. The ECO's own clock changes leave 47 trunk shapes off on the final database. The stage's earlier revision (commit 2bc72f8), run whole by hand from the tree of the build of commit 2a39cb3 at 6 threads, stopped with FLW-59 on one M6 short after 117.1 minutes (``Run 4, whole stage`` below), which the tear-up of FIXED neighbours (``Fixed neighbours torn up``) removed.
 
 Cause
 -----
@@ -225,6 +225,29 @@ Round 2 put the net's landing on a third FIXED M6 wire, ``clknet_0_u_gatherer.ge
 
 On the slice the change alters nothing: no round of the slice's stage after the first has a marker, and in the first every trunk net is in the round. The slice's ``clock_route.odb`` of the build at commit 516c551 is byte-identical to that of the build at 1eda776 (both at 8 threads).
 
+In the build
+~~~~~~~~~~~~
+
+The build of commit 516c551 ran the stage through make at 8 threads on its own tree. One marker of round 2 (a short on M6 between ``clknet_0_u_gatherer.gen_lane[4].gen_entry[4].entry_clk`` and the FIXED wire of ``...gen_entry[5].entry_clk``) tore up the FIXED net as well, and round 3 routed the waiting net alone, clean::
+
+    [INFO FLW-0058] 1586 clock cells, 1149 moved apart, 26 without a free site in reach, 9 moved up to 240 sites and 16 rows for a landing clear of the straps
+    trunk round 1: 889 nets routed, 297 shapes off M6 and M7, 0 nets across signal access points, 75 markers (1 not against the round's obstructions), 71 nets torn up, 71 waiting
+    trunk round 2: 32 nets routed, 0 shapes off M6 and M7, 0 nets across signal access points, 1 markers (1 not against the round's obstructions), 2 nets torn up, 41 waiting
+    [INFO FLW-0064] trunk round 3: 21 of 41 waiting nets routed, 43 conflicting pairs, 1 nets waiting for a net that they were torn up for
+    trunk round 7: 1 nets routed, 0 shapes off M6 and M7, 0 nets across signal access points, 0 markers (0 not against the round's obstructions), 0 nets torn up, 0 waiting
+    leaf pass: 0 violations
+
+The first round took 16.4 minutes of detailed routing and each later one 6.0 to 7.2, beside two other builds. The route stage from its database took 28.8 minutes, against about 89 for the route from the tree, and its detailed router ended after five iterations (15,989, 1,310, 755, 28 and 0 violations), with the clock wires as they came in and four new cells mirrored to fit their rows::
+
+    clock nets routed: 1562, cells fixed for the repair: 10106
+    cells mirrored to fit their rows: 4
+    clock layers: 0 trunk nets off M6 and M7, 0 leaf nets off M2 to M4
+    detailed route: 0 violations
+    detailed route SS  setup WNS    39.6 TNS       0.0  hold WNS   -36.2 TNS     -89.0 ps
+    detailed route FF  setup WNS   260.4 TNS       0.0  hold WNS   -14.0 TNS   -1057.4 ps
+
+The same stage on the tree of a build with other slice views (commit 3c318f4) stopped with FLW-59 on an M2 short between a trunk net and the SE pin of a scan flop beside its pin, in rounds 5 to 8 (``runs/clock_route_build.rst``).
+
 Results
 -------
 
@@ -373,12 +396,10 @@ We took the leaf pass's database after round 2 as ``clock_route.odb`` by hand, s
 What failed or was not run
 --------------------------
 
-- The stage was not run through ``make clock-route-top``. Its script ran as a whole by hand, so the stamps and the Makefile's pinned 8 threads are untried, and the route stage too was run by hand.
-- The stage took 117.1 minutes at 6 threads, not the 90 that we aimed at. A round after the first costs about 12 minutes whatever its nets, so the eight rounds cost 100 of them. The first round leaves 71 nets to later rounds, all for jogs through other nets' windows, and the rounds from the fifth on were spent on one net.
-- The stage stops with FLW-59 on the M6 short between ``clknet_delay6987`` and ``clknet_0_u_gatherer.gen_lane[0].gen_entry[6].entry_clk``, and ``clock_route.odb`` was copied from the leaf pass by hand. A round tears up only nets of its own, so a net with the trunk rule that finds no way past FIXED wires of earlier rounds goes on failing until the last round. Tearing up the FIXED neighbour as well, or routing the nets with the rule first, has not been tried (``Cause of the M6 short`` above).
-- The clock tree was not balanced again after the spacing pass, which moved 1,131 of the 1,587 clock cells, 11 of them up to 240 sites and 16 rows. 28 cells found no site and stayed, each with a landing where it stands.
+- The ECO changes clock nets after this stage (delay buffers for early registers, buffers moved or added for clock slew). Its route session keeps the stage's wires and routes the changed leaf nets on M2 to M4, but changed trunk nets get no windows, and 47 trunk shapes on 11 such nets end off M6 and M7 (``runs/clock_route_build.rst``).
+- A trunk pin's window can hold another cell's M2 pin shape, which the stage does not guard. On one tree it ended with FLW-59 on such a short.
+- The clock tree is not balanced again after the spacing pass, which moved 1,149 of the 1,586 clock cells in the build. In the build the slices' registers came out 20 to 25 ps early in flat timing at SS (``runs/clock_route_build.rst``).
 - The landing check's margins (0.1 um of reach and of clearance from the window's edge) and the conflict rule of the later rounds are single trials, each judged on one first round. The order of the later rounds was judged on run 1's database only.
 - The trunk rule leaves the tree's double spacing off M7, where it cannot hold beside the reserved tracks. Whether the clock nets need more than the layer's spacing there has not been decided.
-- The M6 short between ``clknet_delay6987`` and its FIXED neighbour is still in the routed database. The route stage's router does not report markers between FIXED wires, and no sign-off DRC or LVS has been run to see it.
-- ECO, final stage and sign-off were not run on this route, so no sign-off DRC has seen the FIXED clock wires.
-- The route stage's incremental legalization left three HB4xp67 delay cells of its hold repair (``hold9809``, ``hold9828`` and ``hold9832``) in R0 on rows whose orientation is MX, with their supply pins on the wrong rails. The slice's route stage now mirrors such cells (``runs/clock_layers.rst``, section ``Delay cells against their rows``), and the top's does not yet.
+- Runs 1 to 4 were made by hand. Run 4's database still holds its M6 short, and no ECO or sign-off was run on it. The build's route, ECO and sign-off (DRC and LVS pass) are in ``runs/clock_route_build.rst``.
+- The top's route stage now mirrors new cells left against their rows, as the slice's does (four cells in the build). In run 4's route three HB4xp67 cells had been left so.

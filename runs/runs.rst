@@ -310,6 +310,38 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 0
      - 7,497, 57%
      - ``make THREADS=4 views-slice`` from an empty build folder with the slice's route from ``clock_route.odb``, then ``signoff run signoff/dcmp_slice.toml -j 4``: 28 checks passed, SIGNOFF FAIL on ``record`` alone (wire length 2.4% below the recorded tree-routed build, 2% allowed); 0 trunk and 0 leaf shapes off, worst slew 290.6 ps, ``runs/clock_layers.rst``
+   * - Slice, clock-routing build, 8 threads (sign-off)
+     - +63.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,497, 57%
+     - ``make signoff``, commits 1eda776 and 516c551: SIGNOFF PASS with ``--record``, 28 checks, 0 trunk and 0 leaf shapes off, ``runs/clock_route_build.rst``
+   * - Top, route from the tree on that slice
+     - -1,491.2
+     - -27,499.7
+     - -180.5
+     - 0
+     - 1
+     - 112,268, 84%
+     - ``make signoff`` at commit 1eda776: 94 nets routed round the die by the incremental global route, ECO stopped on GRT-0703, ``runs/top_route_detours.rst``
+   * - Top, route from its clock-routing stage
+     - +39.6
+     - 0
+     - -14.0
+     - 0
+     - 0
+     - 112,204, 83%
+     - ``make signoff`` at commit 516c551: 0 trunk and 0 leaf shapes off, ``runs/clock_layers_top.rst``
+   * - Top, clock-routing build, ECO, fix and sign-off
+     - +41.1
+     - 0
+     - -47.9
+     - 0
+     - 0
+     - 112,204, 83% after routing
+     - ``make signoff`` at commit 113b7b7 on the same route: SIGNOFF FAIL on ``slack`` (one FF hold endpoint) and ``clocks`` (5 pins at 66.3 ps of slew at TT), 47 trunk shapes off, ``runs/clock_route_build.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 

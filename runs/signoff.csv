@@ -22,16 +22,16 @@ dcmp_slice,bench_link_beats_per_kcycle,1000
 dcmp_slice,bench_steady_end_ns,18313.1
 dcmp_slice,bench_steady_start_ns,13224.4
 dcmp_slice,bench_stream_bits_per_kpixel,7700
-dcmp_slice,cell_area_um2,3993.97
+dcmp_slice,cell_area_um2,3989.2
 dcmp_slice,core_area_um2,13105.7
 dcmp_slice,die_area_um2,13329.2
 dcmp_slice,excepted_endpoints,12
 dcmp_slice,exceptions,8
-dcmp_slice,hold_slack_ns,0.007499
+dcmp_slice,hold_slack_ns,0.00801
 dcmp_slice,max_delays_ns,1.25
 dcmp_slice,period_ns,1.25
-dcmp_slice,power_mw,31.3942
-dcmp_slice,setup_slack_ns,0.070091
+dcmp_slice,power_mw,31.3779
+dcmp_slice,setup_slack_ns,0.063371
 dcmp_slice,synth_cells,25785
 dcmp_slice,timed_endpoints,18117
-dcmp_slice,wire_length_um,167848
+dcmp_slice,wire_length_um,163871

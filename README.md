@@ -21,7 +21,7 @@ Release 1.0 is commit 063fed7 (tag `v1.0`). Its build is `make signoff` from an 
 - The stream port keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 - `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there. It passed again on a clean clone of commit a02426e, main after the release, in 8 minutes 40 seconds.
 
-Main after release 1.0 goes on with the clock-layer rule. The slice now routes from its clock-routing stage by default (the top still from its tree): built through make at 4 threads from an empty folder, it leaves 0 trunk and 0 leaf shapes off their layers, keeps hold +8.0 ps and setup +63.4 ps, and its whole sign-off run passes every check but the comparison with the recorded figures (wire length 2.4% lower), since no run with `--record` has been made on it ([runs/clock_layers.rst](runs/clock_layers.rst)). No top has been built on this slice yet, so the figures below are those of release 1.0, not of main's head. The Liberty check's self-test now runs on scalar views too: by hand on the release build it refused the planted 100 ps in every slice and reports the short-table fault as not planted, since scalar views have no table.
+Main after release 1.0 goes on with the clock-layer rule, and since commit 516c551 both levels route from their clock-routing stages. Its last whole build is `make signoff` at commit 113b7b7 ([runs/clock_route_build.rst](runs/clock_route_build.rst)). There the slice gives `SIGNOFF PASS` with `--record` (28 checks, setup +63.4 ps, hold +8.0 ps) with 0 clock shapes off their layers. The top leaves 47 trunk shapes off its layers (3,607 in the release) and 0 leaf shapes, but it gives `SIGNOFF FAIL` on one hold endpoint at FF (-47.9 ps) and five clock pins at 66.3 ps of slew at TT, and our flat-timing and clock-insertion checks fail with it. The causes are late changes of the top's ECO and fix stages, traced in the record, and they stand in `signoff/pending`. So main's head is not signed off at the top, and release 1.0 remains the signed-off design. The figures below are those of release 1.0 unless their run is named. The top's route from its tree, which main's head no longer uses, sent 94 nets round the die on the new slice ([runs/top_route_detours.rst](runs/top_route_detours.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Main after release 1.0 goes on with the clock-layer rule. The slice now routes f
 | Top IR drop | at most 2% | 1.21% (VDD), 1.35% (VSS), static, at the bumps; 2.21% and 2.80% on the first build | top whole sign-off run of the release build |
 | Top setup after placement, the tree and global route | WNS about 0 | +86.8 ps after placement, +7.1 ps (hold -3.1 ps) after the tree, +16.6 ps (hold 0.0 ps at FF) after global route and repair, 0 overflow; after the ECO -14.6 ps and FF hold -12.5 ps, after the fix stage +4.5 ps and +2.0 ps (the same figures on the fourth build, on the build of commit 2a39cb3 and on the release build) | release build, [runs/release_build.rst](runs/release_build.rst) |
 | Top power, workload at TT | none | 257.1 mW (slices at 31.4 mW each) | top whole sign-off run of the release build |
-| Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | the release build (routes from the tree): slice 244 trunk and 10 leaf shapes off, top 3,607 and 69; the clock-routing stages run whole by hand from the trees of the build of commit 2a39cb3 (the same trees): slice 0 and 0 with 0 router markers, top 0 and 0 but the stage stops with FLW-59 on one M6 short, and the route from it ends with 0 router markers | `make checks` (`check-rules`) on the release build, [runs/clock_layers.rst](runs/clock_layers.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst) |
+| Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | the release build (routes from the tree): slice 244 trunk and 10 leaf shapes off, top 3,607 and 69; main's clock-routing build: slice 0 and 0, top 47 trunk shapes (on 11 nets that the ECO changed) and 0 leaf shapes | `make checks` (`check-rules`) on each build, [runs/clock_route_build.rst](runs/clock_route_build.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst) |
 | Padding of cells with 5 or more signal pins | none closer | 0 at both levels (10,740 padded cells at the top), release build | `make checks`, `signoff` placement |
 | Reserved M7 tracks at the top | no wire, landing or power shape on them | 0 of 2,556 tracks used, release build | `make checks` (`check-rules`, the top's run by hand) |
 | Reserved M7 tracks in the top's LEF | open to the chip's router, every block M7 shape covered with its spacing | 2,555 of 2,556 open over the whole height, one closed for 115.4 um beside the clock root wire; 72,567 of 72,567 shapes covered | `make checks` (`check-lef-tracks`) on the release build |
@@ -74,14 +74,14 @@ Closed:
 
 Open:
 
-- The design is signed off by `signoff` at both levels but not against every rule of its own: two of our own checks fail on the release build and stand in `signoff/pending` with their figures, the clock-layer rule and the slice's Liberty against flat timing.
-- Clock trunks leave their layers at both levels in the release build (slice 244, top 3,607 shapes). Both clock-routing stages, run whole by hand, leave 0 trunk and 0 leaf shapes off, but the top's stops with FLW-59 on one M6 short between two trunk nets after 117 minutes, and its tree was not balanced again after 1,131 clock cells moved ([runs/clock_layers.rst](runs/clock_layers.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst)).
+- Release 1.0 is signed off by `signoff` at both levels but not against every rule of its own: the clock-layer rule and the slice's Liberty against flat timing fail on it. Main's head (the clock-routing build) fails sign-off at the top on `slack` and `clocks`, and our rule, flat-timing, clock-insertion and Liberty checks, each listed in `signoff/pending` with its figure.
+- Clock layers on main's build: the top's ECO still changes the clock tree (delay buffers for early registers, buffers moved or added for clock slew) and routes changed trunk nets without the clock-routing stage's windows (47 shapes), judges those changes on M6 estimates while the leaves are routed on M2 to M4 (clock slew 66.3 ps at TT), and the tree is not balanced again after the stage's spacing pass (the slices' registers 20 to 25 ps early, 20,856 pins below the insertion window). The fix stage's slew repair resized a hold delay cell after its hold repair (-47.9 ps at FF). On a build with the views for the Liberty check the top's clock-routing stage stopped with FLW-59 on an M2 short against a scan flop's SE pin. ([runs/clock_route_build.rst](runs/clock_route_build.rst))
 - The slice's views disagree with flat timing at the top by up to +89.6 ps in input setup at SS, from the input slew. Views with input checks as tables on the slew (`CHECK_TABLES=1`) bring this to -16.2 ps, and the rest is traced to the scan ports' reference register and the clock pin's ideal edge; the early clock-to-output arc is the late one (36.7 ps optimistic). The top has not been built on the tables, and whether `signoff` reads them is not known ([runs/slice_liberty.rst](runs/slice_liberty.rst)). After the release the views leave the output load out of their clock-to-output tables, give every output an early arc and take the clock pin at the top's slew, and the check counts the port budgets of both sessions from the same register and compares them without CRPR. On the release build's databases the views with tables then come within 10 ps of flat timing everywhere but one clock-to-output pin at FF (+10.1 ps), with no top built on them ([runs/slice_liberty_tables.rst](runs/slice_liberty_tables.rst)).
 - On the release build `make checks-self-test` stopped at the Liberty check's self-test, which planted a shortened check table that the scalar views do not have; every other own check failed on its planted fault ([runs/release_build.rst](runs/release_build.rst)). The self-test is mended after the release and passed by hand, but `make checks-self-test` has not run whole since.
 - The top's router leaves one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock rule's (not in the GDS; sign-off's routing check holds non-default nets to the LEF spacing). The LEF keeps that reserved track closed along the wire.
 - After a long pixel stall, a lane whose row above is still being decoded can miss cycles while that row refills (the interface note states the exception); the bench requires every lane back at one pixel a cycle from the 32nd cycle after `pix_ready` rises, and `+test=backpressure` holds it.
 - Mutant survivors that no test can see at the ports ([runs/mutants.rst](runs/mutants.rst)): slice 0, 16 and 29 are proven equivalent (`make prove-mutants`). Slice 22 and top 4 are proven to change only the crossing flag of a code that ends in its beat, and checks bound inside the RTL in every bench run (`make bench-checks`, also run by `make prove-mutants`) show that the rewind this causes resumes on the same bits, so only the start of the next stripe moves, which the interface note leaves free; no bench run reaches a stripe end where top 4 acts. Slice 94 is not reached, since no row FIFO rises above 169 of its 253 words in any bench run, but no proof covers other inputs. Top 14 stays open: it withholds pixels only within 3 cycles of a low `pix_ready`, where the note lets a lane miss cycles.
-- The slice's worst slew is 318.7 ps at FF against 320 ps, a margin of 1.3 ps, and registers between two distant places (the pixel FIFO entries) still float in the top's placement.
+- Registers between two distant places (the pixel FIFO entries) still float in the top's placement. The slice's slew margin is now 29.4 ps (worst 290.6 ps at FF on main's clock-routing build, 318.7 ps on the release build).
 
 Tools
 -----
@@ -115,7 +115,7 @@ Other targets:
 | `make prove-mutants` | Proofs of the mutant survivors in `tests/formal/mutants.list`, then the bench with checks bound inside the RTL; `make prove-mutants-self-test` needs a counterexample on faults that the bench catches, and each bench check to fail once |
 | `make bench-checks` | The 12 bench runs with checks bound inside the RTL (row FIFO fill, crossing flags at the stripe end, credits); `make bench-checks-self-test` fails each check once |
 | `make handoff` | Both levels' views under `build/handoff`, with a manifest of sizes, checksums and the commit |
-| `make clock-route-slice`, `make clock-route-top` | Each level's clock-routing stage; the slice's route stage reads its database by default since release 1.0, and `make route-top ROUTE_FROM=clock_route` routes the top from its own (not yet the build's route; `ROUTE_FROM` on the command line sets both levels) |
+| `make clock-route-slice`, `make clock-route-top` | Each level's clock-routing stage, whose database both route stages read; `ROUTE_FROM=cts` routes both levels from their trees instead (the top's route from the tree detours on the present slice) |
 | `make signoff` | Both levels to GDS and views, the whole sign-off of each with `--record` (the slice's beside the top's build), then `make checks` beside the top's run (4 hours 22 minutes for the release build); it exits with status 2 while own checks fail |
 
 Build results go to `build/`, which is never committed (we keep it as a link to a folder outside the checkout). A stage is rerun when the content of its inputs changes, and the thread count is pinned at 8 in the Makefile because placement and routing repeat exactly only at a fixed count.
