@@ -51,7 +51,7 @@ Own checks
    * - Outline, Vt mix, four-state, LEF tracks
      - pass (top LEF: 2,556 of 2,556 reserved tracks open over the whole height)
    * - Scan shift, slice and top
-     - slice pass; top in the results of the session's last commit
+     - pass: slice 4 chains of 1,059 to 1,060 flops, top 40 chains of 117 to 1,170 flops, each flushed and shifted
    * - Flat timing
      - SS pass in both modes (setup +63.4 ps, hold +5.5 ps); FF fail in both modes, hold -47.9 ps at the same endpoint
    * - Clock insertion, flat, SS
@@ -60,6 +60,8 @@ Own checks
      - fail, as on the release build: input setup +89.2 ps and hold -83.6 ps at SS (scalar views)
 
 The slice's scan-shift check could not run inside ``make checks``, because ``build/slice/reports/scan_chains.txt`` had not come with the copied stages. The slice's netlist is byte-identical to that of the build of commit 1eda776, whose report was copied in, and the check was run by hand with the Makefile's command.
+
+``make checks-self-test`` ran whole on this build (exit status 0): every own check failed on its planted fault, the Liberty check's on scalar views too.
 
 Causes of the misses
 --------------------
@@ -123,5 +125,4 @@ What failed or was not run
 - The top fails sign-off on hold at FF and clock slew at TT, and our own rule, flat-timing and clock-insertion checks fail for the causes above. None of the fixes has been made or run.
 - The ECO still changes the clock tree, and its changes are judged on placement estimates with M6's wire. The tree stage should balance on estimates of the routed layers, so that the ECO needs no clock changes.
 - The 25 ps between the ECO's reading of the slices' insertion and the flat check's was not traced.
-- ``make checks-self-test`` ran on this build; its result is in the README.
 - No run with ``--release`` was made on this build.
