@@ -360,7 +360,15 @@ foreach port [all_inputs] {
 dict for {name value} $held_inputs {
   unset_case_analysis [get_ports $name]
 }
+# The hold cells stay as they are. On the clock-routing build the repair resized the delay cell of an hclk hold
+# path (HB4xp67 to BUFx2) after the hold repair above, which left it -47.9 ps at FF, and nothing times FF after it.
+set hold_cells [get_cells -quiet -filter "ref_name =~ HB*xp67*"]
+foreach cell [get_cells -quiet *hold*] {
+  lappend hold_cells $cell
+}
+set_dont_touch $hold_cells
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_touch $hold_cells
 dict for {name value} $held_inputs {
   set_case_analysis $value [get_ports $name]
 }
