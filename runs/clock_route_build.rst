@@ -119,8 +119,21 @@ Views for the Liberty check
 
 A third build, at commit 3c318f4 with the views for the Liberty check as the build's (``CHECK_TABLES=1``, ``runs/slice_liberty_tables.rst``), took this build's slice and built the top from its floorplan. Its clock-routing stage stopped with FLW-59: in rounds 5 to 8 the trunk net ``u_gatherer.gen_lane[9].gen_entry[3].entry_clk`` came out with an M2 short against the SE pin of a scan flop beside its pin (SDFHx1 has its SE pin on M2), and no round tears up a signal net. The stage has no guard for M2 pin shapes of other cells inside a trunk pin's window. No top was built on those views.
 
+Hold cells kept through the fix stage's slew repair
+---------------------------------------------------
+
+Commit 5307e95 makes every HB cell and every cell named after a hold repair dont-touch during the fix stage's ``repair_design``. ``make signoff`` at that commit, in the same build folder, ran the fix, final and view stages again on the same ECO database and both sign-off runs. The slice again gave SIGNOFF PASS with ``--record``. The top gave SIGNOFF OPEN, every miss on the pending list::
+
+    fail hold/func/FF: -0.003551 ns (at least 0), ahb_hrdata[3]_reg/QN to u_cfg_bridge.down_history[0]_reg/SI; 1 of 19295 endpoints miss, by 0.003551 ns in all
+    fail slew/func/TT: 66.39 ps (at most 60), u_cfg_bridge.u_core_down_sync.meta_reg/CLK; 5 of 8309 pins over
+    SIGNOFF OPEN dcmp (not signed off): 27 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+``hold7378`` stayed an HB4xp67, and the repair buffered its net instead (``wire12185`` and ``wire12186``). With the lighter load the cell's delay at FF fell from 97.3 to 53.0 ps, and the two buffers add 28.6 ps, so the path still misses by 3.6 ps. The fix stage still mends hold before slew and does not time hold again after the slew repair, which is the cause that remains. Setup is +39.9 ps, and the own checks gave the same results as above, with flat FF hold at -3.6 ps in both modes and 20,862 pins below the insertion window.
+
 What failed or was not run
 --------------------------
+
+- The fix stage's hold repair should follow its slew repair, or hold should be timed at FF and SS again after it.
 
 - The top fails sign-off on hold at FF and clock slew at TT, and our own rule, flat-timing and clock-insertion checks fail for the causes above. None of the fixes has been made or run.
 - The ECO still changes the clock tree, and its changes are judged on placement estimates with M6's wire. The tree stage should balance on estimates of the routed layers, so that the ECO needs no clock changes.

@@ -342,6 +342,14 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 0
      - 112,204, 83% after routing
      - ``make signoff`` at commit 113b7b7 on the same route: SIGNOFF FAIL on ``slack`` (one FF hold endpoint) and ``clocks`` (5 pins at 66.3 ps of slew at TT), 47 trunk shapes off, ``runs/clock_route_build.rst``
+   * - Top, the same with hold cells kept through the fix stage's slew repair
+     - +39.9
+     - 0
+     - -3.6
+     - 0
+     - 0
+     - 112,204, 83% after routing
+     - ``make signoff`` at commit 5307e95 from the same ECO database: SIGNOFF OPEN, ``slack`` and ``clocks`` on the pending list, ``runs/clock_route_build.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 
