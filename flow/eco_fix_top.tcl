@@ -3,6 +3,24 @@ set build_dir $::env(BUILD_DIR)
 set slice_dir [file join [file dirname $build_dir] slice]
 set report $build_dir/reports/eco_fix.rpt
 
+# PASSES
+# The first pass takes the ECO's routed database, repairs hold, then slew, and routes. Its slew repair buffers nets
+# on hold paths (on the clock-routing build, make signoff at commit 5307e95, two buffers on the net of an hclk
+# delay cell took 22 ps off u_cfg_bridge.down_history[0]_reg/SI, -3.6 ps at FF after routing), and nothing timed
+# hold after it. The second pass therefore takes the first pass's routed database and extraction and repairs hold
+# alone, in the same sessions, one mode and one corner each; where nothing is below the margin it keeps the first
+# pass's database as it is.
+set pass [expr {[info exists ::env(FIX_PASS)] ? $::env(FIX_PASS) : 1}]
+if {$pass == 1} {
+  set input eco
+  set output eco_fix_pass1
+  set tag ""
+} else {
+  set input eco_fix_pass1
+  set output eco_fix
+  set tag _pass2
+}
+
 # HOLD SESSIONS
 # One mode and one corner a session, on the ECO's routed database and its extraction. Each list starts with the
 # register that the mode's clk_core port budgets count from, and its early clock arrival.
@@ -40,12 +58,12 @@ if {[info exists ::env(FIX_HOLD)]} {
   foreach lib [concat $libs($corner) [list $slice_dir/dcmp_slice_$corner.lib]] {
     read_liberty -corner $corner $lib
   }
-  read_db $build_dir/eco.odb
-  read_spef -corner $corner $build_dir/eco.spef
+  read_db $build_dir/$input.odb
+  read_spef -corner $corner $build_dir/$input.spef
   set ::clock_tree_built 1
   read_sdc constraints/dcmp_$mode.sdc
   set reference [lindex [array get ::clock_arrival::chosen clk_core,*] 1]
-  write_hold_list $build_dir/reports/eco_fix_hold_${mode}_$corner.txt [find_timing_paths -path_delay min \
+  write_hold_list $build_dir/reports/eco_fix_hold_${mode}_$corner$tag.txt [find_timing_paths -path_delay min \
     -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] $reference \
     [lindex [clock_arrivals $reference] 1]
   exit
@@ -75,7 +93,7 @@ if {[info exists ::env(FIX_FLAT)]} {
     }
   }
   set port_offset [expr {$early - $earliest}]
-  write_hold_list $build_dir/reports/eco_fix_flat_${mode}_$corner.txt [find_timing_paths -from [all_inputs -no_clocks] \
+  write_hold_list $build_dir/reports/eco_fix_flat_${mode}_$corner$tag.txt [find_timing_paths -from [all_inputs -no_clocks] \
     -path_delay min -slack_max [expr {$margin + $port_offset}] -group_path_count 10000 -endpoint_path_count 1] \
     $reference $early $port_offset
   exit
@@ -85,7 +103,7 @@ if {[info exists ::env(FIX_FLAT)]} {
 # The router keeps every untouched wire. A stop on a pin without an access point (DRT-1231) is handed back, and the
 # main session routes again in a new session with that pin's net torn up as well.
 if {[info exists ::env(FIX_ROUTE)]} {
-  read_db $build_dir/eco_fix_placed.odb
+  read_db $build_dir/eco_fix_placed$tag.odb
   set block [ord::get_db_block]
   set channel [open $build_dir/eco_fix_nets.txt]
   foreach name [split [string trim [read $channel]] \n] {
@@ -97,7 +115,7 @@ if {[info exists ::env(FIX_ROUTE)]} {
   }
   close $channel
   set_routing_layers -signal M2-M7 -clock M6-M7
-  if {[catch {tee -variable route_messages "detailed_route -output_drc $build_dir/reports/eco_fix_drc.rpt \
+  if {[catch {tee -variable route_messages "detailed_route -output_drc $build_dir/reports/eco_fix_drc$tag.rpt \
         -verbose 1 -droute_end_iter 8"} message]} {
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin_name]} {
       error $message
@@ -123,9 +141,9 @@ if {[info exists ::env(FIX_ROUTE)]} {
   set channel [open $build_dir/eco_fix_result.txt w]
   puts $channel [detailed_route_num_drvs]
   close $channel
-  write_db $build_dir/eco_fix.odb
+  write_db $build_dir/$output.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_fix.spef
+  write_spef $build_dir/$output.spef
   exit
 }
 
@@ -136,20 +154,22 @@ if {[info exists ::env(FIX_REPORT)]} {
   foreach lib [concat $libs($corner) [list $slice_dir/dcmp_slice_$corner.lib]] {
     read_liberty -corner $corner $lib
   }
-  read_db $build_dir/eco_fix.odb
-  read_spef -corner $corner $build_dir/eco_fix.spef
+  read_db $build_dir/$output.odb
+  read_spef -corner $corner $build_dir/$output.spef
   set ::clock_tree_built 1
   read_sdc constraints/dcmp_func.sdc
   set scene [sta::find_scene $corner]
   set channel [open $report a]
-  puts $channel [format "%-14s %s  setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" fixed $corner \
+  puts $channel [format "%-14s %s  setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" "pass $pass fixed" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   close $channel
-  tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
-  tee -file $report -append -quiet {report_checks -path_delay min_max -group_path_count 3 -digits 1}
+  if {$pass == 2} {
+    tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
+    tee -file $report -append -quiet {report_checks -path_delay min_max -group_path_count 3 -digits 1}
+  }
   exit
 }
 
@@ -158,20 +178,20 @@ define_corners SS
 foreach lib [concat $libs(SS) [list $slice_dir/dcmp_slice_SS.lib]] {
   read_liberty -corner SS $lib
 }
-read_db $build_dir/eco.odb
+read_db $build_dir/$input.odb
 set block [ord::get_db_block]
-write_verilog $build_dir/eco_fix_flat.v
+write_verilog $build_dir/eco_fix_flat$tag.v
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
-read_spef -corner SS $build_dir/eco.spef
+read_spef -corner SS $build_dir/$input.spef
 set ::clock_tree_built 1
 read_sdc constraints/dcmp_func.sdc
 set_dont_use $dont_use
 
 proc report_ss {report stage} {
   set channel [open $report a]
-  puts $channel [format "%-14s SS  setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" $stage \
+  puts $channel [format "%-20s SS  setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %9.1f ps" "pass $::pass $stage" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
   close $channel
@@ -183,7 +203,9 @@ proc net_pins {net} {
   }]]
 }
 
-file delete $report
+if {$pass == 1} {
+  file delete $report
+}
 report_ss $report "routed"
 set masters_before {}
 foreach inst [$block getInsts] {
@@ -199,24 +221,27 @@ foreach net [$block getNets] {
 # SETUP
 # A delay cell of the ECO that drives an endpoint short of setup comes out again. The stream port registers' cells
 # stand up to 10 um from their D pins in the full south strip and take twice their delay in the ECO's table.
-set removed {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [[$path_end vertex] pin]
-  if {[$pin is_top_level_port]} continue
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  if {[llength $driver] != 1} continue
-  set cell [get_cells -of_objects $driver]
-  if {[string match eco_hold_* [get_full_name $cell]]} {
-    lappend removed [get_full_name $cell]
+# The second pass leaves setup as the first pass left it.
+if {$pass == 1} {
+  set removed {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [[$path_end vertex] pin]
+    if {[$pin is_top_level_port]} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    if {[string match eco_hold_* [get_full_name $cell]]} {
+      lappend removed [get_full_name $cell]
+    }
   }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  set channel [open $report a]
+  puts $channel "delay cells taken out: [llength $removed] ([join $removed {, }])"
+  close $channel
+  report_ss $report "cells out"
 }
-if {[llength $removed]} {
-  remove_buffers {*}$removed
-}
-set channel [open $report a]
-puts $channel "delay cells taken out: [llength $removed] ([join $removed {, }])"
-close $channel
-report_ss $report "cells out"
 
 # INCREMENTAL GLOBAL ROUTE
 # The route stage's resources, as in the ECO. The incremental router learns only of nets that change after it
@@ -265,14 +290,14 @@ set flat_sessions {}
 foreach mode {func shift} {
   foreach corner {FF SS} {
     lappend flat_sessions $mode:$corner [open |[list env FIX_FLAT=1 MODE=$mode CORNER=$corner \
-      TOP_NETLIST=$build_dir/eco_fix_flat.v TOP_SPEF=$build_dir/eco.spef SLICE_NETLIST=$slice_dir/final.v \
+      TOP_NETLIST=$build_dir/eco_fix_flat$tag.v TOP_SPEF=$build_dir/$input.spef SLICE_NETLIST=$slice_dir/final.v \
       SLICE_SPEF=$slice_dir/final.spef sta -no_init -no_splash -threads 1 -exit [info script] \
-      >& $build_dir/reports/eco_fix_flat_${mode}_$corner.log] w]
+      >& $build_dir/reports/eco_fix_flat_${mode}_$corner$tag.log] w]
   }
 }
 dict for {session pipe} $flat_sessions {
   if {[catch {close $pipe}]} {
-    utl::error FLW 63 "the flat session of $session failed, see reports/eco_fix_flat_[string map {: _} $session].log"
+    utl::error FLW 63 "the flat session of $session failed, see reports/eco_fix_flat_[string map {: _} $session]$tag.log"
   }
 }
 
@@ -284,7 +309,7 @@ foreach mode {func shift} {
       >@ stdout 2>@ stderr
     set references {}
     foreach view {hold flat} {
-      set lines [read_hold_list $build_dir/reports/eco_fix_${view}_${mode}_$corner.txt]
+      set lines [read_hold_list $build_dir/reports/eco_fix_${view}_${mode}_$corner$tag.txt]
       lappend references {*}[lrange [lindex $lines 0] 1 3]
       foreach line [lrange $lines 1 end] {
         lassign $line name slack
@@ -321,8 +346,8 @@ dict for {name slacks} $hold_slack {
   set setup_slack [get_property $pin slack_max]
   if {[string is double -strict $setup_slack] && $setup_slack < 60.0 * $count + 20.0} {
     if {$count == 1 && $setup_slack >= 40.0} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_fix_hold_$index \
-        -net_name eco_fix_hold_net_$index
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_fix${tag}_hold_$index \
+        -net_name eco_fix${tag}_hold_net_$index
       incr index
       incr strong
       lappend added "$name $figures, 1 BUFx2"
@@ -332,14 +357,14 @@ dict for {name slacks} $hold_slack {
     continue
   }
   for {set cell 0} {$cell < $count} {incr cell} {
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_fix_hold_$index \
-      -net_name eco_fix_hold_net_$index
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_fix${tag}_hold_$index \
+      -net_name eco_fix${tag}_hold_net_$index
     incr index
   }
   lappend added "$name $figures, $count HB1"
 }
 set channel [open $report a]
-puts $channel "hold endpoints below $margin ps at FF or SS: [dict size $hold_slack], delay cells added: $index ($strong of them BUFx2)"
+puts $channel "pass $pass: hold endpoints below $margin ps at FF or SS: [dict size $hold_slack], delay cells added: $index ($strong of them BUFx2)"
 foreach line $added {
   puts $channel "  $line"
 }
@@ -349,98 +374,114 @@ foreach line $left {
 close $channel
 report_ss $report "hold repaired"
 
-# SLEW
-set held_inputs {}
-foreach port [all_inputs] {
-  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
-  if {$value in {0 1}} {
-    dict set held_inputs [get_name $port] $value
+# A second pass with nothing below the margin keeps the first pass's routed database.
+if {$pass == 2 && $index == 0} {
+  file copy -force $build_dir/$input.odb $build_dir/$output.odb
+  file copy -force $build_dir/$input.spef $build_dir/$output.spef
+  set channel [open $report a]
+  puts $channel "pass 2: no delay cells, the first pass's database is kept"
+  close $channel
+  foreach corner {SS FF} {
+    exec env FIX_REPORT=$corner openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
   }
+  exit
 }
-dict for {name value} $held_inputs {
-  unset_case_analysis [get_ports $name]
-}
-# The hold cells stay as they are. On the clock-routing build the repair resized the delay cell of an hclk hold
-# path (HB4xp67 to BUFx2) after the hold repair above, which left it -47.9 ps at FF, and nothing times FF after it.
-set hold_cells [get_cells -quiet -filter "ref_name =~ HB*xp67*"]
-foreach cell [get_cells -quiet *hold*] {
-  lappend hold_cells $cell
-}
-set_dont_touch $hold_cells
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_touch $hold_cells
-dict for {name value} $held_inputs {
-  set_case_analysis $value [get_ports $name]
-}
-report_ss $report "slew repaired"
 
-# ROUTED SLEW
-# repair_design finds a pin over the limit in the routed parasitics but places its buffers by a Steiner estimate
-# at the platform's signal wire RC (32 ohm/um). The slices' configuration read data nets run 110 to 130 um along
-# the spine on M2 and M3 (36 fF and 124 ps of wire, routed), so their register D pins read 330 to 374 ps at SS
-# while the estimate stays under the limit, and repair_design leaves them unbuffered. Each input pin still over
-# slew_routed_ps at SS gets a BUFx4f halfway between its driver and its loads over the limit, one for each net.
-set slew_routed_ps 290.0
-set_max_transition $slew_routed_ps [current_design]
-tee -quiet -variable slew_report {report_check_types -max_slew -violators}
-set_max_transition 320 [current_design]
-set slew_nets {}
-set slew_left {}
-foreach line [split $slew_report \n] {
-  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || [$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
-    lappend slew_left "$name $slew ps (not a cell input)"
-    continue
+# The second pass repairs hold alone.
+if {$pass == 1} {
+  # SLEW
+  set held_inputs {}
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      dict set held_inputs [get_name $port] $value
+    }
   }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  if {[llength $driver] != 1} {
-    lappend slew_left "$name $slew ps (no single cell driver)"
-    continue
+  dict for {name value} $held_inputs {
+    unset_case_analysis [get_ports $name]
   }
-  dict lappend slew_nets [get_full_name $driver] $name
-}
-proc iterm_xy {name} {
-  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # The hold cells stay as they are. On the clock-routing build the repair resized the delay cell of an hclk hold
+  # path (HB4xp67 to BUFx2) after the hold repair above, which left it -47.9 ps at FF, and nothing times FF after it.
+  set hold_cells [get_cells -quiet -filter "ref_name =~ HB*xp67*"]
+  foreach cell [get_cells -quiet *hold*] {
+    lappend hold_cells $cell
   }
-  return [list $x $y]
-}
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set slew_buffers 0
-dict for {driver loads} $slew_nets {
-  lassign [iterm_xy $driver] driver_x driver_y
-  set load_x 0
-  set load_y 0
-  foreach load $loads {
-    lassign [iterm_xy $load] x y
-    set load_x [expr {$load_x + $x / double([llength $loads])}]
-    set load_y [expr {$load_y + $y / double([llength $loads])}]
+  set_dont_touch $hold_cells
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_touch $hold_cells
+  dict for {name value} $held_inputs {
+    set_case_analysis $value [get_ports $name]
   }
-  set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu}]
-  if {$distance < 30.0} {
-    lappend slew_left [format "%s (%.0f um from its driver %s)" [join $loads ", "] $distance $driver]
-    continue
+  report_ss $report "slew repaired"
+
+  # ROUTED SLEW
+  # repair_design finds a pin over the limit in the routed parasitics but places its buffers by a Steiner estimate
+  # at the platform's signal wire RC (32 ohm/um). The slices' configuration read data nets run 110 to 130 um along
+  # the spine on M2 and M3 (36 fF and 124 ps of wire, routed), so their register D pins read 330 to 374 ps at SS
+  # while the estimate stays under the limit, and repair_design leaves them unbuffered. Each input pin still over
+  # slew_routed_ps at SS gets a BUFx4f halfway between its driver and its loads over the limit, one for each net.
+  set slew_routed_ps 290.0
+  set_max_transition $slew_routed_ps [current_design]
+  tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+  set_max_transition 320 [current_design]
+  set slew_nets {}
+  set slew_left {}
+  foreach line [split $slew_report \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+      lappend slew_left "$name $slew ps (not a cell input)"
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      lappend slew_left "$name $slew ps (no single cell driver)"
+      continue
+    }
+    dict lappend slew_nets [get_full_name $driver] $name
   }
-  set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $loads] -location $location \
-    -buffer_name eco_fix_slew_$slew_buffers -net_name eco_fix_slew_net_$slew_buffers
-  incr slew_buffers
+  proc iterm_xy {name} {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set slew_buffers 0
+  dict for {driver loads} $slew_nets {
+    lassign [iterm_xy $driver] driver_x driver_y
+    set load_x 0
+    set load_y 0
+    foreach load $loads {
+      lassign [iterm_xy $load] x y
+      set load_x [expr {$load_x + $x / double([llength $loads])}]
+      set load_y [expr {$load_y + $y / double([llength $loads])}]
+    }
+    set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu}]
+    if {$distance < 30.0} {
+      lappend slew_left [format "%s (%.0f um from its driver %s)" [join $loads ", "] $distance $driver]
+      continue
+    }
+    set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $loads] -location $location \
+      -buffer_name eco_fix_slew_$slew_buffers -net_name eco_fix_slew_net_$slew_buffers
+    incr slew_buffers
+  }
+  set channel [open $report a]
+  puts $channel "pins over $slew_routed_ps ps at SS after slew repair: [dict size $slew_nets] nets, buffers added: $slew_buffers"
+  dict for {driver loads} $slew_nets {
+    puts $channel "  $driver -> [join $loads {, }]"
+  }
+  foreach line $slew_left {
+    puts $channel "left without a buffer: $line"
+  }
+  close $channel
+  report_ss $report "routed slew"
 }
-set channel [open $report a]
-puts $channel "pins over $slew_routed_ps ps at SS after slew repair: [dict size $slew_nets] nets, buffers added: $slew_buffers"
-dict for {driver loads} $slew_nets {
-  puts $channel "  $driver -> [join $loads {, }]"
-}
-foreach line $slew_left {
-  puts $channel "left without a buffer: $line"
-}
-close $channel
-report_ss $report "routed slew"
 
 # PLACEMENT
 set padded_masters {}
@@ -504,9 +545,9 @@ foreach property $default_vias {
 }
 global_connect
 check_placement -verbose -report_file_name $build_dir/reports/eco_fix_check_placement.rpt
-write_db $build_dir/eco_fix_placed.odb
+write_db $build_dir/eco_fix_placed$tag.odb
 set channel [open $report a]
-puts $channel "new or resized cells: [llength $changed], nets routed again: [dict size $rewired]"
+puts $channel "pass $pass: new or resized cells: [llength $changed], nets routed again: [dict size $rewired]"
 close $channel
 
 # DETAILED ROUTE
@@ -517,13 +558,13 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   close $channel
   file delete $build_dir/eco_fix_stop.txt $build_dir/eco_fix_result.txt
   exec env FIX_ROUTE=1 openroad -exit -no_init -threads [ord::thread_count] [info script] \
-    > $build_dir/reports/eco_fix_route_$attempt.log 2>@ stderr
+    > $build_dir/reports/eco_fix_route${tag}_$attempt.log 2>@ stderr
   if {![file exists $build_dir/eco_fix_stop.txt]} break
   set channel [open $build_dir/eco_fix_stop.txt]
   lassign [read $channel] pin_name net_name
   close $channel
   set channel [open $report a]
-  puts $channel "detailed route $attempt stopped on $pin_name, whose net $net_name is routed again"
+  puts $channel "pass $pass detailed route $attempt stopped on $pin_name, whose net $net_name is routed again"
   close $channel
   lappend torn_nets $net_name
 }
@@ -534,9 +575,12 @@ set channel [open $build_dir/eco_fix_result.txt]
 set violations [string trim [read $channel]]
 close $channel
 set channel [open $report a]
-puts $channel "detailed route: $violations violations"
+puts $channel "pass $pass detailed route: $violations violations"
 close $channel
 
 foreach corner {SS FF} {
   exec env FIX_REPORT=$corner openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+}
+if {$pass == 1} {
+  exec env FIX_PASS=2 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
 }
