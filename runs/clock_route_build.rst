@@ -130,12 +130,35 @@ Commit 5307e95 makes every HB cell and every cell named after a hold repair dont
 
 ``hold7378`` stayed an HB4xp67, and the repair buffered its net instead (``wire12185`` and ``wire12186``). With the lighter load the cell's delay at FF fell from 97.3 to 53.0 ps, and the two buffers add 28.6 ps, so the path still misses by 3.6 ps. The fix stage still mends hold before slew and does not time hold again after the slew repair, which is the cause that remains. Setup is +39.9 ps, and the own checks gave the same results as above, with flat FF hold at -3.6 ps in both modes and 20,862 pins below the insertion window.
 
+Fix stage in two passes
+-----------------------
+
+Commit 5ffecc0 runs the fix stage twice. The first pass is the stage as before: hold repair, slew repair and the routed-slew buffers on the ECO's database, then placement and detailed route. The second pass takes the first pass's routed database and its extraction, times hold again in the same single-corner sessions (func and shift, FF and SS, and the flat input-port sessions), adds delay cells where an endpoint lies below the 2 ps margin, and routes again; it repairs neither setup nor slew. Where nothing lies below the margin it keeps the first pass's database. We ran ``make signoff`` with this fix stage in a copy of the same build folder, so the ECO database is the same as above (06:10 to 07:44, 8 threads, with another build running beside it).
+
+``reports/eco_fix.rpt`` of that run::
+
+    pass 1 fixed   SS  setup WNS    39.9 TNS       0.0  hold WNS     5.5 TNS       0.0 ps
+    pass 1 fixed   FF  setup WNS   251.5 TNS       0.0  hold WNS    -3.6 TNS      -3.6 ps
+    pass 2: hold endpoints below 2.0 ps at FF or SS: 12, delay cells added: 12 (3 of them BUFx2)
+      u_cfg_bridge.down_history[0]_reg/SI FF -3.6 ps, 1 HB1
+    pass 2 detailed route: 0 violations
+    pass 2 fixed   SS  setup WNS    28.3 TNS       0.0  hold WNS     5.5 TNS       0.0 ps
+    pass 2 fixed   FF  setup WNS   251.5 TNS       0.0  hold WNS     2.0 TNS       0.0 ps
+
+The other 11 endpoints of the second pass are stream port data registers (``port_data[*]_reg/D``) at +1.3 to +2.0 ps at FF, inside the margin after the first pass. Their cells cost setup: 39.9 to 28.3 ps at SS.
+
+Sign-off: the slice ``SIGNOFF PASS`` (28 checks) and the top::
+
+    SIGNOFF FAIL dcmp (not signed off): 27 passed; failed: slack; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The one failing item of ``slack`` is the pending row ``dcmp:slack:hold/*/FF``, under which nothing fails any more (hold +2.0 ps at FF, setup +28.3 ps at SS); the row is removed. ``clocks`` stays open on the same five TT clock pins. Our checks: flat timing passes in all four sessions (func SS setup +52.1 ps and hold +5.5 ps, func FF hold +2.0 ps, shift FF hold +0.8 ps), scan shift, four-state, outline, Vt and LEF tracks pass, and the rule check (47 trunk shapes at the top), the clock insertion check (20,862 pins) and the Liberty check fail as above.
+
 What failed or was not run
 --------------------------
 
-- The fix stage's hold repair should follow its slew repair, or hold should be timed at FF and SS again after it.
+- The fix stage's second pass times hold again after the slew repair (above); hold at FF is met on the same ECO database.
 
-- The top fails sign-off on hold at FF and clock slew at TT, and our own rule, flat-timing and clock-insertion checks fail for the causes above. None of the fixes has been made or run.
+- The top fails sign-off on clock slew at TT, and our own rule and clock-insertion checks fail for the causes above.
 - The ECO still changes the clock tree, and its changes are judged on placement estimates with M6's wire. The tree stage should balance on estimates of the routed layers, so that the ECO needs no clock changes.
 - The 25 ps between the ECO's reading of the slices' insertion and the flat check's was not traced.
 - No run with ``--release`` was made on this build.

@@ -350,6 +350,14 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 0
      - 112,204, 83% after routing
      - ``make signoff`` at commit 5307e95 from the same ECO database: SIGNOFF OPEN, ``slack`` and ``clocks`` on the pending list, ``runs/clock_route_build.rst``
+   * - Top, the same with the fix stage in two passes
+     - +28.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 112,204, 83% after routing
+     - ``make signoff`` with the fix stage of commit 5ffecc0 from the same ECO database: ``slack`` passes but for its stale pending row, ``clocks`` open on the same 5 TT pins, flat timing passes, ``runs/clock_route_build.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 

@@ -21,7 +21,7 @@ Release 1.0 is commit 063fed7 (tag `v1.0`). Its build is `make signoff` from an 
 - The stream port keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 - `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there. It passed again on a clean clone of commit a02426e, main after the release, in 8 minutes 40 seconds, and on a clean clone of commit ea7f563, whose scripts are those of the clock-routing build, in 9 minutes 51 seconds.
 
-Main after release 1.0 goes on with the clock-layer rule, and since commit 516c551 both levels route from their clock-routing stages. Its last whole build is `make signoff` at commit 113b7b7, with the top's fix stage and later rerun at 5307e95 ([runs/clock_route_build.rst](runs/clock_route_build.rst)). There the slice gives `SIGNOFF PASS` with `--record` (28 checks, setup +63.4 ps, hold +8.0 ps) with 0 clock shapes off their layers. The top leaves 47 trunk shapes off its layers (3,607 in the release) and 0 leaf shapes, but it misses on one hold endpoint at FF and five clock pins at 66.3 ps of slew at TT, and our flat-timing and clock-insertion checks fail with it. With the hold cells kept through the fix stage's slew repair (commit 5307e95, the same ECO database) the hold miss fell from -47.9 to -3.6 ps, and sign-off gives `SIGNOFF OPEN`, every miss on the pending list. The causes are late changes of the top's ECO and fix stages, traced in the record, and they stand in `signoff/pending`. `make checks-self-test` ran whole on this build and passed (every own check failed on its planted fault), which it had not done since the release. So main's head is not signed off at the top, and release 1.0 remains the signed-off design. The figures below are those of release 1.0 unless their run is named. The top's route from its tree, which main's head no longer uses, sent 94 nets round the die on the new slice ([runs/top_route_detours.rst](runs/top_route_detours.rst)).
+Main after release 1.0 goes on with the clock-layer rule, and since commit 516c551 both levels route from their clock-routing stages. Its last whole build is `make signoff` at commit 113b7b7, with the top's fix stage and later rerun at 5307e95 ([runs/clock_route_build.rst](runs/clock_route_build.rst)). There the slice gives `SIGNOFF PASS` with `--record` (28 checks, setup +63.4 ps, hold +8.0 ps) with 0 clock shapes off their layers. The top leaves 47 trunk shapes off its layers (3,607 in the release) and 0 leaf shapes, but it misses on one hold endpoint at FF and five clock pins at 66.3 ps of slew at TT, and our flat-timing and clock-insertion checks fail with it. With the hold cells kept through the fix stage's slew repair (commit 5307e95, the same ECO database) the hold miss fell from -47.9 to -3.6 ps, and sign-off gives `SIGNOFF OPEN`, every miss on the pending list. The causes are late changes of the top's ECO and fix stages, traced in the record, and they stand in `signoff/pending`. `make checks-self-test` ran whole on this build and passed (every own check failed on its planted fault), which it had not done since the release. With the fix stage in two passes (commit 5ffecc0: a second pass times hold again after the slew repair and mends it), `make signoff` on the same ECO database met hold at FF (+2.0 ps, setup +28.3 ps) and flat timing in all four sessions; the top's only open item is then the clock slew at TT, and the rule and clock-insertion checks still fail. So main's head is not signed off at the top, and release 1.0 remains the signed-off design. The figures below are those of release 1.0 unless their run is named. The top's route from its tree, which main's head no longer uses, sent 94 nets round the die on the new slice ([runs/top_route_detours.rst](runs/top_route_detours.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -74,8 +74,8 @@ Closed:
 
 Open:
 
-- Release 1.0 is signed off by `signoff` at both levels but not against every rule of its own: the clock-layer rule and the slice's Liberty against flat timing fail on it. Main's head (the clock-routing build) fails sign-off at the top on `slack` and `clocks`, and our rule, flat-timing, clock-insertion and Liberty checks, each listed in `signoff/pending` with its figure.
-- Clock layers on main's build: the top's ECO still changes the clock tree (delay buffers for early registers, buffers moved or added for clock slew) and routes changed trunk nets without the clock-routing stage's windows (47 shapes), judges those changes on M6 estimates while the leaves are routed on M2 to M4 (clock slew 66.3 ps at TT), and the tree is not balanced again after the stage's spacing pass (the slices' registers 20 to 25 ps early, 20,856 pins below the insertion window). The fix stage's slew repair resized a hold delay cell after its hold repair (-47.9 ps at FF). On a build with the views for the Liberty check the top's clock-routing stage stopped with FLW-59 on an M2 short against a scan flop's SE pin. ([runs/clock_route_build.rst](runs/clock_route_build.rst))
+- Release 1.0 is signed off by `signoff` at both levels but not against every rule of its own: the clock-layer rule and the slice's Liberty against flat timing fail on it. Main's head (the clock-routing build with the two-pass fix stage) leaves the top's `clocks` open on clock slew at TT, and our rule, clock-insertion and Liberty checks fail, each listed in `signoff/pending` with its figure.
+- Clock layers on main's build: the top's ECO still changes the clock tree (delay buffers for early registers, buffers moved or added for clock slew) and routes changed trunk nets without the clock-routing stage's windows (47 shapes), judges those changes on M6 estimates while the leaves are routed on M2 to M4 (clock slew 66.3 ps at TT), and the tree is not balanced again after the stage's spacing pass (the slices' registers 20 to 25 ps early, 20,856 pins below the insertion window). The fix stage's slew repair changed hold paths after its hold repair (-47.9 ps, then -3.6 ps at FF), which its second pass now mends (commit 5ffecc0). On a build with the views for the Liberty check the top's clock-routing stage stopped with FLW-59 on an M2 short against a scan flop's SE pin. ([runs/clock_route_build.rst](runs/clock_route_build.rst))
 - The slice's views disagree with flat timing at the top by up to +89.6 ps in input setup at SS, from the input slew. Views with input checks as tables on the slew (`CHECK_TABLES=1`) bring this to -16.2 ps, and the rest is traced to the scan ports' reference register and the clock pin's ideal edge; the early clock-to-output arc is the late one (36.7 ps optimistic). The top has not been built on the tables, and whether `signoff` reads them is not known ([runs/slice_liberty.rst](runs/slice_liberty.rst)). After the release the views leave the output load out of their clock-to-output tables, give every output an early arc and take the clock pin at the top's slew, and the check counts the port budgets of both sessions from the same register and compares them without CRPR. On the release build's databases the views with tables then come within 10 ps of flat timing everywhere but one clock-to-output pin at FF (+10.1 ps), with no top built on them ([runs/slice_liberty_tables.rst](runs/slice_liberty_tables.rst)).
 - The top's router leaves one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock rule's (not in the GDS; sign-off's routing check holds non-default nets to the LEF spacing). The LEF keeps that reserved track closed along the wire.
 - After a long pixel stall, a lane whose row above is still being decoded can miss cycles while that row refills (the interface note states the exception); the bench requires every lane back at one pixel a cycle from the 32nd cycle after `pix_ready` rises, and `+test=backpressure` holds it.
