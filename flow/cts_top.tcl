@@ -30,7 +30,13 @@ set_dont_use $dont_use
 # Every clk_core register and SRAM clock pin aims at 595 ps at SS, flat across the levels. The slice's own tree
 # adds slice_insertion behind its clock pin, so the trunk delivers the slice pins at 595 ps less that.
 set target_insertion 595.0
-set slice_insertion 247.8 ;# mean of the routed slice's registers at SS (its final_clock.rpt), until it changes
+# The routed slice's final_clock.rpt gives its registers' mean at SS as 247.8 ps, but that counts from the arrival
+# at the clock port's driving cell, the BUFx4 of the slice's constraints (21.6 ps at SS, and its 51.6 ps slew makes
+# the first buffer 1.7 ps slower), which the top's own end buffer replaces. Read flat on the clock-routing build
+# (make signoff at commit 113b7b7), the slices' registers arrived 24.5 to 25.5 ps before the ECO's reading of pin
+# arrival plus 247.8 ps, 24.9 ps on the mean: their means were 540.7 to 545.4 ps, and the insertion check found
+# 20,862 pins below 545 ps. The insertion behind the pin is therefore taken as seen flat, until the slice changes.
+set slice_insertion 222.9
 set slice_pin_target [expr {$target_insertion - $slice_insertion}]
 set step 30.0
 
@@ -166,6 +172,143 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_
 # The tree builder moves the root net's driver to the middle of the registers, so the root buffer goes back
 # beside the clock pin.
 $root_buffer setLocation [expr {$port_x + [ord::microns_to_dbu 2.0]}] $port_y
+
+# LEAF NETS
+# The tree builder's clustering can leave one leaf buffer driving groups of registers far apart. On the
+# clock-routing build (make signoff at commit 113b7b7) clknet_1_1_0_hclk_regs ran from three registers at x = 25 to
+# 51 um past its driver at 136 um to five at 181 to 186 um; routed on M2 to M4 that leaf gave its pins 66 to 107 ps
+# of slew at TT (60 ps is the limit), and the ECO's clock changes that mended it were routed without the trunk's pin
+# windows. Here a leaf net's registers fall into groups, each register within leaf_group_um of another of its
+# group, and every group but the largest gets a copy of the leaf buffer on the same input net at the group's
+# centre. A leaf buffer more than leaf_move_um from the centre of the registers that it keeps moves there. Other
+# loads on the net go with the group nearest them, and the tree builder's dummy loads move to that group's centre.
+set leaf_group_um 40.0
+set leaf_move_um 20.0
+proc is_register_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^(BUF|INV|HB|ICG)} [$master getName]]}]
+}
+proc group_centre {group} {
+  set x 0.0
+  set y 0.0
+  foreach member $group {
+    set x [expr {$x + [lindex $member 1] / double([llength $group])}]
+    set y [expr {$y + [lindex $member 2] / double([llength $group])}]
+  }
+  return [list $x $y]
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[is_register_sink $iterm]} {
+      lappend leaf_nets $net
+      break
+    }
+  }
+}
+set leaf_copies 0
+set leaf_moves 0
+set leaf_dummies 0
+set link [ord::microns_to_dbu $leaf_group_um]
+foreach net $leaf_nets {
+  set driver [[$net getFirstOutput] getInst]
+  set registers {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {[is_register_sink $iterm]} {
+      lappend registers [list $iterm $x $y]
+    } else {
+      lappend others [list $iterm $x $y]
+    }
+  }
+  # Single-linkage groups in Manhattan distance.
+  set groups {}
+  foreach register $registers {
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        if {abs([lindex $member 1] - [lindex $register 1]) + abs([lindex $member 2] - [lindex $register 2]) <= $link} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [concat $rest [list [concat $joined [list $register]]]]
+  }
+  set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+  set centres [lmap group $groups {group_centre $group}]
+  foreach other $others {
+    set best 0
+    set best_distance inf
+    foreach centre $centres index [lsearch -all $centres *] {
+      set distance [expr {abs([lindex $centre 0] - [lindex $other 1]) + abs([lindex $centre 1] - [lindex $other 2])}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lset groups $best [concat [lindex $groups $best] [list $other]]
+    # A dummy load, an input and nothing else connected, stands at its group's centre.
+    set inst [[lindex $other 0] getInst]
+    set connected 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        incr connected
+      }
+    }
+    if {$connected == 1} {
+      set centre [lindex $centres $best]
+      $inst setLocation [expr {int([lindex $centre 0]) - [[$inst getMaster] getWidth] / 2}] \
+        [expr {int([lindex $centre 1])}]
+      incr leaf_dummies
+    }
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set master [$driver getMaster]
+  set half_width [expr {[$master getWidth] / 2}]
+  foreach group [lrange $groups 1 end] centre [lrange $centres 1 end] {
+    set copy [odb::dbInst_create $block $master "[$driver getName]_group$leaf_copies"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_group$leaf_copies"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    foreach member $group {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {int([lindex $centre 0]) - $half_width}] [expr {int([lindex $centre 1])}]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 67 [format "leaf net %s: %d sinks at (%.1f, %.1f) um go to copy %s of its buffer" [$net getName] \
+      [llength $group] [expr {[lindex $centre 0] / [ord::microns_to_dbu 1.0]}] \
+      [expr {[lindex $centre 1] / [ord::microns_to_dbu 1.0]}] [$copy getName]]
+    incr leaf_copies
+  }
+  lassign [lindex $centres 0] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $half_width - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu $leaf_move_um]} {
+    utl::info FLW 68 [format "leaf net %s: buffer %s moved %.1f um to the centre of its %d registers" [$net getName] \
+      [$driver getName] [ord::dbu_to_microns [expr {int(abs($x - $half_width - $driver_x) + abs($y - $driver_y))}]] \
+      [llength [lindex $groups 0]]]
+    $driver setLocation [expr {int($x) - $half_width}] [expr {int($y)}]
+    incr leaf_moves
+  }
+}
+global_connect
+utl::info FLW 69 "[llength $leaf_nets] leaf nets: $leaf_copies buffer copies for far groups of registers, $leaf_moves\
+  buffers moved to their registers, $leaf_dummies dummy loads moved to their groups"
 
 # SLICE TRUNK
 # The slice clock pins pair up across the spine, a north and a south pin at the middle of each column. A buffer
