@@ -286,7 +286,7 @@ Slice tree
 
 The slice's tree is built from its clock pin for the registers alone, with BUFx4 to BUFx12 buffers and sink clusters of 20 within 40 um. The SRAM clock pins are taken off ``clk_core`` first, and each is hung on the register tree afterwards through a BUFx12 of its own beside the macro, on the net above the nearest leaf buffer, so that it arrives with the leaves. The branches behind clock gates are brought to the mean of the ungated registers with BUFx4 delay buffers.
 
-The insertion behind the slice's pin at SS is 231.0 to 267.3 ps with a mean of 247.6 ps at the registers, and 246.3 to 253.2 ps at the SRAM clock pins (estimate). At TT the register mean is 180.9 ps and at FF 143.3 ps (run record "Slice layout: placed database to GDS", Clock tree, and the same in the last build's final clock report). The top's scripts carry 247.8 ps for this mean.
+The insertion behind the slice's pin at SS is 231.0 to 267.3 ps with a mean of 247.6 ps at the registers, and 246.3 to 253.2 ps at the SRAM clock pins (estimate). At TT the register mean is 180.9 ps and at FF 143.3 ps (run record "Slice layout: placed database to GDS", Clock tree, and the same in the last build's final clock report). These figures count from the arrival at the slice's clock port, where the slice's constraints put a BUFx4 driving cell (21.6 ps at SS, and its 51.6 ps slew makes the first buffer 1.7 ps slower); in the chip the top's end buffer drives the pin instead. Read flat on the clock-routing build, the slices' registers arrived 24.5 to 25.5 ps before the top's reading of pin arrival plus 247.8 ps (runs/clock_insertion.rst), so the top's scripts carry 222.9 ps, the insertion behind the pin as seen flat.
 
 Top tree
 ~~~~~~~~
@@ -296,7 +296,8 @@ The top's tree is built in this order by the clock-tree stage:
 - Root buffer. A BUFx16f stands 2 um inside the ``clk_core`` pin and drives both the register tree and the slice trunk.
 - Clock gates at their registers. Each clock gate moves to the centre of the registers it clocks before the tree is built, when it lies more than 10 um from it. The placer had put gates beside their enable logic, once 115 um from their registers, which were then clocked 140 ps late.
 - Register tree. The tree builder makes the register and hclk trees from the root's net, with the gates clustered like macros within 40 um.
-- Slice trunk. The slice clock pins are taken off ``clk_core`` and get a trunk of BUFx16f buffers along the middle of the spine. One stands halfway between the pin and the middle of the columns and one at that middle, and the buffer of each pair of columns drives the four slice pins of the pair, north and south. The trunk aims at 595 ps less the slice's insertion, 595 - 247.8 = 347.2 ps.
+- Leaf nets. A leaf buffer's registers fall into groups, each register within 40 um of another of its group. Every group but the largest gets a copy of the buffer on the same input net at the group's centre, a buffer more than 20 um from the centre of the registers that it keeps moves there, and the tree builder's dummy loads move to the centre of their group. The tree builder had left one hclk leaf buffer driving three registers 97 um west of it and five 45 um east, and the routed leaf gave them 66 to 107 ps of clock slew at TT.
+- Slice trunk. The slice clock pins are taken off ``clk_core`` and get a trunk of BUFx16f buffers along the middle of the spine. One stands halfway between the pin and the middle of the columns and one at that middle, and the buffer of each pair of columns drives the four slice pins of the pair, north and south. The trunk aims at 595 ps less the slice's insertion, 595 - 222.9 = 372.1 ps.
 - Delay padding. Long clock nets get repeaters, and delay buffers then bring every target up in turn: a BUFx12 chain after the root that both sides share, BUFx12 ahead of the register trees, BUFx8 on each branch until its latest unit arrives at 595 ps, and BUFx4 behind each clock gate and ahead of each slice pin. A group's first buffers count at 30 ps, and later ones at what a buffer added there in the pass before, with a floor of 15 ps, the least that a BUFx4 adds at SS. The padding runs again after legalization.
 
 Trunk nets longer than 20 um get double spacing on M6 and M7. After routing, the ECO gives a clock gate whose registers arrive more than 30 ps after the mean a stronger gate and buffers, puts a delay buffer in front of a leaf net that arrives before 550 ps, and puts one BUFx4 for each 20 ps short, three at most, ahead of a slice pin whose registers would arrive before 560 ps flat.

@@ -385,11 +385,11 @@ dict for {net pins} $early_nets {
   [[$buffer findITerm Y] getNet] setSigType CLOCK
   incr delayed
 }
-# A slice's registers lie slice_insertion behind its clock pin (the routed slice's mean at SS). A slice pin whose
-# registers would arrive below early_ps + 10 ps gets BUFx4 delay buffers in front of it, one for each 20 ps short
-# and three at most. In the first routed build the west column's trunk came out faster than the tree stage had
+# A slice's registers lie slice_insertion behind its clock pin (the routed slice's mean at SS, as seen flat). A
+# slice pin whose registers would arrive below early_ps + 10 ps gets BUFx4 delay buffers in front of it, one for
+# each 20 ps short and three at most. In the first routed build the west column's trunk came out faster than the tree stage had
 # estimated, and slices 0 and 4 reached 535 ps.
-set slice_insertion 247.8 ;# as in flow/cts_top.tcl
+set slice_insertion 222.9 ;# as in flow/cts_top.tcl
 set slice_delays 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
