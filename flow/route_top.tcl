@@ -212,6 +212,10 @@ foreach port [all_inputs] {
 dict for {name value} $held_inputs {
   unset_case_analysis [get_ports $name]
 }
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 repair_design
 dict for {name value} $held_inputs {
   set_case_analysis $value [get_ports $name]
@@ -224,9 +228,28 @@ set_dont_use $delay_cells
 global_route -start_incremental
 
 # Plain legalization turns every mirrored cell back to its row's orientation, and their pins would no longer
-# stand where the clock-routing stage kept their access free. Below routed clock nets only the new cells are
-# placed.
-detailed_placement {*}[expr {[llength $clock_wires] ? "-incremental" : ""}]
+# stand where the clock-routing stage kept their access free. Below routed clock nets every cell that the repair
+# left unchanged is locked, so that only new and resized cells move. Incremental legalization, tried before, ignored
+# the padding of the cells beside a new one and left delay cell hold9441 against a padded neighbour (DPL-0011 at
+# the check below, on the build of the leaf-net tree).
+set locked {}
+if {[llength $clock_wires]} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set channel [open $report a]
+puts $channel "cells locked for legalization: [llength $locked]"
+close $channel
 
 # Incremental legalization leaves a new cell that needs no move in the resizer's R0, also on a flipped row, where
 # its rails face the wrong way. A route from the clock-routing stage's database left three delay cells so. Each
