@@ -316,6 +316,9 @@ Clock trunks, meaning every clock net above the last buffer level, nets into clo
    * - Slice clock pins after the tree
      - 326.5 to 326.9 ps against 347.2 ps (574.3 to 574.7 ps flat)
      - Same run
+   * - Slice clock pins after the tree, with leaf-net groups and 222.9 ps
+     - 359.6 to 360.0 ps against 372.1 ps, top registers 560.6 to 614.8 ps, mean 588.2 ps
+     - Clock-tree stage with the scripts of commit 35fca1f (no whole build yet)
    * - Every register and SRAM clock pin, flat, final databases
      - 547.2 to 622.7 ps at the registers and 562.6 to 598.6 ps at the SRAMs, all 42,166 pins inside the window
      - Clock insertion check of ``make checks`` on the last build ("Whole sign-off from an empty build folder", Our own checks)

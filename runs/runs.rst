@@ -358,6 +358,14 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 0
      - 112,204, 83% after routing
      - ``make signoff`` with the fix stage of commit 5ffecc0 from the same ECO database: ``slack`` passes but for its stale pending row, ``clocks`` open on the same 5 TT pins, flat timing passes, ``runs/clock_route_build.rst``
+   * - Top, clock tree with leaf-net groups and the slice insertion as seen flat
+     - +5.3
+     - 0
+     - -1.7
+     - -
+     - -
+     - -
+     - ``make signoff`` in a build folder of its own with the scripts of commit 35fca1f on the fix stage of 5ffecc0: tree stage (3 leaf-buffer copies, 6 moves, 216 dummy loads) and clock-routing stage (0 shapes off), then the route stage stopped on DPL-0011 after incremental legalization, fixed in commit e50ba5d; ``runs/clock_insertion.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 
