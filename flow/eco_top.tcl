@@ -55,10 +55,87 @@ proc is_leaf {net} {
   }
   return 0
 }
-if {[info exists ::env(ECO_ROUTE)]} {
+
+# CHANGED TRUNK NETS
+# Trunk nets that the ECO's clock work changed are routed before the signal nets, with the clock-routing stage's
+# trunk rounds (flow/clock_route_top.tcl and flow/clock_route.tcl) run in a folder of their own. Routed with the
+# signal nets, on the global router's clock layers alone, 11 such nets left 47 shapes on M2 to M5 in the
+# clock-routing build, since nothing kept them to windows at their pins. The rounds need a database in which only
+# these nets have guides, so this session destroys every wire that is not FIXED, writes the guides of every net to
+# a file and clears them, and the route session puts them back.
+set trunk_dir $build_dir/eco_clock
+set trunk_rounds 4
+proc guide_line {guide} {
+  set via [$guide getViaLayer]
+  set box [$guide getBox]
+  return [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "-" : [$via getName]}] [$box xMin] [$box yMin] \
+    [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+}
+if {[info exists ::env(ECO_TRUNK)]} {
   read_db $build_dir/eco_placed.odb
   set block [ord::get_db_block]
+  set destroyed 0
+  set trunks 0
+  set guides 0
+  set channel [open $trunk_dir/guides.txt w]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL" && ![fixed_wire $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL" && ![is_leaf $net]} {
+      incr trunks
+    }
+    set lines [lmap guide [$net getGuides] {guide_line $guide}]
+    if {[llength $lines]} {
+      puts $channel [list [$net getName] $lines]
+      incr guides [llength $lines]
+    }
+    $net clearGuides
+  }
+  close $channel
+  set channel [open $trunk_dir/session.txt w]
+  puts $channel [list $destroyed $trunks $guides]
+  close $channel
+  write_db $trunk_dir/clock_spaced.odb
+  exit
+}
+
+if {[info exists ::env(ECO_ROUTE)]} {
   set unrouted 0
+  set trunk_routed 0
+  if {[file exists $trunk_dir/clock_leaf.odb]} {
+    read_db $trunk_dir/clock_leaf.odb
+    set block [ord::get_db_block]
+    set channel [open $trunk_dir/session.txt]
+    lassign [read $channel] unrouted trunk_routed
+    close $channel
+    set restored 0
+    set tech [ord::get_db_tech]
+    set channel [open $trunk_dir/guides.txt]
+    while {[gets $channel line] >= 0} {
+      lassign $line name lines
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 67 "guides kept for $name, which the clock rounds' database does not hold"
+      }
+      if {[$net getWire] ne "NULL"} continue
+      foreach guide $lines {
+        lassign $guide layer via left bottom right top congested jumper connected
+        set created [odb::dbGuide_create $net [$tech findLayer $layer] \
+          [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}] [odb::new_Rect $left $bottom $right $top] $congested]
+        $created setIsJumper $jumper
+        $created setIsConnectedToTerm $connected
+        incr restored
+      }
+    }
+    close $channel
+    utl::info FLW 68 "$restored guides put back after the clock rounds"
+  } else {
+    read_db $build_dir/eco_placed.odb
+    set block [ord::get_db_block]
+  }
   set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -96,7 +173,8 @@ if {[info exists ::env(ECO_ROUTE)]} {
     }
   }
   set channel [open $build_dir/reports/eco.rpt a]
-  puts $channel "route session: $kept FIXED clock wires kept, [llength $leaves] changed leaf clock nets routed on M2 to M4"
+  puts $channel "route session: $kept FIXED clock wires kept, $trunk_routed changed trunk nets among them routed in\
+    the clock rounds, [llength $leaves] changed leaf clock nets routed on M2 to M4"
   close $channel
   set_routing_layers -signal M2-M7 -clock M6-M7
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations
@@ -684,6 +762,47 @@ close $channel
 global_connect
 check_placement -verbose -report_file_name $build_dir/reports/eco_check_placement.rpt
 write_db $build_dir/eco_placed.odb
+
+# CLOCK ROUNDS
+# The clock-routing stage's pins pass, its trunk rounds for the changed trunk nets, and its leaf pass for the
+# changed leaf nets, each an OpenROAD session of its own as in the stage.
+file delete -force $trunk_dir
+file mkdir $trunk_dir/reports
+exec env ECO_TRUNK=1 openroad -exit -no_init -threads [ord::thread_count] [info script] \
+  > $build_dir/reports/eco_trunk.log 2>@ stderr
+set channel [open $trunk_dir/session.txt]
+lassign [read $channel] destroyed trunks guides
+close $channel
+proc clock_pass {pass log {round 0}} {
+  if {[catch {exec env BUILD_DIR=$::trunk_dir CLOCK_PASS=$pass CLOCK_ROUND=$round CLOCK_ROUNDS=$::trunk_rounds \
+      openroad -exit -no_init -threads [ord::thread_count] flow/clock_route_top.tcl >& $log}]} {
+    utl::error FLW 69 "the ECO's clock $pass pass failed, see $log"
+  }
+  return [regsub {^\[INFO FLW-00(5[14]|60)\] } [exec grep -h -E "FLW-00(5\[14\]|60)" $log] ""]
+}
+set summaries [list [clock_pass pins $trunk_dir/reports/clock_pins.log]]
+set trunk_summary "(0 not against the round's obstructions)"
+if {$trunks} {
+  for {set round 1} {$round <= $trunk_rounds} {incr round} {
+    set trunk_summary [clock_pass trunk $trunk_dir/reports/clock_trunk_$round.log $round]
+    lappend summaries $trunk_summary
+    if {[string match "* 0 waiting" $trunk_summary]} break
+  }
+} else {
+  file copy $trunk_dir/clock_spaced.odb $trunk_dir/clock_trunk.odb
+}
+set leaf_summary [clock_pass leaf $trunk_dir/reports/clock_leaf.log]
+lappend summaries $leaf_summary
+set channel [open $report a]
+puts $channel "clock rounds: $destroyed wires destroyed, $guides guides kept, $trunks changed trunk nets"
+foreach summary $summaries {
+  puts $channel "  $summary"
+}
+close $channel
+if {![string match "*(0 not against the round's obstructions)*" $trunk_summary]
+    || $leaf_summary ne "leaf pass: 0 violations"} {
+  utl::error FLW 70 "the ECO's clock wires end with markers: [join $summaries {; }]"
+}
 
 file delete $build_dir/eco_route_result.txt
 exec env ECO_ROUTE=1 openroad -exit -no_init -threads [ord::thread_count] [info script] \
