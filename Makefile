@@ -6,6 +6,11 @@ SHELL := bash
 # Runs repeat exactly only at a fixed thread count, so the count is pinned here and enters the hash of every
 # physical stage.
 THREADS := 8
+# The top's physical stages run alone on the machine from its clock-routing stage on (the slice's sign-off run
+# goes beside its earlier stages only), so they take 12 threads, pinned in the same way.
+THREADS_TOP := 12
+threads_slice := $(THREADS)
+threads_top := $(THREADS_TOP)
 PYTHON := python3
 
 # DESIGN FILES
@@ -92,11 +97,11 @@ $(foreach level,slice top,$(eval $(call synthesis,$(level))))
 # Each stage reads the checkpoint before it and writes its own, with its log and reports in build/LEVEL/reports.
 define physical
 build/$(1)/$(2).sha256: build/$(1)/$(3) $(4) FORCE
-	$$(call stamp,flow/$(2)_$(1).tcl $$(call named_by,flow/$(2)_$(1).tcl) build/$(1)/$(3) $(4),threads $(THREADS))
+	$$(call stamp,flow/$(2)_$(1).tcl $$(call named_by,flow/$(2)_$(1).tcl) build/$(1)/$(3) $(4),threads $(threads_$(1)))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).sha256
 	@mkdir -p build/$(1)/reports
-	LEVEL=$(1) BUILD_DIR=build/$(1) openroad -exit -no_init -threads $(THREADS) flow/$(2)_$(1).tcl \
+	LEVEL=$(1) BUILD_DIR=build/$(1) openroad -exit -no_init -threads $(threads_$(1)) flow/$(2)_$(1).tcl \
 	  > build/$(1)/reports/$(2).log 2>&1 || { tail -n 40 build/$(1)/reports/$(2).log; exit 1; }
 endef
 
@@ -201,10 +206,10 @@ TOP_VIEWS := build/top/dcmp.lef $(foreach corner,SS TT FF,build/top/dcmp_$(corne
 
 build/top/abstract.sha256: build/top/final.odb FORCE
 	$(call stamp,flow/abstract_top.tcl $(call named_by,flow/abstract_top.tcl) build/top/final.odb build/top/final.spef \
-	  $(SLICE_VIEWS),threads $(THREADS))
+	  $(SLICE_VIEWS),threads $(THREADS_TOP))
 
 $(TOP_VIEWS) &: build/top/abstract.sha256
-	LEVEL=top BUILD_DIR=build/top openroad -exit -no_init -threads $(THREADS) flow/abstract_top.tcl \
+	LEVEL=top BUILD_DIR=build/top openroad -exit -no_init -threads $(THREADS_TOP) flow/abstract_top.tcl \
 	  > build/top/reports/abstract.log 2>&1 || { tail -n 40 build/top/reports/abstract.log; exit 1; }
 
 .PHONY: views-top views
