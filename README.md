@@ -19,7 +19,7 @@ Release 1.0 is commit 063fed7 (tag `v1.0`). Its build is `make signoff` from an 
 - The build repeats exactly at its pinned 8 threads: the slice's final database and the top's ECO database are equal to the byte to those of the build before it. The slice took 41 minutes, the top's build 3 hours 8 minutes and its sign-off run 27 minutes; `make signoff` as a whole took 4 hours 22 minutes.
 - `make handoff` gathers both levels' views of the release build under `build/handoff` with a manifest of sizes, checksums and the commit. The top's LEF opens 2,555 of the 2,556 reserved M7 tracks to the chip's router over their whole length, and the last one over 160 um of its 275.4 um beside the clock root wire ([doc/integration.rst](doc/integration.rst)).
 - The stream port keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-- `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there. It passed again on a clean clone of commit a02426e, main after the release, in 8 minutes 40 seconds, on a clean clone of commit ea7f563, whose scripts are those of the clock-routing build, in 9 minutes 51 seconds, on a clean clone of commit 36df521, with the two-pass fix stage, in 11 minutes 27 seconds, and on a clean clone of commit 33d2d45 in 14 minutes 8 seconds, beside a build of 8 threads (exit status 0 each time).
+- `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there. It passed again on a clean clone of commit a02426e, main after the release, in 8 minutes 40 seconds, on a clean clone of commit ea7f563, whose scripts are those of the clock-routing build, in 9 minutes 51 seconds, on a clean clone of commit 36df521, with the two-pass fix stage, in 11 minutes 27 seconds, on a clean clone of commit 33d2d45 in 14 minutes 8 seconds, beside a build of 8 threads, on a clean clone of commit 272f602 in 15 minutes 5 seconds, and on a clean clone of commit 5daf359 in 9 minutes 15 seconds, beside a build's slice stages (exit status 0 each time).
 
 Main after release 1.0 goes on with the clock-layer rule, and since commit 516c551 both levels route from their clock-routing stages. Its last whole build is `make signoff` at commit 113b7b7, with the top's fix stage and later rerun at 5307e95 ([runs/clock_route_build.rst](runs/clock_route_build.rst)). There the slice gives `SIGNOFF PASS` with `--record` (28 checks, setup +63.4 ps, hold +8.0 ps) with 0 clock shapes off their layers. The top leaves 47 trunk shapes off its layers (3,607 in the release) and 0 leaf shapes, but it misses on one hold endpoint at FF and five clock pins at 66.3 ps of slew at TT, and our flat-timing and clock-insertion checks fail with it. With the hold cells kept through the fix stage's slew repair (commit 5307e95, the same ECO database) the hold miss fell from -47.9 to -3.6 ps, and sign-off gives `SIGNOFF OPEN`, every miss on the pending list. The causes are late changes of the top's ECO and fix stages, traced in the record, and they stand in `signoff/pending`. `make checks-self-test` ran whole on this build and passed (every own check failed on its planted fault), which it had not done since the release. With the fix stage in two passes (commit 5ffecc0: a second pass times hold again after the slew repair and mends it), `make signoff` on the same ECO database met hold at FF (+2.0 ps, setup +28.3 ps) and flat timing in all four sessions; the top's only open item is then the clock slew at TT, and the rule and clock-insertion checks still fail. So main's head is not signed off at the top, and release 1.0 remains the signed-off design. The figures below are those of release 1.0 unless their run is named. Since then the top's tree stage gives each far group of a leaf net's registers a copy of its leaf buffer and moves leaf buffers and dummy loads to their registers' centre (commit d0df071, aimed at the hclk leaf net behind the clock slew at TT), the tree and the ECO take the slice's insertion as seen flat, 222.9 ps instead of 247.8 ps ([runs/clock_insertion.rst](runs/clock_insertion.rst)), and the route stage legalizes with the unchanged cells locked (commit e50ba5d, after incremental legalization broke a padding rule). A build with the first two changes went through the top's clock-routing stage (0 shapes off, the hclk leaf no longer among the long leaf nets), but its route stage stopped at the placement check with DPL-0011, which the third change addresses. No whole build with all three exists yet, and the figures of main's head stay those of the two-pass fix stage's run. The top's route from its tree, which main's head no longer uses, sent 94 nets round the die on the new slice ([runs/top_route_detours.rst](runs/top_route_detours.rst)).
 
@@ -117,4 +117,4 @@ Other targets:
 | `make clock-route-slice`, `make clock-route-top` | Each level's clock-routing stage, whose database both route stages read; `ROUTE_FROM=cts` routes both levels from their trees instead (the top's route from the tree detours on the present slice) |
 | `make signoff` | Both levels to GDS and views, the whole sign-off of each with `--record` (the slice's beside the top's build), then `make checks` beside the top's run (4 hours 22 minutes for the release build); it exits with status 2 while own checks fail |
 
-Build results go to `build/`, which is never committed (we keep it as a link to a folder outside the checkout). A stage is rerun when the content of its inputs changes, and the thread count is pinned at 8 in the Makefile because placement and routing repeat exactly only at a fixed count.
+Build results go to `build/`, which is never committed (we keep it as a link to a folder outside the checkout). A stage is rerun when the content of its inputs changes, and the thread count is pinned in the Makefile because placement and routing repeat exactly only at a fixed count: 8 for the slice's stages (`THREADS`) and 12 for the top's physical stages and views (`THREADS_TOP`, since commit 60592ea), which run alone on the machine from the top's clock-routing stage on. The release build and every build before commit 60592ea ran the top at 8 threads.
