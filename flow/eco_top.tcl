@@ -303,6 +303,23 @@ set ::clock_tree_built 1
 read_sdc constraints/dcmp_func.sdc
 set_dont_use $dont_use
 
+# The resizer stops with EST-0104 (inconsistent parasitics state) when its estimator holds nets that were changed
+# outside its own commands, here by replace_cell and by moving cells, and the routed nets keep their SPEF. Before
+# each of the resizer's commands that follow such changes, the parasitics are therefore set up again as above: every
+# net estimated from placement, then the routed nets' SPEF over them. The ECO's new nets keep their estimates.
+proc refresh_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner SS $::build_dir/eco_input.spef
+}
+# For the same reason a loop of the resizer's commands changes the database itself only after its last command: the
+# nets of new clock buffers become clock nets, and moved cells take their places, once the loop is done.
+proc mark_clock_nets {buffers} {
+  foreach buffer $buffers {
+    [[$buffer findITerm A] getNet] setSigType CLOCK
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+  }
+}
+
 # TIMING BY CORNER
 proc report_corners {report stage} {
   set channel [open $report a]
@@ -455,20 +472,23 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set_dont_use [get_lib_cells */ICGx3_ASAP7_75t_R]
+refresh_parasitics
 set delayed 0
+set new_buffers {}
 dict for {net pins} $early_nets {
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+  lappend new_buffers [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
     -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed]]
-  [[$buffer findITerm A] getNet] setSigType CLOCK
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
   incr delayed
 }
+mark_clock_nets $new_buffers
 # A slice's registers lie slice_insertion behind its clock pin (the routed slice's mean at SS, as seen flat). A
 # slice pin whose registers would arrive below early_ps + 10 ps gets BUFx4 delay buffers in front of it, one for
 # each 20 ps short and three at most. In the first routed build the west column's trunk came out faster than the tree stage had
 # estimated, and slices 0 and 4 reached 535 ps.
 set slice_insertion 222.9 ;# as in flow/cts_top.tcl
+refresh_parasitics
 set slice_delays 0
+set new_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [sta::find_pin "[$inst getName]/clk_core"]
@@ -478,15 +498,14 @@ foreach inst [$block getInsts] {
   set short [expr {$early_ps + 10.0 - ($arrival + $slice_insertion)}]
   set count [expr {$short > 0 ? min(3, int(ceil($short / 20.0))) : 0}]
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] \
+    lappend new_buffers [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] \
       -buffer_name eco_slice_delay_$slice_delays -net_name eco_slice_delay_net_$slice_delays]]
-    [[$buffer findITerm A] getNet] setSigType CLOCK
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
     incr slice_delays
   }
   puts $channel [format "  %-28s flat mean %.1f ps, %d delay buffers" [$inst getName] \
     [expr {$arrival + $slice_insertion}] $count]
 }
+mark_clock_nets $new_buffers
 sta::worst_slack_cmd max
 puts $channel [format "clock balance: %d cells strengthened, %d early leaf nets delayed, %d slice delay buffers, mean now %.1f ps" \
   $strengthened $delayed $slice_delays [mean_ss_arrival]]
@@ -513,6 +532,9 @@ foreach line [lrange $lines 0 end-1] {
 }
 set moved_cells {}
 set clock_buffers 0
+set new_buffers {}
+set places {}
+refresh_parasitics
 set channel [open $report a]
 dict for {name pins} $slow_pins {
   set net [dict get $slow_nets $name]
@@ -550,16 +572,20 @@ dict for {name pins} $slow_pins {
     } else {
       set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $cluster_pins \
         -buffer_name eco_clock_slew_$clock_buffers -net_name eco_clock_slew_net_$clock_buffers]]
-      [[$cell findITerm A] getNet] setSigType CLOCK
-      [[$cell findITerm Y] getNet] setSigType CLOCK
+      lappend new_buffers $cell
       incr clock_buffers
       puts $channel [format "clock slew: %s takes %d of %d sinks of %s" [$cell getName] [llength $cluster_pins] \
         [llength $sinks] $name]
     }
-    $cell setLocation $x $y
+    lappend places [list $cell $x $y]
   }
 }
 close $channel
+mark_clock_nets $new_buffers
+foreach place $places {
+  lassign $place cell x y
+  $cell setLocation $x $y
+}
 
 # SLEW AND LOAD
 # The routed parasitics show slews that the global route's estimates did not, on long nets along the strips. They
@@ -575,6 +601,7 @@ foreach port [all_inputs] {
 dict for {name value} $held_inputs {
   unset_case_analysis [get_ports $name]
 }
+refresh_parasitics
 repair_design -slew_margin 5 -cap_margin 5
 dict for {name value} $held_inputs {
   set_case_analysis $value [get_ports $name]
