@@ -288,7 +288,7 @@ proc clear_of_straps {boxes keepouts reach window strip clearance} {
   return 1
 }
 
-proc space_clock_cells {block trunks spacing keepouts} {
+proc space_clock_cells {block trunks spacing keepouts {only {}}} {
   set trunk_set {}
   set cells {}
   foreach net $trunks {
@@ -297,6 +297,16 @@ proc space_clock_cells {block trunks spacing keepouts} {
       set inst [$iterm getInst]
       if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
         dict set cells $inst 1
+      }
+    }
+  }
+  # Given a list of cells that may move, as the top's ECO gives it, every other cell's trunk pins stay as they stand.
+  set standing {}
+  if {[dict size $only]} {
+    foreach inst [dict keys $cells] {
+      if {![dict exists $only $inst]} {
+        lappend standing $inst
+        dict unset cells $inst
       }
     }
   }
@@ -333,6 +343,10 @@ proc space_clock_cells {block trunks spacing keepouts} {
     foreach bterm [$net getBTerms] {
       add_placed placed [list [box_list [$bterm getBBox]]]
     }
+  }
+  foreach inst $standing {
+    lassign [$inst getLocation] x y
+    add_placed placed [trunk_pin_boxes $inst $trunk_set $x $y [$inst getOrient]]
   }
   set reach [ord::microns_to_dbu 0.1]
   set window [ord::microns_to_dbu 0.4]
@@ -933,6 +947,45 @@ if {$pass eq "space"} {
   lassign [space_clock_cells $block $trunks [ord::microns_to_dbu 0.3] $keepouts] cells moved stuck far
   utl::info FLW 58 "$cells clock cells, $moved moved apart, $stuck without a free site in reach, $far moved up to\
     240 sites and 16 rows for a landing clear of the straps"
+  check_placement -verbose -report_file_name $build_dir/reports/clock_check_placement.rpt
+  write_db $build_dir/clock_spaced.odb
+  exit
+}
+
+if {$pass eq "eco_space"} {
+  # ECO SPACING PASS
+  # The top's ECO adds clock buffers and moves or resizes clock cells, and placement legalizes them without regard
+  # to the landings of their trunk pins: in the build of commit 7076afa a new delay buffer's input pin stood under a
+  # VDD strap, and its trunk wire came out 0.024 um from the strap on M5. The ECO calls this pass on its database of
+  # the clock rounds, before the pins pass. It moves, as the spacing pass does, every clock buffer or inverter whose
+  # nets are all clock nets without wire (the nets that the ECO changed), and keeps every other cell where it stands.
+  read_db $build_dir/clock_spaced.odb
+  set block [ord::get_db_block]
+  set kinds [clock_nets $block]
+  set trunks [nets_of_kind $kinds trunk]
+  set movable {}
+  foreach net $trunks {
+    if {[$net getWire] ne "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![is_repeater [$inst getMaster]]} continue
+      set unrouted_clock 1
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net isSpecial]} continue
+        if {![dict exists $kinds $other_net] || [$other_net getWire] ne "NULL"} {
+          set unrouted_clock 0
+        }
+      }
+      if {$unrouted_clock} {
+        dict set movable $inst 1
+      }
+    }
+  }
+  set keepouts [strap_keepouts $block $strap_layers]
+  lassign [space_clock_cells $block $trunks [ord::microns_to_dbu 0.3] $keepouts $movable] cells moved stuck far
+  utl::info FLW 71 "ECO spacing: $cells clock cells on changed trunk nets, $moved moved apart, $stuck without a free site\
+    in reach, $far moved up to 240 sites and 16 rows for a landing clear of the straps"
   check_placement -verbose -report_file_name $build_dir/reports/clock_check_placement.rpt
   write_db $build_dir/clock_spaced.odb
   exit

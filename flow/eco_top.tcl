@@ -805,9 +805,15 @@ proc clock_pass {pass log {round 0}} {
       openroad -exit -no_init -threads [ord::thread_count] flow/clock_route_top.tcl >& $log}]} {
     utl::error FLW 69 "the ECO's clock $pass pass failed, see $log"
   }
-  return [regsub {^\[INFO FLW-00(5[14]|60)\] } [exec grep -h -E "FLW-00(5\[14\]|60)" $log] ""]
+  return [regsub {^\[INFO FLW-00(5[14]|60|71)\] } [exec grep -h -E "FLW-00(5\[14\]|60|71)" $log] ""]
 }
-set summaries [list [clock_pass pins $trunk_dir/reports/clock_pins.log]]
+# New and changed clock buffers first move where their trunk pins have landings clear of the straps, as the
+# clock-routing stage's spacing pass moves the tree's cells (flow/clock_route.tcl, eco_space).
+set summaries {}
+if {$trunks} {
+  lappend summaries [clock_pass eco_space $trunk_dir/reports/clock_eco_space.log]
+}
+lappend summaries [clock_pass pins $trunk_dir/reports/clock_pins.log]
 set trunk_summary "(0 not against the round's obstructions)"
 if {$trunks} {
   for {set round 1} {$round <= $trunk_rounds} {incr round} {
