@@ -463,20 +463,52 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
     [expr {[tcl::mathop::+ {*}$after] / [llength $after]}]]
 }
 set early_nets {}
+set net_arrivals {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
   set arrival [ss_arrival $pin]
-  if {$arrival ne "" && $arrival < $early_ps} {
-    dict lappend early_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  if {$arrival eq ""} continue
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  dict lappend net_arrivals $net_name [list $pin $arrival]
+  if {$arrival < $early_ps} {
+    dict set early_nets $net_name 1
   }
 }
 set_dont_use [get_lib_cells */ICGx3_ASAP7_75t_R]
 refresh_parasitics
+# The delay buffer takes every register of the net, unless one of them would then come within 35 ps of the window's
+# end, and it is as strong as the net's driver where that is a buffer. Given the early registers alone, the driver
+# kept the others on a lighter net, faster than before: on the build of commit 7076afa four registers of a net of 20
+# ended at 542 ps, below the window of 545 ps. A BUFx4 in place of a BUFx8 driver took a 55 um leaf of 16 registers
+# to 60.7 ps of clock slew at TT. Behind a clock gate, a net of more than 8 registers gets a BUFx8.
 set delayed 0
+set whole_nets 0
 set new_buffers {}
-dict for {net pins} $early_nets {
-  lappend new_buffers [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+dict for {net_name -} $early_nets {
+  set entries [dict get $net_arrivals $net_name]
+  set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+  set pins {}
+  if {$latest + 35.0 <= 645.0 - 35.0} {
+    set pins [lmap entry $entries {lindex $entry 0}]
+    incr whole_nets
+  } else {
+    foreach entry $entries {
+      lassign $entry pin arrival
+      if {$arrival < $early_ps} {
+        lappend pins $pin
+      }
+    }
+  }
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"]
+  set cell_name [expr {[llength $pins] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  if {[llength $driver] == 1} {
+    set driver_master [get_property [get_cells -of_objects $driver] ref_name]
+    if {[regexp {^BUFx([0-9]+)} $driver_master -> drive] && $drive > 4} {
+      set cell_name $driver_master
+    }
+  }
+  lappend new_buffers [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell_name -load_pins $pins \
     -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed]]
   incr delayed
 }
@@ -507,8 +539,8 @@ foreach inst [$block getInsts] {
 }
 mark_clock_nets $new_buffers
 sta::worst_slack_cmd max
-puts $channel [format "clock balance: %d cells strengthened, %d early leaf nets delayed, %d slice delay buffers, mean now %.1f ps" \
-  $strengthened $delayed $slice_delays [mean_ss_arrival]]
+puts $channel [format "clock balance: %d cells strengthened, %d early leaf nets delayed (%d with all their registers), %d slice delay buffers, mean now %.1f ps" \
+  $strengthened $delayed $whole_nets $slice_delays [mean_ss_arrival]]
 close $channel
 
 # CLOCK SLEW
