@@ -366,6 +366,30 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - -
      - -
      - ``make signoff`` in a build folder of its own with the scripts of commit 35fca1f on the fix stage of 5ffecc0: tree stage (3 leaf-buffer copies, 6 moves, 216 dummy loads) and clock-routing stage (0 shapes off), then the route stage stopped on DPL-0011 after incremental legalization, fixed in commit e50ba5d; ``runs/clock_insertion.rst``
+   * - Slice, build of the ECO clock rounds, 8 threads (sign-off)
+     - +63.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - -
+     - ``make signoff`` from an empty build folder at commit 5daf359: ``SIGNOFF PASS`` with ``--record``, 28 checks, figures equal to the clock-routing build's; ``runs/eco_clock_build.rst``
+   * - Top, route stage with unchanged cells locked for legalization, 12 threads
+     - +46.1
+     - 0
+     - -11.3
+     - 0
+     - 0
+     - -
+     - the same build: 22,777 cells locked, placement check passed, 0 clock nets off their layers; ``runs/eco_clock_build.rst``
+   * - Top, ECO with its own clock rounds, fix and sign-off
+     - +42.8
+     - 0
+     - +3.0
+     - 0
+     - 1
+     - 112,243, 84% after the route stage
+     - the same build from the ECO on at commit 7076afa (the ECO first stopped on EST-0104): ``SIGNOFF FAIL`` on one M5 spacing marker of an ECO clock buffer, TT clock slew 60.654 ps (3 pins) and ``levels`` (the slice's run folder had been emptied); rule check passes at both levels, flat timing passes, 4 pins 2.8 ps below the insertion window; ``runs/eco_clock_build.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 
