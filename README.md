@@ -21,7 +21,7 @@ Release 1.0 is commit 063fed7 (tag `v1.0`). Its build is `make signoff` from an 
 - The stream port keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 - `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there. It passed again on a clean clone of commit a02426e, main after the release, in 8 minutes 40 seconds, on a clean clone of commit ea7f563, whose scripts are those of the clock-routing build, in 9 minutes 51 seconds, on a clean clone of commit 36df521, with the two-pass fix stage, in 11 minutes 27 seconds, on a clean clone of commit 33d2d45 in 14 minutes 8 seconds, beside a build of 8 threads, on a clean clone of commit 272f602 in 15 minutes 5 seconds, and on a clean clone of commit 5daf359 in 9 minutes 15 seconds, beside a build's slice stages (exit status 0 each time).
 
-Main after release 1.0 goes on with the clock-layer rule, and since commit 516c551 both levels route from their clock-routing stages. Its last whole build is `make signoff` at commit 113b7b7, with the top's fix stage and later rerun at 5307e95 ([runs/clock_route_build.rst](runs/clock_route_build.rst)). There the slice gives `SIGNOFF PASS` with `--record` (28 checks, setup +63.4 ps, hold +8.0 ps) with 0 clock shapes off their layers. The top leaves 47 trunk shapes off its layers (3,607 in the release) and 0 leaf shapes, but it misses on one hold endpoint at FF and five clock pins at 66.3 ps of slew at TT, and our flat-timing and clock-insertion checks fail with it. With the hold cells kept through the fix stage's slew repair (commit 5307e95, the same ECO database) the hold miss fell from -47.9 to -3.6 ps, and sign-off gives `SIGNOFF OPEN`, every miss on the pending list. The causes are late changes of the top's ECO and fix stages, traced in the record, and they stand in `signoff/pending`. `make checks-self-test` ran whole on this build and passed (every own check failed on its planted fault), which it had not done since the release. With the fix stage in two passes (commit 5ffecc0: a second pass times hold again after the slew repair and mends it), `make signoff` on the same ECO database met hold at FF (+2.0 ps, setup +28.3 ps) and flat timing in all four sessions; the top's only open item is then the clock slew at TT, and the rule and clock-insertion checks still fail. So main's head is not signed off at the top, and release 1.0 remains the signed-off design. The figures below are those of release 1.0 unless their run is named. Since then the top's tree stage gives each far group of a leaf net's registers a copy of its leaf buffer and moves leaf buffers and dummy loads to their registers' centre (commit d0df071, aimed at the hclk leaf net behind the clock slew at TT), the tree and the ECO take the slice's insertion as seen flat, 222.9 ps instead of 247.8 ps ([runs/clock_insertion.rst](runs/clock_insertion.rst)), and the route stage legalizes with the unchanged cells locked (commit e50ba5d, after incremental legalization broke a padding rule). A build with the first two changes went through the top's clock-routing stage (0 shapes off, the hclk leaf no longer among the long leaf nets), but its route stage stopped at the placement check with DPL-0011, which the third change addresses. No whole build with all three exists yet, and the figures of main's head stay those of the two-pass fix stage's run. The top's route from its tree, which main's head no longer uses, sent 94 nets round the die on the new slice ([runs/top_route_detours.rst](runs/top_route_detours.rst)).
+Main after release 1.0 goes on with the clock-layer rule, and since commit 516c551 both levels route from their clock-routing stages. Its first whole build of that kind is `make signoff` at commit 113b7b7, with the top's fix stage and later rerun at 5307e95 ([runs/clock_route_build.rst](runs/clock_route_build.rst)). There the slice gives `SIGNOFF PASS` with `--record` (28 checks, setup +63.4 ps, hold +8.0 ps) with 0 clock shapes off their layers. The top leaves 47 trunk shapes off its layers (3,607 in the release) and 0 leaf shapes, but it misses on one hold endpoint at FF and five clock pins at 66.3 ps of slew at TT, and our flat-timing and clock-insertion checks fail with it. With the hold cells kept through the fix stage's slew repair (commit 5307e95, the same ECO database) the hold miss fell from -47.9 to -3.6 ps, and sign-off gives `SIGNOFF OPEN`, every miss on the pending list. The causes are late changes of the top's ECO and fix stages, traced in the record, and they stand in `signoff/pending`. `make checks-self-test` ran whole on this build and passed (every own check failed on its planted fault), which it had not done since the release. With the fix stage in two passes (commit 5ffecc0: a second pass times hold again after the slew repair and mends it), `make signoff` on the same ECO database met hold at FF (+2.0 ps, setup +28.3 ps) and flat timing in all four sessions; the top's only open item was then the clock slew at TT, and the rule and clock-insertion checks still failed. The figures below are those of release 1.0 unless their run is named. The last whole build is `make signoff` from an empty build folder at commit 5daf359, continued from the top's ECO at commit 7076afa ([runs/eco_clock_build.rst](runs/eco_clock_build.rst)). It has the top's tree with leaf-net groups and the slice insertion as seen flat, the route stage's legalization with unchanged cells locked, and the ECO's own clock rounds for the trunk nets it changes. The slice again gives `SIGNOFF PASS` with `--record` (28 checks, the same figures). At the top the rule check passes for the first time (0 trunk and 0 leaf shapes off their layers at both levels), flat timing passes in all four sessions (setup +43.3 ps, hold +3.0 ps at FF), and clock insertion misses on 4 of 42,166 pins (542.2 ps against 545 ps) instead of 20,856. The top's sign-off run fails on one M5 spacing marker between VDD and a clock buffer that the ECO added, on 60.654 ps of clock slew at TT at 3 pins (66.4 ps before), and on `levels`, since the slice's run folder had been emptied by a stopped restart; setup is +42.8 ps and hold +3.0 ps. Commits c5e5bf8 (the ECO's new clock buffers moved to landings clear of the straps) and 0871037 (an early leaf net's delay buffer takes the whole net, as strong as its driver) address the three misses of the design; the record traces each. So main's head is not yet signed off at the top, and release 1.0 remains the signed-off design. The top's route from its tree, which main's head no longer uses, sent 94 nets round the die on the new slice ([runs/top_route_detours.rst](runs/top_route_detours.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Main after release 1.0 goes on with the clock-layer rule, and since commit 516c5
 | Top IR drop | at most 2% | 1.21% (VDD), 1.35% (VSS), static, at the bumps; 2.21% and 2.80% on the first build | top whole sign-off run of the release build |
 | Top setup after placement, the tree and global route | WNS about 0 | +86.8 ps after placement, +7.1 ps (hold -3.1 ps) after the tree, +16.6 ps (hold 0.0 ps at FF) after global route and repair, 0 overflow; after the ECO -14.6 ps and FF hold -12.5 ps, after the fix stage +4.5 ps and +2.0 ps (the same figures on the fourth build, on the build of commit 2a39cb3 and on the release build) | release build, [runs/release_build.rst](runs/release_build.rst) |
 | Top power, workload at TT | none | 257.1 mW (slices at 31.4 mW each) | top whole sign-off run of the release build |
-| Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | the release build (routes from the tree): slice 244 trunk and 10 leaf shapes off, top 3,607 and 69; main's clock-routing build: slice 0 and 0, top 47 trunk shapes (on 11 nets that the ECO changed) and 0 leaf shapes | `make checks` (`check-rules`) on each build, [runs/clock_route_build.rst](runs/clock_route_build.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst) |
+| Clock trunks on M5-M6 (slice) and M6-M7 (top), leaves on M2-M4 | no shape off its layers beyond pin access | the release build (routes from the tree): slice 244 trunk and 10 leaf shapes off, top 3,607 and 69; main's clock-routing build: slice 0 and 0, top 47 trunk shapes (on 11 nets that the ECO changed) and 0 leaf shapes; the build of the ECO clock rounds (commit 7076afa): 0 and 0 at both levels | `make checks` (`check-rules`) on each build, [runs/clock_route_build.rst](runs/clock_route_build.rst), [runs/eco_clock_build.rst](runs/eco_clock_build.rst), [runs/clock_layers_top.rst](runs/clock_layers_top.rst) |
 | Padding of cells with 5 or more signal pins | none closer | 0 at both levels (10,740 padded cells at the top), release build | `make checks`, `signoff` placement |
 | Reserved M7 tracks at the top | no wire, landing or power shape on them | 0 of 2,556 tracks used, release build | `make checks` (`check-rules`, the top's run by hand) |
 | Reserved M7 tracks in the top's LEF | open to the chip's router, every block M7 shape covered with its spacing | 2,555 of 2,556 open over the whole height, one closed for 115.4 um beside the clock root wire; 72,567 of 72,567 shapes covered | `make checks` (`check-lef-tracks`) on the release build |
@@ -53,7 +53,7 @@ Main after release 1.0 goes on with the clock-layer rule, and since commit 516c5
 | Scan | at most 2,000 flops a chain, shift through every chain | top: 40 chains of 117 to 1,170 flops, slice: 4 chains of 1,059 to 1,060 flops, every chain flushed and shifted in the routed netlists of both levels, release build | `make checks` (`scan-shift`) |
 | Four-state simulation after reset | no unknown control output | none (3 resets, 1,875 clk_core samples) | `make sim-four-state`, commit d42e6f8, also in CI |
 | Flat timing across the levels | slack at least 0 | setup +13.5 ps at SS, hold +3.9 ps at SS and +2.0 ps at FF, in both modes (the build of commit 2a39cb3: hold -1.0 ps and -1.5 ps at SS at one top scan input) | `make checks` (`flat-timing`) on the release build, [runs/flat_hold.rst](runs/flat_hold.rst) |
-| Clock insertion, flat, SS | 545 to 645 ps at every register and SRAM clock pin | all 42,166 pins inside, 547.2 to 622.7 ps at the registers | `make checks` (`flat-timing`) on the release build |
+| Clock insertion, flat, SS | 545 to 645 ps at every register and SRAM clock pin | all 42,166 pins inside, 547.2 to 622.7 ps at the registers; main's build of commit 7076afa: 4 pins at 542.2 to 542.4 ps, the rest 542.4 to 599.3 ps | `make checks` (`flat-timing`) on the release build |
 | Slice check tables against flat timing of the slice | within 2 ps | 1.0 ps at SS and 1.2 ps at FF, 440 checks each (the scalar views: up to 128.1 ps) | `scripts/check_slice_tables.py` on the slice of commit 2a39cb3's build, [runs/slice_liberty.rst](runs/slice_liberty.rst) |
 | Slice Liberty against flat timing | within 10 ps | the build's scalar views: input setup +89.6 ps and hold -84.0 ps apart at SS (+65.1 and -60.9 ps at FF), clock-to-output late -13.8 ps and early 36.7 ps optimistic at SS; with the check tables (`CHECK_TABLES=1`, not yet the build's) input setup -16.2 ps and hold +11.6 ps at SS on the ECO database, FF inputs within 10 ps | `make checks` (`check-liberty`) on the release build; tables [runs/slice_liberty.rst](runs/slice_liberty.rst) |
 
@@ -75,7 +75,7 @@ Closed:
 Open:
 
 - Release 1.0 is signed off by `signoff` at both levels but not against every rule of its own: the clock-layer rule and the slice's Liberty against flat timing fail on it. Main's head (the clock-routing build with the two-pass fix stage) leaves the top's `clocks` open on clock slew at TT, and our rule, clock-insertion and Liberty checks fail, each listed in `signoff/pending` with its figure.
-- Clock layers on main's build: the top's ECO still changes the clock tree (delay buffers for early registers, buffers moved or added for clock slew) and routes changed trunk nets without the clock-routing stage's windows (47 shapes), judges those changes on M6 estimates while the leaves are routed on M2 to M4 (clock slew 66.3 ps at TT), and the tree is not balanced again after the stage's spacing pass (the slices' registers 20 to 25 ps early, 20,856 pins below the insertion window). The fix stage's slew repair changed hold paths after its hold repair (-47.9 ps, then -3.6 ps at FF), which its second pass now mends (commit 5ffecc0). On a build with the views for the Liberty check the top's clock-routing stage stopped with FLW-59 on an M2 short against a scan flop's SE pin. ([runs/clock_route_build.rst](runs/clock_route_build.rst))
+- The top's ECO on main's build (commit 7076afa) routes the trunk nets it changes in the clock-routing stage's rounds, and the rule check passes at both levels. Its clock work still misses: a delay buffer that it added stood with its input pin under a VDD strap (one M5 spacing marker, sign-off's `routing`), a BUFx4 delay buffer in front of a 55 um leaf gave 60.654 ps of clock slew at TT, and four registers left on a lightened leaf came 2.8 ps below the insertion window. Commits c5e5bf8 and 0871037 address the three; no whole build has them yet. The ECO's clock-slew step still judges the routed database before the ECO's own changes. On a build with the views for the Liberty check the top's clock-routing stage stopped with FLW-59 on an M2 short against a scan flop's SE pin, and the stage has no guard for other cells' M2 pins inside a trunk pin's window ([runs/clock_route_build.rst](runs/clock_route_build.rst), [runs/eco_clock_build.rst](runs/eco_clock_build.rst)).
 - The slice's views disagree with flat timing at the top by up to +89.6 ps in input setup at SS, from the input slew. Views with input checks as tables on the slew (`CHECK_TABLES=1`) bring this to -16.2 ps, and the rest is traced to the scan ports' reference register and the clock pin's ideal edge; the early clock-to-output arc is the late one (36.7 ps optimistic). The top has not been built on the tables, and whether `signoff` reads them is not known ([runs/slice_liberty.rst](runs/slice_liberty.rst)). After the release the views leave the output load out of their clock-to-output tables, give every output an early arc and take the clock pin at the top's slew, and the check counts the port budgets of both sessions from the same register and compares them without CRPR. On the release build's databases the views with tables then come within 10 ps of flat timing everywhere but one clock-to-output pin at FF (+10.1 ps), with no top built on them ([runs/slice_liberty_tables.rst](runs/slice_liberty_tables.rst)).
 - The top's router leaves one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock rule's (not in the GDS; sign-off's routing check holds non-default nets to the LEF spacing). The LEF keeps that reserved track closed along the wire.
 - After a long pixel stall, a lane whose row above is still being decoded can miss cycles while that row refills (the interface note states the exception); the bench requires every lane back at one pixel a cycle from the 32nd cycle after `pix_ready` rises, and `+test=backpressure` holds it.
