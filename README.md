@@ -19,7 +19,7 @@ Release 1.0 is commit 063fed7 (tag `v1.0`). Its build is `make signoff` from an 
 - The build repeats exactly at its pinned 8 threads: the slice's final database and the top's ECO database are equal to the byte to those of the build before it. The slice took 41 minutes, the top's build 3 hours 8 minutes and its sign-off run 27 minutes; `make signoff` as a whole took 4 hours 22 minutes.
 - `make handoff` gathers both levels' views of the release build under `build/handoff` with a manifest of sizes, checksums and the commit. The top's LEF opens 2,555 of the 2,556 reserved M7 tracks to the chip's router over their whole length, and the last one over 160 um of its 275.4 um beside the clock root wire ([doc/integration.rst](doc/integration.rst)).
 - The stream port keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-- `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there. It passed again on a clean clone of commit a02426e, main after the release, in 8 minutes 40 seconds, on a clean clone of commit ea7f563, whose scripts are those of the clock-routing build, in 9 minutes 51 seconds, on a clean clone of commit 36df521, with the two-pass fix stage, in 11 minutes 27 seconds, on a clean clone of commit 33d2d45 in 14 minutes 8 seconds, beside a build of 8 threads, on a clean clone of commit 272f602 in 15 minutes 5 seconds, and on a clean clone of commit 5daf359 in 9 minutes 15 seconds, beside a build's slice stages (exit status 0 each time).
+- `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there. It passed again on a clean clone of commit a02426e, main after the release, in 8 minutes 40 seconds, on a clean clone of commit ea7f563, whose scripts are those of the clock-routing build, in 9 minutes 51 seconds, on a clean clone of commit 36df521, with the two-pass fix stage, in 11 minutes 27 seconds, on a clean clone of commit 33d2d45 in 14 minutes 8 seconds, beside a build of 8 threads, on a clean clone of commit 272f602 in 15 minutes 5 seconds, on a clean clone of commit 5daf359 in 9 minutes 15 seconds, beside a build's slice stages, and on a clean clone of commit af6b8e5 in 9 minutes 51 seconds, beside the top's fix stage (exit status 0 each time).
 
 Main after release 1.0 goes on with the clock-layer rule, and since commit 516c551 both levels route from their clock-routing stages. Its first whole build of that kind is `make signoff` at commit 113b7b7, with the top's fix stage and later rerun at 5307e95 ([runs/clock_route_build.rst](runs/clock_route_build.rst)). There the slice gives `SIGNOFF PASS` with `--record` (28 checks, setup +63.4 ps, hold +8.0 ps) with 0 clock shapes off their layers. The top leaves 47 trunk shapes off its layers (3,607 in the release) and 0 leaf shapes, but it misses on one hold endpoint at FF and five clock pins at 66.3 ps of slew at TT, and our flat-timing and clock-insertion checks fail with it. With the hold cells kept through the fix stage's slew repair (commit 5307e95, the same ECO database) the hold miss fell from -47.9 to -3.6 ps, and sign-off gives `SIGNOFF OPEN`, every miss on the pending list. The causes are late changes of the top's ECO and fix stages, traced in the record, and they stand in `signoff/pending`. `make checks-self-test` ran whole on this build and passed (every own check failed on its planted fault), which it had not done since the release. With the fix stage in two passes (commit 5ffecc0: a second pass times hold again after the slew repair and mends it), `make signoff` on the same ECO database met hold at FF (+2.0 ps, setup +28.3 ps) and flat timing in all four sessions; the top's only open item was then the clock slew at TT, and the rule and clock-insertion checks still failed. The figures below are those of release 1.0 unless their run is named. The last whole build is `make signoff` from an empty build folder at commit 5daf359, continued from the top's ECO at commit 7076afa ([runs/eco_clock_build.rst](runs/eco_clock_build.rst)). It has the top's tree with leaf-net groups and the slice insertion as seen flat, the route stage's legalization with unchanged cells locked, and the ECO's own clock rounds for the trunk nets it changes. The slice again gives `SIGNOFF PASS` with `--record` (28 checks, the same figures). At the top the rule check passes for the first time (0 trunk and 0 leaf shapes off their layers at both levels), flat timing passes in all four sessions (setup +43.3 ps, hold +3.0 ps at FF), and clock insertion misses on 4 of 42,166 pins (542.2 ps against 545 ps) instead of 20,856. The top's sign-off run fails on one M5 spacing marker between VDD and a clock buffer that the ECO added, on 60.654 ps of clock slew at TT at 3 pins (66.4 ps before), and on `levels`, since the slice's run folder had been emptied by a stopped restart; setup is +42.8 ps and hold +3.0 ps. Commits c5e5bf8 (the ECO's new clock buffers moved to landings clear of the straps) and 0871037 (an early leaf net's delay buffer takes the whole net, as strong as its driver) address the three misses of the design; the record traces each. So main's head is not yet signed off at the top, and release 1.0 remains the signed-off design. The top's route from its tree, which main's head no longer uses, sent 94 nets round the die on the new slice ([runs/top_route_detours.rst](runs/top_route_detours.rst)).
 
