@@ -150,3 +150,26 @@ Fixes:
 
 - Commit 0871037: an early leaf net's delay buffer takes all registers of the net, unless one would then come within 35 ps of the window's end, and it is as strong as the net's buffer driver (a BUFx8 for more than 8 registers behind a clock gate).
 - Commit c5e5bf8: the ECO's clock rounds start with a new pass of the clock-routing stage, ``eco_space``, which moves each clock buffer or inverter whose nets are all changed clock nets to a site where its trunk pins have landings clear of the straps, with the spacing pass's search, and keeps every other cell where it stands. On this build's ECO database it moved 16 of 20 such cells, among them ``eco_clock_delay_149501`` (0.8 um down and into the next row). The stage's own passes are unchanged: the slice's clock-routing stage run at c5e5bf8 in a scratch folder wrote a ``clock_route.odb`` equal to the byte to this build's.
+
+Second part: the ECO again at commit 0871037
+--------------------------------------------
+
+In the same build folder, at commit 0871037 (with c5e5bf8), ``make -o build/slice/clock_route.sha256 -o build/top/clock_route.sha256 views-top`` ran the top's ECO, fix, final and view stages again. ``-o`` kept the clock-routing stages of both levels, whose stamps change with ``flow/clock_route.tcl``; the scratch run above shows the slice's stage equal to the byte, and the slice's stage, run again in the build folder by ``make signoff-slice``, wrote the same database, so no later slice stage ran. The top's clock-routing stage was not run again at c5e5bf8. ``make signoff-slice`` gave ``SIGNOFF PASS`` with 28 checks again, and then ``make -k -j 2 signoff-top checks`` ran.
+
+ECO::
+
+    clock balance: 9 cells strengthened, 16 early leaf nets delayed (16 with all their registers), 0 slice delay buffers, mean now 572.0 ps
+    hold endpoints below 5.0 ps: 2708, delay cells added: 2708
+    new or resized cells: 2790, nets routed again: 5573
+    [INFO FLW-0071] ECO spacing: 25 clock cells on changed trunk nets, 21 moved apart, 2 without a free site in reach, 1 moved up to 240 sites and 16 rows for a landing clear of the straps
+    clock rounds: 29762 wires destroyed, 309937 guides kept, 23 changed trunk nets
+      trunk round 1: 23 nets routed, 9 shapes off M6 and M7, 0 nets across signal access points, 0 markers (0 not against the round's obstructions), 1 nets torn up, 1 waiting
+      trunk round 2: 1 nets routed, 0 shapes off M6 and M7, 0 nets across signal access points, 0 markers (0 not against the round's obstructions), 0 nets torn up, 0 waiting
+      leaf pass: 0 violations
+    detailed route of all 29762 routed nets again: 0 violations
+    eco            SS  setup WNS    43.7 TNS       0.0  hold WNS     3.9 TNS       0.0 ps
+    eco            FF  setup WNS   268.8 TNS       0.0  hold WNS     2.8 TNS       0.0 ps
+
+Fix stage: pass 1 put one delay cell in, the router ended with 0 violations, setup +43.3 ps and hold +8.9 ps at SS, hold +2.8 ps at FF; pass 2 found nothing below its margin.
+
+Own checks on this build: the rule check passes at both levels again, and flat timing in all four sessions (func SS setup +42.6 ps, hold +9.3 ps; FF hold +2.8 ps); outline, Vt mix, four-state, scan shift at both levels and the LEF's tracks pass. Clock insertion fails on 30 of 42,166 pins at 539.5 to 545.0 ps, all top-level registers (among them the 16 registers of the leaf behind ``clkdelay`` that carried the slew miss, now behind a BUFx8 copy of their driver); the SRAMs lie at 570.4 to 582.3 ps. The delay buffers, now as strong as their nets' drivers, delay their nets less than the BUFx4 did, and the ECO does not time the nets again after adding them; that is the next work on this check. The Liberty check fails as before (input setup +84.9 ps and hold -79.0 ps at SS).
