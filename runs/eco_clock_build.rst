@@ -172,4 +172,4 @@ ECO::
 
 Fix stage: pass 1 put one delay cell in, the router ended with 0 violations, setup +43.3 ps and hold +8.9 ps at SS, hold +2.8 ps at FF; pass 2 found nothing below its margin.
 
-Own checks on this build: the rule check passes at both levels again, and flat timing in all four sessions (func SS setup +42.6 ps, hold +9.3 ps; FF hold +2.8 ps); outline, Vt mix, four-state, scan shift at both levels and the LEF's tracks pass. Clock insertion fails on 30 of 42,166 pins at 539.5 to 545.0 ps, all top-level registers (among them the 16 registers of the leaf behind ``clkdelay`` that carried the slew miss, now behind a BUFx8 copy of their driver); the SRAMs lie at 570.4 to 582.3 ps. The delay buffers, now as strong as their nets' drivers, delay their nets less than the BUFx4 did, and the ECO does not time the nets again after adding them; that is the next work on this check. The Liberty check fails as before (input setup +84.9 ps and hold -79.0 ps at SS).
+Own checks on this build: the rule check passes at both levels again, and flat timing in all four sessions (func SS setup +42.6 ps, hold +9.3 ps; FF hold +2.8 ps); outline, Vt mix, four-state, scan shift at both levels and the LEF's tracks pass. Clock insertion fails on 30 of 42,166 pins at 539.5 to 545.0 ps, all top-level registers (among them registers of the leaf of ``clkbuf_leaf_13_clknet_root_regs`` that carried the slew miss, whose delay buffer is now a BUFx8 like that driver); the SRAMs lie at 570.4 to 582.3 ps. The delay buffers, now as strong as their nets' drivers, delay their nets less than the BUFx4 did, and the ECO does not time the nets again after adding them; that is the next work on this check. The Liberty check fails as before (input setup +84.9 ps and hold -79.0 ps at SS).
