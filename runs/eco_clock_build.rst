@@ -173,3 +173,17 @@ ECO::
 Fix stage: pass 1 put one delay cell in, the router ended with 0 violations, setup +43.3 ps and hold +8.9 ps at SS, hold +2.8 ps at FF; pass 2 found nothing below its margin.
 
 Own checks on this build: the rule check passes at both levels again, and flat timing in all four sessions (func SS setup +42.6 ps, hold +9.3 ps; FF hold +2.8 ps); outline, Vt mix, four-state, scan shift at both levels and the LEF's tracks pass. Clock insertion fails on 30 of 42,166 pins at 539.5 to 545.0 ps, all top-level registers (among them registers of the leaf of ``clkbuf_leaf_13_clknet_root_regs`` that carried the slew miss, whose delay buffer is now a BUFx8 like that driver); the SRAMs lie at 570.4 to 582.3 ps. The delay buffers, now as strong as their nets' drivers, delay their nets less than the BUFx4 did, and the ECO does not time the nets again after adding them; that is the next work on this check. The Liberty check fails as before (input setup +84.9 ps and hold -79.0 ps at SS).
+
+Top sign-off of the second part
+-------------------------------
+
+The run of ``make -k -j 2 signoff-top checks`` failed on one item alone, the pending row of the TT clock slew, under which nothing failed any more::
+
+    fail pending/slew/*/TT: nothing fails under the pending row dcmp:clocks:slew/*/TT: remove the row
+    SIGNOFF FAIL dcmp (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+With that row and the rule check's row removed from ``signoff/pending`` (commit 6c2e40a), ``signoff run signoff/dcmp.toml -j 6 --record --out build/signoff2/dcmp`` on the same databases gave::
+
+    SIGNOFF PASS dcmp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +43.3 ps at SS, hold +2.8 ps at FF (+8.9 ps at SS), port skew 29.3 ps, clock slew 53.9 ps at TT, IR drop 1.35%, 257.1 mW, 476,730 um of wire, 0 router violations, DRC 0, LVS and levels pass. ``runs/signoff.csv`` takes the top's rows of this run. It is the first top sign-off pass since release 1.0, and the first with the clock-layer rule met at both levels. Our own checks still fail on clock insertion (30 pins) and the Liberty views, which stay in ``signoff/pending``, so the build is not yet one ``make signoff`` that passes everything, and it was built in the two parts described above rather than in one run.

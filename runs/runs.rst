@@ -390,6 +390,14 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 1
      - 112,243, 84% after the route stage
      - the same build from the ECO on at commit 7076afa (the ECO first stopped on EST-0104): ``SIGNOFF FAIL`` on one M5 spacing marker of an ECO clock buffer, TT clock slew 60.654 ps (3 pins) and ``levels`` (the slice's run folder had been emptied); rule check passes at both levels, flat timing passes, 4 pins 2.8 ps below the insertion window; ``runs/eco_clock_build.rst``
+   * - Top, the ECO again with c5e5bf8 and 0871037, fix and sign-off
+     - +43.3
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - -
+     - the same build folder from the ECO on at commit 0871037: ``SIGNOFF PASS``, 29 checks, with ``--record`` (after the stale TT slew row was removed from the pending list), clock slew 53.9 ps at TT, rule check and flat timing pass, clock insertion misses on 30 pins (539.5 to 545.0 ps); ``runs/eco_clock_build.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 
