@@ -482,7 +482,15 @@ refresh_parasitics
 # kept the others on a lighter net, faster than before: on the build of commit 7076afa four registers of a net of 20
 # ended at 542 ps, below the window of 545 ps. A BUFx4 in place of a BUFx8 driver took a 55 um leaf of 16 registers
 # to 60.7 ps of clock slew at TT. Behind a clock gate, a net of more than 8 registers gets a BUFx8.
+# The net is timed again after each buffer, with the estimates that the resizer leaves on the two nets it changed,
+# and a net still below early_ps gets another buffer of the same cell in series, three at most, while its latest
+# register stays 35 ps inside the window's end. One BUFx8 added 22.3 to 24.8 ps on the 16 delayed nets of the build
+# of commit 0871037 (its SPEF before and after), and two nets that began at 514 to 522 ps ended at 539.5 to 548.3 ps.
+# The estimate after one buffer read 542.7 to 544.8 ps on one of them, where the routed build read 542.5 to 545.5 ps.
+# The routed nets' SPEF is read again only after the loop: it still holds the driver's whole leaf wire, which read
+# 11 ps later.
 set delayed 0
+set delayed_nets 0
 set whole_nets 0
 set new_buffers {}
 dict for {net_name -} $early_nets {
@@ -508,9 +516,26 @@ dict for {net_name -} $early_nets {
       set cell_name $driver_master
     }
   }
-  lappend new_buffers [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell_name -load_pins $pins \
-    -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed]]
-  incr delayed
+  incr delayed_nets
+  sta::worst_slack_cmd max
+  set before [lmap pin $pins {ss_arrival $pin}]
+  set stages 0
+  set now $before
+  while {1} {
+    lappend new_buffers [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell_name -load_pins $pins \
+      -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed]]
+    incr delayed
+    incr stages
+    set last [tcl::mathfunc::max {*}$now]
+    sta::worst_slack_cmd max
+    set now [lmap pin $pins {ss_arrival $pin}]
+    set gain [expr {[tcl::mathfunc::max {*}$now] - $last}]
+    if {[tcl::mathfunc::min {*}$now] >= $early_ps || $stages == 3 \
+      || [tcl::mathfunc::max {*}$now] + $gain > 645.0 - 35.0} break
+  }
+  puts $channel [format "  %-48s %3d registers, %.1f to %.1f -> %.1f to %.1f ps, %d delay buffers" $net_name \
+    [llength $pins] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] [tcl::mathfunc::min {*}$now] \
+    [tcl::mathfunc::max {*}$now] $stages]
 }
 mark_clock_nets $new_buffers
 # A slice's registers lie slice_insertion behind its clock pin (the routed slice's mean at SS, as seen flat). A
@@ -539,8 +564,8 @@ foreach inst [$block getInsts] {
 }
 mark_clock_nets $new_buffers
 sta::worst_slack_cmd max
-puts $channel [format "clock balance: %d cells strengthened, %d early leaf nets delayed (%d with all their registers), %d slice delay buffers, mean now %.1f ps" \
-  $strengthened $delayed $whole_nets $slice_delays [mean_ss_arrival]]
+puts $channel [format "clock balance: %d cells strengthened, %d early leaf nets delayed (%d with all their registers) by %d buffers, %d slice delay buffers, mean now %.1f ps" \
+  $strengthened $delayed_nets $whole_nets $delayed $slice_delays [mean_ss_arrival]]
 close $channel
 
 # CLOCK SLEW
