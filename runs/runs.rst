@@ -398,6 +398,22 @@ Each row is one run that decided something. Setup is at SS and hold at FF, in ``
      - 0
      - -
      - the same build folder from the ECO on at commit 0871037: ``SIGNOFF PASS``, 29 checks, with ``--record`` (after the stale TT slew row was removed from the pending list), clock slew 53.9 ps at TT, rule check and flat timing pass, clock insertion misses on 30 pins (539.5 to 545.0 ps); ``runs/eco_clock_build.rst``
+   * - Slice, build of commit 75b1e76 from an empty folder, 8 threads (sign-off)
+     - +63.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 13,329 die
+     - ``make views-slice`` at d07bc4b, then ``make signoff`` at 75b1e76: ``SIGNOFF PASS``, 28 checks with ``--record``; clock-routing, route and final databases equal to the byte to those of the build of 0871037; ``runs/clean_build.rst``
+   * - Top, the same build, 12 threads (sign-off)
+     - +41.3
+     - 0
+     - +2.6
+     - 0
+     - 1
+     - 112,423, 84% after the final stage
+     - ``make route-top`` at d07bc4b, then ``make signoff`` at 75b1e76 (ECO delay loop): ``SIGNOFF FAIL`` on one M3 corner-to-corner marker (routing and drc) between a signal net and a FIXED leaf clock wire, which neither router counted; every other check passes (port skew 27.2 ps, clock slew 53.6 ps at TT, IR 1.35%); own checks: clock insertion passes (550.4 to 599.7 ps), rules, flat timing and the rest pass, Liberty fails (scalar views); ``runs/clean_build.rst``
 
 The trial global route of the top from the previous placement (185,969 overflow, mostly on M3) is explained in ``runs/top_route.rst``: the router took M7 away over the slices, so every crossing went through the channels. Synthesis counts and the lane choice are in ``runs/trial_synthesis.rst``.
 

@@ -164,3 +164,59 @@ What failed or went unchecked
 - ``make views-slice``, ``make check-liberty`` and ``make checks-self-test`` were not run. The views and the check were run by hand at 2 threads on copies of the release build.
 - The clock pin's slews are constants of the script, taken from the release top. A top with another end buffer or another slice clock pin load needs new values.
 - The early arc's shift is taken at the model's own load and clock edge, and the same shift is applied at every load of the table. TT views were written but not compared, since the check runs SS and FF only.
+
+On the build of commit 75b1e76
+------------------------------
+
+The views for the check were written from the slice of the build of commit 75b1e76 (``runs/clean_build.rst``) in
+a folder of their own, with the command above at 3 threads (``CHECK_TABLES=1``). Its slice databases are equal to
+the byte to those of the build of commit 0871037, so the check ran against that build's top, with the slice's
+final netlist and SPEF (``python3 scripts/check_liberty.py --jobs 2`` with ``--slice-dir``, ``--slice-netlist``,
+``--slice-spef``, ``--top-netlist``, ``--top-spef`` and ``--work`` pointing there)::
+
+    SS input setup              ok    largest +3.5 ps at gen_slice[6].u_slice in_data[201] rise (median +2.0 ps, 0 of 5008 over 10 ps)
+    SS input hold               ok    largest +5.2 ps at gen_slice[3].u_slice cfg_wdata[5] rise (median +1.5 ps, 0 of 5008 over 10 ps)
+    SS clock to output, late    ok    largest +5.6 ps at gen_slice[3].u_slice scan_out[3] fall (median -1.3 ps, 0 of 1776 over 10 ps)
+    SS clock to output, early   ok    largest +4.8 ps at gen_slice[3].u_slice scan_out[3] fall (median -1.7 ps, 0 of 1776 over 10 ps)
+    FF input setup              ok    largest +2.8 ps at gen_slice[7].u_slice scan_in[1] fall (median +1.3 ps, 0 of 5008 over 10 ps)
+    FF input hold               ok    largest +3.7 ps at gen_slice[3].u_slice cfg_wdata[0] fall (median +0.6 ps, 0 of 5008 over 10 ps)
+    FF clock to output, late    ok    largest +6.8 ps at gen_slice[4].u_slice out_row[25] fall (median -0.8 ps, 0 of 1776 over 10 ps)
+    FF clock to output, early   ok    largest +6.9 ps at gen_slice[3].u_slice scan_out[3] fall (median -1.0 ps, 0 of 1776 over 10 ps)
+    PASS  liberty check: every difference within 10 ps at SS and FF
+
+The clock-tree paths came within 1.8 ps. So on this slice the views with tables pass the check, and the step left
+is a top built and signed off on them: the check compares the views with the top that they are used in, and this
+top was built on the scalar views.
+
+A top on these views, to its clock-routing stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a third clone with the slice of the build copied in, ``make CHECK_TABLES=1 THREADS_TOP=3 clock-route-top`` ran
+beside the build, at 3 threads (not the pinned count, so its figures are not those that ``make`` at 12 threads
+would give). Tree stage: setup +11.3 ps and hold -2.1 ps on estimates (the build's tree on the scalar views:
++5.3 and -1.7 ps). The clock-routing stage's spacing pass gave the same counts as on the build (1,583 clock cells,
+1,088 moved apart). From its second trunk round on, every round left the same marker, which is not against the
+round's obstructions::
+
+    violation type: Short
+        srcs: net:u_gatherer.gen_lane\[3\].gen_entry\[2\].entry_clk net:net6597
+        bbox = (168.6910, 129.5460) - (168.8990, 129.5640) on Layer M2
+
+together with shorts against the round's obstructions at x = 168.789 to 168.819 um. The trunk net has two pins,
+the clock gate's GCLK (x = 168.822 to 168.897 um) and the A pin of the BUFx12 beside it (x = 168.726 to 168.786 um),
+whose clock access points lie 0.072 um apart on one M2 track (y = 129.645 um). The trunk rounds cut the windows of
+any two pins closer than their reach back to a blocked strip of 0.03 um between them, here x = 168.789 to 168.819
+um, also when both pins are of one net. The strip took the direct M2 hop between the two pins, and the router went
+round on the track below, over the M2 scan-enable pin of ``u_gatherer.gen_lane[3].entry[14]_reg`` (net6597, y =
+129.546 to 129.564 um). This is the FLW-59 stop of the build of commit 3c318f4 (``runs/clock_route_build.rst``) in
+another place. Torn up each round and routed again, the net came back the same way in rounds 2 to 8.
+
+The window cut is meant to keep one net from reaching through another net's window; between two pins of one net
+it guards nothing. A change to ``flow/clock_route.tcl`` that keeps two pins of one net in whole windows was run on a
+copy of this tree (its ``cts.odb``, the stage by hand at 4 threads). It changes both levels' clock-routing stages,
+so it is not on main until a whole build has it. In its first trunk round (75 markers, 3 not against the round's
+obstructions, where the stage without it had 84 and 3) the net above had no marker. Another gate-output net,
+``u_gatherer.gen_lane[20].gen_entry[1].entry_clk``, shorted in the same way on M2 against the scan-enable pin of
+``u_gatherer.gen_lane[20].entry[99]_reg``: its one other pin is the A pin of its BUFx12, and the strips to that
+buffer's own Y pin and to the GCLK pin of the clock gate abutting it on the left leave the A pin a window 0.135 um
+wide on M2 to M5. That case needs the spacing pass to part the cells, not a change of the windows.

@@ -19,9 +19,9 @@ Release 1.0 is commit 063fed7 (tag `v1.0`). Its build is `make signoff` from an 
 - The build repeats exactly at its pinned 8 threads: the slice's final database and the top's ECO database are equal to the byte to those of the build before it. The slice took 41 minutes, the top's build 3 hours 8 minutes and its sign-off run 27 minutes; `make signoff` as a whole took 4 hours 22 minutes.
 - `make handoff` gathers both levels' views of the release build under `build/handoff` with a manifest of sizes, checksums and the commit. The top's LEF opens 2,555 of the 2,556 reserved M7 tracks to the chip's router over their whole length, and the last one over 160 um of its 275.4 um beside the clock root wire ([doc/integration.rst](doc/integration.rst)).
 - The stream port keeps its port registers and a registered `strm_ready` at the south pins and sends beats to a four-entry beat buffer in the spine against credits, so that every signal between the south edge and the spine starts and ends at a flop (commit d42e6f8, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-- `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there. It passed again on a clean clone of commit a02426e, main after the release, in 8 minutes 40 seconds, on a clean clone of commit ea7f563, whose scripts are those of the clock-routing build, in 9 minutes 51 seconds, on a clean clone of commit 36df521, with the two-pass fix stage, in 11 minutes 27 seconds, on a clean clone of commit 33d2d45 in 14 minutes 8 seconds, beside a build of 8 threads, on a clean clone of commit 272f602 in 15 minutes 5 seconds, on a clean clone of commit 5daf359 in 9 minutes 15 seconds, beside a build's slice stages, and on a clean clone of commit af6b8e5 in 9 minutes 51 seconds, beside the top's fix stage (exit status 0 each time).
+- `make ci` (through `.ci/run`) passed on a clean clone of commit 063fed7, whose scripts are those of the release build, in 10 minutes 15 seconds (exit status 0), with an empty HOME and no other variables than PATH, beside the top's release run; the mutant proofs, the bench with checks bound inside the RTL and their self-tests passed there. It passed again on a clean clone of commit a02426e, main after the release, in 8 minutes 40 seconds, on a clean clone of commit ea7f563, whose scripts are those of the clock-routing build, in 9 minutes 51 seconds, on a clean clone of commit 36df521, with the two-pass fix stage, in 11 minutes 27 seconds, on a clean clone of commit 33d2d45 in 14 minutes 8 seconds, beside a build of 8 threads, on a clean clone of commit 272f602 in 15 minutes 5 seconds, on a clean clone of commit 5daf359 in 9 minutes 15 seconds, beside a build's slice stages, on a clean clone of commit af6b8e5 in 9 minutes 51 seconds, beside the top's fix stage, and on a clean clone of commit 75b1e76 in 10 minutes 22 seconds, beside a build's slice stages (exit status 0 each time).
 
-Main after release 1.0 goes on with the clock-layer rule, and since commit 516c551 both levels route from their clock-routing stages. Its first whole build of that kind is `make signoff` at commit 113b7b7, with the top's fix stage and later rerun at 5307e95 ([runs/clock_route_build.rst](runs/clock_route_build.rst)). There the slice gives `SIGNOFF PASS` with `--record` (28 checks, setup +63.4 ps, hold +8.0 ps) with 0 clock shapes off their layers. The top leaves 47 trunk shapes off its layers (3,607 in the release) and 0 leaf shapes, but it misses on one hold endpoint at FF and five clock pins at 66.3 ps of slew at TT, and our flat-timing and clock-insertion checks fail with it. With the hold cells kept through the fix stage's slew repair (commit 5307e95, the same ECO database) the hold miss fell from -47.9 to -3.6 ps, and sign-off gives `SIGNOFF OPEN`, every miss on the pending list. The causes are late changes of the top's ECO and fix stages, traced in the record, and they stand in `signoff/pending`. `make checks-self-test` ran whole on this build and passed (every own check failed on its planted fault), which it had not done since the release. With the fix stage in two passes (commit 5ffecc0: a second pass times hold again after the slew repair and mends it), `make signoff` on the same ECO database met hold at FF (+2.0 ps, setup +28.3 ps) and flat timing in all four sessions; the top's only open item was then the clock slew at TT, and the rule and clock-insertion checks still failed. The figures below are those of release 1.0 unless their run is named. The last whole build is `make signoff` from an empty build folder at commit 5daf359, continued from the top's ECO at commit 7076afa ([runs/eco_clock_build.rst](runs/eco_clock_build.rst)). It has the top's tree with leaf-net groups and the slice insertion as seen flat, the route stage's legalization with unchanged cells locked, and the ECO's own clock rounds for the trunk nets it changes. The slice again gives `SIGNOFF PASS` with `--record` (28 checks, the same figures). At the top the rule check passes for the first time (0 trunk and 0 leaf shapes off their layers at both levels), flat timing passes in all four sessions (setup +43.3 ps, hold +3.0 ps at FF), and clock insertion misses on 4 of 42,166 pins (542.2 ps against 545 ps) instead of 20,856. The top's sign-off run fails on one M5 spacing marker between VDD and a clock buffer that the ECO added, on 60.654 ps of clock slew at TT at 3 pins (66.4 ps before), and on `levels`, since the slice's run folder had been emptied by a stopped restart; setup is +42.8 ps and hold +3.0 ps. Commits c5e5bf8 (the ECO's new clock buffers moved to landings clear of the straps) and 0871037 (an early leaf net's delay buffer takes the whole net, as strong as its driver) address the three misses of the design; the record traces each. With them the top's ECO and later stages were built again in the same build folder at commit 0871037, and the top gives `SIGNOFF PASS` with `--record` (29 checks; setup +43.3 ps, hold +2.8 ps at FF, clock slew 53.9 ps at TT, port skew 29.3 ps, IR drop 1.35%, 0 router violations, DRC and LVS pass), after the pending list's stale TT slew row was removed; the slice gives `SIGNOFF PASS` (28 checks). The rule check and flat timing pass, but clock insertion now misses on 30 pins (539.5 to 545.0 ps) and the Liberty check fails, both in `signoff/pending`. So both levels of main's build of commit 0871037 are signed off by `signoff`, but not against every rule of our own, and that build came in two parts, not one `make signoff`; release 1.0 stays the released design. The top's route from its tree, which main's head no longer uses, sent 94 nets round the die on the new slice ([runs/top_route_detours.rst](runs/top_route_detours.rst)).
+Main after release 1.0 goes on with the clock-layer rule: since commit 516c551 both levels route from their clock-routing stages, and the builds after the release are recorded in [runs/clock_route_build.rst](runs/clock_route_build.rst), [runs/eco_clock_build.rst](runs/eco_clock_build.rst) and [runs/clean_build.rst](runs/clean_build.rst). The last one is `make signoff` of commit 75b1e76 from an empty build folder, the first since the release in which no stage was continued or kept by hand (the slice's stages and the top up to its route stage ran at d07bc4b, whose content for them is the same, and the stamps of those 20 stages were unchanged by `make signoff` at 75b1e76). On it the slice gives `SIGNOFF PASS` with `--record` (28 checks, setup +63.4 ps, hold +8.0 ps), its databases equal to the byte to those of the build before. The top's only sign-off miss is one M3 corner-to-corner marker between a via of a signal net and a FIXED leaf clock wire, about 19.7 nm against 20 nm, which fails `routing` and `drc` and which neither the ECO's router nor the fix stage's counted; every other check passes (setup +41.3 ps at SS, hold +2.6 ps at FF, port skew 27.2 ps, clock slew 53.6 ps at TT, IR drop 1.35%, 257.1 mW, LVS). Our own checks pass on the clock-layer rule at both levels, clock insertion (all 42,166 pins at 550.4 to 599.7 ps, the first pass since the release), flat timing in all four sessions, outline, Vt mix, four-state simulation, scan shift at both levels and the LEF's tracks; the Liberty check fails as before on the scalar views. The previous build, of commit 0871037 and built in parts, gave `SIGNOFF PASS` at both levels with 30 pins below the insertion window ([runs/eco_clock_build.rst](runs/eco_clock_build.rst)); `runs/signoff.csv` keeps its rows. Release 1.0 stays the released design.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Main after release 1.0 goes on with the clock-layer rule, and since commit 516c5
 | Slice power, workload at TT | none | 31.4 mW, 26.5 mW of it in the SRAMs | slice whole sign-off run |
 | Slice outline | die 13,300 to 13,340 um2 (goal) | 115.344 x 115.560 um, 13,329 um2, from 52% utilization at RTL freeze | slice whole sign-off run (`goals`) |
 | Top outline | die at most 135,200 um2 (goal), about 2:1 | 490.752 x 275.400 um (135,153 um2), aspect 1.78, held by `flow/floorplan_top.tcl` since RTL freeze | third build's floorplan report |
-| Top whole sign-off | SIGNOFF PASS | main's build of commit 0871037: **SIGNOFF PASS**, 29 checks with `--record` (setup +43.3 ps, hold +2.8 ps, clock slew 53.9 ps at TT, [runs/eco_clock_build.rst](runs/eco_clock_build.rst)); release: **SIGNOFF PASS**, 29 checks passed with `--record`, 30 with `--release`, figures in `runs/signoff.csv`: setup +4.5 ps, hold +2.0 ps (+3.9 ps at SS), 0 pins over the slew limit (worst 291.4 ps), port skew 33.5 ps at SS, clock slew 56.2 ps at TT, DRC and LVS pass | release build, [runs/release_build.rst](runs/release_build.rst) |
+| Top whole sign-off | SIGNOFF PASS | main's build of commit 75b1e76, one `make signoff` from an empty folder: **SIGNOFF FAIL** on one M3 corner-to-corner marker (`routing`, `drc`), 27 checks pass (setup +41.3 ps, hold +2.6 ps, port skew 27.2 ps, clock slew 53.6 ps at TT, IR 1.35%, [runs/clean_build.rst](runs/clean_build.rst)); main's build of commit 0871037, in parts: **SIGNOFF PASS**, 29 checks with `--record` (setup +43.3 ps, hold +2.8 ps, clock slew 53.9 ps at TT, [runs/eco_clock_build.rst](runs/eco_clock_build.rst)); release: **SIGNOFF PASS**, 29 checks passed with `--record`, 30 with `--release`, figures in `runs/signoff.csv`: setup +4.5 ps, hold +2.0 ps (+3.9 ps at SS), 0 pins over the slew limit (worst 291.4 ps), port skew 33.5 ps at SS, clock slew 56.2 ps at TT, DRC and LVS pass | release build, [runs/release_build.rst](runs/release_build.rst) |
 | Top IR drop | at most 2% | 1.21% (VDD), 1.35% (VSS), static, at the bumps; 2.21% and 2.80% on the first build | top whole sign-off run of the release build |
 | Top setup after placement, the tree and global route | WNS about 0 | +86.8 ps after placement, +7.1 ps (hold -3.1 ps) after the tree, +16.6 ps (hold 0.0 ps at FF) after global route and repair, 0 overflow; after the ECO -14.6 ps and FF hold -12.5 ps, after the fix stage +4.5 ps and +2.0 ps (the same figures on the fourth build, on the build of commit 2a39cb3 and on the release build) | release build, [runs/release_build.rst](runs/release_build.rst) |
 | Top power, workload at TT | none | 257.1 mW (slices at 31.4 mW each) | top whole sign-off run of the release build |
@@ -52,8 +52,8 @@ Main after release 1.0 goes on with the clock-layer rule, and since commit 516c5
 | SLVT share | at most 32% | slice 0.3%, top 0.5%, all levels 0.3%, release build | `make checks` (`check-vt`) |
 | Scan | at most 2,000 flops a chain, shift through every chain | top: 40 chains of 117 to 1,170 flops, slice: 4 chains of 1,059 to 1,060 flops, every chain flushed and shifted in the routed netlists of both levels, release build | `make checks` (`scan-shift`) |
 | Four-state simulation after reset | no unknown control output | none (3 resets, 1,875 clk_core samples) | `make sim-four-state`, commit d42e6f8, also in CI |
-| Flat timing across the levels | slack at least 0 | setup +13.5 ps at SS, hold +3.9 ps at SS and +2.0 ps at FF, in both modes (the build of commit 2a39cb3: hold -1.0 ps and -1.5 ps at SS at one top scan input) | `make checks` (`flat-timing`) on the release build, [runs/flat_hold.rst](runs/flat_hold.rst) |
-| Clock insertion, flat, SS | 545 to 645 ps at every register and SRAM clock pin | all 42,166 pins inside, 547.2 to 622.7 ps at the registers; main's build of commit 7076afa: 4 pins at 542.2 to 542.4 ps, the rest 542.4 to 599.3 ps | `make checks` (`flat-timing`) on the release build |
+| Flat timing across the levels | slack at least 0 | main's build of commit 75b1e76: setup +42.1 ps and hold +10.0 ps at SS, hold +2.6 ps at FF, both modes pass; release: setup +13.5 ps at SS, hold +3.9 ps at SS and +2.0 ps at FF, in both modes (the build of commit 2a39cb3: hold -1.0 ps and -1.5 ps at SS at one top scan input) | `make checks` (`flat-timing`) on the release build, [runs/flat_hold.rst](runs/flat_hold.rst) |
+| Clock insertion, flat, SS | 545 to 645 ps at every register and SRAM clock pin | main's build of commit 75b1e76: all 42,166 pins inside, registers 550.4 to 599.7 ps, SRAMs 570.1 to 581.7 ps ([runs/clean_build.rst](runs/clean_build.rst)); release: all 42,166 pins inside, 547.2 to 622.7 ps at the registers; main's build of commit 7076afa: 4 pins at 542.2 to 542.4 ps, the rest 542.4 to 599.3 ps | `make checks` (`flat-timing`) on the release build |
 | Slice check tables against flat timing of the slice | within 2 ps | 1.0 ps at SS and 1.2 ps at FF, 440 checks each (the scalar views: up to 128.1 ps) | `scripts/check_slice_tables.py` on the slice of commit 2a39cb3's build, [runs/slice_liberty.rst](runs/slice_liberty.rst) |
 | Slice Liberty against flat timing | within 10 ps | the build's scalar views: input setup +89.6 ps and hold -84.0 ps apart at SS (+65.1 and -60.9 ps at FF), clock-to-output late -13.8 ps and early 36.7 ps optimistic at SS; with the check tables (`CHECK_TABLES=1`, not yet the build's) input setup -16.2 ps and hold +11.6 ps at SS on the ECO database, FF inputs within 10 ps | `make checks` (`check-liberty`) on the release build; tables [runs/slice_liberty.rst](runs/slice_liberty.rst) |
 
@@ -62,6 +62,7 @@ Closed and open
 
 Closed:
 
+- On main's build of commit 75b1e76, one `make signoff` from an empty folder: the slice's `SIGNOFF PASS` with `--record`, and at both levels the clock-layer rule (0 trunk and 0 leaf shapes off their layers), the clock insertion window at every one of the 42,166 register and SRAM clock pins (the ECO now times each delayed leaf net again and adds a second buffer where one is not enough), flat timing in all four sessions, scan shift, four-state simulation, outline, Vt mix and the LEF's tracks ([runs/clean_build.rst](runs/clean_build.rst)).
 - Release 1.0: both levels give `SIGNOFF PASS` with `--record` in one `make signoff` from an empty build folder, and again with `signoff run --release` on the same build ([runs/release_build.rst](runs/release_build.rst)). Slack, slew, clocks, IR drop (1.35%), DRC, LVS and routing all pass at the top.
 - Flat timing across the levels, with hold at SS now met (+3.9 ps): the fix stage times the input ports' hold paths flat too, since the port budgets' reference register lies up to 10.5 ps earlier when the slices' registers count ([runs/flat_hold.rst](runs/flat_hold.rst)).
 - The hand-off views of both levels, gathered by `make handoff` with a manifest. The top's LEF opens the reserved M7 tracks to the chip's router, and `make checks` holds it to the layout (`check-lef-tracks`).
@@ -74,9 +75,10 @@ Closed:
 
 Open:
 
-- Main's build of commit 0871037 is signed off by `signoff` at both levels, and its clock-insertion check fails on 30 top-level register pins (539.5 to 545.0 ps), since the ECO's early-net delay buffers, as strong as their drivers, delay too little and the ECO does not time the nets again ([runs/eco_clock_build.rst](runs/eco_clock_build.rst)). No single `make signoff` from an empty folder has given both passes yet; the next one is about 4 hours at the pinned thread counts.
-- Release 1.0 is signed off by `signoff` at both levels but not against every rule of its own: the clock-layer rule and the slice's Liberty against flat timing fail on it. Main's head (the clock-routing build with the two-pass fix stage) leaves the top's `clocks` open on clock slew at TT, and our rule, clock-insertion and Liberty checks fail, each listed in `signoff/pending` with its figure.
-- The top's ECO on main's build (commit 7076afa) routes the trunk nets it changes in the clock-routing stage's rounds, and the rule check passes at both levels. Its clock work still misses: a delay buffer that it added stood with its input pin under a VDD strap (one M5 spacing marker, sign-off's `routing`), a BUFx4 delay buffer in front of a 55 um leaf gave 60.654 ps of clock slew at TT, and four registers left on a lightened leaf came 2.8 ps below the insertion window. Commits c5e5bf8 and 0871037 address the three; no whole build has them yet. The ECO's clock-slew step still judges the routed database before the ECO's own changes. On a build with the views for the Liberty check the top's clock-routing stage stopped with FLW-59 on an M2 short against a scan flop's SE pin, and the stage has no guard for other cells' M2 pins inside a trunk pin's window ([runs/clock_route_build.rst](runs/clock_route_build.rst), [runs/eco_clock_build.rst](runs/eco_clock_build.rst)).
+- The top of the build of commit 75b1e76 misses sign-off on one M3 corner-to-corner marker (about 19.7 nm against 20 nm) between a via of the signal net `net6732` and a FIXED leaf clock wire, made by the ECO's route session; neither the ECO's router nor the fix stage's counted it, and the router's own check of the database (`drt::check_drc`) finds it ([runs/clean_build.rst](runs/clean_build.rst)). It stands in `signoff/pending` under `routing` and `drc`. Every other check of both levels passes on that build, and so do all our own checks but Liberty. So no single `make signoff` from an empty folder has yet given `SIGNOFF PASS` at both levels.
+- Release 1.0 is signed off by `signoff` at both levels but not against every rule of its own: the clock-layer rule and the slice's Liberty against flat timing fail on it.
+- The ECO's clock-slew step still judges the routed database before the ECO's own changes, and after its delay loop the ECO reads the routed SPEF again, so its later repair sees each delayed net's driver with its old leaf wire, about 11 ps late ([runs/clean_build.rst](runs/clean_build.rst)). The top's place stage does not repeat to the byte at 12 threads (its mirroring step ended 0.3 um of HPWL apart on equal inputs), so the top's figures move by a few ps from build to build.
+- Liberty: the views for the check (`CHECK_TABLES=1`), written from the slice of the build of commit 75b1e76, pass the check against the top of the build of commit 0871037 (every difference within 6.9 ps at SS and FF), but no top has been built and signed off on them. A top built on them at 3 threads in a scratch folder met its tree as the build does (setup +11.3 ps, hold -2.1 ps on estimates) and then left one trunk net in a marker in every trunk round of its clock-routing stage, an M2 short against a scan flop's scan-enable pin where the stage's window cut took the direct hop between a clock gate's output and the buffer beside it, both of that net; this is the FLW-59 stop seen before ([runs/slice_liberty_tables.rst](runs/slice_liberty_tables.rst)). Keeping two pins of one net in whole windows removed that marker in a trial, and another net then shorted the same way where three abutting clock cells leave a pin a window 0.135 um wide; neither change is on main.
 - The slice's views disagree with flat timing at the top by up to +89.6 ps in input setup at SS, from the input slew. Views with input checks as tables on the slew (`CHECK_TABLES=1`) bring this to -16.2 ps, and the rest is traced to the scan ports' reference register and the clock pin's ideal edge; the early clock-to-output arc is the late one (36.7 ps optimistic). The top has not been built on the tables, and whether `signoff` reads them is not known ([runs/slice_liberty.rst](runs/slice_liberty.rst)). After the release the views leave the output load out of their clock-to-output tables, give every output an early arc and take the clock pin at the top's slew, and the check counts the port budgets of both sessions from the same register and compares them without CRPR. On the release build's databases the views with tables then come within 10 ps of flat timing everywhere but one clock-to-output pin at FF (+10.1 ps), with no top built on them ([runs/slice_liberty_tables.rst](runs/slice_liberty_tables.rst)).
 - The top's router leaves one violation, a clock root wire on M7 beside a reserved track's marker at the LEF's spacing but not the clock rule's (not in the GDS; sign-off's routing check holds non-default nets to the LEF spacing). The LEF keeps that reserved track closed along the wire.
 - After a long pixel stall, a lane whose row above is still being decoded can miss cycles while that row refills (the interface note states the exception); the bench requires every lane back at one pixel a cycle from the 32nd cycle after `pix_ready` rises, and `+test=backpressure` holds it.
