@@ -213,10 +213,38 @@ another place. Torn up each round and routed again, the net came back the same w
 
 The window cut is meant to keep one net from reaching through another net's window; between two pins of one net
 it guards nothing. A change to ``flow/clock_route.tcl`` that keeps two pins of one net in whole windows was run on a
-copy of this tree (its ``cts.odb``, the stage by hand at 4 threads). It changes both levels' clock-routing stages,
-so it is not on main until a whole build has it. In its first trunk round (75 markers, 3 not against the round's
-obstructions, where the stage without it had 84 and 3) the net above had no marker. Another gate-output net,
+copy of this tree (its ``cts.odb``, the stage by hand at 4 threads, in a folder of its own). It changes both levels'
+clock-routing stages, so it is not on main. Its trunk rounds against those of the stage as committed, on the same
+tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - As committed (3 threads)
+     - Same-net windows whole (4 threads)
+   * - 1
+     - 880 nets, 333 shapes off, 84 markers (3 real), 90 torn up
+     - 880 nets, 328 shapes off, 75 markers (3 real), 99 torn up
+   * - 2
+     - 45 nets, 0 shapes off, 5 markers (1 real), 46 waiting
+     - 54 nets, 15 shapes off, 0 markers, 60 waiting
+   * - 3
+     - 22 nets, 0 shapes off, 4 markers (1 real), 25 waiting
+     - 31 nets, 19 shapes off, 0 markers, 45 waiting
+   * - 4
+     - 13 nets, 0 shapes off, 5 markers (2 real), 15 waiting
+     - 23 nets, 26 shapes off, 0 markers, 40 waiting
+
+With the change the net above had no marker, but the rounds did not converge: the 26 shapes off in round 4 were
+M2 to M4 segments 0.56 to 1.68 um long (18 on M3, ``clock_trunk_4_off.rpt``), which no single pin's reach of 0.5 um
+holds, and each such net was torn up again. With the cut gone nothing keeps a net from running below its layers
+from one pin's window into the other's; this was read from the report, not traced net by net. The run was stopped
+after round 4. In its first round another gate-output net,
 ``u_gatherer.gen_lane[20].gen_entry[1].entry_clk``, shorted in the same way on M2 against the scan-enable pin of
-``u_gatherer.gen_lane[20].entry[99]_reg``: its one other pin is the A pin of its BUFx12, and the strips to that
+``u_gatherer.gen_lane[20].entry[99]_reg``: its other pin is the A pin of its BUFx12, and the strips to that
 buffer's own Y pin and to the GCLK pin of the clock gate abutting it on the left leave the A pin a window 0.135 um
-wide on M2 to M5. That case needs the spacing pass to part the cells, not a change of the windows.
+wide on M2 to M5. The window change therefore has to be narrower (two pins of one net keep a whole window only
+where each lies within the other's reach, as for the gate and buffer above), and abutting clock cells like the
+second case need the spacing pass to part them. A run of the narrower change was started on the same tree at
+4 threads; it is not part of this record.
