@@ -103,7 +103,7 @@ if {[info exists ::env(FIX_FLAT)]} {
 # The router keeps every untouched wire. A stop on a pin without an access point (DRT-1231) is handed back, and the
 # main session routes again in a new session with that pin's net torn up as well.
 if {[info exists ::env(FIX_ROUTE)]} {
-  read_db $build_dir/eco_fix_placed$tag.odb
+  read_db $build_dir/[expr {[info exists ::env(FIX_ROUTE_FROM)] ? $::env(FIX_ROUTE_FROM) : "eco_fix_placed$tag"}].odb
   set block [ord::get_db_block]
   set channel [open $build_dir/eco_fix_nets.txt]
   foreach name [split [string trim [read $channel]] \n] {
@@ -115,75 +115,17 @@ if {[info exists ::env(FIX_ROUTE)]} {
   }
   close $channel
   set_routing_layers -signal M2-M7 -clock M6-M7
-  # MARKERS AGAINST FIXED WIRES
-  # The router's count leaves out markers between the nets it routes and the FIXED clock wires: on the build of
-  # commit 75b1e76 the ECO's router and this stage's both counted 0 violations, and sign-off's routing and DRC
-  # checks found one M3 corner-to-corner marker between a via of net6732 and a leaf clock wire. The router's own
-  # check of the whole database (drt::check_drc) finds it among 144 markers there, most of them on one net alone,
-  # which sign-off did not report and which this stage leaves alone. Each signal net in a marker with a clock net
-  # is torn up and routed again, and the check runs again, three times at most; what is left is reported. Routed
-  # again alone, net6732 came out with no marker in a 6 by 5 um box around the old one, and the router counted 0.
-  set checks 0
-  set left {}
-  while {1} {
-    if {[catch {tee -variable route_messages "detailed_route -output_drc $build_dir/reports/eco_fix_drc$tag.rpt \
-          -verbose 1 -droute_end_iter 8"} message]} {
-      if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin_name]} {
-        error $message
-      }
-      set inst [$block findInst [file dirname $pin_name]]
-      set iterm [$inst findITerm [file tail $pin_name]]
-      set channel [open $build_dir/eco_fix_stop.txt w]
-      puts $channel [list $pin_name [[$iterm getNet] getName]]
-      close $channel
-      exit
+  if {[catch {tee -variable route_messages "detailed_route -output_drc $build_dir/reports/eco_fix_drc$tag.rpt \
+        -verbose 1 -droute_end_iter 8"} message]} {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_messages -> pin_name]} {
+      error $message
     }
-    incr checks
-    set check_report $build_dir/reports/eco_fix_check${tag}_$checks.rpt
-    drt::check_drc -output_file $check_report -marker_name eco_fix_check_$checks
-    set channel [open $check_report]
-    set text [read $channel]
+    set inst [$block findInst [file dirname $pin_name]]
+    set iterm [$inst findITerm [file tail $pin_name]]
+    set channel [open $build_dir/eco_fix_stop.txt w]
+    puts $channel [list $pin_name [[$iterm getNet] getName]]
     close $channel
-    odb::dbMarkerCategory_destroy [$block findMarkerCategory eco_fix_check_$checks]
-    set markers [regexp -all -inline {srcs: [^\n]*} $text]
-    if {[llength $markers] != [regexp -all {violation type:} $text]} {
-      utl::error FLW 118 "$check_report has markers without their sources"
-    }
-    set torn {}
-    set against_clock 0
-    foreach sources $markers {
-      set signal {}
-      set clock 0
-      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          utl::error FLW 116 "a marker in $check_report names net $name, which the database does not hold"
-        }
-        if {[$net getSigType] eq "SIGNAL"} {
-          lappend signal $net
-        } elseif {[$net getSigType] eq "CLOCK"} {
-          set clock 1
-        }
-      }
-      if {$clock && [llength $signal]} {
-        incr against_clock
-        foreach net $signal {
-          dict set torn $net 1
-        }
-      }
-    }
-    utl::info FLW 117 "fix route check $checks: [llength $markers] markers, $against_clock between a signal net and a\
-      clock net, [dict size $torn] signal nets in them"
-    set channel [open $build_dir/eco_fix_checks$tag.txt [expr {$checks == 1 ? "w" : "a"}]]
-    puts $channel "pass $pass route check $checks: [llength $markers] markers, $against_clock between a signal net\
-      and a clock net, signal nets in them: [join [lmap net [dict keys $torn] {$net getName}] {, }]"
-    close $channel
-    if {![dict size $torn] || $checks == 4} break
-    dict for {net -} $torn {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    exit
   }
   # UNROUTED NETS
   set unrouted {}
@@ -202,6 +144,57 @@ if {[info exists ::env(FIX_ROUTE)]} {
   write_db $build_dir/$output.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$output.spef
+  exit
+}
+
+# MARKERS AGAINST FIXED WIRES
+# The router's count leaves out markers between the nets it routes and the FIXED clock wires: on the build of
+# commit 75b1e76 the ECO's router and this stage's both counted 0 violations, and sign-off's routing and DRC checks
+# found one M3 corner-to-corner marker between a via of net6732 and a leaf clock wire. The router's own check
+# (drt::check_drc) finds it on the written database in a session of its own, among 144 markers there, most of them
+# on one net alone, which sign-off did not report and which this stage leaves alone. Run in the route session on
+# the database in memory right after the detailed route, the same check did not find it (commit c7929ed, the
+# second part of runs/clean_build.rst). This session checks the routed database and lists each signal net in a
+# marker with a clock net; the main session routes them again from the routed database and checks again, three
+# times at most, and reports what is left.
+if {[info exists ::env(FIX_CHECK)]} {
+  read_db $build_dir/$output.odb
+  set block [ord::get_db_block]
+  set check_report $build_dir/reports/eco_fix_check${tag}_$::env(FIX_CHECK).rpt
+  drt::check_drc -output_file $check_report -marker_name eco_fix_check
+  set channel [open $check_report]
+  set text [read $channel]
+  close $channel
+  set markers [regexp -all -inline {srcs: [^\n]*} $text]
+  if {[llength $markers] != [regexp -all {violation type:} $text]} {
+    utl::error FLW 118 "$check_report has markers without their sources"
+  }
+  set torn {}
+  set against_clock 0
+  foreach sources $markers {
+    set signal {}
+    set clock 0
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 116 "a marker in $check_report names net $name, which the database does not hold"
+      }
+      if {[$net getSigType] eq "SIGNAL"} {
+        lappend signal $name
+      } elseif {[$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock && [llength $signal]} {
+      incr against_clock
+      foreach name $signal {
+        dict set torn $name 1
+      }
+    }
+  }
+  set channel [open $build_dir/eco_fix_check.txt w]
+  puts $channel [list [llength $markers] $against_clock [dict keys $torn]]
+  close $channel
   exit
 }
 
@@ -614,7 +607,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set channel [open $build_dir/eco_fix_nets.txt w]
   puts $channel [join $torn_nets \n]
   close $channel
-  file delete $build_dir/eco_fix_stop.txt $build_dir/eco_fix_result.txt $build_dir/eco_fix_checks$tag.txt
+  file delete $build_dir/eco_fix_stop.txt $build_dir/eco_fix_result.txt
   exec env FIX_ROUTE=1 openroad -exit -no_init -threads [ord::thread_count] [info script] \
     > $build_dir/reports/eco_fix_route${tag}_$attempt.log 2>@ stderr
   if {![file exists $build_dir/eco_fix_stop.txt]} break
@@ -634,10 +627,35 @@ set violations [string trim [read $channel]]
 close $channel
 set channel [open $report a]
 puts $channel "pass $pass detailed route: $violations violations"
-set checks_file [open $build_dir/eco_fix_checks$tag.txt]
-puts -nonewline $channel [read $checks_file]
-close $checks_file
 close $channel
+for {set check 1} {1} {incr check} {
+  file delete $build_dir/eco_fix_check.txt
+  exec env FIX_CHECK=$check openroad -exit -no_init -threads [ord::thread_count] [info script] \
+    > $build_dir/reports/eco_fix_check${tag}_$check.log 2>@ stderr
+  set channel [open $build_dir/eco_fix_check.txt]
+  lassign [read $channel] marker_count against_clock names
+  close $channel
+  set channel [open $report a]
+  puts $channel "pass $pass route check $check: $marker_count markers, $against_clock between a signal net and a clock\
+    net, signal nets in them: [join $names {, }]"
+  close $channel
+  if {![llength $names] || $check == 4} break
+  set channel [open $build_dir/eco_fix_nets.txt w]
+  puts $channel [join $names \n]
+  close $channel
+  file delete $build_dir/eco_fix_stop.txt $build_dir/eco_fix_result.txt
+  exec env FIX_ROUTE=1 FIX_ROUTE_FROM=$output openroad -exit -no_init -threads [ord::thread_count] [info script] \
+    > $build_dir/reports/eco_fix_route${tag}_check$check.log 2>@ stderr
+  if {[file exists $build_dir/eco_fix_stop.txt] || ![file exists $build_dir/eco_fix_result.txt]} {
+    utl::error FLW 119 "the fix's detailed route after route check $check did not finish"
+  }
+  set channel [open $build_dir/eco_fix_result.txt]
+  set violations [string trim [read $channel]]
+  close $channel
+  set channel [open $report a]
+  puts $channel "pass $pass detailed route after route check $check: $violations violations"
+  close $channel
+}
 
 foreach corner {SS FF} {
   exec env FIX_REPORT=$corner openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
