@@ -171,6 +171,43 @@ Own checks
      - fail, as before (scalar views): SS input setup +84.8 ps, hold -78.9 ps, clock to output late -14.2 ps and
        early -36.6 ps; FF input setup +61.3 ps, hold -57.6 ps, clock to output early -18.4 ps
 
+Second part: the fix stage's marker check, at commit 710b590
+------------------------------------------------------------
+
+Commit c7929ed gives the fix stage's route session a check after its detailed route: the router's own check of
+the whole database (``drt::check_drc``), and each signal net in a marker with a clock net torn up and routed
+again, three times at most. Commit 710b590 took the marker's rows out of ``signoff/pending``. The clone was moved
+to 710b590 and ``make signoff`` ran again in the same folder. The stamps of every stage before the top's fix stage
+were unchanged, so the slice's views, the top's ECO and everything before it were kept; the slice's sign-off run
+(phony) ran again and gave ``SIGNOFF PASS`` with ``--record``, 28 checks, the same figures.
+
+Fix stage, pass 1 (``reports/eco_fix.rpt``)::
+
+    pass 1 route check 1: 143 markers, 2 between a signal net and a clock net, signal nets in them: u_gatherer.gen_lane\[6\].next_pixel\[4\], _05462_
+    pass 1 route check 2: 142 markers, 1 between a signal net and a clock net, signal nets in them: _05462_
+    pass 1 route check 3: 142 markers, 1 between a signal net and a clock net, signal nets in them: _05462_
+    pass 1 route check 4: 142 markers, 1 between a signal net and a clock net, signal nets in them: _05462_
+
+Pass 2 found no hold endpoint below its margin and kept pass 1's database; setup +41.3 ps and hold +6.5 ps at SS,
+hold +2.6 ps at FF, as in the first part. The check did not name net6732, and the top's sign-off run failed again
+on its marker::
+
+    FAIL  routing      5 of 6 items passed, 364 s
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: clknet_1_0__leaf_u_gatherer.gen_lane[17].gen_entry[0].entry_clk and net6732 at 143.055 142.497 um
+
+The same check in a session of its own on the fix stage's written database (``eco_fix.odb``, a 6 by 5 um box
+around the marker) found it, as it had on the first part's database. So the check in the route session, run on
+the router's database in memory right after the detailed route, does not see this marker, and a check in a session
+that reads the written database does. The marker that the in-session check found on ``_05462_`` came back after
+each of three routes of that net; sign-off did not report it in either part. The marker on ``net6732`` lies at the same place
+as in the first part; the two routes of the net were not compared shape by shape.
+
+When it was stopped, 24 checks of that run had passed, ``routing`` had failed, and ``drc``, ``mutants``,
+``levels`` and ``goals`` had not ended. The run and ``make checks`` beside it were stopped at that point, since the same marker would fail
+``drc`` as in the first part, to free the machine for the next change. Commit ac95b50 moves the check into a
+session of its own that reads the written database, and routes the signal nets of its markers again from the
+routed database.
+
 What this build did not check, and weaknesses seen
 --------------------------------------------------
 
