@@ -5,7 +5,7 @@ Shaanxi-DCMP is the layout bitmap decompressor of a multi-beam blanker data chip
 
 ![Top layout](runs/top_layout.png)
 
-The picture shows the top's final database from main's build of commit 75b1e76 ([runs/clean_build.rst](runs/clean_build.rst)), drawn by `make picture-top`'s command, with the stream port's registers along the south strip under the stream pins, the beat buffer and distributor in the spine, and the gatherer spread along the spine.
+The picture shows the top's final database from main's build of commit 710b590 (the second part of [runs/clean_build.rst](runs/clean_build.rst)), drawn by `make picture-top`'s command, with the stream port's registers along the south strip under the stream pins, the beat buffer and distributor in the spine, and the gatherer spread along the spine.
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), what the chip must provide around it in [doc/integration.rst](doc/integration.rst), and the review findings with the test or run covering each in [doc/design_review.rst](doc/design_review.rst). Every run that decided something has a record in [runs/](runs/), and [runs/runs.rst](runs/runs.rst) holds the table of physical runs.
 
