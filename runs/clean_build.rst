@@ -208,6 +208,38 @@ When it was stopped, 24 checks of that run had passed, ``routing`` had failed, a
 session of its own that reads the written database, and routes the signal nets of its markers again from the
 routed database.
 
+Third part: the marker check in a session of its own, at commit ac95b50
+------------------------------------------------------------------------
+
+In the same folder, at commit ac95b50, ``make views-top`` ran the top's fix, final and view stages again (the
+stamps before the fix stage unchanged), then ``make -k -j 2 signoff-top checks``. Fix stage, pass 1::
+
+    pass 1 detailed route: 0 violations
+    pass 1 route check 1: 144 markers, 3 between a signal net and a clock net, signal nets in them: net6732, u_gatherer.gen_lane\[6\].next_pixel\[4\], _05462_
+    pass 1 detailed route after route check 1: 0 violations
+    pass 1 route check 2: 142 markers, 1 between a signal net and a clock net, signal nets in them: _05462_
+    pass 1 detailed route after route check 2: 0 violations
+    pass 1 route check 3: 142 markers, 1 between a signal net and a clock net, signal nets in them: _05462_
+    pass 1 detailed route after route check 3: 0 violations
+    pass 1 route check 4: 142 markers, 1 between a signal net and a clock net, signal nets in them: _05462_
+
+The check in its own session found the marker on ``net6732``, and one route of the three nets removed it. The
+marker on ``_05462_`` came back after every route, as in the second part; the last three routes (about 8 minutes
+each) changed nothing. Pass 2 kept pass 1's database: setup +41.2 ps and hold +6.5 ps at SS, hold +2.6 ps at FF.
+
+Top sign-off of the third part (``signoff run signoff/dcmp.toml -j 8 --record``)::
+
+    PASS  routing      6 of 6 items passed, 291 s
+    PASS  drc          3 of 3 items passed, 1645 s
+    SIGNOFF PASS dcmp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +41.2 ps at SS, hold +2.6 ps at FF, port skew 27.2 ps, clock slew 53.6 ps at TT, IR drop 1.35%, 257.1 mW,
+476,680 um of wire, LVS, mutants 93.3%. The slice's run of the second part (``SIGNOFF PASS``, 28 checks) stands
+for the same slice. Own checks beside it: rules, clock insertion (all 42,166 pins), flat timing in all four
+sessions (func SS setup +43.3 ps, hold +10.0 ps; FF hold +2.6 ps), outline, Vt mix, four-state, scan shift at
+both levels and LEF tracks pass; Liberty fails as before (scalar views, SS input setup +84.7 ps, hold -78.8 ps).
+This build came in three parts in one folder; a single ``make signoff`` from an empty folder at ac95b50 was not run.
+
 What this build did not check, and weaknesses seen
 --------------------------------------------------
 

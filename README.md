@@ -75,7 +75,7 @@ Closed:
 
 Open:
 
-- The top of the build of commit 75b1e76 misses sign-off on one M3 corner-to-corner marker (about 19.7 nm against 20 nm) between a via of the signal net `net6732` and a FIXED leaf clock wire, made by the ECO's route session; neither the ECO's router nor the fix stage's counted it, and the router's own check of the database (`drt::check_drc`) finds it ([runs/clean_build.rst](runs/clean_build.rst)). Commit c7929ed makes the fix stage find such markers with that check and route their signal nets again, and its rows left `signoff/pending` with it (commit 710b590); the top's stages from the fix stage on are being built again on that build's folder, and until that run is recorded main's head has no build of its own. Every other check of both levels passes on that build, and so do all our own checks but Liberty. So no single `make signoff` from an empty folder has yet given `SIGNOFF PASS` at both levels.
+- The top of the build of commit 75b1e76 misses sign-off on one M3 corner-to-corner marker (about 19.7 nm against 20 nm) between a via of the signal net `net6732` and a FIXED leaf clock wire, made by the ECO's route session; neither the ECO's router nor the fix stage's counted it, and the router's own check of the database (`drt::check_drc`) finds it ([runs/clean_build.rst](runs/clean_build.rst)). With the check in a session of its own on the written database (commit ac95b50), the top's fix, final and view stages built again in the same folder found the marker, routed its net again, and the top gave `SIGNOFF PASS` with `--record` (29 checks, setup +41.2 ps, hold +2.6 ps); the build came in three parts in one folder, not one `make signoff`. Every other check of both levels passes on that build, and so do all our own checks but Liberty. So no single `make signoff` from an empty folder has yet given `SIGNOFF PASS` at both levels.
 - Release 1.0 is signed off by `signoff` at both levels but not against every rule of its own: the clock-layer rule and the slice's Liberty against flat timing fail on it.
 - The ECO's clock-slew step still judges the routed database before the ECO's own changes, and after its delay loop the ECO reads the routed SPEF again, so its later repair sees each delayed net's driver with its old leaf wire, about 11 ps late ([runs/clean_build.rst](runs/clean_build.rst)). The top's place stage does not repeat to the byte at 12 threads (its mirroring step ended 0.3 um of HPWL apart on equal inputs), so the top's figures move by a few ps from build to build.
 - Liberty: the views for the check (`CHECK_TABLES=1`), written from the slice of the build of commit 75b1e76, pass the check against the top of the build of commit 0871037 (every difference within 6.9 ps at SS and FF), but no top has been built and signed off on them. A top built on them at 3 threads in a scratch folder met its tree as the build does (setup +11.3 ps, hold -2.1 ps on estimates) and then left one trunk net in a marker in every trunk round of its clock-routing stage, an M2 short against a scan flop's scan-enable pin where the stage's window cut took the direct hop between a clock gate's output and the buffer beside it, both of that net; this is the FLW-59 stop seen before ([runs/slice_liberty_tables.rst](runs/slice_liberty_tables.rst)). Keeping two pins of one net in whole windows removed that marker in a trial, but its trunk rounds then did not converge (26 shapes below the trunk layers in round 4, where the stage as committed had none), and another net shorted the same way where three abutting clock cells leave a pin a window 0.135 um wide; no such change is on main.
