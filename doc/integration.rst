@@ -256,15 +256,16 @@ A start that comes while a slice is still busy waits in that slice and begins wh
 Stream producer
 ---------------
 
-The block runs at full speed only if the producer keeps to these rules:
+The block decodes a stream at all only if its payload beats are in need order, that is, ordered by the cycle in which their first bit will be needed. A beat sent ahead of a beat that its slice needs first can fill its lane's queue, and if that lane then waits for a row whose beats are behind it, the link stops until a core reset (interface note, Beat order). Beats of the next frame may be sent before that frame starts, in the same need order, and wait in the slice.
+
+The block runs at full speed only if the producer also keeps to these rules:
 
 - Each lane's stream holds the code words of its rows in row order, with no padding between rows. At the end of a frame it is padded with zeros to a whole beat, and the next frame starts in a new beat. A lane that decodes no row in a frame has no beats in it.
-- Payload beats are ordered by the cycle in which their first bit will be needed.
 - A slice is named at most once in any four consecutive payload beats. Headers are not counted.
 - The stream averages 8 bits a pixel or less, headers included. At 8 bits a pixel the link is busy in three cycles of four.
 - Each frame's stream starts with a new group, and ``strm_first`` is set on that group's header and on no other beat.
 
-A stream that breaks the spacing rule is still decoded correctly, but the link stalls while the named slice has no room. Beats of the next frame can be sent at any time and wait in the slice.
+A stream in need order that breaks the spacing rule is still decoded correctly, but the link stalls while the named slice has no room.
 
 The producer need not restart its stream after a clk_core reset. The block takes and drops beats until the next one with ``strm_first`` set, so decoding resumes with the next frame. A ``strm_first`` beat that arrives before a group has all the payload beats its header names ends that group, the missing beats are lost, and ``ERROR.GROUP`` is set.
 

@@ -113,6 +113,8 @@ Each lane delivers the rows of its stripe that it decodes, in row order, 1,024 p
 
 Behind its output register each lane has a FIFO of eight pixels (``NORTH_DEPTH``), which covers the six-cycle credit loop to its slice. While ``pix_ready`` is high and the code supply keeps up, every lane delivers one pixel per cycle. After a stall of any length this holds from the first cycle in which ``pix_ready`` is high, except that a lane whose row above is still being decoded by the lane before it can miss a few cycles while that row refills its row FIFO, six doses to a word. From the 32nd cycle after ``pix_ready`` rises every lane is back at one pixel per cycle.
 
+A lane hands a pixel on, to the pixel port and to the next lane's row FIFO, only in a cycle in which its next pixel can move too, or in which it has no next pixel. While a lane waits for its row above, its last two pixels wait with it, and the next lane, which reads that row six doses to a word, can stop up to six pixels short of its own row's end, although every bit of both rows has arrived. A lane that waits for bits has no next pixel and hands on every pixel it has decoded. Nothing is lost, and a stream that keeps up is not slowed, but the last pixels of a row can wait for the first code words of later rows, so a source that holds beats back until a row has left the pixel port can wait for ever when the held beats carry those code words.
+
 Stream port
 -----------
 
@@ -148,20 +150,20 @@ Each lane has its own code stream for a frame: the code words of the rows it dec
 Beat order
 ~~~~~~~~~~
 
-The producer orders payload beats by the cycle in which their first bit will be needed, and names a slice at most once in any four consecutive payload beats (headers are not counted). Each slice has an input buffer of two beats, one for each of its two credits at the distributor. A beat leaves the input buffer as four 64-bit words, one a cycle, into its lane's queue, which holds 32 words (eight beats) and takes a beat only when the whole beat fits. The slice's credit returns when the last word is written. While every lane's queue has room, a stream that keeps the spacing rule moves one beat every cycle. A stream that breaks the rule is decoded correctly, but the link stalls while the named slice has no room. Beats of the next frame may be sent before that frame starts, in the same order. They wait in the slice until the lane reaches them. A beat that is sent far ahead of its need can fill its lane's queue and stall the link until the lane drains it.
+The producer orders payload beats by the cycle in which their first bit will be needed (need order), and names a slice at most once in any four consecutive payload beats (headers are not counted). Each slice has an input buffer of two beats, one for each of its two credits at the distributor. A beat leaves the input buffer as four 64-bit words, one a cycle, into its lane's queue, which holds 32 words (eight beats) and takes a beat only when the whole beat fits. The slice's credit returns when the last word is written. While every lane's queue has room, a stream that keeps the spacing rule moves one beat every cycle. A stream in need order that breaks the spacing rule is decoded correctly, but the link stalls while the named slice has no room. Beats of the next frame may be sent before that frame starts, in the same order. They wait in the slice until the lane reaches them. Payload beats must be in need order. A beat sent ahead of a beat that its slice needs first can fill its lane's queue, and if that lane then waits for a row whose beats are behind it, the link stops until a core reset.
 
 Code
 ----
 
 Each code word is a canonical Huffman code of 1 to 16 bits, first bit first, as in "Layout Decompression Chip for Maskless Lithography", Section 2.2. Let ``W`` be the next 16 bits of a lane's stream. The code length is the smallest ``l`` with ``W < LIMIT[l]``, and the symbol index is ``((W >> (16 - l)) + BASE[l]) mod 256``. The symbol is word ``index`` of the slice's symbol table.
 
-The escape code is compared separately: when the next ``ESCAPE.LENGTH`` bits equal ``ESCAPE.CODE``, the code word is an escape, and the 10 bits after it are the dose itself, first bit the most significant. The symbol table is not read for it. ``ESCAPE.LENGTH`` of 0, or of 17 to 31, turns escapes off. The escape code is a code of the canonical table, and its table entry should hold an escape symbol.
+The escape code is compared separately: when the next ``ESCAPE.LENGTH`` bits equal the low ``ESCAPE.LENGTH`` bits of ``ESCAPE.CODE`` (the bits above are ignored), the code word is an escape, and the 10 bits after it are the dose itself, first bit the most significant. The symbol table is not read for it. ``ESCAPE.LENGTH`` of 0, or of 17 to 31, turns escapes off. The escape code is a code of the canonical table, and its table entry should hold an escape symbol.
 
 When no length matches (``W >= LIMIT[16]``), 16 bits are consumed, the pixel gets a residual of 0, and ``STATUS.CODE_ERROR`` is set.
 
 A lane decodes a code word as soon as the bits it holds cover it: ``l`` bits for a code of length ``l``, and ``l + 10`` for an escape. Bits of ``W`` past those it holds are read as zero, and for a canonical code they never change the length found. A lane therefore never waits for a beat whose first bit it does not yet need, and a producer that orders beats by need cannot stall the link.
 
-A lane's stripe ends with its last pixel. Codes that the lane has decoded past that pixel, which are the frame's zero padding or already the next frame's bits, are dropped, and the lane's next frame starts at the first bit of its next beat. That beat may already be waiting in the lane's queue, or partly read, when the stripe ends.
+A lane's stripe ends with its last pixel. Codes that the lane has decoded past that pixel, which are the frame's zero padding or already the next frame's bits, are dropped and set no ``STATUS`` bit, and the lane's next frame starts at the first bit of its next beat. That beat may already be waiting in the lane's queue, or partly read, when the stripe ends.
 
 Symbols
 ~~~~~~~
@@ -310,10 +312,11 @@ Slice ``s`` (0 to 7) lies at ``0x1000 * (s + 1)``. The same offsets at ``0xf000`
 AHB-Lite
 --------
 
-Only word transfers are served: ``hsize`` must be 2 and ``haddr[1:0]`` 0. IDLE and BUSY transfers get a zero-wait OKAY. Bursts are served as single transfers, and ``hprot`` is ignored. Every NONSEQ or SEQ transfer waits with ``hreadyout`` low while it crosses to ``clk_core`` and back, for at most 10 ``hclk`` cycles. It ends with OKAY, or with the two-cycle ERROR response for:
+Only word transfers are served: ``hsize`` must be 2 and ``haddr[1:0]`` 0. IDLE and BUSY transfers get a zero-wait OKAY. Bursts are served as single transfers, and ``hprot`` is ignored. Every NONSEQ or SEQ transfer waits while it crosses to ``clk_core`` and back, for at most 10 ``hclk`` cycles with ``hreadyout`` low, the first cycle of an ERROR response included. It ends with OKAY, or with the two-cycle ERROR response for:
 
 - a byte or halfword transfer, or an unaligned address;
-- an address outside the map above, or a read in the broadcast range;
+- an address outside the map above: every address that no register above names, inside a slice's page and the global page included, is outside the map;
+- a read in the broadcast range;
 - an "idle only" access to a busy slice;
 - an access that starts while the core is in reset, or before the end of that reset has been seen in the ``hclk`` domain (see Resets for an access in flight when the reset comes).
 
